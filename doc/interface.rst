@@ -1,0 +1,547 @@
+Interface
+=========
+
+This note gives what is seen at the ports and registers of ``tinamou_stb``
+and at the ports of its two hardened partitions. The arithmetic behind the
+results is in the arithmetic note, and the order of work inside a bank is in
+the plane-store note.
+
+Top-level ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - width
+     - clock
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     - -
+     - core clock, 709 ps
+   * - ``rst_n``
+     - in
+     - 1
+     - -
+     - hard reset, active low, asserted asynchronously, released through a synchronizer
+   * - ``ctl_phase``
+     - in
+     - 1
+     - ``clk``
+     - 1 in the ``clk`` cycle before each rising edge of the chip's AXI4-Lite clock, toggling every cycle, in reset too
+   * - ``s_axis_tdata``
+     - in
+     - 1024
+     - ``clk``
+     - input stream data
+   * - ``s_axis_tvalid``, ``s_axis_tlast``
+     - in
+     - 1 each
+     - ``clk``
+     - input stream handshake and end of sweep
+   * - ``s_axis_tready``
+     - out
+     - 1
+     - ``clk``
+     - input stream ready
+   * - ``m_axis_tdata``
+     - out
+     - 1024
+     - ``clk``
+     - output stream data
+   * - ``m_axis_tvalid``, ``m_axis_tlast``
+     - out
+     - 1 each
+     - ``clk``
+     - output stream handshake and end of sweep
+   * - ``m_axis_tready``
+     - in
+     - 1
+     - ``clk``
+     - output stream ready
+   * - ``s_axil_awaddr``, ``s_axil_araddr``
+     - in
+     - 12 each
+     - ``clk_ctl``
+     - byte addresses
+   * - ``s_axil_awvalid``, ``s_axil_wvalid``, ``s_axil_bready``, ``s_axil_arvalid``, ``s_axil_rready``
+     - in
+     - 1 each
+     - ``clk_ctl``
+     - AXI4-Lite handshakes
+   * - ``s_axil_awready``, ``s_axil_wready``, ``s_axil_bvalid``, ``s_axil_arready``, ``s_axil_rvalid``
+     - out
+     - 1 each
+     - ``clk_ctl``
+     - AXI4-Lite handshakes
+   * - ``s_axil_awprot``, ``s_axil_arprot``
+     - in
+     - 3 each
+     - ``clk_ctl``
+     - ignored
+   * - ``s_axil_wdata``, ``s_axil_wstrb``
+     - in
+     - 32, 4
+     - ``clk_ctl``
+     - write data and byte strobes
+   * - ``s_axil_bresp``, ``s_axil_rresp``
+     - out
+     - 2 each
+     - ``clk_ctl``
+     - OKAY (0) or SLVERR (2)
+   * - ``s_axil_rdata``
+     - out
+     - 32
+     - ``clk_ctl``
+     - read data
+   * - ``test_mode``, ``scan_en``
+     - in
+     - 1 each
+     - ``clk``
+     - 0 in functional mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16 each
+     - ``clk``
+     - scan chains (three per bank, three in the stream unit, one in the top)
+
+``clk_ctl`` is ``clk`` divided by two inside the engine. The divider register
+loads ``ctl_phase`` on every ``clk`` edge, so ``clk_ctl`` rises on the same
+``clk`` edges as the chip's AXI4-Lite clock, and it keeps running while
+``rst_n`` is low. In test mode the divider is bypassed and every register
+runs on ``clk``.
+
+Stream format
+-------------
+
+A run processes ``TILE_COUNT`` tiles of ``TILE_DEPTH`` planes each (``D`` and
+``T`` below). Planes are numbered globally: plane ``P = t * D + k`` is plane
+``k`` of tile ``t``. A sweep is one pass over the 32 x 32 columns of a plane
+and takes 256 slots, a slot being two ``clk`` cycles. Inside a sweep the
+columns come in raster order: for row ``y`` from 0 to 31, for column group
+``g`` from 0 to 7, the four columns ``x = 4g + b`` of banks ``b`` = 0 to 3.
+
+Every sweep is one packet of 512 beats in each direction, and its last beat
+carries ``tlast``. Beat ``2i`` of a sweep carries columns ``4g`` and ``4g + 1``
+of slot ``i``, and beat ``2i + 1`` carries ``4g + 2`` and ``4g + 3``.
+
+Input sweeps are numbered ``s = -2`` to ``T * D - 1``. The input cell for
+column ``(x, y)`` in sweep ``s`` carries:
+
+- stress of plane ``s + 2`` (ignored where ``s + 2 >= T * D``);
+- velocity and coefficients of plane ``s`` (ignored where ``s < 0``).
+
+Output sweeps are numbered ``s = 0`` to ``T * D + 1``. The output cell for
+``(x, y)`` in sweep ``s`` carries the new velocity of plane ``s`` (zero where
+``s >= T * D``) and the new stress of plane ``s - 2`` (zero where ``s < 2``).
+A run therefore takes ``T * D + 2`` sweeps in and gives ``T * D + 2`` sweeps
+out. Tiles follow each other with no gap: the stress that starts tile
+``t + 1`` rides in the last two velocity sweeps of tile ``t``.
+
+Taps that fall outside the tile read as zero: columns or rows outside 0 to 31,
+and planes of another tile or outside the run.
+
+.. list-table:: Input beat
+   :header-rows: 1
+
+   * - bits
+     - content
+   * - ``[415:0]``
+     - first cell
+   * - ``[831:416]``
+     - second cell
+   * - ``[1023:832]``
+     - reserved, ignored
+
+.. list-table:: Input cell (416 bits)
+   :header-rows: 1
+
+   * - bits
+     - content
+   * - ``[32i+31:32i]``, i = 0 to 8
+     - FP32 fields in the order vx, vy, vz, sxx, syy, szz, sxy, sxz, syz
+   * - ``[16j+303:16j+288]``, j = 0 to 7
+     - 16-bit coefficients in the order b_x, b_y, b_z, lambda + 2 mu, lambda, mu_xy, mu_xz, mu_yz
+
+.. list-table:: Output beat
+   :header-rows: 1
+
+   * - bits
+     - content
+   * - ``[287:0]``
+     - first cell, nine FP32 fields in the input order
+   * - ``[575:288]``
+     - second cell
+   * - ``[1022:576]``
+     - zero
+   * - ``[1023]``
+     - abort marker, 1 only in the abort beat (see resets)
+
+The FP32 conversions are given in the arithmetic note.
+
+Registers
+---------
+
+The AXI4-Lite slave runs on ``clk_ctl``. Addresses are byte addresses of
+32-bit registers. A read or write of an unmapped or unaligned address, and a
+write to a read-only register, returns SLVERR, reads 0 and changes nothing.
+Byte strobes are honoured on read-write registers. The slave takes one write
+and one read at a time; AW and W may arrive in either order or together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - content
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x53544231
+     - identification
+   * - 0x004
+     - ``BUILD``
+     - RO
+     - DERIV_OPS
+     - ``[3:0]`` derivative operators per bank
+   * - 0x008
+     - ``CONTROL``
+     - WO
+     - 0
+     - ``[0]`` START, ``[1]`` SOFT_RESET; writing 1 acts once, reads as 0
+   * - 0x00C
+     - ``STATUS``
+     - RO, W1C on sticky bits
+     - 0
+     - see below
+   * - 0x010
+     - ``TILE_DEPTH``
+     - RW
+     - 32
+     - ``[9:0]`` planes per tile, 4 to 1023
+   * - 0x014
+     - ``TILE_COUNT``
+     - RW
+     - 1
+     - ``[9:0]`` tiles per run, 1 to 1023
+   * - 0x018
+     - ``STAGGER``
+     - RW
+     - 0x54E
+     - ``[5:0]`` x stagger of sxx, sxy, sxz, vx, vy, vz; ``[11:6]`` y stagger of sxy, syy, syz, vx, vy, vz; 0 forward, 1 backward
+   * - 0x020 + 4i
+     - ``FIELD_EXP[i]``
+     - RW
+     - 0
+     - ``[7:0]`` signed exponent of field i (vx, vy, vz, sxx, syy, szz, sxy, sxz, syz)
+   * - 0x060 + 4i
+     - ``SUM_EXP[i]``
+     - RW
+     - 0
+     - ``[7:0]`` signed exponent of the derivative sums that update field i
+   * - 0x0A0 + 4k
+     - ``COEF_EXP[k]``
+     - RW
+     - 0
+     - ``[7:0]`` signed exponent of coefficient kind k: buoyancy, normal moduli, shear moduli
+   * - 0x0C0
+     - ``CYCLES``
+     - RO
+     - 0
+     - ``clk`` cycles since the last START, saturating
+   * - 0x0C4
+     - ``BEATS_IN``
+     - RO
+     - 0
+     - input beats accepted since the last START
+   * - 0x0C8
+     - ``BEATS_OUT``
+     - RO
+     - 0
+     - output beats sent since the last START
+
+.. list-table:: STATUS
+   :header-rows: 1
+
+   * - bit
+     - name
+     - meaning
+   * - 0
+     - ``busy``
+     - a run is in progress
+   * - 1
+     - ``resetting``
+     - the soft reset sequence is in progress
+   * - 8
+     - ``done``
+     - sticky: a run ended with its last output beat taken
+   * - 9
+     - ``aborted``
+     - sticky: a soft reset ended a run
+   * - 10
+     - ``start_ignored``
+     - sticky: START was written while busy or resetting
+   * - 11
+     - ``config_error``
+     - sticky: START was refused because TILE_DEPTH or TILE_COUNT was out of range
+   * - 12
+     - ``input_saturated``
+     - sticky: an FP32 input was out of range or NaN
+   * - 13
+     - ``update_saturated``
+     - sticky: an update saturated in a bank
+   * - 14
+     - ``framing_error``
+     - sticky: ``s_axis_tlast`` did not match the end of a sweep
+
+Where requests meet:
+
+- A read and a write of one register completing in the same ``clk_ctl``
+  cycle: the read returns the value before the write.
+- A W1C of a sticky bit in the cycle in which its event sets it: the bit
+  stays set.
+- START while busy or resetting is ignored and sets ``start_ignored``.
+- Configuration registers written while busy are stored at once but take
+  effect at the next START, because each run works from a copy taken at START.
+- START and SOFT_RESET written together: the soft reset acts and START is
+  ignored, setting ``start_ignored``.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - clears
+     - keeps
+     - minimum length
+   * - ``rst_n`` low
+     - everything, both clock domains, both stream interfaces
+     - nothing
+     - 16 ``clk`` cycles
+   * - SOFT_RESET
+     - sequencer, banks, crossbar, stream unit datapath
+     - registers, counters and STATUS in the ``clk_ctl`` domain; the stream packet state
+     - timed by the engine: 16 ``clk`` cycles once quiet
+
+``rst_n`` is the reset of both stream interfaces as well: ``s_axis_tready`` and
+``m_axis_tvalid`` are low while it is low and for its release sequence, and
+the host resets its side of the streams with it. The ``clk`` domain leaves
+reset two ``clk`` edges after ``rst_n`` rises; the ``clk_ctl`` domain leaves
+it at least two ``clk_ctl`` edges after that. AXI4-Lite ready signals stay low
+until the ``clk_ctl`` domain is out of reset. Every clock gate that ``run``
+controls is forced open while its partition is in reset, so the synchronous
+reset reaches every register.
+
+The soft reset runs as a sequence:
+
+1. ``s_axis_tready`` falls, and the engine notes whether an input sweep is
+   open (a beat of it accepted without its ``tlast``, or a beat on offer).
+2. No new output beat is offered. A beat already on offer stays valid until
+   it is taken.
+3. The ``clk`` domain except the packet state is reset for 16 cycles, and
+   ``STATUS.aborted`` is set if a run was in progress.
+4. After the release, if an output sweep was open, the engine sends one abort
+   beat (only bit 1023 set, with ``tlast``) before anything else. If an input
+   sweep was open, the engine accepts and drops input beats up to and
+   including the next beat with ``tlast``.
+
+The host, after a soft reset, finishes the input sweep that it had started
+(or the beat that it had on offer) and starts the next run with a new START.
+No port accepts a transfer while the logic behind it is in reset.
+
+Partition ports
+---------------
+
+Every partition output is driven by a flip-flop and every partition input
+lands on a flip-flop. Partitions see ``clk`` only. The sequencer's signals
+reach every bank, the crossbar and the stream unit through the same number of
+register stages, so every unit sees them in the same cycle.
+
+.. list-table:: ``stb_bank``
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``clk``, ``rst_n``
+     - in
+     - 1
+     - clock; synchronous reset, already synchronized (hard or soft)
+   * - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, in, out
+     - 1, 1, 3, 3
+     - test
+   * - ``seq_run``, ``seq_phase``, ``seq_issue``, ``seq_start``
+     - in
+     - 1 each
+     - sequencer command, see below
+   * - ``cw_valid``, ``cw_data``
+     - in
+     - 1, 308
+     - cell word
+   * - ``res_valid``, ``res_data``
+     - out
+     - 1, 120
+     - results
+   * - ``xo_data``
+     - out
+     - 60
+     - x taps exported
+   * - ``xi_data``
+     - in
+     - 180
+     - x taps imported
+   * - ``cfg_depth``, ``cfg_tiles``
+     - in
+     - 10 each
+     - TILE_DEPTH and TILE_COUNT of the run
+   * - ``cfg_stagger``
+     - in
+     - 12
+     - STAGGER of the run
+   * - ``cfg_field_exp``, ``cfg_sum_exp``, ``cfg_coef_exp``
+     - in
+     - 72, 72, 24
+     - exponents of the run, entry i at ``[8i+7:8i]``
+   * - ``sts_saturated``
+     - out
+     - 1
+     - an update saturated (level, held until reset)
+
+.. list-table:: ``stb_stream``
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``clk``, ``rst_n``, ``hard_rst_n``
+     - in
+     - 1 each
+     - clock; synchronous reset (hard or soft); hard reset alone, for the packet state
+   * - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, in, out
+     - 1, 1, 3, 3
+     - test
+   * - ``s_axis_*``, ``m_axis_*``
+     - 
+     - 
+     - the top-level streams, passed straight through the top
+   * - ``cw0_valid`` .. ``cw3_valid``, ``cw0_data`` .. ``cw3_data``
+     - out
+     - 1, 308 each
+     - one cell word port per bank
+   * - ``res0_valid`` .. ``res3_valid``, ``res0_data`` .. ``res3_data``
+     - in
+     - 1, 120 each
+     - one result port per bank
+   * - ``seq_run``, ``seq_phase``, ``seq_issue``, ``seq_start``
+     - in
+     - 1 each
+     - sequencer command
+   * - ``seq_slots_ready``
+     - out
+     - 1
+     - a whole slot of input (two beats) is buffered beyond those already committed
+   * - ``seq_room``
+     - out
+     - 1
+     - the output store can take what the pipeline can still deliver
+   * - ``seq_quiesce``
+     - in
+     - 1
+     - soft reset step 1 and 2: stop accepting input and offering new output
+   * - ``sts_quiet``, ``sts_done``
+     - out
+     - 1 each
+     - no output beat on offer; the last output beat of the run was taken
+   * - ``cfg_field_exp``, ``cfg_depth``, ``cfg_tiles``
+     - in
+     - 72, 10, 10
+     - of the run
+   * - ``sts_input_saturated``, ``sts_framing_error``
+     - out
+     - 1 each
+     - levels, held until reset
+
+Sequencer command
+~~~~~~~~~~~~~~~~~
+
+``seq_run`` advances the engine. It changes only at slot boundaries, so it
+is constant over the two cycles of a slot. While it is low every pipeline
+register, window, delay line and counter holds, and no SRAM is accessed.
+``seq_phase`` is 0 in the velocity cycle (V) and 1 in the stress cycle (S) of
+each slot; it toggles in every cycle in which ``seq_run`` is 1. ``seq_issue``
+is 1 for a slot that starts a new column; with nine derivative operators it
+equals ``seq_run``, and with fewer it is 1 in ``DERIV_OPS`` of every nine
+slot times. ``seq_start`` is 1 during the first issued slot of a run. Units
+count issued slots from ``seq_start`` and derive sweep, row and column group
+from the count: slot ``n`` is sweep ``n div 256 - 2``, row ``(n mod 256) div 8``
+and group ``n mod 8``.
+
+The cell word of issued slot ``n`` is captured by the bank's ``cw_`` input
+register two run cycles after the bank's ``seq_`` input register captured the
+V cycle of slot ``n``. ``cw_valid`` is 0 for slots after the last input
+sweep.
+
+.. list-table:: Cell word (``cw_data``)
+   :header-rows: 1
+
+   * - bits
+     - content
+   * - ``[119:0]``
+     - stress of plane s + 2, 20 bits each: sxx, syy, szz, sxy, sxz, syz
+   * - ``[179:120]``
+     - velocity of plane s: vx, vy, vz
+   * - ``[307:180]``
+     - coefficients of plane s, 16 bits each, in the input order
+
+Results (``res_data``) come in pairs for one column ``(x, y)`` and one output
+sweep, in output order: the velocity result (``[59:0]`` vx, vy, vz, the rest
+zero) in one cycle with ``res_valid``, then the stress result (``[119:0]`` sxx,
+syy, szz, sxy, sxz, syz) in the next cycle with ``res_valid``. Held cycles may
+fall between them. A bank gives results only for output sweeps 0 to
+``T * D + 1``.
+
+The x-tap exchange takes exactly five cycles from the SRAM read (E0) to the
+neighbour's tap register (E5). The stages and what they hold:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - register
+     - holds stress during
+   * - E1
+     - bank export (``xo_data``)
+     - S cycles
+   * - E2
+     - crossbar input
+     - V cycles
+   * - E3
+     - crossbar output
+     - S cycles
+   * - E4
+     - bank import (``xi_data``)
+     - V cycles
+   * - E5
+     - bank tap register
+     - S cycles
+
+and velocity in the other phase. ``xo_data`` carries three samples of the
+bank's leading column in the centre plane: sxx, sxy, sxz with stress, vx, vy,
+vz with velocity, at ``[19:0]``, ``[39:20]``, ``[59:40]``. ``xi_data`` carries,
+for field j of those three and tap t = 0 to 2, the sample at
+``[60j + 20t + 19 : 60j + 20t]``. With forward x stagger the taps are the
+columns at offsets -1, +1, +2 from the receiving bank; with backward stagger
+-2, -1, +1. The crossbar takes the sample at offset ``o`` from bank
+``(b + o) mod 4``, which exports the same column group as bank ``b``; the
+receiving bank keeps a window of three column groups to line the groups up.
