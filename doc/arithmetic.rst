@@ -24,11 +24,13 @@ value ``m * 2^e_f``, where ``e_f`` is ``FIELD_EXP[f]`` (8-bit signed).
 FP32 to sample: ``m = sat(round_half_even(x * 2^(-e_f)), 20)``, computed
 exactly. A NaN gives 0. Infinities and values that saturate set the sticky
 ``input_saturated`` status bit, as does a NaN. Subnormal inputs are taken at
-their exact value.
+their exact value. Fields that the stream format marks as ignored never set
+the bit.
 
 Sample to FP32: the exact value ``m * 2^e_f``, rounded to nearest even where
 it would be subnormal, flushed to +0 below the smallest subnormal and
-saturated to the largest finite value above the largest; zero is +0.
+saturated to the largest finite value of its sign above the largest; zero
+is +0.
 
 Coefficients are 16-bit two's complement integers ``c`` with the value
 ``c * 2^e_k``, where ``e_k`` is ``COEF_EXP[k]`` of their kind: buoyancy for
@@ -48,7 +50,7 @@ A tap outside the tile is 0.
     T = 73728 * (c - b) - 2731 * (d - a)
     D = shr(T, 8)
 
-``73728 / 65536`` is 9/8 and ``2731 / 65536`` is 1/24 to within 1.2e-5
+``73728 / 65536`` is 9/8 and ``2731 / 65536`` is 1/24 to within 1.2e-4
 relative, so ``D`` is the fourth-order staggered difference in units of
 ``2^(e_f - 8)``, with eight guard bits. ``|D|`` stays below ``2^29``.
 
@@ -75,7 +77,8 @@ the field it updates:
     R = sat(shr(S * c, e_u - es_u - e_k), 22)
 
 The new sample is ``sat(old + R_1 + R_2 + ..., 20)``. Any of these
-saturations sets the bank's ``sts_saturated``.
+saturations sets the bank's ``sts_saturated``, but only in updates of planes
+0 to ``T * D - 1``: the lead-in and drain positions never set it.
 
 .. list-table:: Velocity phase
    :header-rows: 1

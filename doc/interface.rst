@@ -265,6 +265,9 @@ and one read at a time; AW and W may arrive in either order or together.
      - 0
      - output beats sent since the last START
 
+Unused register bits read as 0 and ignore writes. Exponents are 8-bit two's
+complement values (-3 is written as 0x000000FD).
+
 .. list-table:: STATUS
    :header-rows: 1
 

@@ -1,0 +1,204 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who worked concrete
+cases through it. Each row below is one fault with its failing case. R1 to
+R15 come from that review. S1 to S6 are faults in the plan that were found
+later, while the interface and arithmetic notes were written. Fourteen R
+findings and all S findings changed the design, and the specification states
+the corrected rules. Bench runs are named by their ``+test`` argument. Rows
+marked *planned* name a check that is not in the project yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - finding
+     - severity
+     - fix or reason for none
+     - covered by
+   * - R1
+     - In sweep 6 the velocity update reads stress plane 4 for one cell while
+       the stress update needs the old stress of plane 4 for another, both in
+       one V cycle. Old velocity and buoyancy hit macros that are busy in both
+       phases, so no access table keeps one access per macro per cycle.
+     - high
+     - Old stress, old velocity and buoyancy travel in flip-flop delay lines
+       from the read that fetched them. The plane-store note gives the access
+       table.
+     - RTL assertion (SRAM wrapper), *planned*. Every bench run.
+   * - R2
+     - A cell's x and z taps are ready long before its y taps, which need the
+       row two ahead. By the time that row is read the x window has moved on.
+     - medium
+     - The centre plane is read at the leading row and feeds the row window
+       and the x export. Off-centre planes are read at the update row, and x
+       derivatives wait in short delay lines.
+     - ``+test=smoke``, ``+test=stagger``. RTL assertion (x-tap path),
+       *planned*.
+   * - R3
+     - sxx at exponent 4 and sxy at exponent 0, both rising 16 (in sxy
+       units) per cell, give raw derivatives 1 and 16. Their sum, 17, is wrong
+       at either scale, where 32 is right.
+     - high
+     - Each derivative is shifted to the sum's exponent before the add, each
+       product is rescaled to the target field's exponent with rounding and
+       saturation, and coefficients carry their own exponents.
+     - ``+test=exponents``
+   * - R4
+     - At an interface between shear moduli of 10 and 30 GPa half a cell off
+       the cell centre, sxy and sxz need 15 GPa and syz needs 10. One modulus
+       per cell is 33% to 50% off.
+     - medium
+     - The coefficient word carries eight values: b_x, b_y, b_z,
+       lambda + 2 mu, lambda, mu_xy, mu_xz, mu_yz. The host forms the
+       averages at the staggered points.
+     - ``+test=materials``
+   * - R5
+     - Tiles of depth 64 run one after another take 68 sweeps for 64 planes,
+       1.88 cell-updates per cycle, which a steady-state measurement hides.
+     - low
+     - Tiles of one run overlap, so a tile boundary costs no sweep.
+     - ``+test=workload``
+   * - R6
+     - With slot credits, ``m_axis_tready`` low for three cycles leaves about
+       50 cycles of results in flight. That needs an 18 to 29 kbit store, and a
+       16-beat store limits the rate to 0.64 cell-updates per cycle.
+     - high
+     - One ``run`` hold reaches every unit in the same cycle. The output store
+       covers only the hold latency and the conversion stages.
+     - ``+test=backpressure``
+   * - R7
+     - A divider held in reset gives ``clk_ctl`` no edge, so the AXI4-Lite
+       slave starts from its power-up state. A divider that is never reset is
+       unknown in four-state simulation.
+     - high
+     - The divider follows ``ctl_phase`` and runs during reset. The
+       ``clk_ctl`` domain has its own reset stage, released at least two
+       ``clk_ctl`` edges later. The minimum ``rst_n`` length is stated.
+     - ``+test=hard_reset``. Four-state reset simulation, *planned*.
+   * - R8
+     - The engine's ``clk_ctl`` can rise on the other ``clk`` edge from the
+       host's AXI4-Lite clock. A signal launched with the budgeted 710 ps
+       then arrives 709 ps late, and zero-delay simulation passes in either
+       phase.
+     - high
+     - The west-edge input ``ctl_phase`` is loaded by the divider register,
+       so ``clk_ctl`` rises on the host's edges. The constraints time the
+       AXI4-Lite ports against ``clk_ctl``.
+     - ``+test=registers``, with the bench's AXI4-Lite clock formed from
+       ``ctl_phase``
+   * - R9
+     - A soft reset while ``s_axis_tready`` is 1 drops the beat taken on
+       that edge. An offered output beat is withdrawn without a handshake, and
+       its sweep never ends.
+     - high
+     - The soft reset runs as a sequence. Input ready falls first, an
+       offered output beat stays until taken, and the aborted run is
+       reported in ``STATUS``. ``rst_n`` follows the same rule.
+     - ``+test=soft_reset``, ``+test=hard_reset``, ``+test=reset_random``
+   * - R10
+     - With eight operators and one slot per ``ceil(9/N)`` slot times the
+       rate is 1.0 cell-updates per cycle against 1.78. Only 3 and 9 would
+       reach ``2N/9``.
+     - medium
+     - The sequencer issues N slots in every nine slot times, and a job
+       queue with held taps feeds the operators.
+     - Model runs for N = 3 to 9. RTL runs at DERIV_OPS 9 and two other
+       values, *planned*.
+   * - R11
+     - In a bank of 232 x 125 um the 84 um macro wall leaves 9,512 um2 of
+       rows for 8,800 um2 of cells, 92% utilization.
+     - high
+     - The bank is sized from where cells can go (247 x 134 um), with narrow
+       pin channels, halos excluded from utilization and local density held
+       at 70%.
+     - Placement density map (bank), utilization check, both *planned*.
+   * - R12
+     - Hold buffers on 1,474 SRAM inputs alone add 7%, and scan plus growth
+       to routing adds 20% to 40%. A 15% allowance puts banks at 65% to 75%
+       at freeze.
+     - medium
+     - A 30% allowance split into scan, SRAM hold, tree and growth, refitted
+       from the first synthesis before the outline is frozen.
+     - Area ledger in runs/, *planned*.
+   * - R13
+     - The 36 um band runs on between the east banks with no cells in it, a
+       plain channel three times the 12 um limit.
+     - high
+     - ``u_bank3`` sits 24 um lower, leaving a 12 um channel. The band's
+       west part holds the control block and the sequencer.
+     - Channel-width check, *planned*.
+   * - R14
+     - Sign-off adds the stated macro power to the SRAM Liberty's own clock
+       energy, so each macro is analysed at 7.8 or 9.8 mW against 4 or 6 mW.
+     - medium
+     - The power analysis reads a run-time copy of each SRAM Liberty without
+       its internal-power tables, made by a committed script.
+     - Bank power report, *planned*.
+   * - R15
+     - A locked cell ceiling of 118,000 lets a 150,000-cell bank pass while it
+       no longer fits sign-off on our machine.
+     - medium
+     - Not changed. The ceiling stays at twice the estimate because
+       synthesis settings alone move the count by half. We watch the fit at
+       the first synthesis and lower DERIV_OPS if a level passes about
+       110,000 cells.
+     - Cell counts at first synthesis in runs/, *planned*.
+   * - S1
+     - The plan made every velocity field forward and every stress field
+       backward in depth. sxz and syz sit on half planes like vz, so the vx
+       update would take Dz(sxz) half a plane off centre, and the scheme
+       would lose its order.
+     - high
+     - Depth stagger is set per differentiated field: szz, vx, vy forward,
+       sxz, syz, vz backward.
+     - ``+test=smoke``, ``+test=stagger``, ``+test=materials``
+   * - S2
+     - At the plane change the leading row reads the new centre plane, the
+       old ``p + 1``, while the last update rows of the old plane still read
+       ``p + 1`` as an off-centre plane. One single-port macro is read twice
+       in one V cycle.
+     - high
+     - The leading row reads planes ``p`` and ``p + 1`` and takes ``p + 2``
+       from the cell word. Only the two planes behind the centre are read at
+       the update row.
+     - RTL assertion (SRAM wrapper), *planned*. ``+test=smoke``,
+       ``+test=workload``.
+   * - S3
+     - The plan overlapped the next tile's two stress-only sweeps with the
+       current tile's two stress-finishing sweeps. The stream carries the
+       next tile's first stress two sweeps earlier, so that overlap still
+       costs two sweeps per tile.
+     - medium
+     - The next tile's stress-only sweeps ride in the current tile's last two
+       velocity sweeps, which the global plane numbering gives.
+     - ``+test=workload``
+   * - S4
+     - A soft reset in the middle of an input sweep leaves the rest of that
+       sweep with the host. After the release the engine would take it as
+       the start of the next run, and every later sweep would be shifted.
+     - high
+     - After the release the engine drops input beats up to and including
+       the next ``tlast``, and sends one abort beat if an output sweep was
+       open.
+     - ``+test=soft_reset``, ``+test=reset_random``
+   * - S5
+     - The last two sweeps of a run carry no input. A sequencer that waits
+       for input before each slot never issues them when no run follows, so
+       the stress of the last two planes never leaves and ``done`` never
+       sets.
+     - high
+     - The sequencer issues the last two sweeps of a run without waiting
+       for input.
+     - ``+test=smoke``, ``+test=workload``
+   * - S6
+     - A reset that arrives while ``run`` is low, under output backpressure
+       for example, finds every gated register without a clock edge. The
+       synchronous reset never reaches them, and they keep stale state.
+     - high
+     - Every clock gate that ``run`` controls is forced open while its
+       partition is in reset.
+     - ``+test=soft_reset``, ``+test=reset_random``. Four-state reset
+       simulation, *planned*.
