@@ -7,5 +7,10 @@ tinamou-stb
    specification
    interface
    arithmetic
+   plane_store
+   operators
+   stream_unit
+   control
+   floorplan
    numerics
    design_review

@@ -414,6 +414,10 @@ register stages, so every unit sees them in the same cycle.
      - in
      - 72, 72, 24
      - exponents of the run, entry i at ``[8i+7:8i]``
+   * - ``cfg_bank``
+     - in
+     - 2
+     - the copy's bank index b, tied at the top (0 to 3)
    * - ``sts_saturated``
      - out
      - 1
