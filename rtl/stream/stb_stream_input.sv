@@ -1,0 +1,348 @@
+// Input stream: handshake, packet state, FP32 conversion and the slot buffer.
+module stb_stream_input
+  import stb_pkg::*;
+#(
+  parameter int SLOTS = 4         // slot entries in the buffer, two beats each
+) (
+  input  logic           clk,
+  input  logic           rst_n,
+  input  logic           port_rst_n,             // for tready alone
+  input  logic           hard_rst_n,
+  input  logic           scan_en,
+
+  input  logic [1023:0]  s_axis_tdata,
+  input  logic           s_axis_tvalid,
+  input  logic           s_axis_tlast,
+  output logic           s_axis_tready,
+
+  input  logic           quiesce,
+  input  logic           opening,                // a run was started
+  input  logic [DEPTH_BITS-1:0] last_plane,
+  input  logic [DEPTH_BITS-1:0] last_tile,
+  input  logic [FIELDS-1:0][4:0] shift_base,     // 150 plus each field exponent, modulo 32
+  input  logic [FIELDS-1:0][8:0] limit_exponent, // 146 plus each field exponent
+  input  logic [FIELDS-1:0][9:0] zero_exponent,  // 125 plus each field exponent
+
+  input  logic           pop,                    // the dealer takes the head slot
+  output logic [BANKS-1:0][CELL_WORD_BITS-1:0] head_words,
+  output logic [1:0]     head_velocity_saturated, // per beat of the head slot
+  output logic [1:0]     head_stress_saturated,
+
+  output logic           slot_credit,            // a whole slot was accepted
+  output logic           framing_error
+);
+
+  localparam int CELL_BITS = 416;
+  localparam int BEATS = 2 * SLOTS;
+  localparam int SLOT_BITS = $clog2(SLOTS);
+  localparam int COUNT_BITS = $clog2(BEATS + 1);
+  localparam logic [SLOT_BITS-1:0] LAST_SLOT = SLOT_BITS'(SLOTS - 1);
+  localparam logic [COUNT_BITS-1:0] FULL = COUNT_BITS'(BEATS);
+  localparam int BEAT_WORD_BITS = 2 * CELL_WORD_BITS + 2;
+
+  // PACKET STATE
+  // Kept through a soft reset: an input sweep is open when a beat of it was
+  // accepted without tlast, or when a beat sits on offer while quiescing.
+  logic accept;
+  logic input_open;
+  logic input_synced;
+  logic dropping;
+  logic take;
+
+  assign accept = s_axis_tvalid & s_axis_tready;
+
+  always_ff @(posedge clk) begin
+    if (!hard_rst_n) begin
+      input_open <= 1'b0;
+    end else if (accept) begin
+      input_open <= ~s_axis_tlast;
+    end else if (quiesce & s_axis_tvalid) begin
+      input_open <= 1'b1;
+    end
+  end
+
+  // After a reset the rest of an open sweep is accepted and dropped.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      input_synced <= 1'b0;
+    end else if (!input_open) begin
+      input_synced <= 1'b1;
+    end
+  end
+
+  assign dropping = input_open & ~input_synced;
+  assign take = accept & ~dropping;
+
+  // RUN WINDOW
+  // Beats of a run are taken only once the run has started, so that they
+  // are converted with its own field exponents.
+  logic       run_open;
+  logic       run_open_next;
+  logic [8:0] beat;
+  logic       sweep_end;
+  logic       run_end;
+
+  stb_sweep_count #(
+    .ITEM_BITS (9)
+  ) u_position (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .last_plane (last_plane),
+    .last_tile  (last_tile),
+    .advance    (take),
+    .item       (beat),
+    .at_start   (),
+    .lead       (),
+    .tail       (),
+    .sweep_end  (sweep_end),
+    .run_end    (run_end)
+  );
+
+  assign run_open_next = run_open ? ~(take & run_end) : opening;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      run_open <= 1'b0;
+    end else begin
+      run_open <= run_open_next;
+    end
+  end
+
+  // INPUT REGISTER
+  logic                                  input_valid;
+  logic                                  input_odd;
+  logic                                  input_tlast;
+  logic                                  input_sweep_end;
+  logic [1:0][CELL_BITS-1:0]             input_cells;
+  logic                                  input_clk;
+
+  stb_clock_gate u_input_gate (
+    .clk         (clk),
+    .enable      (take),
+    .test_enable (scan_en),
+    .gated_clk   (input_clk)
+  );
+
+  always_ff @(posedge input_clk) begin
+    input_cells <= s_axis_tdata[2*CELL_BITS-1:0];
+    input_odd <= beat[0];
+    input_tlast <= s_axis_tlast;
+    input_sweep_end <= sweep_end;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      input_valid <= 1'b0;
+    end else begin
+      input_valid <= take;
+    end
+  end
+
+  // FRAMING
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      framing_error <= 1'b0;
+    end else if (input_valid && input_tlast != input_sweep_end) begin
+      framing_error <= 1'b1;
+    end
+  end
+
+  // CONVERSION
+  // The converters hold their own two stage registers, clocked with the
+  // coefficient delay below.
+  logic                                  stage_clk;
+  logic                                  stage_valid;
+  logic                                  stage_odd;
+  logic [1:0][COEFS*COEF_BITS-1:0]       stage_coefs;
+  logic                                  word_clk;
+  logic                                  word_valid;
+  logic                                  word_odd;
+  logic [1:0][COEFS*COEF_BITS-1:0]       word_coefs;
+  logic [1:0][FIELDS-1:0][SAMPLE_BITS-1:0] samples;
+  logic [1:0][FIELDS-1:0]                saturated;
+
+  stb_clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (input_valid),
+    .test_enable (scan_en),
+    .gated_clk   (stage_clk)
+  );
+
+  stb_clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (stage_valid),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
+  for (genvar position = 0; position < 2; position++) begin : g_position
+    for (genvar field = 0; field < FIELDS; field++) begin : g_field
+      stb_fp32_to_sample u_convert (
+        .clk            (stage_clk),
+        .next_clk       (word_clk),
+        .value          (input_cells[position][32*field +: 32]),
+        .shift_base     (shift_base[field]),
+        .limit_exponent (limit_exponent[field]),
+        .zero_exponent  (zero_exponent[field]),
+        .sample         (samples[position][field]),
+        .saturated      (saturated[position][field])
+      );
+    end
+  end
+
+  always_ff @(posedge stage_clk) begin
+    for (int position = 0; position < 2; position++) begin
+      stage_coefs[position] <= input_cells[position][CELL_BITS-1:FIELDS*32];
+    end
+    stage_odd <= input_odd;
+  end
+
+  always_ff @(posedge word_clk) begin
+    word_coefs <= stage_coefs;
+    word_odd <= stage_odd;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage_valid <= 1'b0;
+      word_valid <= 1'b0;
+    end else begin
+      stage_valid <= input_valid;
+      word_valid <= stage_valid;
+    end
+  end
+
+  // CELL WORDS
+  // Stress first, then velocity, then the coefficients as they came.
+  logic [BEAT_WORD_BITS-1:0] beat_word;
+
+  always_comb begin
+    for (int position = 0; position < 2; position++) begin
+      for (int field = 0; field < FIELDS; field++) begin
+        if (field < F_SXX) begin
+          beat_word[position*CELL_WORD_BITS + 120 + 20*field +: 20] = samples[position][field];
+        end else begin
+          beat_word[position*CELL_WORD_BITS + 20*(field - F_SXX) +: 20] = samples[position][field];
+        end
+      end
+      beat_word[position*CELL_WORD_BITS + 180 +: COEFS*COEF_BITS] = word_coefs[position];
+    end
+    beat_word[2*CELL_WORD_BITS] = |saturated[0][F_SXX-1:0] | |saturated[1][F_SXX-1:0];
+    beat_word[2*CELL_WORD_BITS+1] = |saturated[0][FIELDS-1:F_SXX] | |saturated[1][FIELDS-1:F_SXX];
+  end
+
+  // SLOT BUFFER
+  // Beat 2i fills the even half of an entry (banks 0 and 1) and beat 2i + 1
+  // the odd half (banks 2 and 3).
+  logic [SLOT_BITS-1:0]                write_slot;
+  logic [SLOT_BITS-1:0]                read_slot;
+  logic [SLOTS-1:0][1:0][BEAT_WORD_BITS-1:0] entries;
+
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
+    for (genvar half = 0; half < 2; half++) begin : g_half
+      logic entry_clk;
+
+      stb_clock_gate u_entry_gate (
+        .clk         (clk),
+        .enable      (word_valid && word_odd == 1'(half) && write_slot == SLOT_BITS'(slot)),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
+
+      logic [BEAT_WORD_BITS-1:0] content;
+
+      always_ff @(posedge entry_clk) begin
+        content <= beat_word;
+      end
+
+      assign entries[slot][half] = content;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_slot <= '0;
+      read_slot <= '0;
+    end else begin
+      if (word_valid && word_odd) begin
+        write_slot <= (write_slot == LAST_SLOT) ? '0 : write_slot + 1'b1;
+      end
+      if (pop) begin
+        read_slot <= (read_slot == LAST_SLOT) ? '0 : read_slot + 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int half = 0; half < 2; half++) begin
+      head_words[2*half +: 2] = entries[read_slot][half][2*CELL_WORD_BITS-1:0];
+      head_velocity_saturated[half] = entries[read_slot][half][2*CELL_WORD_BITS];
+      head_stress_saturated[half] = entries[read_slot][half][2*CELL_WORD_BITS+1];
+    end
+  end
+
+  // READY
+  // Every accepted beat holds a place in the buffer from the handshake on,
+  // and tready, a register, falls while one more beat still fits.
+  logic [COUNT_BITS-1:0] reserved;
+  logic [COUNT_BITS-1:0] reserved_kept;
+  logic [COUNT_BITS-1:0] reserved_next;
+  logic                  space;
+
+  assign reserved_kept = reserved - (pop ? COUNT_BITS'(2) : '0);
+  assign reserved_next = reserved_kept + COUNT_BITS'(take);
+
+  // Both outcomes are ready before the late handshake picks one.
+  assign space = take ? (reserved_kept < FULL - 1'b1) : (reserved_kept < FULL);
+
+  logic dropping_next;
+
+  assign dropping_next = dropping & ~(accept & s_axis_tlast);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reserved <= '0;
+    end else begin
+      reserved <= reserved_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!port_rst_n) begin
+      s_axis_tready <= 1'b0;
+    end else begin
+      s_axis_tready <= ~quiesce & (dropping_next | (run_open_next & space));
+    end
+  end
+
+  // CREDIT
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_credit <= 1'b0;
+    end else begin
+      slot_credit <= take & beat[0];
+    end
+  end
+
+  // ASSERTIONS
+  // A slot must be written in full before the dealer takes it.
+  logic [SLOT_BITS:0] filled;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      filled <= '0;
+    end else begin
+      filled <= filled + (SLOT_BITS + 1)'(word_valid & word_odd) - (SLOT_BITS + 1)'(pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!pop || filled != '0) else $error("slot taken before it was written");
+      assert (!pop || reserved >= COUNT_BITS'(2)) else $error("slot taken from an empty input buffer");
+      assert (reserved <= FULL) else $error("input buffer overrun");
+    end
+  end
+
+endmodule

@@ -1,0 +1,1580 @@
+`timescale 1ns/1ps
+
+module tinamou_stb_tb;
+
+  // SIZES
+  localparam int MAX_BEATS    = 8192;
+  localparam int MAX_WRITES   = 64;
+  localparam int MAX_SWEEPS   = MAX_BEATS / 512;
+  localparam int SWEEP_BEATS  = 512;
+  localparam int SWEEP_CELLS  = 1024;
+  localparam int RESET_CYCLES = 16;       // minimum rst_n length
+  localparam int MAX_ERRORS   = 20;
+  localparam int STALL_LIMIT  = 3000;     // cycles without a stream transfer before a run is called hung
+  localparam int AXIL_LIMIT   = 200;      // clk_ctl cycles for one AXI4-Lite transfer
+
+  // REGISTER MAP
+  localparam logic [11:0] ADDR_ID         = 12'h000;
+  localparam logic [11:0] ADDR_BUILD      = 12'h004;
+  localparam logic [11:0] ADDR_CONTROL    = 12'h008;
+  localparam logic [11:0] ADDR_STATUS     = 12'h00C;
+  localparam logic [11:0] ADDR_TILE_DEPTH = 12'h010;
+  localparam logic [11:0] ADDR_TILE_COUNT = 12'h014;
+  localparam logic [11:0] ADDR_STAGGER    = 12'h018;
+  localparam logic [11:0] ADDR_FIELD_EXP  = 12'h020;
+  localparam logic [11:0] ADDR_SUM_EXP    = 12'h060;
+  localparam logic [11:0] ADDR_COEF_EXP   = 12'h0A0;
+  localparam logic [11:0] ADDR_CYCLES     = 12'h0C0;
+  localparam logic [11:0] ADDR_BEATS_IN   = 12'h0C4;
+  localparam logic [11:0] ADDR_BEATS_OUT  = 12'h0C8;
+
+  localparam logic [31:0] ID_VALUE      = 32'h5354_4231;
+  localparam logic [31:0] CTRL_START    = 32'h1;
+  localparam logic [31:0] CTRL_SOFT     = 32'h2;
+
+  localparam int ST_BUSY          = 0;
+  localparam int ST_RESETTING     = 1;
+  localparam int ST_DONE          = 8;
+  localparam int ST_ABORTED       = 9;
+  localparam int ST_START_IGNORED = 10;
+  localparam int ST_CONFIG_ERROR  = 11;
+  localparam int ST_INPUT_SAT     = 12;
+  localparam int ST_UPDATE_SAT    = 13;
+  localparam int ST_FRAMING       = 14;
+  localparam logic [31:0] STICKY_BITS     = 32'h0000_7F00;
+  localparam logic [31:0] SATURATION_BITS = 32'h0000_3000;
+
+  localparam logic [1:0] RESP_OKAY   = 2'b00;
+  localparam logic [1:0] RESP_SLVERR = 2'b10;
+
+  // DESIGN PORTS
+  logic          clk = 1'b0;
+  logic          rst_n = 1'b0;
+  logic          ctl_phase = 1'b0;
+  logic [1023:0] s_axis_tdata = '0;
+  logic          s_axis_tvalid = 1'b0;
+  logic          s_axis_tlast = 1'b0;
+  wire           s_axis_tready;
+  wire  [1023:0] m_axis_tdata;
+  wire           m_axis_tvalid;
+  wire           m_axis_tlast;
+  logic          m_axis_tready = 1'b0;
+  logic [11:0]   s_axil_awaddr = '0;
+  logic [2:0]    s_axil_awprot = '0;
+  logic          s_axil_awvalid = 1'b0;
+  wire           s_axil_awready;
+  logic [31:0]   s_axil_wdata = '0;
+  logic [3:0]    s_axil_wstrb = '0;
+  logic          s_axil_wvalid = 1'b0;
+  wire           s_axil_wready;
+  wire  [1:0]    s_axil_bresp;
+  wire           s_axil_bvalid;
+  logic          s_axil_bready = 1'b0;
+  logic [11:0]   s_axil_araddr = '0;
+  logic [2:0]    s_axil_arprot = '0;
+  logic          s_axil_arvalid = 1'b0;
+  wire           s_axil_arready;
+  wire  [31:0]   s_axil_rdata;
+  wire  [1:0]    s_axil_rresp;
+  wire           s_axil_rvalid;
+  logic          s_axil_rready = 1'b0;
+  logic          test_mode = 1'b0;
+  logic          scan_en = 1'b0;
+  logic [15:0]   scan_in = '0;
+  wire  [15:0]   scan_out;
+
+  tinamou_stb dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .ctl_phase      (ctl_phase),
+    .s_axis_tdata   (s_axis_tdata),
+    .s_axis_tvalid  (s_axis_tvalid),
+    .s_axis_tlast   (s_axis_tlast),
+    .s_axis_tready  (s_axis_tready),
+    .m_axis_tdata   (m_axis_tdata),
+    .m_axis_tvalid  (m_axis_tvalid),
+    .m_axis_tlast   (m_axis_tlast),
+    .m_axis_tready  (m_axis_tready),
+    .s_axil_awaddr  (s_axil_awaddr),
+    .s_axil_awprot  (s_axil_awprot),
+    .s_axil_awvalid (s_axil_awvalid),
+    .s_axil_awready (s_axil_awready),
+    .s_axil_wdata   (s_axil_wdata),
+    .s_axil_wstrb   (s_axil_wstrb),
+    .s_axil_wvalid  (s_axil_wvalid),
+    .s_axil_wready  (s_axil_wready),
+    .s_axil_bresp   (s_axil_bresp),
+    .s_axil_bvalid  (s_axil_bvalid),
+    .s_axil_bready  (s_axil_bready),
+    .s_axil_araddr  (s_axil_araddr),
+    .s_axil_arprot  (s_axil_arprot),
+    .s_axil_arvalid (s_axil_arvalid),
+    .s_axil_arready (s_axil_arready),
+    .s_axil_rdata   (s_axil_rdata),
+    .s_axil_rresp   (s_axil_rresp),
+    .s_axil_rvalid  (s_axil_rvalid),
+    .s_axil_rready  (s_axil_rready),
+    .test_mode      (test_mode),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // CLOCKS
+  // Every bench input changes on the falling edge of clk, so no input moves
+  // on an edge that the design samples. ctl_phase is 1 over each rising edge
+  // of clk that is also a rising edge of the host's AXI4-Lite clock.
+  real period_ns = 0.709;
+  real high_ns;
+  real low_ns;
+
+  task automatic run_clock();
+    high_ns = $floor(period_ns * 500.0) / 1000.0;
+    low_ns = period_ns - high_ns;
+    forever begin
+      #(low_ns) clk = 1'b1;
+      #(high_ns) clk = 1'b0;
+    end
+  endtask
+
+  always @(negedge clk) ctl_phase <= ~ctl_phase;
+
+  // SAMPLES AT EACH RISING EDGE
+  logic          smp_rst_n = 1'b0;
+  logic          smp_ctl_edge = 1'b0;
+  logic          smp_in_valid = 1'b0;
+  logic          smp_in_ready = 1'b0;
+  logic          smp_out_valid = 1'b0;
+  logic          smp_out_ready = 1'b0;
+  logic          smp_out_last = 1'b0;
+  logic [1023:0] smp_out_data = '0;
+  logic          smp_awvalid = 1'b0;
+  logic          smp_awready = 1'b0;
+  logic          smp_wvalid = 1'b0;
+  logic          smp_wready = 1'b0;
+  logic          smp_bvalid = 1'b0;
+  logic          smp_bready = 1'b0;
+  logic [1:0]    smp_bresp = '0;
+  logic          smp_arvalid = 1'b0;
+  logic          smp_arready = 1'b0;
+  logic          smp_rvalid = 1'b0;
+  logic          smp_rready = 1'b0;
+  logic [31:0]   smp_rdata = '0;
+  logic [1:0]    smp_rresp = '0;
+
+  always @(posedge clk) begin
+    smp_rst_n     <= rst_n;
+    smp_ctl_edge  <= ctl_phase;
+    smp_in_valid  <= s_axis_tvalid;
+    smp_in_ready  <= s_axis_tready;
+    smp_out_valid <= m_axis_tvalid;
+    smp_out_ready <= m_axis_tready;
+    smp_out_last  <= m_axis_tlast;
+    smp_out_data  <= m_axis_tdata;
+    smp_awvalid   <= s_axil_awvalid;
+    smp_awready   <= s_axil_awready;
+    smp_wvalid    <= s_axil_wvalid;
+    smp_wready    <= s_axil_wready;
+    smp_bvalid    <= s_axil_bvalid;
+    smp_bready    <= s_axil_bready;
+    smp_bresp     <= s_axil_bresp;
+    smp_arvalid   <= s_axil_arvalid;
+    smp_arready   <= s_axil_arready;
+    smp_rvalid    <= s_axil_rvalid;
+    smp_rready    <= s_axil_rready;
+    smp_rdata     <= s_axil_rdata;
+    smp_rresp     <= s_axil_rresp;
+  end
+
+  // RUN STATE
+  string  test_name = "smoke";
+  string  case_root = "tests/cases";
+  int     seed = 1;
+  longint cycle = 0;
+  int     errors = 0;
+  int     cases_passed = 0;
+  longint total_in = 0;
+  longint total_out = 0;
+  event   never;
+
+  // REPORTING
+  task automatic finish_bench();
+    $display("SUMMARY test=%s seed=%0d cases=%0d beats_in=%0d beats_out=%0d cycles=%0d errors=%0d",
+             test_name, seed, cases_passed, total_in, total_out, cycle, errors);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL (%0d errors)", errors);
+    $finish;
+    @(never);
+  endtask
+
+  task automatic error(input string message);
+    errors++;
+    $display("ERROR cycle %0d: %s", cycle, message);
+    if (errors >= MAX_ERRORS) begin
+      $display("ERROR too many errors, stopping");
+      finish_bench();
+    end
+  endtask
+
+  task automatic fatal(input string message);
+    errors++;
+    $display("ERROR cycle %0d: %s", cycle, message);
+    finish_bench();
+  endtask
+
+  // RANDOM NUMBERS
+  // Own generator, so a seed gives the same traffic in every simulator and
+  // at gate level, where $urandom is reseeded.
+  logic [31:0] random_state = 32'h1234_5678;
+
+  function automatic logic [31:0] random32();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic int random_below(input int limit);
+    return int'(random32() % limit);
+  endfunction
+
+  function automatic logic [191:0] random192();
+    return {random32(), random32(), random32(), random32(), random32(), random32()};
+  endfunction
+
+  // CASE DATA
+  logic [31:0]  case_meta [0:2];
+  logic [43:0]  case_writes [0:MAX_WRITES-1];
+  logic [835:0] case_in [0:MAX_BEATS-1];
+  logic [579:0] case_out [0:MAX_BEATS-1];
+  logic [31:0]  case_status [0:0];
+  string        case_name = "";
+  int           case_write_count;
+  int           case_in_count;
+  int           case_out_count;
+
+  task automatic load_case(input string name);
+    string path;
+    path = {case_root, "/", name, "/"};
+    case_meta[0] = 'x;
+    $readmemh({path, "meta.hex"}, case_meta);
+    if ($isunknown(case_meta[0]) || $isunknown(case_meta[1]) || $isunknown(case_meta[2]))
+      fatal($sformatf("case %s: meta.hex missing or short under %s", name, path));
+    case_write_count = int'(case_meta[0]);
+    case_in_count = int'(case_meta[1]);
+    case_out_count = int'(case_meta[2]);
+    if (case_write_count > MAX_WRITES || case_in_count > MAX_BEATS || case_out_count > MAX_BEATS)
+      fatal($sformatf("case %s is larger than the bench arrays", name));
+    $readmemh({path, "regs.hex"}, case_writes, 0, case_write_count - 1);
+    $readmemh({path, "in.hex"}, case_in, 0, case_in_count - 1);
+    $readmemh({path, "out.hex"}, case_out, 0, case_out_count - 1);
+    $readmemh({path, "status.hex"}, case_status);
+    if ($isunknown(case_in[case_in_count - 1]) || $isunknown(case_out[case_out_count - 1]) ||
+        $isunknown(case_status[0]) || $isunknown(case_writes[case_write_count - 1]))
+      fatal($sformatf("case %s: a data file is missing or short", name));
+    case_name = name;
+    $display("CASE %s: %0d register writes, %0d input beats, %0d output beats, status 0x%08h",
+             name, case_write_count, case_in_count, case_out_count, case_status[0]);
+  endtask
+
+  // RESET TRACKING
+  bit     reset_seen = 1'b0;      // a reset has acted, so outputs are judged
+  int     low_edges = 0;          // rising edges in a row with rst_n low
+  int     high_edges = 0;         // rising edges since rst_n rose
+  int     ctl_edges_low = 0;      // AXI4-Lite edges with rst_n low
+  int     ctl_edges_high = 0;     // AXI4-Lite edges after the clk domain left reset
+  longint ctl_edge_count = 0;
+
+  // INPUT STREAM STATE
+  bit     in_active = 1'b0;       // offer beats of the loaded case
+  int     in_next = 0;            // case beat on offer or next to offer
+  int     in_limit = 0;           // no beat at or past this index is offered
+  int     in_gap_percent = 0;
+  longint in_taken = 0;           // beats accepted since the last START
+  longint in_last_cycle = 0;
+  int     in_ready_low_run = 0;   // rising edges in a row with s_axis_tready low
+  int     in_ready_longest_low = 0;
+
+  // OUTPUT STREAM STATE
+  typedef enum int {READY_ALWAYS, READY_HOLD, READY_RANDOM} ready_mode_t;
+  ready_mode_t out_ready_mode = READY_ALWAYS;
+  int     out_stall_percent = 0;
+  int     out_stall_burst = 0;
+  bit     out_compare = 1'b1;     // check beats against the case, else count them
+  int     out_next = 0;
+  int     out_expected = 0;       // beats expected from the current run
+  bit     out_closed = 1'b0;      // no case beat may be offered
+  bit     out_sweep_open = 1'b0;  // a beat without tlast was taken last
+  longint out_taken = 0;
+  longint out_last_cycle = 0;
+  longint sweep_first_cycle [0:MAX_SWEEPS-1];
+  longint sweep_last_cycle [0:MAX_SWEEPS-1];
+  int     mismatch_reports = 0;
+
+  // SOFT RESET STATE
+  bit     soft_active = 1'b0;     // a soft reset was written and is not judged yet
+  longint soft_arm_cycle = 0;     // after this, an idle output closes the run
+  bit     abort_seen = 1'b0;
+  int     abort_count = 0;
+
+  // PREVIOUS SAMPLES
+  logic          prev_rst_n = 1'b0;
+  logic          prev_out_valid = 1'b0;
+  logic          prev_out_ready = 1'b0;
+  logic          prev_out_last = 1'b0;
+  logic [1023:0] prev_out_data = '0;
+  logic [40:0]   prev_axil_out = '0;
+  logic [40:0]   ctl_prev_axil_out = '0;
+  logic          ctl_prev_bvalid = 1'b0;
+  logic          ctl_prev_bready = 1'b0;
+  logic          ctl_prev_rvalid = 1'b0;
+  logic          ctl_prev_rready = 1'b0;
+  bit            ctl_prev_judged = 1'b0;
+
+  function automatic logic [40:0] axil_outputs();
+    return {smp_awready, smp_wready, smp_bvalid, smp_bresp, smp_arready, smp_rvalid, smp_rdata, smp_rresp};
+  endfunction
+
+  // AXI4-LITE MASTER STATE
+  typedef enum int {CHANNEL_IDLE, CHANNEL_LAUNCH, CHANNEL_ADDRESS, CHANNEL_RESPONSE} channel_state_t;
+  typedef enum int {ORDER_TOGETHER, ORDER_ADDRESS_FIRST, ORDER_DATA_FIRST} write_order_t;
+
+  channel_state_t write_state = CHANNEL_IDLE;
+  write_order_t   write_order = ORDER_TOGETHER;
+  logic [11:0]    write_addr;
+  logic [31:0]    write_data;
+  logic [3:0]     write_strb;
+  bit             write_addr_taken;
+  bit             write_data_taken;
+  int             write_bready_delay = 0;
+  int             write_wait = 0;
+  bit             write_done = 1'b1;
+  bit             write_abandoned = 1'b0;
+  logic [1:0]     write_resp;
+  longint         write_accept_edge = 0;   // AXI4-Lite edge that took the later of AW and W
+  longint         write_accept_cycle = 0;
+
+  channel_state_t read_state = CHANNEL_IDLE;
+  logic [11:0]    read_addr;
+  int             read_rready_delay = 0;
+  int             read_wait = 0;
+  bit             read_done = 1'b1;
+  bit             read_abandoned = 1'b0;
+  logic [31:0]    read_data;
+  logic [1:0]     read_resp;
+  longint         read_accept_edge = 0;
+  bit             ctl_judged_now = 1'b0;
+
+  // PER-CYCLE CHECKS
+  task automatic observe();
+    logic [40:0] axil_now;
+    bit stream_reset_window;
+    bit stream_judged;
+    bit prev_stream_judged;
+    bit ctl_reset_window;
+    bit ctl_judged;
+
+    if (smp_rst_n !== 1'b1) begin
+      low_edges++;
+      high_edges = 0;
+      ctl_edges_high = 0;
+      if (smp_ctl_edge) ctl_edges_low++;
+    end else begin
+      high_edges++;
+      ctl_edges_low = 0;
+      if (smp_ctl_edge && high_edges > 2) ctl_edges_high++;
+    end
+    if (low_edges >= 4) reset_seen = 1'b1;
+    if (smp_rst_n === 1'b1 && high_edges == 1) low_edges = 0;
+
+    // streams in and after reset
+    stream_reset_window = reset_seen &&
+      ((smp_rst_n !== 1'b1 && low_edges >= 2) || (smp_rst_n === 1'b1 && high_edges <= 2));
+    stream_judged = reset_seen && smp_rst_n === 1'b1 && high_edges > 2;
+    prev_stream_judged = reset_seen && prev_rst_n === 1'b1 && high_edges > 3;
+    if (stream_reset_window) begin
+      if (smp_in_ready !== 1'b0)
+        error($sformatf("s_axis_tready is %b in reset (rst_n %b, edge %0d)", smp_in_ready, smp_rst_n,
+                        smp_rst_n === 1'b1 ? high_edges : low_edges));
+      if (smp_out_valid !== 1'b0)
+        error($sformatf("m_axis_tvalid is %b in reset (rst_n %b, edge %0d)", smp_out_valid, smp_rst_n,
+                        smp_rst_n === 1'b1 ? high_edges : low_edges));
+    end
+    if (stream_judged) begin
+      if ($isunknown(smp_in_ready) || $isunknown(smp_out_valid))
+        error($sformatf("stream handshake unknown: s_axis_tready %b, m_axis_tvalid %b", smp_in_ready, smp_out_valid));
+      if (smp_out_valid === 1'b1 && $isunknown({smp_out_last, smp_out_data}))
+        error("m_axis beat on offer with unknown bits");
+    end
+
+    if (smp_in_ready === 1'b0) begin
+      in_ready_low_run++;
+      if (in_ready_low_run > in_ready_longest_low)
+        in_ready_longest_low = in_ready_low_run;
+    end else begin
+      in_ready_low_run = 0;
+    end
+
+    // output beats stay on offer until taken
+    if (stream_judged && prev_stream_judged && prev_out_valid === 1'b1 && prev_out_ready !== 1'b1) begin
+      if (smp_out_valid !== 1'b1)
+        error("m_axis_tvalid fell without a handshake");
+      else if (smp_out_data !== prev_out_data || smp_out_last !== prev_out_last)
+        error("m_axis beat changed while on offer");
+    end
+
+    // after a soft reset has quietened the output, only the abort beat may follow
+    if (soft_active && cycle >= soft_arm_cycle && smp_out_valid === 1'b0 && !out_closed)
+      out_closed = 1'b1;
+    if (stream_judged && out_closed && smp_out_valid === 1'b1 && smp_out_data[1023] !== 1'b1 &&
+        !(prev_out_valid === 1'b1 && prev_out_ready !== 1'b1))
+      error($sformatf("output beat offered while no run was producing output (run beats taken %0d)", out_next));
+
+    // AXI4-Lite against the host's clock
+    axil_now = axil_outputs();
+    if (smp_ctl_edge) begin
+      ctl_edge_count++;
+      ctl_reset_window = reset_seen &&
+        ((smp_rst_n !== 1'b1 && ctl_edges_low >= 2) || (smp_rst_n === 1'b1 && ctl_edges_high <= 2));
+      ctl_judged = reset_seen && smp_rst_n === 1'b1 && ctl_edges_high > 2;
+      ctl_judged_now = ctl_judged;
+      if (ctl_reset_window && {smp_awready, smp_wready, smp_arready, smp_bvalid, smp_rvalid} !== 5'b0)
+        error($sformatf("AXI4-Lite awready %b wready %b arready %b bvalid %b rvalid %b in reset",
+                        smp_awready, smp_wready, smp_arready, smp_bvalid, smp_rvalid));
+      if (ctl_judged) begin
+        if ($isunknown({smp_awready, smp_wready, smp_arready, smp_bvalid, smp_rvalid}))
+          error("AXI4-Lite handshake output unknown");
+        if (ctl_edges_high > 3 && axil_now !== prev_axil_out)
+          error("AXI4-Lite outputs changed on a clk edge that is not an edge of the host's AXI4-Lite clock");
+        if (ctl_prev_judged && ctl_prev_bvalid === 1'b1 && ctl_prev_bready !== 1'b1 &&
+            (smp_bvalid !== 1'b1 || smp_bresp !== ctl_prev_axil_out[37:36]))
+          error("write response withdrawn or changed before bready");
+        if (ctl_prev_judged && ctl_prev_rvalid === 1'b1 && ctl_prev_rready !== 1'b1 &&
+            (smp_rvalid !== 1'b1 || {smp_rdata, smp_rresp} !== ctl_prev_axil_out[33:0]))
+          error("read data withdrawn or changed before rready");
+      end
+      ctl_prev_judged = ctl_judged;
+      ctl_prev_bvalid = smp_bvalid;
+      ctl_prev_bready = smp_bready;
+      ctl_prev_rvalid = smp_rvalid;
+      ctl_prev_rready = smp_rready;
+      ctl_prev_axil_out = axil_now;
+    end
+
+    prev_rst_n = smp_rst_n;
+    prev_out_valid = smp_out_valid;
+    prev_out_ready = smp_out_ready;
+    prev_out_last = smp_out_last;
+    prev_out_data = smp_out_data;
+    prev_axil_out = axil_now;
+  endtask
+
+  // OUTPUT BEATS
+  function automatic string field_name(input int field);
+    case (field)
+      0: return "vx";
+      1: return "vy";
+      2: return "vz";
+      3: return "sxx";
+      4: return "syy";
+      5: return "szz";
+      6: return "sxy";
+      7: return "sxz";
+      default: return "syz";
+    endcase
+  endfunction
+
+  task automatic report_mismatch(input int index, input logic [1023:0] data, input logic last);
+    logic [579:0] expected;
+    logic [31:0]  got_field;
+    logic [31:0]  expected_field;
+    int sweep;
+    int beat;
+    int slot;
+    int column;
+    int plane;
+    int shown;
+
+    expected = case_out[index];
+    sweep = index / SWEEP_BEATS;
+    beat = index % SWEEP_BEATS;
+    slot = beat / 2;
+    error($sformatf("case %s output beat %0d (sweep %0d, beat %0d of the sweep, row %0d) differs from the model",
+                    case_name, index, sweep, beat, slot / 8));
+    mismatch_reports++;
+    if (mismatch_reports > 8)
+      return;
+    if (last !== expected[576])
+      $display("  tlast %b, expected %b", last, expected[576]);
+    if (data[1023:576] !== '0)
+      $display("  bits 1023:576 not zero: %h", data[1023:576]);
+    shown = 0;
+    for (int half = 0; half < 2; half++) begin
+      column = 4 * (slot % 8) + 2 * (beat % 2) + half;
+      for (int field = 0; field < 9; field++) begin
+        got_field = data[288 * half + 32 * field +: 32];
+        expected_field = expected[288 * half + 32 * field +: 32];
+        plane = field < 3 ? sweep : sweep - 2;
+        if (got_field !== expected_field && shown < 6) begin
+          $display("  x %0d y %0d %s of plane %0d: got %08h expected %08h",
+                   column, slot / 8, field_name(field), plane, got_field, expected_field);
+          shown++;
+        end
+      end
+    end
+  endtask
+
+  task automatic out_beat(input logic [1023:0] data, input logic last);
+    int sweep;
+
+    if (data[1023] === 1'b1) begin
+      abort_count++;
+      if (data[1022:0] !== '0 || last !== 1'b1)
+        error($sformatf("abort beat malformed: tlast %b, other bits %s zero", last,
+                        data[1022:0] === '0 ? "" : "not"));
+      if (!soft_active)
+        error("abort beat without a soft reset");
+      else if (abort_seen)
+        error("second abort beat after one soft reset");
+      else if (!out_sweep_open)
+        error("abort beat although no output sweep was open");
+      abort_seen = 1'b1;
+      out_sweep_open = 1'b0;
+      out_closed = 1'b1;
+      return;
+    end
+
+    out_taken++;
+    total_out++;
+    out_last_cycle = cycle;
+    out_sweep_open = !last;
+    if (!out_compare)
+      return;
+    if (out_next >= out_expected) begin
+      error($sformatf("output beat beyond the %0d that the run gives", out_expected));
+      return;
+    end
+    if (data[575:0] !== case_out[out_next][575:0] || last !== case_out[out_next][576] || data[1023:576] !== '0)
+      report_mismatch(out_next, data, last);
+    sweep = out_next / SWEEP_BEATS;
+    if (out_next % SWEEP_BEATS == 0)
+      sweep_first_cycle[sweep] = cycle;
+    if (out_next % SWEEP_BEATS == SWEEP_BEATS - 1)
+      sweep_last_cycle[sweep] = cycle;
+    out_next++;
+  endtask
+
+  // STREAM DRIVERS
+  task automatic in_offer();
+    if (!in_active || in_next >= in_limit || (in_gap_percent > 0 && random_below(100) < in_gap_percent)) begin
+      s_axis_tlast = random32() % 2 == 1;
+      return;
+    end
+    s_axis_tdata = {random192(), case_in[in_next][831:0]};
+    s_axis_tlast = case_in[in_next][832];
+    s_axis_tvalid = 1'b1;
+  endtask
+
+  task automatic in_step();
+    if (smp_in_valid === 1'b1 && smp_in_ready === 1'b1 && smp_rst_n === 1'b1) begin
+      in_next++;
+      in_taken++;
+      total_in++;
+      in_last_cycle = cycle;
+      s_axis_tvalid = 1'b0;
+    end
+    if (rst_n !== 1'b1) begin
+      s_axis_tvalid = 1'b0;
+      return;
+    end
+    if (!s_axis_tvalid)
+      in_offer();
+  endtask
+
+  task automatic out_step();
+    if (smp_out_valid === 1'b1 && smp_out_ready === 1'b1 && smp_rst_n === 1'b1 && reset_seen)
+      out_beat(smp_out_data, smp_out_last);
+    if (rst_n !== 1'b1) begin
+      m_axis_tready = low_edges >= 1;
+      return;
+    end
+    case (out_ready_mode)
+      READY_ALWAYS: m_axis_tready = 1'b1;
+      READY_HOLD:   m_axis_tready = 1'b0;
+      default: begin
+        if (out_stall_burst > 0) begin
+          out_stall_burst--;
+          m_axis_tready = 1'b0;
+        end else if (random_below(1000) < 4) begin
+          out_stall_burst = 20 + random_below(60);
+          m_axis_tready = 1'b0;
+        end else begin
+          m_axis_tready = random_below(100) >= out_stall_percent;
+        end
+      end
+    endcase
+  endtask
+
+  // AXI4-LITE MASTER
+
+  task automatic write_launch();
+    s_axil_awaddr = write_addr;
+    s_axil_awprot = random32() % 8;
+    s_axil_wdata = write_data;
+    s_axil_wstrb = write_strb;
+    s_axil_awvalid = write_order != ORDER_DATA_FIRST;
+    s_axil_wvalid = write_order != ORDER_ADDRESS_FIRST;
+    s_axil_bready = write_bready_delay == 0;
+    write_state = CHANNEL_ADDRESS;
+    write_wait = 0;
+  endtask
+
+  task automatic read_launch();
+    s_axil_araddr = read_addr;
+    s_axil_arprot = random32() % 8;
+    s_axil_arvalid = 1'b1;
+    s_axil_rready = read_rready_delay == 0;
+    read_state = CHANNEL_ADDRESS;
+    read_wait = 0;
+  endtask
+
+  task automatic axi_step();
+    if (rst_n !== 1'b1)
+      return;
+
+    case (write_state)
+      CHANNEL_LAUNCH: write_launch();
+      CHANNEL_ADDRESS: begin
+        if (smp_bvalid === 1'b1 && ctl_judged_now)
+          error($sformatf("write response to 0x%03h before its address and data were taken", write_addr));
+        if (smp_awvalid === 1'b1 && smp_awready === 1'b1) begin
+          write_addr_taken = 1'b1;
+          s_axil_awvalid = 1'b0;
+        end
+        if (smp_wvalid === 1'b1 && smp_wready === 1'b1) begin
+          write_data_taken = 1'b1;
+          s_axil_wvalid = 1'b0;
+        end
+        if (write_addr_taken && write_data_taken) begin
+          write_state = CHANNEL_RESPONSE;
+          write_accept_edge = ctl_edge_count;
+          write_accept_cycle = cycle;
+          write_wait = 0;
+        end else begin
+          if (write_order == ORDER_ADDRESS_FIRST && write_addr_taken)
+            s_axil_wvalid = 1'b1;
+          if (write_order == ORDER_DATA_FIRST && write_data_taken)
+            s_axil_awvalid = 1'b1;
+          write_wait++;
+          if (write_wait > AXIL_LIMIT)
+            fatal($sformatf("AXI4-Lite write to 0x%03h not taken (awready %b, wready %b)",
+                            write_addr, smp_awready, smp_wready));
+        end
+      end
+      CHANNEL_RESPONSE: begin
+        if (smp_bvalid === 1'b1 && smp_bready === 1'b1) begin
+          write_resp = smp_bresp;
+          write_done = 1'b1;
+          s_axil_bready = 1'b0;
+          write_state = CHANNEL_IDLE;
+        end else begin
+          if (write_bready_delay > 0)
+            write_bready_delay--;
+          if (write_bready_delay == 0)
+            s_axil_bready = 1'b1;
+          write_wait++;
+          if (write_wait > AXIL_LIMIT)
+            fatal($sformatf("AXI4-Lite write to 0x%03h got no response", write_addr));
+        end
+      end
+      default: begin
+        if (smp_bvalid === 1'b1 && ctl_judged_now)
+          error("write response with no write outstanding");
+      end
+    endcase
+
+    case (read_state)
+      CHANNEL_LAUNCH: read_launch();
+      CHANNEL_ADDRESS: begin
+        if (smp_rvalid === 1'b1 && ctl_judged_now)
+          error($sformatf("read data from 0x%03h before its address was taken", read_addr));
+        if (smp_arvalid === 1'b1 && smp_arready === 1'b1) begin
+          s_axil_arvalid = 1'b0;
+          read_state = CHANNEL_RESPONSE;
+          read_accept_edge = ctl_edge_count;
+          read_wait = 0;
+        end else begin
+          read_wait++;
+          if (read_wait > AXIL_LIMIT)
+            fatal($sformatf("AXI4-Lite read of 0x%03h not taken (arready %b)", read_addr, smp_arready));
+        end
+      end
+      CHANNEL_RESPONSE: begin
+        if (smp_rvalid === 1'b1 && smp_rready === 1'b1) begin
+          read_data = smp_rdata;
+          read_resp = smp_rresp;
+          read_done = 1'b1;
+          s_axil_rready = 1'b0;
+          read_state = CHANNEL_IDLE;
+        end else begin
+          if (read_rready_delay > 0)
+            read_rready_delay--;
+          if (read_rready_delay == 0)
+            s_axil_rready = 1'b1;
+          read_wait++;
+          if (read_wait > AXIL_LIMIT)
+            fatal($sformatf("AXI4-Lite read of 0x%03h got no data", read_addr));
+        end
+      end
+      default: begin
+        if (smp_rvalid === 1'b1 && ctl_judged_now)
+          error("read data with no read outstanding");
+      end
+    endcase
+  endtask
+
+  // ONE CLOCK CYCLE
+  // The checks and drivers run in one process, and the test sequence waits
+  // for its event. Verilator inlines tasks, and with this work inside tick()
+  // every call site got its own copy (about 100 MB of C++).
+  event cycle_done;
+
+  always @(negedge clk) begin
+    cycle++;
+    observe();
+    in_step();
+    out_step();
+    if (smp_ctl_edge)
+      axi_step();
+    -> cycle_done;
+  end
+
+  task automatic tick();
+    @(cycle_done);
+  endtask
+
+  task automatic wait_cycles(input int count);
+    repeat (count) tick();
+  endtask
+
+  // A launch made right after the edge of the host's clock drives at once.
+  task automatic write_start(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strb,
+                             input write_order_t order, input int bready_delay);
+    if (write_state != CHANNEL_IDLE)
+      fatal("bench fault: write started while another is outstanding");
+    write_addr = addr;
+    write_data = data;
+    write_strb = strb;
+    write_order = order;
+    write_bready_delay = bready_delay;
+    write_addr_taken = 1'b0;
+    write_data_taken = 1'b0;
+    write_done = 1'b0;
+    write_abandoned = 1'b0;
+    write_state = CHANNEL_LAUNCH;
+    if (smp_ctl_edge && rst_n === 1'b1)
+      write_launch();
+  endtask
+
+  task automatic read_start(input logic [11:0] addr, input int rready_delay);
+    if (read_state != CHANNEL_IDLE)
+      fatal("bench fault: read started while another is outstanding");
+    read_addr = addr;
+    read_rready_delay = rready_delay;
+    read_done = 1'b0;
+    read_abandoned = 1'b0;
+    read_state = CHANNEL_LAUNCH;
+    if (smp_ctl_edge && rst_n === 1'b1)
+      read_launch();
+  endtask
+
+  task automatic axil_write(input logic [11:0] addr, input logic [31:0] data, output logic [1:0] resp,
+                            input logic [3:0] strb = 4'hF, input write_order_t order = ORDER_TOGETHER,
+                            input int bready_delay = 0);
+    write_start(addr, data, strb, order, bready_delay);
+    while (!write_done)
+      tick();
+    resp = write_resp;
+  endtask
+
+  task automatic axil_read(input logic [11:0] addr, output logic [31:0] data, output logic [1:0] resp,
+                           input int rready_delay = 0);
+    read_start(addr, rready_delay);
+    while (!read_done)
+      tick();
+    data = read_data;
+    resp = read_resp;
+  endtask
+
+  task automatic reg_write(input logic [11:0] addr, input logic [31:0] data);
+    logic [1:0] resp;
+    axil_write(addr, data, resp);
+    if (resp !== RESP_OKAY)
+      error($sformatf("write of 0x%08h to 0x%03h answered %b, expected OKAY", data, addr, resp));
+  endtask
+
+  task automatic reg_read(input logic [11:0] addr, output logic [31:0] data);
+    logic [1:0] resp;
+    axil_read(addr, data, resp);
+    if (resp !== RESP_OKAY)
+      error($sformatf("read of 0x%03h answered %b, expected OKAY", addr, resp));
+  endtask
+
+  task automatic reg_expect(input logic [11:0] addr, input logic [31:0] expected, input string what);
+    logic [31:0] data;
+    reg_read(addr, data);
+    if (data !== expected)
+      error($sformatf("%s: 0x%03h reads 0x%08h, expected 0x%08h", what, addr, data, expected));
+  endtask
+
+  // HARD RESET
+  // The host resets its side of every interface together with the engine.
+  task automatic hard_reset(input int length);
+    rst_n = 1'b0;
+    s_axis_tvalid = 1'b0;
+    m_axis_tready = 1'b0;
+    in_active = 1'b0;
+    s_axil_awvalid = 1'b0;
+    s_axil_wvalid = 1'b0;
+    s_axil_bready = 1'b0;
+    s_axil_arvalid = 1'b0;
+    s_axil_rready = 1'b0;
+    if (write_state != CHANNEL_IDLE) begin
+      write_abandoned = 1'b1;
+      write_done = 1'b1;
+      write_state = CHANNEL_IDLE;
+    end
+    if (read_state != CHANNEL_IDLE) begin
+      read_abandoned = 1'b1;
+      read_done = 1'b1;
+      read_state = CHANNEL_IDLE;
+    end
+    in_next = 0;
+    in_taken = 0;
+    out_expected = 0;
+    out_next = 0;
+    out_closed = 1'b1;
+    out_sweep_open = 1'b0;
+    soft_active = 1'b0;
+    abort_seen = 1'b0;
+    repeat (length) tick();
+    rst_n = 1'b1;
+  endtask
+
+  // Reset values of every readable register but the counters of cycles.
+  task automatic check_reset_values(input string what);
+    logic [31:0] data;
+    reg_expect(ADDR_ID, ID_VALUE, what);
+    reg_read(ADDR_BUILD, data);
+    if (data[31:4] !== '0 || data[3:0] < 3 || data[3:0] > 9)
+      error($sformatf("%s: BUILD reads 0x%08h, expected 3 to 9 derivative operators", what, data));
+    reg_expect(ADDR_CONTROL, 32'h0, what);
+    reg_expect(ADDR_STATUS, 32'h0, what);
+    reg_expect(ADDR_TILE_DEPTH, 32'd32, what);
+    reg_expect(ADDR_TILE_COUNT, 32'd1, what);
+    reg_expect(ADDR_STAGGER, 32'h54E, what);
+    for (int field = 0; field < 9; field++) begin
+      reg_expect(ADDR_FIELD_EXP + 12'(4 * field), 32'h0, what);
+      reg_expect(ADDR_SUM_EXP + 12'(4 * field), 32'h0, what);
+    end
+    for (int kind = 0; kind < 3; kind++)
+      reg_expect(ADDR_COEF_EXP + 12'(4 * kind), 32'h0, what);
+    reg_expect(ADDR_BEATS_IN, 32'h0, what);
+    reg_expect(ADDR_BEATS_OUT, 32'h0, what);
+  endtask
+
+  // SOFT RESET
+  // Index just past the next beat with tlast, from the given beat on.
+  function automatic int sweep_end(input int index);
+    int beat;
+    beat = index;
+    while (beat < case_in_count - 1 && case_in[beat][832] !== 1'b1)
+      beat++;
+    return beat + 1;
+  endfunction
+
+  // The host stops opening input sweeps; it finishes the one that it has
+  // started, or whose first beat is on offer, which the engine then drops.
+  task automatic soft_reset_request(input logic [31:0] control);
+    bit open_sweep;
+    open_sweep = s_axis_tvalid || (in_next > 0 && in_taken > 0 && case_in[in_next - 1][832] !== 1'b1);
+    in_limit = open_sweep ? sweep_end(in_next) : in_next;
+    soft_active = 1'b1;
+    abort_seen = 1'b0;
+    soft_arm_cycle = cycle + 64;
+    write_start(ADDR_CONTROL, control, 4'hF, ORDER_TOGETHER, 0);
+  endtask
+
+  task automatic wait_write_taken();
+    while (write_state == CHANNEL_LAUNCH || write_state == CHANNEL_ADDRESS)
+      tick();
+    soft_arm_cycle = write_accept_cycle + 16;
+  endtask
+
+  task automatic wait_write_done(input string what);
+    while (!write_done)
+      tick();
+    if (write_resp !== RESP_OKAY)
+      error($sformatf("%s: write answered %b, expected OKAY", what, write_resp));
+  endtask
+
+  task automatic soft_reset_finish(input bit run_was_busy, input string what);
+    logic [31:0] status;
+    int polls;
+    longint wait_start;
+
+    out_ready_mode = READY_ALWAYS;
+    polls = 0;
+    do begin
+      reg_read(ADDR_STATUS, status);
+      polls++;
+    end while (status[ST_RESETTING] === 1'b1 && polls < 100);
+    if (status[ST_RESETTING] !== 1'b0)
+      fatal($sformatf("%s: STATUS.resetting still set after %0d reads", what, polls));
+
+    // the host finishes the input sweep that it had open
+    in_active = 1'b1;
+    wait_start = cycle;
+    while (in_next < in_limit) begin
+      tick();
+      if (cycle - wait_start > STALL_LIMIT)
+        fatal($sformatf("%s: the engine took input beats only up to %0d of the sweep ending at %0d",
+                        what, in_next, in_limit));
+    end
+    wait_cycles(64);
+    if (out_sweep_open)
+      error($sformatf("%s: no abort beat, although the output sweep was left open", what));
+    out_closed = 1'b1;
+    soft_active = 1'b0;
+
+    reg_read(ADDR_STATUS, status);
+    if (status[ST_BUSY] !== 1'b0 || status[ST_RESETTING] !== 1'b0 || status[ST_ABORTED] !== run_was_busy ||
+        status[ST_DONE] !== 1'b0)
+      error($sformatf("%s: STATUS 0x%08h after the soft reset, expected busy 0, resetting 0, done 0, aborted %0d",
+                      what, status, run_was_busy));
+  endtask
+
+  // CASE RUNS
+  longint start_cycle = 0;
+  int     deriv_ops = 9;
+
+  task automatic configure_case();
+    for (int index = 0; index < case_write_count; index++)
+      reg_write(case_writes[index][43:32], case_writes[index][31:0]);
+  endtask
+
+  task automatic start_case(input bit keep_offer = 1'b0, input bit hold_input = 1'b0);
+    reg_write(ADDR_STATUS, STICKY_BITS);
+    out_compare = 1'b1;
+    out_next = 0;
+    out_expected = case_out_count;
+    out_closed = 1'b0;
+    out_sweep_open = 1'b0;
+    abort_seen = 1'b0;
+    mismatch_reports = 0;
+    in_taken = 0;
+    out_taken = 0;
+    for (int sweep = 0; sweep < MAX_SWEEPS; sweep++) begin
+      sweep_first_cycle[sweep] = -1;
+      sweep_last_cycle[sweep] = -1;
+    end
+    if (!keep_offer)
+      in_next = 0;
+    in_limit = case_in_count;
+    reg_write(ADDR_CONTROL, CTRL_START);
+    start_cycle = write_accept_cycle;
+    in_active = !hold_input;
+  endtask
+
+  function automatic int traffic_percent();
+    case (random_below(6))
+      0, 1:    return 0;
+      2:       return 15;
+      3:       return 40;
+      4:       return 70;
+      default: return 95;
+    endcase
+  endfunction
+
+  task automatic wait_progress(input int in_target, input int out_target, input string what,
+                               input bit vary_traffic = 1'b0);
+    longint last_progress;
+    longint seen_in;
+    longint seen_out;
+    last_progress = cycle;
+    seen_in = in_taken;
+    seen_out = out_taken;
+    while (in_next < in_target || out_next < out_target) begin
+      if (vary_traffic && cycle % 256 == 0) begin
+        in_gap_percent = traffic_percent();
+        out_stall_percent = traffic_percent();
+      end
+      tick();
+      if (in_taken != seen_in || out_taken != seen_out) begin
+        last_progress = cycle;
+        seen_in = in_taken;
+        seen_out = out_taken;
+      end else if (cycle - last_progress > STALL_LIMIT) begin
+        fatal($sformatf("%s: case %s hung at input beat %0d of %0d and output beat %0d of %0d (s_axis_tready %b, m_axis_tvalid %b)",
+                        what, case_name, in_next, in_target, out_next, out_target, smp_in_ready, smp_out_valid));
+      end
+    end
+  endtask
+
+  task automatic finish_case(input logic [31:0] extra_status, input bit check_counters, input int errors_before);
+    logic [31:0] status;
+    logic [31:0] expected;
+    int polls;
+
+    polls = 0;
+    do begin
+      reg_read(ADDR_STATUS, status);
+      polls++;
+    end while ((status[ST_BUSY] !== 1'b0 || status[ST_DONE] !== 1'b1) && polls < 64);
+    expected = (32'h1 << ST_DONE) | (case_status[0] & SATURATION_BITS) | extra_status;
+    if (status !== expected)
+      error($sformatf("case %s: STATUS 0x%08h at the end, expected 0x%08h", case_name, status, expected));
+    if (check_counters) begin
+      reg_expect(ADDR_BEATS_IN, case_in_count, {"case ", case_name, " BEATS_IN"});
+      reg_expect(ADDR_BEATS_OUT, case_out_count, {"case ", case_name, " BEATS_OUT"});
+    end
+    wait_cycles(24);
+    if (errors == errors_before)
+      cases_passed++;
+    $display("CASE %s %s: %0d beats in, %0d beats out, %0d cycles from START to the last output beat",
+             case_name, errors == errors_before ? "passed" : "FAILED", in_taken, out_next,
+             out_last_cycle - start_cycle);
+  endtask
+
+  task automatic run_case(input string name);
+    int errors_before;
+    errors_before = errors;
+    load_case(name);
+    configure_case();
+    start_case();
+    wait_progress(case_in_count, case_out_count, name);
+    finish_case(32'h0, 1'b1, errors_before);
+  endtask
+
+  // WORKLOAD
+  // Output sweeps 1 to T * D - 1 run while input streams at full rate, so
+  // they leave out the fill before sweep 0 and the two drain sweeps at the end.
+  task automatic test_workload();
+    int planes;
+    int counted;
+    longint span;
+    longint total;
+    longint bound;
+    real updates_per_cycle;
+    real model_rate;
+
+    run_case("workload");
+    planes = case_out_count / SWEEP_BEATS - 2;
+    counted = planes - 1;
+    if (counted < 2 || sweep_first_cycle[1] < 0 || sweep_last_cycle[planes - 1] < 0) begin
+      error("workload: too few whole output sweeps to measure");
+      return;
+    end
+    span = sweep_last_cycle[planes - 1] - sweep_first_cycle[1] + 1;
+    updates_per_cycle = real'(counted * SWEEP_CELLS) / real'(span);
+    total = out_last_cycle - start_cycle;
+    model_rate = 2.0 * deriv_ops / 9.0;
+    bound = longint'((planes + 4) * SWEEP_BEATS * 9.0 / deriv_ops) + 512;
+    $display("FIGURE updates_per_cycle %0.6f", updates_per_cycle);
+    $display("FIGURE deriv_ops %0d", deriv_ops);
+    $display("FIGURE cycles %0d", total);
+    $display("WORKLOAD %0d output sweeps in %0d cycles, model rate %0.6f, %0d cycles from START to the last beat (bound %0d)",
+             counted, span, model_rate, total, bound);
+    if (updates_per_cycle < 0.99 * model_rate)
+      error($sformatf("workload: %0.4f updates per cycle, the model gives %0.4f", updates_per_cycle, model_rate));
+    if (total > bound)
+      error($sformatf("workload: %0d cycles from START to the last beat, more than %0d", total, bound));
+  endtask
+
+  // BACKPRESSURE
+  task automatic test_backpressure();
+    int errors_before;
+    errors_before = errors;
+    load_case("deep");
+    configure_case();
+    out_ready_mode = READY_RANDOM;
+    start_case();
+    wait_progress(case_in_count, case_out_count, "backpressure", 1'b1);
+    in_gap_percent = 0;
+    out_ready_mode = READY_ALWAYS;
+    finish_case(32'h0, 1'b1, errors_before);
+  endtask
+
+  // HARD RESET IN TRAFFIC
+  task automatic test_hard_reset();
+    int errors_before;
+    logic [31:0] data;
+
+    errors_before = errors;
+    load_case("smoke");
+    configure_case();
+    start_case();
+    wait_progress(0, 700, "hard_reset traffic");
+    while (!smp_ctl_edge)
+      tick();
+    $display("RESET rst_n falls with s_axis_tvalid %b, m_axis_tvalid %b, input beat %0d, output beat %0d",
+             s_axis_tvalid, smp_out_valid, in_next, out_next);
+    hard_reset(RESET_CYCLES);
+
+    // first cycle after the reset: a stream beat, a write and a read
+    in_next = 0;
+    in_taken = 0;
+    in_limit = case_in_count;
+    in_active = 1'b1;
+    in_offer();
+    write_start(case_writes[0][43:32], case_writes[0][31:0], 4'hF, ORDER_TOGETHER, 0);
+    read_start(ADDR_ID, 0);
+    while (!write_done || !read_done)
+      tick();
+    if (write_resp !== RESP_OKAY)
+      error($sformatf("first write after rst_n answered %b", write_resp));
+    if (read_resp !== RESP_OKAY || read_data !== ID_VALUE)
+      error($sformatf("first read after rst_n gave 0x%08h, response %b", read_data, read_resp));
+    reg_expect(ADDR_STATUS, 32'h0, "STATUS after rst_n");
+    reg_expect(ADDR_TILE_COUNT, 32'd1, "TILE_COUNT after rst_n");
+    reg_expect(ADDR_STAGGER, 32'h54E, "STAGGER after rst_n");
+    reg_expect(ADDR_BEATS_OUT, 32'h0, "BEATS_OUT after rst_n");
+
+    // the beat stays on offer while the run is configured and started
+    configure_case();
+    start_case(1'b1);
+    wait_progress(case_in_count, case_out_count, "hard_reset");
+    finish_case(32'h0, 1'b0, errors_before);
+  endtask
+
+  // SOFT RESET IN TRAFFIC
+  task automatic test_soft_reset();
+    int errors_before;
+    int release_delays [4] = '{0, 2, 5, 40};
+    int offer_delays [4] = '{0, 1, 3, 6};
+    logic [31:0] status;
+    longint wait_start;
+    string what;
+
+    errors_before = errors;
+    load_case("smoke");
+    configure_case();
+
+    // stalled output beat, released at several points of the sequence
+    foreach (release_delays[position]) begin
+      what = $sformatf("soft reset, output released %0d cycles after the write", release_delays[position]);
+      start_case();
+      wait_progress(0, 40 + 77 * position, what);
+      out_ready_mode = READY_HOLD;
+      wait_start = cycle;
+      while (smp_out_valid !== 1'b1) begin
+        tick();
+        if (cycle - wait_start > STALL_LIMIT)
+          fatal({what, ": no output beat on offer"});
+      end
+      wait_cycles(4);
+      soft_reset_request(CTRL_SOFT);
+      wait_write_taken();
+      wait_cycles(release_delays[position]);
+      if (release_delays[position] >= 20) begin
+        reg_read(ADDR_STATUS, status);
+        if (status[ST_RESETTING] !== 1'b1)
+          error($sformatf("%s: STATUS 0x%08h while an output beat is held, expected resetting", what, status));
+      end
+      out_ready_mode = READY_ALWAYS;
+      wait_write_done(what);
+      soft_reset_finish(1'b1, what);
+    end
+
+    // input beat offered at several points around the write
+    foreach (offer_delays[position]) begin
+      what = $sformatf("soft reset, input beat offered %0d cycles after the write starts", offer_delays[position]);
+      start_case();
+      wait_progress(100 + 37 * position, 0, what);
+      in_limit = in_next + (s_axis_tvalid ? 1 : 0);
+      wait_progress(in_limit, 0, what);
+      in_active = 1'b0;
+      soft_reset_request(CTRL_SOFT);
+      in_ready_longest_low = 0;
+      in_ready_low_run = 0;
+      wait_cycles(offer_delays[position]);
+      in_active = 1'b1;
+      if (!s_axis_tvalid)
+        in_offer();
+      wait_write_done(what);
+      soft_reset_finish(1'b1, what);
+      if (in_ready_longest_low < RESET_CYCLES)
+        error($sformatf("%s: s_axis_tready was low for at most %0d cycles in a row, less than the reset",
+                        what, in_ready_longest_low));
+    end
+
+    // registers survive, and the next run is whole
+    foreach (case_writes[index])
+      if (index < case_write_count)
+        reg_expect(case_writes[index][43:32], case_writes[index][31:0], "register after soft resets");
+    start_case();
+    wait_progress(case_in_count, case_out_count, "soft_reset final case");
+    finish_case(32'h0, 1'b1, errors_before);
+  endtask
+
+  // REGISTERS
+  localparam int RW_COUNT = 24;
+
+  function automatic logic [11:0] rw_address(input int index);
+    if (index == 0)
+      return ADDR_TILE_DEPTH;
+    if (index == 1)
+      return ADDR_TILE_COUNT;
+    if (index == 2)
+      return ADDR_STAGGER;
+    if (index < 12)
+      return ADDR_FIELD_EXP + 12'(4 * (index - 3));
+    if (index < 21)
+      return ADDR_SUM_EXP + 12'(4 * (index - 12));
+    return ADDR_COEF_EXP + 12'(4 * (index - 21));
+  endfunction
+
+  function automatic logic [31:0] rw_mask(input int index);
+    if (index < 2)
+      return 32'h3FF;
+    if (index == 2)
+      return 32'hFFF;
+    return 32'hFF;
+  endfunction
+
+  logic [43:0] next_writes [0:MAX_WRITES-1];
+  logic [31:0] next_meta [0:2];
+
+  task automatic expect_error_response(input logic [11:0] addr, input bit is_write, input string what);
+    logic [31:0] data;
+    logic [1:0] resp;
+    if (is_write) begin
+      axil_write(addr, 32'hFFFF_FFFF, resp);
+      if (resp !== RESP_SLVERR)
+        error($sformatf("%s: write to 0x%03h answered %b, expected SLVERR", what, addr, resp));
+    end else begin
+      axil_read(addr, data, resp);
+      if (resp !== RESP_SLVERR || data !== 32'h0)
+        error($sformatf("%s: read of 0x%03h gave 0x%08h with %b, expected 0 with SLVERR", what, addr, data, resp));
+    end
+  endtask
+
+  task automatic expect_status(input logic [31:0] expected, input string what);
+    reg_expect(ADDR_STATUS, expected, what);
+  endtask
+
+  // A read and a write of one register, offered in the same cycle.
+  task automatic read_with_write(input logic [11:0] addr, input logic [31:0] value, input logic [31:0] old_value,
+                                 input logic [31:0] new_value);
+    write_start(addr, value, 4'hF, ORDER_TOGETHER, 0);
+    read_start(addr, 0);
+    while (!write_done || !read_done)
+      tick();
+    if (write_resp !== RESP_OKAY || read_resp !== RESP_OKAY)
+      error($sformatf("read with write at 0x%03h answered %b and %b", addr, write_resp, read_resp));
+    if (read_accept_edge <= write_accept_edge && read_data !== old_value)
+      error($sformatf("read of 0x%03h taken with its write gave 0x%08h, expected the old value 0x%08h",
+                      addr, read_data, old_value));
+    if (read_accept_edge > write_accept_edge && read_data !== old_value && read_data !== new_value)
+      error($sformatf("read of 0x%03h after its write gave 0x%08h", addr, read_data));
+    reg_expect(addr, new_value, "after read with write");
+  endtask
+
+  task automatic wait_not_resetting(input string what);
+    logic [31:0] status;
+    int polls;
+    polls = 0;
+    do begin
+      reg_read(ADDR_STATUS, status);
+      polls++;
+    end while (status[ST_RESETTING] === 1'b1 && polls < 100);
+    if (status[ST_RESETTING] !== 1'b0)
+      fatal({what, ": STATUS.resetting does not clear"});
+  endtask
+
+  task automatic test_registers();
+    int errors_before;
+    logic [31:0] patterns [RW_COUNT];
+    logic [31:0] data;
+    logic [31:0] first;
+    logic [1:0]  resp;
+    longint first_edge;
+    longint delta;
+    logic [11:0] unmapped [10] = '{12'h01C, 12'h044, 12'h05C, 12'h084, 12'h09C, 12'h0AC, 12'h0BC, 12'h0CC, 12'h100, 12'hFFC};
+    logic [11:0] unaligned [4] = '{12'h001, 12'h012, 12'h023, 12'h0C5};
+    logic [11:0] read_only [5] = '{ADDR_ID, ADDR_BUILD, ADDR_CYCLES, ADDR_BEATS_IN, ADDR_BEATS_OUT};
+    int          strobe_registers [4] = '{0, 2, 11, 23};
+
+    errors_before = errors;
+    check_reset_values("after rst_n");
+
+    // every read-write register holds its own bits
+    for (int index = 0; index < RW_COUNT; index++) begin
+      reg_write(rw_address(index), 32'hFFFF_FFFF);
+      reg_expect(rw_address(index), rw_mask(index), "all ones");
+    end
+    for (int index = 0; index < RW_COUNT; index++) begin
+      patterns[index] = random32();
+      reg_write(rw_address(index), patterns[index]);
+    end
+    for (int index = 0; index < RW_COUNT; index++)
+      reg_expect(rw_address(index), patterns[index] & rw_mask(index), "distinct values");
+
+    // byte strobes
+    foreach (strobe_registers[index]) begin
+      int rw_index;
+      rw_index = strobe_registers[index];
+      reg_write(rw_address(rw_index), 32'h0);
+      axil_write(rw_address(rw_index), 32'hFFFF_FFFF, resp, 4'h0);
+      reg_expect(rw_address(rw_index), 32'h0, "no strobe");
+      for (int lane = 0; lane < 4; lane++) begin
+        axil_write(rw_address(rw_index), 32'hFFFF_FFFF, resp, 4'(1 << lane));
+        if (resp !== RESP_OKAY)
+          error("strobed write not OKAY");
+        reg_expect(rw_address(rw_index), rw_mask(rw_index) & ((64'h1 << (8 * (lane + 1))) - 1), "byte strobes");
+      end
+    end
+
+    // write orders and held responses
+    axil_write(ADDR_STAGGER, 32'h0A5, resp, 4'hF, ORDER_ADDRESS_FIRST);
+    reg_expect(ADDR_STAGGER, 32'h0A5, "address before data");
+    axil_write(ADDR_STAGGER, 32'h35A, resp, 4'hF, ORDER_DATA_FIRST);
+    reg_expect(ADDR_STAGGER, 32'h35A, "data before address");
+    axil_write(ADDR_STAGGER, 32'h6C3, resp, 4'hF, ORDER_TOGETHER, 3);
+    axil_read(ADDR_STAGGER, data, resp, 3);
+    if (data !== 32'h6C3 || resp !== RESP_OKAY)
+      error($sformatf("held responses: STAGGER reads 0x%08h with %b", data, resp));
+
+    // unmapped, unaligned and read-only addresses
+    foreach (unmapped[index]) begin
+      expect_error_response(unmapped[index], 1'b0, "unmapped");
+      expect_error_response(unmapped[index], 1'b1, "unmapped");
+    end
+    foreach (unaligned[index]) begin
+      expect_error_response(unaligned[index], 1'b0, "unaligned");
+      expect_error_response(unaligned[index], 1'b1, "unaligned");
+    end
+    foreach (read_only[index])
+      expect_error_response(read_only[index], 1'b1, "read-only");
+    reg_expect(ADDR_ID, ID_VALUE, "ID after writes");
+    reg_expect(ADDR_BEATS_IN, 32'h0, "BEATS_IN after writes");
+    reg_expect(ADDR_BEATS_OUT, 32'h0, "BEATS_OUT after writes");
+    reg_expect(ADDR_TILE_DEPTH, 32'h3FF, "TILE_DEPTH after the unaligned write");
+    for (int index = 0; index < RW_COUNT; index++)
+      if (!(index inside {0, 2, 11, 23}))
+        reg_expect(rw_address(index), patterns[index] & rw_mask(index), "after error responses");
+
+    // a read and a write of one register together
+    read_with_write(ADDR_TILE_DEPTH, 32'h1C5, 32'h3FF, 32'h1C5);
+    read_with_write(ADDR_SUM_EXP + 12'd16, 32'h81, patterns[16] & 32'hFF, 32'h81);
+
+    // START refused for configuration out of range
+    reg_write(ADDR_TILE_DEPTH, 32'd3);
+    reg_write(ADDR_TILE_COUNT, 32'd1);
+    reg_write(ADDR_CONTROL, CTRL_START);
+    expect_status(32'h1 << ST_CONFIG_ERROR, "START with TILE_DEPTH 3");
+    reg_write(ADDR_STATUS, 32'h0);
+    expect_status(32'h1 << ST_CONFIG_ERROR, "STATUS after writing 0");
+    read_with_write(ADDR_STATUS, 32'h1 << ST_CONFIG_ERROR, 32'h1 << ST_CONFIG_ERROR, 32'h0);
+    reg_write(ADDR_TILE_DEPTH, 32'd4);
+    reg_write(ADDR_TILE_COUNT, 32'd0);
+    reg_write(ADDR_CONTROL, CTRL_START);
+    expect_status(32'h1 << ST_CONFIG_ERROR, "START with TILE_COUNT 0");
+    reg_write(ADDR_STATUS, STICKY_BITS & ~(32'h1 << ST_CONFIG_ERROR));
+    expect_status(32'h1 << ST_CONFIG_ERROR, "W1C of the other sticky bits");
+    reg_write(ADDR_STATUS, 32'hFFFF_FFFF);
+    expect_status(32'h0, "W1C of every bit");
+
+    // soft reset while idle, START while resetting, START with SOFT_RESET
+    soft_active = 1'b1;
+    reg_write(ADDR_CONTROL, CTRL_SOFT);
+    reg_write(ADDR_CONTROL, CTRL_START);
+    wait_not_resetting("START while resetting");
+    expect_status(32'h1 << ST_START_IGNORED, "START while resetting");
+    reg_write(ADDR_STATUS, STICKY_BITS);
+    reg_write(ADDR_CONTROL, CTRL_START | CTRL_SOFT);
+    wait_not_resetting("START with SOFT_RESET");
+    expect_status(32'h1 << ST_START_IGNORED, "START with SOFT_RESET");
+    soft_active = 1'b0;
+    reg_expect(ADDR_CONTROL, 32'h0, "CONTROL");
+    reg_expect(ADDR_BEATS_IN, 32'h0, "BEATS_IN after idle soft resets");
+
+    // a run: counters, START while busy, configuration written while busy
+    $readmemh({case_root, "/exponents/meta.hex"}, next_meta);
+    $readmemh({case_root, "/exponents/regs.hex"}, next_writes, 0, int'(next_meta[0]) - 1);
+    load_case("smoke");
+    configure_case();
+    start_case(1'b0, 1'b1);
+    reg_expect(ADDR_BEATS_IN, 32'h0, "BEATS_IN after START");
+    reg_expect(ADDR_BEATS_OUT, 32'h0, "BEATS_OUT after START");
+    reg_read(ADDR_STATUS, data);
+    if (data !== 32'h1)
+      error($sformatf("STATUS 0x%08h in a run, expected busy alone", data));
+    in_active = 1'b1;
+    wait_progress(600, 0, "registers run");
+    reg_write(ADDR_CONTROL, CTRL_START);
+    expect_status((32'h1 << ST_START_IGNORED) | 32'h1, "START while busy");
+    reg_read(ADDR_CYCLES, first);
+    first_edge = read_accept_edge;
+    wait_cycles(40);
+    reg_read(ADDR_CYCLES, data);
+    delta = 2 * (read_accept_edge - first_edge);
+    if (longint'(data - first) < delta - 4 || longint'(data - first) > delta + 4)
+      error($sformatf("CYCLES advanced by %0d over %0d clk cycles", data - first, delta));
+    for (int index = 0; index < int'(next_meta[0]); index++)
+      reg_write(next_writes[index][43:32], next_writes[index][31:0]);
+    reg_expect(next_writes[5][43:32], next_writes[5][31:0], "configuration written while busy");
+    reg_expect(ADDR_CONTROL, 32'h0, "CONTROL in a run");
+    wait_progress(case_in_count, case_out_count, "registers run");
+    finish_case(32'h1 << ST_START_IGNORED, 1'b1, errors_before);
+
+    // that configuration drives the next run
+    errors_before = errors;
+    load_case("exponents");
+    start_case();
+    wait_progress(case_in_count, case_out_count, "exponents after a configuration written while busy");
+    finish_case(32'h0, 1'b1, errors_before);
+  endtask
+
+  // RANDOM RESETS
+  task automatic test_reset_random();
+    string kind_names [3] = '{"rst_n", "soft reset", "soft reset and rst_n"};
+    int kind;
+    int offset;
+    bit traffic;
+    int probe;
+    logic [31:0] probe_value;
+    logic [31:0] data;
+    string what;
+
+    load_case("smoke");
+    for (int iteration = 0; iteration < 12; iteration++) begin
+      kind = iteration % 3;
+      offset = random_below(8);
+      traffic = random_below(3) != 0;
+      what = $sformatf("reset_random %0d (%s, %s, offset %0d)", iteration, kind_names[kind],
+                       traffic ? "in a run" : "while idle", offset);
+      $display("RESET %s", what);
+
+      // random register state
+      probe = 3 + random_below(21);
+      probe_value = random32() & 32'hFF;
+      configure_case();
+      reg_write(rw_address(probe), probe_value);
+      reg_write(ADDR_STAGGER, random32() & 32'hFFF);
+
+      // random handshake state
+      if (traffic) begin
+        start_case();
+        out_compare = 1'b0;
+        in_gap_percent = traffic_percent();
+        out_ready_mode = READY_RANDOM;
+        out_stall_percent = traffic_percent();
+        wait_cycles(40 + random_below(1400));
+      end
+      if (random_below(2) == 1)
+        tick();
+
+      case (kind)
+        0: begin
+          if (random_below(2) == 1)
+            write_start(rw_address(random_below(RW_COUNT)), random32(), 4'hF, write_order_t'(random_below(3)), 0);
+          else
+            read_start(ADDR_STATUS, 0);
+          wait_cycles(offset);
+          hard_reset(RESET_CYCLES);
+          read_start(rw_address(probe), 0);
+          while (!read_done)
+            tick();
+          if (read_resp !== RESP_OKAY || read_data !== 32'h0)
+            error($sformatf("%s: first read after rst_n gave 0x%08h with %b", what, read_data, read_resp));
+          check_reset_values(what);
+        end
+        1: begin
+          soft_reset_request(CTRL_SOFT);
+          wait_cycles(offset);
+          read_start(ADDR_STATUS, 0);
+          while (!read_done || !write_done)
+            tick();
+          if (read_resp !== RESP_OKAY || write_resp !== RESP_OKAY)
+            error($sformatf("%s: transfer during the soft reset answered %b and %b", what, write_resp, read_resp));
+          soft_reset_finish(traffic, what);
+          reg_expect(rw_address(probe), probe_value, {what, ": register kept"});
+          reg_write(ADDR_STATUS, STICKY_BITS);
+        end
+        default: begin
+          soft_reset_request(CTRL_SOFT);
+          wait_write_taken();
+          wait_cycles(offset * 3);
+          hard_reset(RESET_CYCLES);
+          reg_read(rw_address(probe), data);
+          if (data !== 32'h0)
+            error($sformatf("%s: register 0x%03h reads 0x%08h after rst_n", what, rw_address(probe), data));
+          check_reset_values(what);
+        end
+      endcase
+      in_gap_percent = 0;
+      out_ready_mode = READY_ALWAYS;
+    end
+
+    // a whole case after the resets
+    run_case("smoke");
+  endtask
+
+  // MAIN
+  initial begin
+    logic [31:0] build;
+    real limit_ns;
+
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("cases=%s", case_root));
+    random_state = 32'h9E37_79B9 ^ (32'(seed) * 32'h0001_0003);
+    if (random_state == 0)
+      random_state = 32'h1;
+    $display("TEST %s seed %0d clk %0.3f ns cases %s", test_name, seed, period_ns, case_root);
+
+    fork
+      run_clock();
+    join_none
+    limit_ns = period_ns * 400000.0;
+    fork
+      begin
+        #(limit_ns);
+        $display("ERROR watchdog: the run did not end within 400000 clk cycles");
+        errors++;
+        finish_bench();
+      end
+    join_none
+
+    // power-up reset at its minimum length
+    hard_reset(RESET_CYCLES);
+    reg_read(ADDR_BUILD, build);
+    deriv_ops = build[3:0] >= 3 && build[3:0] <= 9 ? int'(build[3:0]) : 9;
+
+    case (test_name)
+      "smoke":        run_case("smoke");
+      "exponents":    run_case("exponents");
+      "materials":    run_case("materials");
+      "saturation":   run_case("saturation");
+      "stagger": begin
+        run_case("stagger_forward");
+        run_case("stagger_backward");
+        run_case("stagger_mixed");
+      end
+      "workload":     test_workload();
+      "deep":         run_case("deep");
+      "backpressure": test_backpressure();
+      "hard_reset":   test_hard_reset();
+      "soft_reset":   test_soft_reset();
+      "registers":    test_registers();
+      "reset_random": test_reset_random();
+      default:        fatal({"unknown test ", test_name});
+    endcase
+    finish_bench();
+  end
+
+endmodule

@@ -1,0 +1,19 @@
+// Behavioural model of the kit's clock-gating cell for the unit benches.
+module ICGx1_ASAP7_75t_L (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+
+  logic open;
+
+  always_latch begin
+    if (!CLK) begin
+      open = ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & open;
+
+endmodule
