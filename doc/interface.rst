@@ -457,7 +457,7 @@ register stages, so every unit sees them in the same cycle.
    * - ``seq_slots_ready``
      - out
      - 1
-     - a whole slot of input (two beats) is buffered beyond those already committed
+     - one-cycle credit for each slot of input (two beats) taken into the input buffer
    * - ``seq_room``
      - out
      - 1
@@ -489,7 +489,9 @@ register, window, delay line and counter holds, and no SRAM is accessed.
 each slot; it toggles in every cycle in which ``seq_run`` is 1. ``seq_issue``
 is 1 for a slot that starts a new column; with nine derivative operators it
 equals ``seq_run``, and with fewer it is 1 in ``DERIV_OPS`` of every nine
-slot times. ``seq_start`` is 1 during the first issued slot of a run. Units
+slot times. ``seq_start`` is 1 for one cycle with ``seq_run`` low when a run
+starts, which opens the stream unit's input for the run, and again during the
+first issued slot of the run. Units
 count issued slots from ``seq_start`` and derive sweep, row and column group
 from the count: slot ``n`` is sweep ``n div 256 - 2``, row ``(n mod 256) div 8``
 and group ``n mod 8``.

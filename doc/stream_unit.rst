@@ -18,10 +18,12 @@ Input path
 A beat is accepted when ``s_axis_tvalid`` and the registered ``s_axis_tready``
 are both high. The 832 used bits land in the input register, the reserved bits
 are dropped. Eighteen converters (two cells of nine fields) turn the FP32
-fields into samples in two further register stages, while the coefficients
-travel beside them in a two-register delay. The cell words are written into
-the slot buffer straight from the second converter stage, so a beat reaches
-the buffer three cycles after its handshake.
+fields into samples in three further register stages, while the coefficients
+travel beside them in a three-register delay. The first stage compares the
+exponent with static limits derived from the field exponent, the second
+shifts and rounds, and the third negates and saturates. The cell words are
+written into the slot buffer from the last converter stage, so a beat reaches
+the buffer four cycles after its handshake.
 
 The slot buffer holds four slots of two beats. Beat ``2i`` of a sweep fills
 the half for banks 0 and 1, beat ``2i + 1`` the half for banks 2 and 3, and
@@ -120,7 +122,8 @@ when the command register holds a V cycle.
 The credit is given at the handshake, not when the slot reaches the buffer.
 The earliest use of a credit is the cell-word load at the end of step 5, five
 cycles after the handshake of the second beat. The slot is written into the
-buffer three cycles after that handshake, two cycles ahead of its use.
+buffer four cycles after that handshake, so it is there in the cycle of its
+use. An assertion checks that no slot is taken before it is written.
 
 Input buffer size
 ~~~~~~~~~~~~~~~~~
@@ -290,8 +293,25 @@ on all of them.
   full rate, and a soft reset in the middle of a run followed by the abort beat,
   the dropped sweep and the run again. Every cell word and every output beat is
   compared, and so are ``sts_input_saturated``, ``sts_framing_error`` and the
-  stream handshakes during reset.
+  stream handshakes during reset. A second soft reset falls at the end of an
+  input sweep while the first beat of the next sweep is on offer, so that the
+  whole next sweep is dropped.
+
+Both testbenches also run in Verilator.
 
 The full-rate run gives 6144 output beats in 6144 cycles with nine operators.
 With ``DERIV_OPS`` of 8, 6 and 3 the same run takes 6912, 9216 and 18,428
 cycles, which is ``9 / DERIV_OPS`` times the beat count.
+
+Synthesis
+---------
+
+At the slow corner with the project's synthesis script the stream unit has
+about 42,000 cells, of which about 16,900 are flip-flops, against an estimate of
+38,000. The 36 converters and the 9,000 bits of the two buffers make up most
+of it. At the script's default effort the worst path misses the 709 ps
+period by 28 ps, and with high effort it meets it with 3 ps to spare (41,200
+cells). The worst paths run through the converter stages and start at
+single-drive flip-flops with a fanout of 20 to 40, which the layout is
+expected to buffer. These figures come from synthesis alone and are not yet
+confirmed by placement and routing.

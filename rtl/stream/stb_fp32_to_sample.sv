@@ -1,13 +1,14 @@
-// FP32 to 20-bit sample, round half to even and saturate, in three stages.
+// FP32 to 20-bit sample, round half to even and saturate, in three register stages.
 module stb_fp32_to_sample (
-  input  logic        clk,        // stage clock of the first register, gated by the caller
-  input  logic        next_clk,   // stage clock of the second register, gated by the caller
+  input  logic        first_clk,       // stage clocks, gated by the caller
+  input  logic        second_clk,
+  input  logic        third_clk,
   input  logic [31:0] value,
   input  logic [4:0]  shift_base,      // 150 plus the field exponent, modulo 32
   input  logic [8:0]  limit_exponent,  // 146 plus the field exponent, a shift of 4
   input  logic [9:0]  zero_exponent,   // 125 plus the field exponent, a shift of 25
-  output logic [19:0] sample,     // two cycles after value
-  output logic        saturated   // with sample: out of range, Inf or NaN
+  output logic [19:0] sample,          // three cycles after value
+  output logic        saturated        // with sample: out of range, Inf or NaN
 );
 
   // DECODE
@@ -36,8 +37,8 @@ module stb_fp32_to_sample (
   assign too_large = {1'b0, effective_exponent} > limit_exponent;
   assign too_small = $signed({2'b00, effective_exponent}) < $signed(zero_exponent);
   assign shift_low = shift_base - effective_exponent[4:0];
-  assign shift_is_4 = ~too_large & ~too_small & (shift_low == 5'd4);
-  assign shift_is_5 = ~too_large & ~too_small & (shift_low == 5'd5);
+  assign shift_is_4 = {1'b0, effective_exponent} == limit_exponent;
+  assign shift_is_5 = {1'b0, effective_exponent} == limit_exponent - 9'd1;
 
   // OVERFLOW
   // Only a shift of 4 or 5 can leave the range after rounding, so the check
@@ -78,7 +79,7 @@ module stb_fp32_to_sample (
   logic        force_zero_q;
   logic        flag_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge first_clk) begin
     sign_q <= sign;
     mantissa_q <= mantissa;
     shift_q <= shift_low;
@@ -116,7 +117,7 @@ module stb_fp32_to_sample (
   logic        zero_r;
   logic        flag_r;
 
-  always_ff @(posedge next_clk) begin
+  always_ff @(posedge second_clk) begin
     sign_r <= sign_q;
     addend_r <= quotient ^ {20{sign_q}};
     carry_r <= sign_q ^ round_up;
@@ -126,16 +127,22 @@ module stb_fp32_to_sample (
   end
 
   // RESULT
+  logic [19:0] result;
+
   always_comb begin
     if (zero_r) begin
-      sample = '0;
+      result = '0;
     end else if (limit_r) begin
-      sample = sign_r ? 20'h80000 : 20'h7FFFF;
+      result = sign_r ? 20'h80000 : 20'h7FFFF;
     end else begin
-      sample = addend_r + 20'(carry_r);
+      result = addend_r + 20'(carry_r);
     end
   end
 
-  assign saturated = flag_r;
+  // THIRD STAGE REGISTER
+  always_ff @(posedge third_clk) begin
+    sample <= result;
+    saturated <= flag_r;
+  end
 
 endmodule

@@ -149,38 +149,34 @@ module stb_stream_input
   end
 
   // CONVERSION
-  // The converters hold their own two stage registers, clocked with the
+  // The converters hold their own three stage registers, clocked with the
   // coefficient delay below.
-  logic                                  stage_clk;
-  logic                                  stage_valid;
-  logic                                  stage_odd;
-  logic [1:0][COEFS*COEF_BITS-1:0]       stage_coefs;
-  logic                                  word_clk;
-  logic                                  word_valid;
-  logic                                  word_odd;
+  logic [2:0]                            stage_clk;
+  logic [2:0]                            stage_valid;
+  logic [1:0][COEFS*COEF_BITS-1:0]       first_coefs;
+  logic [1:0][COEFS*COEF_BITS-1:0]       second_coefs;
   logic [1:0][COEFS*COEF_BITS-1:0]       word_coefs;
+  logic                                  first_odd;
+  logic                                  second_odd;
+  logic                                  word_odd;
   logic [1:0][FIELDS-1:0][SAMPLE_BITS-1:0] samples;
   logic [1:0][FIELDS-1:0]                saturated;
 
-  stb_clock_gate u_stage_gate (
-    .clk         (clk),
-    .enable      (input_valid),
-    .test_enable (scan_en),
-    .gated_clk   (stage_clk)
-  );
-
-  stb_clock_gate u_word_gate (
-    .clk         (clk),
-    .enable      (stage_valid),
-    .test_enable (scan_en),
-    .gated_clk   (word_clk)
-  );
+  for (genvar stage = 0; stage < 3; stage++) begin : g_stage
+    stb_clock_gate u_stage_gate (
+      .clk         (clk),
+      .enable      (stage == 0 ? input_valid : stage_valid[stage - 1]),
+      .test_enable (scan_en),
+      .gated_clk   (stage_clk[stage])
+    );
+  end
 
   for (genvar position = 0; position < 2; position++) begin : g_position
     for (genvar field = 0; field < FIELDS; field++) begin : g_field
       stb_fp32_to_sample u_convert (
-        .clk            (stage_clk),
-        .next_clk       (word_clk),
+        .first_clk      (stage_clk[0]),
+        .second_clk     (stage_clk[1]),
+        .third_clk      (stage_clk[2]),
         .value          (input_cells[position][32*field +: 32]),
         .shift_base     (shift_base[field]),
         .limit_exponent (limit_exponent[field]),
@@ -191,27 +187,34 @@ module stb_stream_input
     end
   end
 
-  always_ff @(posedge stage_clk) begin
+  always_ff @(posedge stage_clk[0]) begin
     for (int position = 0; position < 2; position++) begin
-      stage_coefs[position] <= input_cells[position][CELL_BITS-1:FIELDS*32];
+      first_coefs[position] <= input_cells[position][CELL_BITS-1:FIELDS*32];
     end
-    stage_odd <= input_odd;
+    first_odd <= input_odd;
   end
 
-  always_ff @(posedge word_clk) begin
-    word_coefs <= stage_coefs;
-    word_odd <= stage_odd;
+  always_ff @(posedge stage_clk[1]) begin
+    second_coefs <= first_coefs;
+    second_odd <= first_odd;
+  end
+
+  always_ff @(posedge stage_clk[2]) begin
+    word_coefs <= second_coefs;
+    word_odd <= second_odd;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      stage_valid <= 1'b0;
-      word_valid <= 1'b0;
+      stage_valid <= '0;
     end else begin
-      stage_valid <= input_valid;
-      word_valid <= stage_valid;
+      stage_valid <= {stage_valid[1:0], input_valid};
     end
   end
+
+  logic word_valid;
+
+  assign word_valid = stage_valid[2];
 
   // CELL WORDS
   // Stress first, then velocity, then the coefficients as they came.

@@ -31,8 +31,9 @@ module tb_convert;
   logic        saturated_out;
 
   stb_fp32_to_sample u_to_sample (
-    .clk       (clk),
-    .next_clk  (clk),
+    .first_clk      (clk),
+    .second_clk     (clk),
+    .third_clk      (clk),
     .value          (fp32_in),
     .shift_base     (shift_base),
     .limit_exponent (limit_exponent),
@@ -70,8 +71,7 @@ module tb_convert;
       shift_base = 5'(150 + int'(field_exp));
       limit_exponent = 9'(146 + int'(field_exp));
       zero_exponent = 10'(125 + int'(field_exp));
-      @(negedge clk);
-      @(negedge clk);
+      repeat (3) @(negedge clk);
       checked++;
       if (sample_out !== vector[23:4] || saturated_out !== vector[0]) begin
         errors++;
