@@ -1,7 +1,7 @@
 Floorplan and power grid
 ========================
 
-The engine is a rectangle of 507.87 x 338.58 um (3:2) with its origin at the
+The engine is a rectangle of 557.28 x 371.52 um (3:2) with its origin at the
 south-west corner. Four copies of the bank stand in two rows of two, with the
 36 um band between the west pair. The stream unit lies along the south edge
 under the lower banks. The band holds the monitor keep-out, the control block
@@ -18,11 +18,12 @@ repair buffers included, fill excluded) over the core area less the macro
 footprints and their halos. With rows cut round the macros, this is the
 cell area over the row area, which the placement report prints.
 
-The bank area is its cell area over 0.62, plus 14,747 um2 of SRAM and the
-plan's 2,300 um2 allowance for halos and pin channels. The die follows from
+The bank area is its cell area over 0.62, plus 14,747 um2 of SRAM and
+1,230 um2 of core that takes no rows round the wall (halos and cut row
+ends, as measured on the first placed bank). The die follows from
 the bank, because the die width is two banks, the 12 um column channel and a
 1 um margin on each side, and the die height (width over 1.5) must hold two
-banks, the band, the stream unit, the 2 um gap above it and the margins. For
+banks, the band, the stream unit, at least 2 um above it and the margins. For
 a bank width w this gives
 
 .. math::
@@ -40,28 +41,28 @@ at 0.68.
      - figure
      - source
    * - bank cell area
-     - 9,970 um2
-     - plan estimate, not yet refit
+     - 15,400 um2
+     - 14,660 um2 placed, plus 5% for tree and hold buffers
    * - stream unit cell area
-     - 8,200 um2
-     - 7,800 um2 at its first placement, plus 5% for tree and hold buffers
+     - 9,430 um2
+     - 8,980 um2 placed, plus 5% for tree and hold buffers
    * - bank
-     - 246.672 x 133.920 um
+     - 271.296 x 150.120 um
      - solved from the bank area
    * - stream unit
-     - 399.168 x 30.240 um
+     - 458.784 x 30.240 um
      - area at 0.68
    * - die
-     - 507.870 x 338.580 um
+     - 557.280 x 371.520 um
      - two banks, channel and margins, then 3:2
    * - band between the west banks
      - 36 um
      - keep-out plus margins for the band's cells
    * - column channel, east channel
-     - 12 um each
-     - limit for a plain channel
+     - 11.976 um, 12 um
+     - limit for a plain channel, less half a track (see below)
    * - keep-out
-     - (188.148, 171.219) to (218.148, 201.219)
+     - (207.912, 189.336) to (237.912, 219.336)
      - 30 um square centred at 0.4 W, 0.55 H
 
 Partitions
@@ -75,31 +76,34 @@ Partitions
      - orientation
      - north edge of its own frame faces
    * - ``u_bank0``
-     - (1.000, 33.240)
+     - (1.008, 34.210)
      - R0
      - the band
    * - ``u_bank1``
-     - (259.672, 33.240)
+     - (284.280, 34.210)
      - MY
      - the east channel
    * - ``u_bank2``
-     - (1.000, 203.160)
+     - (1.008, 220.330)
      - MX
      - the band
    * - ``u_bank3``
-     - (259.672, 179.160)
+     - (284.280, 196.330)
      - R180
      - the east channel
    * - ``u_stream``
-     - (54.000, 1.000)
+     - (49.248, 1.000)
      - R0
      - the lower banks
 
 ``u_bank3`` sits 24 um lower than ``u_bank2``, so the gap between the east
 banks is 12 um and the rest of the band height is left as a strip along the
 north edge, where no partition faces another. Every gap between partitions is
-at most 12 um: the column channel and the east channel are 12 um, and the gap
-between the stream unit and the lower banks is 2 um.
+at most 12 um. The gap above the stream unit takes what height is left
+(2.97 um here), so that the band is as close to centred on the keep-out as
+the die allows. The east banks stand half an M5 track (24 nm) off the west
+ones, because a mirrored copy's pins land on the top's tracks only then,
+which makes the column channel 11.976 um.
 
 Bank
 ----
@@ -107,17 +111,20 @@ Bank
 The 13 SRAMs stand as a wall of columns along the bank's south edge, flush
 with it and with the west edge. Columns go in facing pairs, MY then R0, so
 that both macros of a pair have their pins (all on the left edge of the
-macro, on M4) in one 9.504 um channel. The eight 256x128 macros make four
+macro, on M4) in one 14.472 um channel. The eight 256x128 macros make four
 pairs, four 256x64 macros stand two high as the fifth pair, and the last
 256x64 faces the 15 um row strip at the east end. Backs of neighbouring pairs
 touch. The macros block only M1 to M4, so the bank's own signals cross them
-on M5 and M6, and the channels hold only pin access, hold buffers and the
-SRAM port registers. The rows between the wall and the north edge take the
-rest of the logic.
+on M5 and M6. The channels are meant for pin access, hold buffers and the
+SRAM port registers, and the rows between the wall and the north edge for
+the rest of the logic. The placer is not fenced, and it also fills the
+channels with other logic where that shortens wires.
 
 Rows are cut with a 1 um halo round each macro. The tap cell also serves as
-end cap, so every row piece, including those in the 7.5 um channel rows,
-begins and ends with a tap.
+end cap, so every row piece, including the 12.5 um rows in the channels,
+begins and ends with a tap. The wall sizes itself from the macro count, and
+the floorplan stops if the netlist has another number of SRAMs than the
+sizes assume.
 
 All pins are on the north edge, on M5, and avoid the keep-out's x range,
 because ``u_bank0`` and ``u_bank2`` keep their x axis. The ranges below are
@@ -130,16 +137,16 @@ in the bank's own frame.
      - x range (um)
      - reason
    * - ``xo_*``, ``xi_*``
-     - 218.148 to 245.672
+     - 237.904 to 270.296
      - inner end of the edge, next to the crossbar
    * - ``cw_*``, ``res_*``
-     - 53.000 to 186.148
+     - 48.240 to 205.904
      - over the stream unit's half that serves the bank
    * - ``clk``
-     - 123.336
+     - 135.648
      - middle of the edge
    * - ``seq_*``, ``cfg_*``, ``sts_*``, ``rst_n``, test
-     - 10.000 to 52.000
+     - 10.000 to 47.240
      - west of the cell words
 
 The grid has M1 and M2 rails, M5 straps (0.12 um) and M6 straps (0.288 um),
@@ -177,7 +184,7 @@ straps stop at its edge.
 Each top-level stream pin stands on the south edge straight under the
 stream unit's pin of the same name, on M5. The AXI4-Lite, ``clk``,
 ``rst_n``, ``ctl_phase`` and test pins take the west edge on M4 and M6,
-between y = 167.16 and 203.16 um, the height of the band. North and east
+between y = 184.33 and 220.33 um, the height of the band. North and east
 have no pins.
 
 The top's grid has M7 straps (0.544 um, 10.8 um pitch) over the whole die,
@@ -207,6 +214,10 @@ the flops are stitched by location:
   top (``scan_in[15]`` to ``scan_out[15]``);
 - a DLLx1 lockup latch, clocked by the launching flop's clock, joins two
   flops on different clock nets;
+- each chain is turned round its flop nearest the ``scan_out`` pin, so that
+  it ends there, because that flop drives the port under the functional
+  port budget, and the two ends of the walk then join by one long hop that
+  only the shift mode uses;
 - no chain ends on a synchronizer's first stage.
 
 Before the tree exists, the clock nets behind the clock gates and the root
@@ -234,7 +245,10 @@ Each level runs three stages, each saving a database and a DEF in
 
 Placement is timed in the functional mode at the slow corner, with the
 level's functional SDC and its 5% derates. The flow leaves ``scan_en`` free
-of case analysis, so that the shift paths are timed and repaired too. The
+of case analysis, so that the shift paths are timed and repaired too, and
+does not time the paths from ``scan_en`` itself, which changes only at the
+shift clock. Global placement aims at a density of 0.70 in the bank, 0.75
+in the stream unit and 0.60 at the top. The
 partitions then write their abstract and a timing view for each corner
 (slow, fast, typical), each in a session of its own and without the clock
 port's driving cell. The top reads one bank abstract for all four copies.
@@ -242,23 +256,48 @@ port's driving cell. The top reads one bank abstract for all four copies.
 Results
 -------
 
+Placement of the current synthesized netlists, with estimated wires and
+ideal clocks, at the slow corner. The cell count includes taps, the scan
+lockup latches and the buffers of the repair. The SRAM views are typical
+only, so the bank's figures are estimates. A trial global route of the
+placed bank (not part of the flow) found 233 gcell edges over the adjusted
+capacity, all with free tracks left.
+
 .. list-table::
    :header-rows: 1
 
    * - level
-     - netlist
-     - cells placed
+     - synthesized cells
+     - placed cells
      - utilization
      - WNS (ps)
      - TNS (ps)
+     - scan chains
+   * - ``stb_bank``
+     - 78,613
+     - 88,598
+     - 59.4%
+     - 39.7
+     - 0
+     - 3 x 8,797 flops, 34 lockup latches
    * - ``stb_stream``
-     - first synthesis, 36,833 cells
-     - 41,144
+     - 42,028
+     - 47,425
      - 64.7%
-     - -137.8
-     - -921,740
+     - 16.5
+     - 0
+     - 5,632 to 5,633 flops, 34 lockup latches
+   * - ``tinamou_stb``
+     - 5,403
+     - 17,971
+     - 7.3% of the top's own rows
+     - -137.9
+     - -1,489
+     - 1 x 1,725 flops, 3 lockup latches
 
-Figures are from placement with estimated wires and ideal clocks. The
-stream unit's worst paths start at ``rst_n``, which has 70% of the period as
-input delay and fans out to every flop, and its worst register path (-67 ps)
-is in the result conversion.
+The bank and the stream unit hold more flip-flops than three chains of
+5,000 can take (26,391 and 16,898). The chains are stitched at equal length
+all the same, and the limit is missed until the partitions get more scan
+ports or fewer flops. The top's worst paths run from a partition's
+``scan_out`` to its port on the west edge, which the functional mode times
+under the port budget.

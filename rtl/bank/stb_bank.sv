@@ -34,7 +34,7 @@ module stb_bank
   // Offsets count issued slots from seq_start to the slot in which a stage
   // works on raster position 0. The stress update trails the velocity update
   // by STRESS_LEAD - 1 slots, enough for the new velocity to come back.
-  localparam int MATH_LATENCY = (DERIV_OPS == 9) ? 8 : 4 * (9 - DERIV_OPS) + 9;   // run cycles from a set to its result, at most
+  localparam int MATH_LATENCY = (DERIV_OPS == 9) ? 8 : 46 - 4 * DERIV_OPS;   // run cycles from a set to its result, at most
   localparam int RESULT_SLOTS = (MATH_LATENCY + 2) / 2;
   localparam int LEAD = 1;
   localparam int UPDATE = LEAD + 16;
@@ -265,6 +265,7 @@ module stb_bank
 
   logic update_valid;
   logic [2:0] update_group;
+  logic [DEPTH_BITS:0] update_tile;
   logic [4:0] update_row;
   logic [4:0] update_ring5;
 
@@ -283,6 +284,7 @@ module stb_bank
 
   logic stress_update_valid;
   logic [2:0] stress_update_group;
+  logic [DEPTH_BITS:0] stress_update_tile;
   logic [4:0] stress_update_row;
   logic [4:0] stress_update_ring5;
   logic [2:0] stress_update_ring3;
@@ -302,7 +304,7 @@ module stb_bank
   stb_bank_position #(.OFFSET(UPDATE), .PLANE_SHIFT(0)) u_update (
     .clk (s_clk), .rst_n (bank_rst_n), .start (start), .depth (depth), .last_plane (last_plane),
     .valid (update_valid), .group (update_group), .row (update_row), .plane (),
-    .tile (), .ring5 (update_ring5), .ring3 ()
+    .tile (update_tile), .ring5 (update_ring5), .ring3 ()
   );
 
   stb_bank_position #(.OFFSET(ASSEMBLY), .PLANE_SHIFT(0)) u_assembly (
@@ -321,7 +323,7 @@ module stb_bank
   stb_bank_position #(.OFFSET(STRESS_UPDATE), .PLANE_SHIFT(-2)) u_stress_update (
     .clk (s_clk), .rst_n (bank_rst_n), .start (start), .depth (depth), .last_plane (last_plane),
     .valid (stress_update_valid), .group (stress_update_group), .row (stress_update_row),
-    .plane (), .tile (), .ring5 (stress_update_ring5),
+    .plane (), .tile (stress_update_tile), .ring5 (stress_update_ring5),
     .ring3 (stress_update_ring3)
   );
 
@@ -343,8 +345,14 @@ module stb_bank
 
   assign lead_in_run = (lead_tile != '0) && (lead_tile <= {1'b0, tiles});
   assign stress_lead_in_run = (stress_lead_tile != '0) && (stress_lead_tile <= {1'b0, tiles});
-  assign assembly_in_run = (assembly_tile != '0) && (assembly_tile <= {1'b0, tiles});
-  assign stress_assembly_in_run = (stress_assembly_tile != '0) && (stress_assembly_tile <= {1'b0, tiles});
+
+
+  // The assembly flags drive every tap mask, so they are registered one slot
+  // ahead from the update positions, which lead the assembly by one slot.
+  always_ff @(posedge s_clk) begin
+    assembly_in_run <= (update_tile != '0) && (update_tile <= {1'b0, tiles});
+    stress_assembly_in_run <= (stress_update_tile != '0) && (stress_update_tile <= {1'b0, tiles});
+  end
 
   // Kept positions are those of output sweeps 0 to T * D + 1
   assign assembly_keep = assembly_valid

@@ -1,0 +1,18 @@
+source flow/common/session.tcl
+source flow/common/scan.tcl
+
+# DESIGN
+source flow/common/libraries.tcl
+read_db $out_dir/1_floorplan.odb
+source flow/common/constraints.tcl
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -routability_driven -density $placement_density
+
+# SCAN CHAINS
+stitch_scan_chains $scan_ports $sync_first_pattern
+
+# SAVE
+write_db $out_dir/2_global_place.odb
+write_def $out_dir/2_global_place.def

@@ -1,0 +1,117 @@
+proc snap_down {value grid} { format %.3f [expr {floor($value / $grid + 1e-6) * $grid}] }
+proc snap_up {value grid} { format %.3f [expr {ceil($value / $grid - 1e-6) * $grid}] }
+
+# CELL AREA
+# Standard-cell area in um2 at the end of the flow (taps, scan, tree and
+# repair buffers included, fill excluded). Each figure is refit from the
+# level's first placement, plus 5% for the clock tree and hold repair.
+set bank_cell_area 15400.0            ;# 14,660 placed
+set stream_cell_area 9430.0           ;# 8,980 placed
+
+# TARGETS
+set bank_utilization 0.62
+set stream_utilization 0.68
+set aspect_ratio 1.5                  ;# die width over height
+set channel_limit 12.0
+set keepout_size 30.0
+set keepout_x_fraction 0.40
+set keepout_y_fraction 0.55
+
+# GRIDS
+set row_height 0.27
+set site_width 0.054
+set partition_x_grid 0.432            ;# sites and M5 tracks
+set partition_y_grid 0.54             ;# two rows
+set die_y_grid 0.54
+set die_x_grid [expr {$die_y_grid * $aspect_ratio}]
+
+# SRAM WALL
+set sram_width 16.72
+set tall_height 84.0                  ;# fakeram_256x128
+set short_height 42.0                 ;# fakeram_256x64
+set tall_count 8
+set short_count 5
+set sram_halo 1.0
+set sram_area [expr {$sram_width * ($tall_count * $tall_height + $short_count * $short_height)}]
+# Core left without rows round the wall (halos and cut row ends), as
+# measured on the first placed bank; the plan allowed 2,300 um2.
+set sram_halo_area 1230.0
+
+# TOP ARRANGEMENT
+set edge_margin 1.0                   ;# west, east and south of the partitions
+set north_margin 1.0
+set stream_height 30.24               ;# 112 rows
+set least_stream_gap 2.0              ;# stream unit to the lower banks
+set band_height 36.0                  ;# between the west banks, holds the keep-out
+set east_drop [expr {$band_height - $channel_limit}]
+set track_x 0.048                     ;# M5 pitch, for the partitions' pins
+
+# BANK SIZE
+# The bank fixes the die: W = 2 w + channel + 2 edge_margin, H = W / 1.5,
+# and H holds two banks, the band, the stream unit and the margins, so
+# w * ((2 w + channel + 2 edge_margin) / 1.5 - fixed) / 2 = bank area.
+set bank_area [expr {$bank_cell_area / $bank_utilization + $sram_area + $sram_halo_area}]
+set vertical_fixed [expr {$edge_margin + $stream_height + $least_stream_gap + $band_height + $north_margin}]
+set quad_a [expr {2.0 / $aspect_ratio}]
+set quad_b [expr {($channel_limit + 2 * $edge_margin) / $aspect_ratio - $vertical_fixed}]
+set quad_c [expr {-2.0 * $bank_area}]
+set bank_width [snap_down [expr {(-$quad_b + sqrt($quad_b * $quad_b - 4 * $quad_a * $quad_c)) / (2 * $quad_a)}] $partition_x_grid]
+
+# DIE
+set die_width [snap_up [expr {2 * $bank_width + $channel_limit + 2 * $edge_margin}] $die_x_grid]
+set die_height [format %.3f [expr {$die_width / $aspect_ratio}]]
+set bank_height [snap_down [expr {($die_height - $vertical_fixed) / 2}] $partition_y_grid]
+
+# KEEP-OUT
+set keepout_x [format %.3f [expr {$keepout_x_fraction * $die_width - $keepout_size / 2}]]
+set keepout_y [format %.3f [expr {$keepout_y_fraction * $die_height - $keepout_size / 2}]]
+set keepout [list $keepout_x $keepout_y [expr {$keepout_x + $keepout_size}] [expr {$keepout_y + $keepout_size}]]
+
+# STREAM UNIT
+set stream_width [snap_up [expr {$stream_cell_area / $stream_utilization / $stream_height}] $partition_x_grid]
+set stream_x [snap_down [expr {($die_width - $stream_width) / 2}] $partition_x_grid]
+set stream_y $edge_margin
+
+# PARTITION ORIGINS
+# Lower left corners in the die, whatever the orientation. The band is
+# centred on the keep-out as far as the gap above the stream unit allows.
+# Mirrored banks sit half a track off the others, so that the pins of all
+# four copies land on the top's M5 tracks.
+set spare_height [expr {$die_height - $vertical_fixed - 2 * $bank_height}]
+set stream_gap [expr {$keepout_y + $keepout_size / 2 - $band_height / 2 - $bank_height - $stream_height - $edge_margin}]
+set stream_gap [snap_down [expr {min(max($stream_gap, $least_stream_gap), $least_stream_gap + $spare_height, $channel_limit)}] $row_height]
+set west_x [snap_up $edge_margin $track_x]
+set east_x [format %.3f [expr {[snap_down [expr {$west_x + $bank_width + $channel_limit}] $track_x] - $track_x / 2}]]
+set lower_y [format %.3f [expr {$stream_y + $stream_height + $stream_gap}]]
+set band_y [format %.3f [expr {$lower_y + $bank_height}]]
+set upper_y [format %.3f [expr {$band_y + $band_height}]]
+set bank_places [list \
+    u_bank0 [list $west_x $lower_y R0] \
+    u_bank1 [list $east_x $lower_y MY] \
+    u_bank2 [list $west_x $upper_y MX] \
+    u_bank3 [list $east_x [expr {$upper_y - $east_drop}] R180]]
+if {$keepout_y < $band_y || $keepout_y + $keepout_size > $upper_y} {
+    error "keep-out ($keepout) leaves the band ($band_y to $upper_y)"
+}
+
+# BANK PIN RANGES
+# In the bank's own frame along its north edge. One abstract serves all four
+# copies, so the ranges hold for u_bank0 (R0) and follow the mirror elsewhere.
+# Pins keep 1 um clear of the keep-out's x range.
+set pin_clearance 1.0
+set bank_keepout_left [expr {$keepout_x - $west_x - $pin_clearance}]
+set bank_keepout_right [expr {$keepout_x + $keepout_size - $west_x + $pin_clearance}]
+set bank_xtap_range [list $bank_keepout_right [expr {$bank_width - $pin_clearance}]]
+set bank_word_range [list [expr {max($stream_x - $west_x, 0.0)}] $bank_keepout_left]
+set bank_other_range [list [expr {$pin_clearance * 10}] [expr {[lindex $bank_word_range 0] - $pin_clearance}]]
+set bank_clock_x [expr {$bank_width / 2}]
+
+# STREAM UNIT PIN RANGES
+# In the stream unit's own frame along its north edge. Banks 0 and 2 stand
+# over its west half and banks 1 and 3 over its east half. The clock, the
+# sequencer and the rest meet the 12 um channel in the middle.
+set stream_middle [expr {$stream_width / 2}]
+set stream_middle_half 8.0
+set stream_west_range [list $pin_clearance [expr {$stream_middle - $stream_middle_half}]]
+set stream_middle_range [list [expr {$stream_middle - $stream_middle_half}] [expr {$stream_middle + $stream_middle_half}]]
+set stream_east_range [list [expr {$stream_middle + $stream_middle_half}] [expr {$stream_width - $pin_clearance}]]

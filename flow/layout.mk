@@ -1,0 +1,89 @@
+# LAYOUT THROUGH PLACEMENT
+# Stages of each level, each with a database and a DEF in build/layout/LEVEL:
+# 1_floorplan, 2_global_place, 3_place. The partitions then give their
+# abstract and a timing view per corner, which the top reads. A stage is
+# redone when the content of its inputs changes, never on dates alone.
+
+PARTITIONS := stb_bank stb_stream
+CORNERS := slow fast typical
+PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
+
+layout_dir = build/layout/$(1)
+layout_common = flow/common/session.tcl flow/common/sizes.tcl flow/common/libraries.tcl \
+  flow/common/constraints.tcl flow/$(1)/settings.tcl constraints/$(1).func.sdc
+partition_views = $(foreach block,$(PARTITIONS),build/layout/$(block)/$(block).lef \
+  $(foreach corner,$(CORNERS),build/layout/$(block)/$(block).$(corner).lib))
+
+# Inputs of each stage, by level
+floorplan_inputs = $(call synth_netlist,$(1)) $(call layout_common,$(1)) flow/common/lefs.tcl \
+  flow/common/pins.tcl flow/common/scan.tcl flow/$(1)/floorplan.tcl $(if $(filter tinamou_stb,$(1)),$(partition_views))
+global_place_inputs = build/layout/$(1)/1_floorplan.odb $(call layout_common,$(1)) \
+  flow/common/scan.tcl flow/common/global_place.tcl
+place_inputs = build/layout/$(1)/2_global_place.odb $(call layout_common,$(1)) flow/common/detail_place.tcl
+views_inputs = build/layout/$(1)/3_place.odb $(call layout_common,$(1)) flow/common/abstract.tcl
+
+# $(call layout_stamp,STAMP,FILES) rewrites STAMP only when the sha256 of
+# the files changes, so that only a changed input makes a stage run again.
+define layout_stamp
+	@mkdir -p $(dir $(1))
+	@sha256sum $(2) > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# STAMPS
+# A stamp names its own stage's inputs, so the prerequisites below also
+# build a missing netlist, database or partition view first.
+define layout_level
+build/layout/$(1)/1_floorplan.inputs.sha256: FORCE $(call floorplan_inputs,$(1))
+	$$(call layout_stamp,$$@,$(call floorplan_inputs,$(1)))
+
+build/layout/$(1)/2_global_place.inputs.sha256: FORCE $(call global_place_inputs,$(1))
+	$$(call layout_stamp,$$@,$(call global_place_inputs,$(1)))
+
+build/layout/$(1)/3_place.inputs.sha256: FORCE $(call place_inputs,$(1))
+	$$(call layout_stamp,$$@,$(call place_inputs,$(1)))
+
+build/layout/$(1)/views.inputs.sha256: FORCE $(call views_inputs,$(1))
+	$$(call layout_stamp,$$@,$(call views_inputs,$(1)))
+
+# STAGES
+build/layout/$(1)/1_floorplan.odb: build/layout/$(1)/1_floorplan.inputs.sha256
+	LEVEL=$(1) $$(call pnr_run,flow/$(1)/floorplan.tcl,build/layout/$(1)/1_floorplan.log) > /dev/null
+
+build/layout/$(1)/2_global_place.odb: build/layout/$(1)/2_global_place.inputs.sha256
+	LEVEL=$(1) $$(call pnr_run,flow/common/global_place.tcl,build/layout/$(1)/2_global_place.log) > /dev/null
+
+build/layout/$(1)/3_place.odb build/layout/$(1)/3_place.def &: build/layout/$(1)/3_place.inputs.sha256
+	LEVEL=$(1) $$(call pnr_run,flow/common/detail_place.tcl,build/layout/$(1)/3_place.log) > /dev/null
+	@cat build/layout/$(1)/3_place.rpt
+
+build/layout/$(1)/3_place.png: build/layout/$(1)/3_place.def
+	LEVEL=$(1) STAGE=3_place $$(PICTURE) flow/common/picture.tcl > build/layout/$(1)/picture.log 2>&1
+
+.PHONY: layout-$(1) floorplan-$(1) place-$(1)
+floorplan-$(1): build/layout/$(1)/1_floorplan.odb
+place-$(1): build/layout/$(1)/3_place.odb
+layout-$(1): build/layout/$(1)/3_place.png
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call layout_level,$(level))))
+
+# PARTITION VIEWS
+# One session per corner, so that no view takes another corner's delays.
+# The slow session also writes the abstract.
+define partition_views_rule
+build/layout/$(1)/$(1).lef $(foreach corner,$(CORNERS),build/layout/$(1)/$(1).$(corner).lib) &: build/layout/$(1)/views.inputs.sha256
+	$(foreach corner,$(CORNERS),LEVEL=$(1) CORNER=$(corner) \
+	  $$(call pnr_run,flow/common/abstract.tcl,build/layout/$(1)/views.$(corner).log) > /dev/null &&) true
+
+.PHONY: views-$(1)
+views-$(1): build/layout/$(1)/$(1).lef
+layout-$(1): views-$(1)
+endef
+
+$(foreach block,$(PARTITIONS),$(eval $(call partition_views_rule,$(block))))
+
+layout: $(addprefix layout-,$(LEVELS))

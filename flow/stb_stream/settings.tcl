@@ -1,0 +1,15 @@
+# LAYERS
+set top_layer M5
+
+# VIEWS
+set partitions {}
+
+# SCAN
+set scan_ports {{scan_in[0] scan_out[0]} {scan_in[1] scan_out[1]} {scan_in[2] scan_out[2]}}
+set sync_first_pattern {*_sync.first_stage*}
+
+# PLACEMENT
+set placement_density 0.75
+
+# POWER
+set strap_pitch 5.4

@@ -1,0 +1,141 @@
+source flow/common/session.tcl
+source flow/common/scan.tcl
+
+# DESIGN
+source flow/common/lefs.tcl
+source flow/common/libraries.tcl
+set netlist build/synth/$level/$level.v
+if {[info exists ::env(NETLIST)]} { set netlist $::env(NETLIST) }
+read_verilog $netlist
+link_design $level
+source flow/common/constraints.tcl
+
+# DIE
+initialize_floorplan -site asap7sc7p5t \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list 0 0 $die_width $die_height]
+source $platform_dir/openRoad/make_tracks.tcl
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+
+# PARTITIONS
+# Banks in two rows of two round the band, u_bank3 dropped so that the gap
+# between the east banks is a plain 12 um channel. The stream unit is
+# centred along the south edge.
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+    switch [[$inst getMaster] getName] {
+        stb_bank {
+            lassign [dict get $bank_places [$inst getName]] x y orient
+            place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+            $inst setPlacementStatus FIRM
+        }
+        stb_stream {
+            set stream_inst $inst
+            place_macro -macro_name [$inst getName] -location [list $stream_x $stream_y] -orientation R0 -exact
+            $inst setPlacementStatus FIRM
+        }
+    }
+}
+
+# KEEP-OUT
+# The monitor's square takes no cells and no wires on M1 to M7.
+set units [$block getDbUnitsPerMicron]
+lassign [lmap value $keepout {expr {round($value * $units)}}] keepout_x1 keepout_y1 keepout_x2 keepout_y2
+odb::dbBlockage_create $block $keepout_x1 $keepout_y1 $keepout_x2 $keepout_y2
+foreach layer {M1 M2 M3 M4 M5 M6 M7} {
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+        $keepout_x1 $keepout_y1 $keepout_x2 $keepout_y2
+}
+
+# ROWS AND TAPS
+# Slivers between the partitions and the die edge take no rows. The rows
+# through the keep-out are cut by hand, since the row cutter sees only
+# instances and the tap cells would land in the monitor's square.
+cut_rows -halo_width_x $partition_halo -halo_width_y $partition_halo -row_min_width 3.0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= $keepout_y2 || [$box yMax] <= $keepout_y1} { continue }
+    if {[$box xMax] <= $keepout_x1 || [$box xMin] >= $keepout_x2} { continue }
+    set site [$row getSite]
+    set step [$site getWidth]
+    set name [$row getName]
+    set orient [$row getOrient]
+    set row_x1 [$box xMin]
+    set row_x2 [$box xMax]
+    set row_y [$box yMin]
+    odb::dbRow_destroy $row
+    set west_sites [expr {($keepout_x1 - $row_x1) / $step}]
+    if {$west_sites > 0} {
+        odb::dbRow_create $block ${name}_west $site $row_x1 $row_y $orient HORIZONTAL $west_sites $step
+    }
+    set east_x [expr {$row_x1 + (($keepout_x2 - $row_x1 + $step - 1) / $step) * $step}]
+    set east_sites [expr {($row_x2 - $east_x) / $step}]
+    if {$east_sites > 0} {
+        odb::dbRow_create $block ${name}_east $site $east_x $row_y $orient HORIZONTAL $east_sites $step
+    }
+}
+tapcell -distance 25 \
+    -tapcell_master TAPCELL_ASAP7_75t_L \
+    -endcap_master TAPCELL_ASAP7_75t_L \
+    -halo_width_x $partition_halo -halo_width_y $partition_halo \
+    -row_min_width 3.0
+
+# POWER GRID
+# M7 straps cross the whole die and drop onto the banks' M6 supply pins.
+# M6 straps run where no bank is, over the stream unit too, and drop onto
+# its M5 pins. M5 straps and the M1 and M2 rails serve the top's own rows.
+# The partitions' abstracts block M1 to M6 over them and the keep-out
+# blocks M1 to M7, so the straps stop at their edges.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+# V6 vias need the wider cut pitch, or their spacing breaks the deck.
+set via6_pitch {0.34 0.08}
+define_pdn_grid -name top -pins M7
+add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
+# The top's M5 straps line up with the stream unit's, so that the stream
+# pins under it, which keep clear of its straps, keep clear of these too.
+set m5_offset [format %.3f [expr {fmod($stream_x + 0.3, $strap_pitch)}]]
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset $m5_offset
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch [expr {$strap_pitch / 2}] -offset 0.513
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.128 -pitch $strap_pitch -offset 1.0
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch $via6_pitch
+
+define_pdn_grid -name banks -macro -cells stb_bank
+add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch $via6_pitch
+define_pdn_grid -name stream -macro -cells stb_stream
+add_pdn_connect -grid stream -layers {M5 M6}
+pdngen
+
+# PINS
+# Each stream pin stands on the south edge right under the stream unit's
+# pin of the same name, so that the wire between them is a short M5 drop.
+# The control, clock, reset and test pins take the west edge at the height
+# of the band. North and east carry no pins.
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {![string match {[sm]_axis_*} $name]} { continue }
+    set box [[$stream_inst findITerm $name] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
+    place_pin -pin_name $name -layer M5 -location [list $x 0]
+}
+
+set west_names {}
+foreach bterm [$block getBTerms] {
+    if {![string match {[sm]_axis_*} [$bterm getName]]} { lappend west_names [$bterm getName] }
+}
+set_io_pin_constraint -region left:$band_y-[expr {$band_y + $band_height}] -pin_names $west_names
+place_pins -hor_layers {M4 M6} -ver_layers M5 -exclude top:* -exclude right:* -exclude bottom:*
+
+# SCAN FLOPS
+swap_scan_flops scan_en
+
+# SAVE
+write_db $out_dir/1_floorplan.odb
+write_def $out_dir/1_floorplan.def
