@@ -1,0 +1,149 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DEFAULT_GOAL := synth
+
+LEVELS := stb_bank stb_stream tinamou_stb
+
+# build/ is a link to a cache on the design machines and a plain folder elsewhere
+$(shell test -e build || test -L build || mkdir build)
+
+include tools/tools.mk
+-include flow/layout.mk
+
+# SOURCES
+RTL ?= rtl
+rtl_common = $(RTL)/common/stb_pkg.sv $(filter-out $(RTL)/common/stb_pkg.sv,$(sort $(wildcard $(RTL)/common/*.sv)))
+rtl_of_stb_bank = $(rtl_common) $(sort $(wildcard $(RTL)/bank/*.sv))
+rtl_of_stb_stream = $(rtl_common) $(sort $(wildcard $(RTL)/stream/*.sv))
+rtl_of_tinamou_stb = $(rtl_common) $(sort $(wildcard $(RTL)/bank/*.sv $(RTL)/stream/*.sv $(RTL)/top/*.sv))
+
+# CONTENT STAMPS
+# A stamp holds the sha256 of every input of a stage and is rewritten only
+# when that changes, so make redoes a stage on content and never on dates.
+# $(call content_stamp,STAMP,FILES)
+define content_stamp
+	@mkdir -p $(dir $(1))
+	@sha256sum $(2) > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "inputs changed: $(1)"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# SYNTHESIS
+synth_inputs = $(rtl_of_$(1)) constraints/$(1).func.sdc $(SYNTH_TCL) tools/tools.mk
+
+$(foreach level,$(LEVELS),build/synth/$(level)/$(level).inputs.sha256): build/synth/%.inputs.sha256: FORCE
+	@mkdir -p $(dir $@)
+	@printf '%s\n' $(rtl_of_$(notdir $*)) > $(dir $@)sources.f
+	$(call content_stamp,$@,$(call synth_inputs,$(notdir $*)))
+
+# The top is timed against the partitions' slow views, so once the layout
+# rules are there it waits for them.
+ifdef partition_views
+top_views = $(foreach block,stb_bank stb_stream,build/layout/$(block)/$(block).slow.lib)
+build/synth/tinamou_stb/tinamou_stb.inputs.sha256: $(top_views)
+synth_inputs = $(rtl_of_$(1)) constraints/$(1).func.sdc $(SYNTH_TCL) tools/tools.mk $(if $(filter tinamou_stb,$(1)),$(top_views))
+endif
+
+.PHONY: synth $(addprefix synth-,$(LEVELS))
+$(foreach level,$(LEVELS),$(eval synth-$(level): build/synth/$(level)/$(level).v))
+synth: $(addprefix synth-,$(LEVELS))
+
+# EQUIVALENCE
+$(foreach level,$(LEVELS),build/synth/$(level)/$(level).equiv.inputs.sha256): build/synth/%.equiv.inputs.sha256: build/synth/%.v FORCE
+	$(call content_stamp,$@,build/synth/$*.v tools/equiv.sh)
+
+build/synth/%.equiv.ok: build/synth/%.equiv.inputs.sha256
+	@rm -f $@
+	$(call equiv_run,$(notdir $*)) > $(dir $@)equiv.log 2>&1 || { tail -20 $(dir $@)equiv.log; exit 1; }
+	@grep -o 'Verdict: [A-Z-]*' $(dir $@)equiv.log | tee $@
+
+.PHONY: equiv $(addprefix equiv-,$(LEVELS))
+equiv: $(addprefix equiv-,$(LEVELS))
+$(foreach level,$(LEVELS),$(eval equiv-$(level): build/synth/$(level)/$(level).equiv.ok))
+
+# TEST CASES AND BENCH
+.PHONY: cases bench model
+cases:
+	python3 model/make_cases.py
+
+bench:
+	tests/bench/run.sh
+
+model:
+	@echo "model runs are kept outside CI and are not set up yet"
+
+# LAYOUT
+# flow/layout.mk adds the layout targets. A level's placed design is checked
+# where it exists, and its netlist otherwise.
+placed_def = build/layout/$(1)/3_place.def
+early_input = $(if $(wildcard $(call placed_def,$(1))),$(call placed_def,$(1)),$(call synth_netlist,$(1)))
+
+# OWN CHECKS
+# The floorplan and scan check runs on each placed level, and once on a copy
+# of the bank broken by script, where it must fail.
+.PHONY: check check-designs $(addprefix check-,$(LEVELS)) check-broken
+check: check-designs $(addprefix check-,$(LEVELS)) check-broken
+
+check-designs:
+	python3 scripts/design_lists.py --check
+
+$(addprefix check-,$(LEVELS)): check-%:
+	@mkdir -p build/check
+	LEVEL=$* DEF=$(call placed_def,$*) $(call pnr_run,scripts/check_layout.tcl,build/check/$*.log) \
+	  | grep -E '^(PASS|FAIL|OPEN|CHECK)'
+
+check-broken:
+	@mkdir -p build/check
+	LEVEL=stb_bank DEF=$(call placed_def,stb_bank) BROKEN_DEF=build/check/stb_bank.broken.def \
+	  $(call pnr_run,scripts/break_layout.tcl,build/check/stb_bank.break.log) > /dev/null
+	! PENDING=none LEVEL=stb_bank DEF=build/check/stb_bank.broken.def \
+	  $(call pnr_run,scripts/check_layout.tcl,build/check/stb_bank.broken.log) > build/check/stb_bank.broken.out
+	grep -E '^(FAIL|CHECK)' build/check/stb_bank.broken.out
+	grep -q '^FAIL vt_mix' build/check/stb_bank.broken.out
+	grep -q '^FAIL pin_edges' build/check/stb_bank.broken.out
+	grep -q '^FAIL macro_pairs' build/check/stb_bank.broken.out
+
+# SIGN-OFF
+# Levels run one at a time, because a whole run of one level fills most of
+# the machine's memory.
+.PHONY: signoff $(addprefix signoff-,$(LEVELS)) early $(addprefix early-,$(LEVELS)) function $(addprefix function-,$(LEVELS))
+signoff: layout
+	status=0; \
+	$(MAKE) --no-print-directory -k check || status=1; \
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml || status=1; \
+	done; \
+	exit $$status
+
+$(addprefix signoff-,$(LEVELS)): signoff-%: layout-%
+	signoff run signoff/$*.toml
+
+early: $(addprefix early-,$(LEVELS))
+
+$(addprefix early-,$(LEVELS)): early-%:
+	signoff run signoff/$*.toml --early $(call early_input,$*)
+
+# The three benches build apart and take most of their time in the C++
+# compiler, so they run side by side.
+function:
+	$(MAKE) --no-print-directory -k -j 3 -O $(addprefix function-,$(LEVELS))
+
+$(addprefix function-,$(LEVELS)): function-%:
+	signoff run signoff/$*.toml --only lock,design,bench
+
+# CI
+# Every step runs even when an earlier one fails, so that one run shows all
+# that is open, and the run fails if any step failed.
+CI_STEPS = function synth equiv layout early check
+
+.PHONY: test layout
+test:
+	@failed=""; \
+	for step in $(CI_STEPS); do \
+	  start=$$(date +%s); \
+	  $(MAKE) --no-print-directory -k $$step || failed="$$failed $$step"; \
+	  echo "step $$step took $$(( $$(date +%s) - start )) s"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
