@@ -68,3 +68,11 @@ set_output_delay {*}$outside -min 0 $control_outputs
 # to one period and has no hold check.
 set_max_delay -ignore_clock_latency $period -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
+
+# SCAN PORTS
+# scan_en is held at 0 here, so a scan_in bit reaches only scan-flop SI pins
+# behind a closed select and never a register's state, and scan_out carries
+# no function; the shift mode times both at 10 ns. Setup is cut across the
+# die, hold is kept.
+set_false_path -setup -from [get_ports scan_in*]
+set_false_path -setup -to [get_ports scan_out*]

@@ -210,8 +210,8 @@ the flops are stitched by location:
 - flops are grouped by the net on their clock pin, and the groups are taken
   in the order of their centres along a serpentine over 5.4 um stripes;
 - inside a group the flops follow the same serpentine;
-- the walk is cut into equal chains, three in each partition and one at the
-  top (``scan_in[15]`` to ``scan_out[15]``);
+- the walk is cut into equal chains, six in a bank, four in the stream unit
+  and one at the top (``scan_in[28]`` to ``scan_out[28]``);
 - a DLLx1 lockup latch, clocked by the launching flop's clock, joins two
   flops on different clock nets;
 - each chain is turned round its flop nearest the ``scan_out`` pin, so that
@@ -296,8 +296,7 @@ capacity, all with free tracks left.
      - 1 x 1,725 flops, 3 lockup latches
 
 The bank and the stream unit hold more flip-flops than three chains of
-5,000 can take (26,391 and 16,898). The chains are stitched at equal length
-all the same, and the limit is missed until the partitions get more scan
-ports or fewer flops. The top's worst paths run from a partition's
+5,000 can take (26,391 and 16,898), so the bank has six chains and the stream
+unit four. The top's worst paths run from a partition's
 ``scan_out`` to its port on the west edge, which the functional mode times
 under the port budget.

@@ -104,9 +104,9 @@ Top-level ports
      - 0 in functional mode
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 16 each
+     - 29 each
      - ``clk``
-     - scan chains (three per bank, three in the stream unit, one in the top)
+     - scan chains: bits 6b to 6b + 5 for bank b, 24 to 27 for the stream unit, 28 for the top
 
 ``clk_ctl`` is ``clk`` divided by two inside the engine. The divider register
 loads ``ctl_phase`` on every ``clk`` edge, so ``clk_ctl`` rises on the same
@@ -380,7 +380,7 @@ register stages, so every unit sees them in the same cycle.
      - clock; synchronous reset, already synchronized (hard or soft)
    * - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
      - in, in, in, out
-     - 1, 1, 3, 3
+     - 1, 1, 6, 6
      - test
    * - ``seq_run``, ``seq_phase``, ``seq_issue``, ``seq_start``
      - in
@@ -436,7 +436,7 @@ register stages, so every unit sees them in the same cycle.
      - clock; synchronous reset (hard or soft); hard reset alone, for the packet state
    * - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
      - in, in, in, out
-     - 1, 1, 3, 3
+     - 1, 1, 4, 4
      - test
    * - ``s_axis_*``, ``m_axis_*``
      - 

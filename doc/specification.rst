@@ -526,10 +526,12 @@ Scan
 
 Full scan uses the kit's scan flip-flops, which have QN only, so chains
 invert. Chains are stitched by location after global placement. There are
-sixteen chains: three per bank, three in the stream unit and one in the top,
-each at most 5,000 flip-flops and balanced within 10% inside a level. A bank
-or the stream unit with more than 15,000 flip-flops at the first synthesis
-breaks this, so we check the count then *(refit)*. At 100 MHz a full chain
+29 chains: six per bank, four in the stream unit and one in the top, each at
+most 5,000 flip-flops and balanced within 10% inside a level. The plan had
+three chains per partition, sixteen in all. The first synthesis gave 26,400
+flip-flops per bank (delay lines, row windows and the x-tap window) and
+16,900 in the stream unit, over 8,800 and 5,600 per chain, so we raised the
+chain count rather than lengthen the chains. At 100 MHz a full chain
 shifts in 50 us. Lockup latches go where a chain crosses clock-tree branches.
 SRAMs are not scanned, and ``test_mode`` holds their chip enables low.
 

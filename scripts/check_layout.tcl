@@ -8,13 +8,14 @@ set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set utilization_limit [dict create stb_bank 62.0 stb_stream 68.0]
 set layer_limit [dict create stb_bank M6 stb_stream M5 tinamou_stb M7]
 set chain_ports [dict create \
-    stb_bank {0 1 2} \
-    stb_stream {0 1 2} \
-    tinamou_stb {15}]
+    stb_bank {0 1 2 3 4 5} \
+    stb_stream {0 1 2 3} \
+    tinamou_stb {28}]
 set chain_limit 5000
 set chain_balance 0.10
 set slvt_limit 28.0
 set channel_limit 12.0
+set pin_channel_limit 20.0            ;# between the pin edges of a facing SRAM pair
 set keepout_size 30.0
 set bank_orients [dict create u_bank0 R0 u_bank1 MY u_bank2 MX u_bank3 R180]
 
@@ -286,7 +287,7 @@ run_check macro_orientation {
             foreach other $left_facing {
                 lassign [box_um [$other getBBox]] u0 v0 u1 v1
                 set gap [expr {$u0 - $x1}]
-                if {$gap >= 0 && $gap <= $channel_limit && min($y1, $v1) > max($y0, $v0)} {
+                if {$gap >= 0 && $gap <= $pin_channel_limit && min($y1, $v1) > max($y0, $v0)} {
                     lappend paired $inst $other
                 }
             }

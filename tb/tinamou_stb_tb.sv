@@ -38,8 +38,6 @@ module tinamou_stb_tb;
   localparam int ST_ABORTED       = 9;
   localparam int ST_START_IGNORED = 10;
   localparam int ST_CONFIG_ERROR  = 11;
-  localparam int ST_INPUT_SAT     = 12;
-  localparam int ST_UPDATE_SAT    = 13;
   localparam int ST_FRAMING       = 14;
   localparam logic [31:0] STICKY_BITS     = 32'h0000_7F00;
   localparam logic [31:0] SATURATION_BITS = 32'h0000_3000;
@@ -80,8 +78,8 @@ module tinamou_stb_tb;
   logic          s_axil_rready = 1'b0;
   logic          test_mode = 1'b0;
   logic          scan_en = 1'b0;
-  logic [15:0]   scan_in = '0;
-  wire  [15:0]   scan_out;
+  logic [28:0]   scan_in = '0;
+  wire  [28:0]   scan_out;
 
   tinamou_stb dut (
     .clk            (clk),
@@ -293,9 +291,10 @@ module tinamou_stb_tb;
   int     in_limit = 0;           // no beat at or past this index is offered
   int     in_gap_percent = 0;
   longint in_taken = 0;           // beats accepted since the last START
-  longint in_last_cycle = 0;
-  int     in_ready_low_run = 0;   // rising edges in a row with s_axis_tready low
-  int     in_ready_longest_low = 0;
+  int     in_flip_tlast = -1;     // beat sent with its tlast inverted
+  logic   in_last_tlast = 1'b1;   // tlast of the beat taken last
+  int     in_stall_run = 0;       // rising edges in a row with a beat offered and not taken
+  int     in_stall_longest = 0;
 
   // OUTPUT STREAM STATE
   typedef enum int {READY_ALWAYS, READY_HOLD, READY_RANDOM} ready_mode_t;
@@ -317,7 +316,6 @@ module tinamou_stb_tb;
   bit     soft_active = 1'b0;     // a soft reset was written and is not judged yet
   longint soft_arm_cycle = 0;     // after this, an idle output closes the run
   bit     abort_seen = 1'b0;
-  int     abort_count = 0;
 
   // PREVIOUS SAMPLES
   logic          prev_rst_n = 1'b0;
@@ -351,7 +349,6 @@ module tinamou_stb_tb;
   int             write_bready_delay = 0;
   int             write_wait = 0;
   bit             write_done = 1'b1;
-  bit             write_abandoned = 1'b0;
   logic [1:0]     write_resp;
   longint         write_accept_edge = 0;   // AXI4-Lite edge that took the later of AW and W
   longint         write_accept_cycle = 0;
@@ -361,7 +358,6 @@ module tinamou_stb_tb;
   int             read_rready_delay = 0;
   int             read_wait = 0;
   bit             read_done = 1'b1;
-  bit             read_abandoned = 1'b0;
   logic [31:0]    read_data;
   logic [1:0]     read_resp;
   longint         read_accept_edge = 0;
@@ -409,12 +405,12 @@ module tinamou_stb_tb;
         error("m_axis beat on offer with unknown bits");
     end
 
-    if (smp_in_ready === 1'b0) begin
-      in_ready_low_run++;
-      if (in_ready_low_run > in_ready_longest_low)
-        in_ready_longest_low = in_ready_low_run;
+    if (smp_in_valid === 1'b1 && smp_in_ready !== 1'b1) begin
+      in_stall_run++;
+      if (in_stall_run > in_stall_longest)
+        in_stall_longest = in_stall_run;
     end else begin
-      in_ready_low_run = 0;
+      in_stall_run = 0;
     end
 
     // output beats stay on offer until taken
@@ -530,7 +526,6 @@ module tinamou_stb_tb;
     int sweep;
 
     if (data[1023] === 1'b1) begin
-      abort_count++;
       if (data[1022:0] !== '0 || last !== 1'b1)
         error($sformatf("abort beat malformed: tlast %b, other bits %s zero", last,
                         data[1022:0] === '0 ? "" : "not"));
@@ -573,7 +568,7 @@ module tinamou_stb_tb;
       return;
     end
     s_axis_tdata = {random192(), case_in[in_next][831:0]};
-    s_axis_tlast = case_in[in_next][832];
+    s_axis_tlast = case_in[in_next][832] ^ (in_next == in_flip_tlast);
     s_axis_tvalid = 1'b1;
   endtask
 
@@ -582,7 +577,7 @@ module tinamou_stb_tb;
       in_next++;
       in_taken++;
       total_in++;
-      in_last_cycle = cycle;
+      in_last_tlast = s_axis_tlast;
       s_axis_tvalid = 1'b0;
     end
     if (rst_n !== 1'b1) begin
@@ -772,7 +767,6 @@ module tinamou_stb_tb;
     write_addr_taken = 1'b0;
     write_data_taken = 1'b0;
     write_done = 1'b0;
-    write_abandoned = 1'b0;
     write_state = CHANNEL_LAUNCH;
     if (smp_ctl_edge && rst_n === 1'b1)
       write_launch();
@@ -784,7 +778,6 @@ module tinamou_stb_tb;
     read_addr = addr;
     read_rready_delay = rready_delay;
     read_done = 1'b0;
-    read_abandoned = 1'b0;
     read_state = CHANNEL_LAUNCH;
     if (smp_ctl_edge && rst_n === 1'b1)
       read_launch();
@@ -842,17 +835,16 @@ module tinamou_stb_tb;
     s_axil_arvalid = 1'b0;
     s_axil_rready = 1'b0;
     if (write_state != CHANNEL_IDLE) begin
-      write_abandoned = 1'b1;
       write_done = 1'b1;
       write_state = CHANNEL_IDLE;
     end
     if (read_state != CHANNEL_IDLE) begin
-      read_abandoned = 1'b1;
       read_done = 1'b1;
       read_state = CHANNEL_IDLE;
     end
     in_next = 0;
     in_taken = 0;
+    in_last_tlast = 1'b1;
     out_expected = 0;
     out_next = 0;
     out_closed = 1'b1;
@@ -899,11 +891,13 @@ module tinamou_stb_tb;
   // started, or whose first beat is on offer, which the engine then drops.
   task automatic soft_reset_request(input logic [31:0] control);
     bit open_sweep;
-    open_sweep = s_axis_tvalid || (in_next > 0 && in_taken > 0 && case_in[in_next - 1][832] !== 1'b1);
+    open_sweep = s_axis_tvalid || (in_taken > 0 && in_last_tlast !== 1'b1);
     in_limit = open_sweep ? sweep_end(in_next) : in_next;
     soft_active = 1'b1;
     abort_seen = 1'b0;
     soft_arm_cycle = cycle + 64;
+    in_stall_run = 0;
+    in_stall_longest = 0;
     write_start(ADDR_CONTROL, control, 4'hF, ORDER_TOGETHER, 0);
   endtask
 
@@ -939,6 +933,8 @@ module tinamou_stb_tb;
     wait_start = cycle;
     while (in_next < in_limit) begin
       tick();
+      if (smp_in_valid === 1'b1 && smp_in_ready === 1'b1)
+        wait_start = cycle;
       if (cycle - wait_start > STALL_LIMIT)
         fatal($sformatf("%s: the engine took input beats only up to %0d of the sweep ending at %0d",
                         what, in_next, in_limit));
@@ -948,6 +944,12 @@ module tinamou_stb_tb;
       error($sformatf("%s: no abort beat, although the output sweep was left open", what));
     out_closed = 1'b1;
     soft_active = 1'b0;
+    if (abort_seen)
+      $display("SOFT %s: abort beat, input taken through beat %0d, an offered beat waited up to %0d cycles",
+               what, in_next, in_stall_longest);
+    else
+      $display("SOFT %s: no abort beat, input taken through beat %0d, an offered beat waited up to %0d cycles",
+               what, in_next, in_stall_longest);
 
     reg_read(ADDR_STATUS, status);
     if (status[ST_BUSY] !== 1'b0 || status[ST_RESETTING] !== 1'b0 || status[ST_ABORTED] !== run_was_busy ||
@@ -966,6 +968,8 @@ module tinamou_stb_tb;
   endtask
 
   task automatic start_case(input bit keep_offer = 1'b0, input bit hold_input = 1'b0);
+    if (!keep_offer)
+      in_active = 1'b0;
     reg_write(ADDR_STATUS, STICKY_BITS);
     out_compare = 1'b1;
     out_next = 0;
@@ -975,6 +979,8 @@ module tinamou_stb_tb;
     abort_seen = 1'b0;
     mismatch_reports = 0;
     in_taken = 0;
+    in_last_tlast = 1'b1;
+    in_flip_tlast = -1;
     out_taken = 0;
     for (int sweep = 0; sweep < MAX_SWEEPS; sweep++) begin
       sweep_first_cycle[sweep] = -1;
@@ -1152,8 +1158,8 @@ module tinamou_stb_tb;
   // SOFT RESET IN TRAFFIC
   task automatic test_soft_reset();
     int errors_before;
-    int release_delays [4] = '{0, 2, 5, 40};
-    int offer_delays [4] = '{0, 1, 3, 6};
+    int release_delays [7] = '{0, 1, 2, 3, 4, 6, 40};
+    int offer_delays [6] = '{0, 1, 2, 3, 4, 6};
     logic [31:0] status;
     longint wait_start;
     string what;
@@ -1166,7 +1172,7 @@ module tinamou_stb_tb;
     foreach (release_delays[position]) begin
       what = $sformatf("soft reset, output released %0d cycles after the write", release_delays[position]);
       start_case();
-      wait_progress(0, 40 + 77 * position, what);
+      wait_progress(0, 40 + 47 * position, what);
       out_ready_mode = READY_HOLD;
       wait_start = cycle;
       while (smp_out_valid !== 1'b1) begin
@@ -1192,22 +1198,20 @@ module tinamou_stb_tb;
     foreach (offer_delays[position]) begin
       what = $sformatf("soft reset, input beat offered %0d cycles after the write starts", offer_delays[position]);
       start_case();
-      wait_progress(100 + 37 * position, 0, what);
+      wait_progress(100 + 31 * position, 0, what);
       in_limit = in_next + (s_axis_tvalid ? 1 : 0);
       wait_progress(in_limit, 0, what);
       in_active = 1'b0;
       soft_reset_request(CTRL_SOFT);
-      in_ready_longest_low = 0;
-      in_ready_low_run = 0;
       wait_cycles(offer_delays[position]);
       in_active = 1'b1;
       if (!s_axis_tvalid)
         in_offer();
       wait_write_done(what);
       soft_reset_finish(1'b1, what);
-      if (in_ready_longest_low < RESET_CYCLES)
-        error($sformatf("%s: s_axis_tready was low for at most %0d cycles in a row, less than the reset",
-                        what, in_ready_longest_low));
+      if (in_stall_longest < RESET_CYCLES)
+        error($sformatf("%s: the offered input beat waited at most %0d cycles, less than the reset lasts",
+                        what, in_stall_longest));
     end
 
     // registers survive, and the next run is whole
@@ -1274,6 +1278,8 @@ module tinamou_stb_tb;
       tick();
     if (write_resp !== RESP_OKAY || read_resp !== RESP_OKAY)
       error($sformatf("read with write at 0x%03h answered %b and %b", addr, write_resp, read_resp));
+    $display("REGISTER 0x%03h read taken at clk_ctl edge %0d, its write at %0d, read 0x%08h",
+             addr, read_accept_edge, write_accept_edge, read_data);
     if (read_accept_edge <= write_accept_edge && read_data !== old_value)
       error($sformatf("read of 0x%03h taken with its write gave 0x%08h, expected the old value 0x%08h",
                       addr, read_data, old_value));
@@ -1302,6 +1308,7 @@ module tinamou_stb_tb;
     logic [1:0]  resp;
     longint first_edge;
     longint delta;
+    int polls;
     logic [11:0] unmapped [10] = '{12'h01C, 12'h044, 12'h05C, 12'h084, 12'h09C, 12'h0AC, 12'h0BC, 12'h0CC, 12'h100, 12'hFFC};
     logic [11:0] unaligned [4] = '{12'h001, 12'h012, 12'h023, 12'h0C5};
     logic [11:0] read_only [5] = '{ADDR_ID, ADDR_BUILD, ADDR_CYCLES, ADDR_BEATS_IN, ADDR_BEATS_OUT};
@@ -1401,6 +1408,29 @@ module tinamou_stb_tb;
     reg_expect(ADDR_CONTROL, 32'h0, "CONTROL");
     reg_expect(ADDR_BEATS_IN, 32'h0, "BEATS_IN after idle soft resets");
 
+    // a tlast where no sweep ends
+    load_case("smoke");
+    configure_case();
+    start_case(1'b0, 1'b1);
+    in_flip_tlast = 5;
+    in_limit = 6;
+    in_active = 1'b1;
+    wait_progress(6, 0, "framing");
+    polls = 0;
+    do begin
+      reg_read(ADDR_STATUS, data);
+      polls++;
+    end while (data[ST_FRAMING] !== 1'b1 && polls < 16);
+    if (data !== ((32'h1 << ST_FRAMING) | 32'h1))
+      error($sformatf("STATUS 0x%08h after a tlast on input beat 5, expected busy and framing_error", data));
+    soft_reset_request(CTRL_SOFT);
+    wait_write_done("soft reset after a framing error");
+    soft_reset_finish(1'b1, "soft reset after a framing error");
+    expect_status((32'h1 << ST_FRAMING) | (32'h1 << ST_ABORTED), "after the framing error");
+    reg_write(ADDR_STATUS, 32'h1 << ST_FRAMING);
+    expect_status(32'h1 << ST_ABORTED, "W1C of framing_error");
+    reg_write(ADDR_STATUS, STICKY_BITS);
+
     // a run: counters, START while busy, configuration written while busy
     $readmemh({case_root, "/exponents/meta.hex"}, next_meta);
     $readmemh({case_root, "/exponents/regs.hex"}, next_writes, 0, int'(next_meta[0]) - 1);
@@ -1454,8 +1484,8 @@ module tinamou_stb_tb;
       kind = iteration % 3;
       offset = random_below(8);
       traffic = random_below(3) != 0;
-      what = $sformatf("reset_random %0d (%s, %s, offset %0d)", iteration, kind_names[kind],
-                       traffic ? "in a run" : "while idle", offset);
+      what = $sformatf("reset_random %0d (%s, offset %0d, ", iteration, kind_names[kind], offset);
+      what = {what, traffic ? "in a run)" : "idle)"};
       $display("RESET %s", what);
 
       // random register state

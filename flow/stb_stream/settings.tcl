@@ -5,7 +5,7 @@ set top_layer M5
 set partitions {}
 
 # SCAN
-set scan_ports {{scan_in[0] scan_out[0]} {scan_in[1] scan_out[1]} {scan_in[2] scan_out[2]}}
+set scan_ports {{scan_in[0] scan_out[0]} {scan_in[1] scan_out[1]} {scan_in[2] scan_out[2]} {scan_in[3] scan_out[3]}}
 set sync_first_pattern {*_sync.first_stage*}
 
 # PLACEMENT

@@ -6,7 +6,7 @@ set top_layer M7
 set partitions {stb_bank stb_stream}
 
 # SCAN
-set scan_ports {{scan_in[15] scan_out[15]}}
+set scan_ports {{scan_in[28] scan_out[28]}}
 set sync_first_pattern {*_sync.first_stage*}
 
 # PLACEMENT

@@ -7,9 +7,9 @@ module stb_bank
   input  logic test_mode,
   input  logic scan_en,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [2:0] scan_in,                           // scan is stitched after synthesis
+  input  logic [5:0] scan_in,                           // scan is stitched after synthesis
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [2:0] scan_out,
+  output logic [5:0] scan_out,
   input  logic seq_run,
   input  logic seq_phase,
   input  logic seq_issue,

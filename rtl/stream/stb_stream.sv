@@ -9,8 +9,8 @@ module stb_stream
   // TEST
   input  logic                      test_mode,
   input  logic                      scan_en,
-  input  logic [2:0]                scan_in,
-  output logic [2:0]                scan_out,
+  input  logic [3:0]                scan_in,
+  output logic [3:0]                scan_out,
 
   // STREAMS
   input  logic [1023:0]             s_axis_tdata,

@@ -222,7 +222,19 @@ module stb_stream_output
     end
   end
 
-  assign m_axis_tdata = {abort, {(1023 - BEAT_BITS){1'b0}}, data};
+  // Reserved bits come from one register rather than tie cells, so that every
+  // partition output has a clocked source and a timing arc in the abstract.
+  logic reserved;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reserved <= 1'b0;
+    end else if (load_beat || load_abort) begin
+      reserved <= 1'b0;
+    end
+  end
+
+  assign m_axis_tdata = {abort, {(1023 - BEAT_BITS){reserved}}, data};
 
   // ROOM
   // The flag promises space for every beat that the results pipeline can

@@ -42,8 +42,8 @@ module tinamou_stb
   // TEST
   input  logic          test_mode,
   input  logic          scan_en,
-  input  logic [15:0]   scan_in,
-  output logic [15:0]   scan_out
+  input  logic [28:0]   scan_in,
+  output logic [28:0]   scan_out
 );
 
   // CLOCKS
@@ -214,8 +214,8 @@ module tinamou_stb
     .hard_rst_n          (clk_rst_n),
     .test_mode           (test_mode),
     .scan_en             (scan_en),
-    .scan_in             (scan_in[14:12]),
-    .scan_out            (scan_out[14:12]),
+    .scan_in             (scan_in[27:24]),
+    .scan_out            (scan_out[27:24]),
     .s_axis_tdata        (s_axis_tdata),
     .s_axis_tvalid       (s_axis_tvalid),
     .s_axis_tlast        (s_axis_tlast),
@@ -262,8 +262,8 @@ module tinamou_stb
     .rst_n         (part_rst_n),
     .test_mode     (test_mode),
     .scan_en       (scan_en),
-    .scan_in       (scan_in[2:0]),
-    .scan_out      (scan_out[2:0]),
+    .scan_in       (scan_in[5:0]),
+    .scan_out      (scan_out[5:0]),
     .seq_run       (bank_command[0][0]),
     .seq_phase     (bank_command[0][1]),
     .seq_issue     (bank_command[0][2]),
@@ -289,8 +289,8 @@ module tinamou_stb
     .rst_n         (part_rst_n),
     .test_mode     (test_mode),
     .scan_en       (scan_en),
-    .scan_in       (scan_in[5:3]),
-    .scan_out      (scan_out[5:3]),
+    .scan_in       (scan_in[11:6]),
+    .scan_out      (scan_out[11:6]),
     .seq_run       (bank_command[1][0]),
     .seq_phase     (bank_command[1][1]),
     .seq_issue     (bank_command[1][2]),
@@ -316,8 +316,8 @@ module tinamou_stb
     .rst_n         (part_rst_n),
     .test_mode     (test_mode),
     .scan_en       (scan_en),
-    .scan_in       (scan_in[8:6]),
-    .scan_out      (scan_out[8:6]),
+    .scan_in       (scan_in[17:12]),
+    .scan_out      (scan_out[17:12]),
     .seq_run       (bank_command[2][0]),
     .seq_phase     (bank_command[2][1]),
     .seq_issue     (bank_command[2][2]),
@@ -343,8 +343,8 @@ module tinamou_stb
     .rst_n         (part_rst_n),
     .test_mode     (test_mode),
     .scan_en       (scan_en),
-    .scan_in       (scan_in[11:9]),
-    .scan_out      (scan_out[11:9]),
+    .scan_in       (scan_in[23:18]),
+    .scan_out      (scan_out[23:18]),
     .seq_run       (bank_command[3][0]),
     .seq_phase     (bank_command[3][1]),
     .seq_issue     (bank_command[3][2]),
@@ -367,6 +367,6 @@ module tinamou_stb
 
   // TOP SCAN CHAIN
   // Stitched after placement; the port is tied low until then.
-  assign scan_out[15] = 1'b0;
+  assign scan_out[28] = 1'b0;
 
 endmodule

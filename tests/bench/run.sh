@@ -75,7 +75,7 @@ files=$out/files.f
   done
   echo models/fakeram_256x64.sv
   echo models/fakeram_256x128.sv
-  echo tb/ICGx1_ASAP7_75t_L.sv
+  echo tb/kit_cells.sv
   echo tb/tinamou_stb_tb.sv
 } > "$files"
 
@@ -84,7 +84,7 @@ run_name() {
 }
 
 # Judges one log: the last line must be BENCH PASS, with no failure before it.
-# Lines that start with '- ' are the simulator's own report after \$finish.
+# Lines that start with '- ' are the simulator's own report after $finish.
 judge() {
   local log=$1 status=$2
   [[ "$status" -eq 0 ]] || return 1

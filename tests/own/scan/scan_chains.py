@@ -11,9 +11,9 @@ sys.path.insert(0, str(Path(__file__).parent.parent))
 import simrun  # noqa: E402
 
 CHAIN_PORTS = {
-    "stb_bank": [0, 1, 2],
-    "stb_stream": [0, 1, 2],
-    "tinamou_stb": [15],
+    "stb_bank": [0, 1, 2, 3, 4, 5],
+    "stb_stream": [0, 1, 2, 3],
+    "tinamou_stb": [28],
     "tiny_scan": [0, 1, 2],
 }
 
@@ -27,8 +27,8 @@ PATTERN_BITS = 256
 # PARTITION CHAINS
 # Top-level scan port bits that pass through a partition: instance, pin bit
 PARTITION_PORTS = {
-    "tinamou_stb": {3 * bank + bit: (f"u_bank{bank}", bit) for bank in range(4) for bit in range(3)}
-    | {12 + bit: ("u_stream", bit) for bit in range(3)},
+    "tinamou_stb": {6 * bank + bit: (f"u_bank{bank}", bit) for bank in range(4) for bit in range(6)}
+    | {24 + bit: ("u_stream", bit) for bit in range(4)},
 }
 
 # CHAIN ELEMENTS
