@@ -445,7 +445,8 @@ proc output_of {inst} {
     return NULL
 }
 
-# The next chain element behind a net, looking through up to twelve buffers
+# The next chain element behind a net, looking through up to 64 buffers or
+# inverters, since repair can string long inverter pairs on a scan hop
 proc next_element {net out_port seen depth} {
     set links [next_links $net]
     foreach link $links {
@@ -453,7 +454,7 @@ proc next_element {net out_port seen depth} {
         if {$kind eq "port" && $object eq $out_port} { return $link }
         if {$kind in {flop latch} && ![dict exists $seen $object]} { return $link }
     }
-    if {$depth >= 12} { return "" }
+    if {$depth >= 64} { return "" }
     foreach link $links {
         lassign $link kind object
         if {$kind eq "buffer"} {
