@@ -76,7 +76,10 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/stb_model.py",
-  "macros": [],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram_256x128"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "Makefile",

@@ -73,7 +73,7 @@ def designs():
     return {
         "tinamou_stb": design("tinamou_stb", common + bank + stream + top, [], hard, None, MACROS + ["stb_bank", "stb_stream"], goal="updates_per_cycle_at_nine_operators"),
         "stb_bank": design("stb_bank", common + bank, stream + top, synchronous, None, MACROS, "dut.u_bank0"),
-        "stb_stream": design("stb_stream", common + stream, bank + top, synchronous, packet, [], "dut.u_stream"),
+        "stb_stream": design("stb_stream", common + stream, bank + top, synchronous, packet, MACROS, "dut.u_stream"),
     }
 
 

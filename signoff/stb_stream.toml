@@ -31,6 +31,16 @@ output_pct = [0.0, 70.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 
+# MACROS
+# The unit has no SRAM, but its bench runs the whole engine around it
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.sv"]
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
