@@ -131,7 +131,7 @@ function:
 	$(MAKE) --no-print-directory -k -j 3 -O $(addprefix function-,$(LEVELS))
 
 $(addprefix function-,$(LEVELS)): function-%:
-	signoff run signoff/$*.toml --only lock,design,bench
+	signoff run signoff/$*.toml --only lock,design,bench,mutants
 
 # CI
 # Every step runs even when an earlier one fails, so that one run shows all
@@ -147,3 +147,12 @@ test:
 	  echo "step $$step took $$(( $$(date +%s) - start )) s"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+
+# PICTURES
+# Small copies of the placement pictures for the documents
+.PHONY: images
+images: layout
+	mkdir -p doc/images
+	for level in $(LEVELS); do \
+	  convert build/layout/$$level/3_place.png -resize 800x800 -colors 64 doc/images/$${level}_placed.png; \
+	done

@@ -202,3 +202,65 @@ marked *planned* name a check that is not in the project yet.
        partition is in reset.
      - ``+test=soft_reset``, ``+test=reset_random``. Four-state reset
        simulation, *planned*.
+
+Second review of the specification
+----------------------------------
+
+A later reading of the specification and its notes against the
+requirements found these cases. Rows without a fix stay open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - finding
+     - severity
+     - fix or reason for none
+     - test or run
+   * - D1: the specification's floorplan figures are the first plan's, the floorplan note has the refit
+     - medium
+     - specification now names the refit sizes; full alignment open
+     - planned
+   * - D2: first port budgets split 709 ps, not the 688 ps left after setup uncertainty
+     - medium
+     - open
+     - flat timing (planned)
+   * - D3: output store of eight beats may take nine when m_axis_tready falls at full rate
+     - medium
+     - open
+     - +test=backpressure, planned directed case
+   * - D4: a soft reset while idle with a beat on offer drops the next run's first sweep
+     - medium
+     - open
+     - +test=soft_reset, planned idle case
+   * - D5: scan paths of the mirrored banks cross the die in func mode
+     - medium
+     - func SDC cuts setup on scan ports, hold kept
+     - placement of the top (runs/)
+   * - D6: no run showed the new chain count
+     - low
+     - placed with 6, 4 and 1 chains
+     - layout check, scan shift simulation
+   * - D7: bank utilization may pass 62% after tree and hold buffers
+     - low
+     - open
+     - utilization check after the tree (planned)
+   * - D8: tap pins do not fit their edge range at three tracks
+     - low
+     - open
+     - pin check
+   * - D9: s_axis_tready falls a few edges after rst_n falls
+     - low
+     - open
+     - +test=hard_reset
+   * - D10: one rounding corner may set the saturation flag where the model does not
+     - low
+     - open
+     - planned directed case
+   * - D11: two notes gave different latency bounds below nine operators
+     - low
+     - RTL uses 46 - 4N
+     - own runs at DERIV_OPS 5 and 7
+   * - D12: the issue-time formula undercounts below nine operators
+     - low
+     - open
+     - own runs at DERIV_OPS 5 and 7

@@ -412,7 +412,10 @@ decides the arrangement. The banks stand in two rows of two. A 36 um
 top-level band runs between the west pair and contains the keep-out, the
 control block and the sequencer. The stream unit sits on the south edge,
 centred. The die is then 247 + 12 + 247 = 506 um wide, rounded to 508 um, and
-30 + 4 + 134 + 36 + 134 = 338 um tall, which is 3:2 *(refit)*.
+30 + 4 + 134 + 36 + 134 = 338 um tall, which is 3:2. The first synthesis
+refitted these figures from the placed cell areas: the bank is now
+271.3 x 150.1 um, the stream unit 458.8 x 30.2 um and the die
+557.28 x 371.52 um (207,040 um2). The floorplan note derives them.
 
 .. list-table::
    :header-rows: 1

@@ -1,0 +1,2 @@
+Placement pictures, made by ``make images`` from the pictures of the
+layout flow (``build/layout/LEVEL/3_place.png``).
