@@ -1,0 +1,80 @@
+# SRAM CLOCK PINS
+# The tree builder would put the SRAMs on a macro tree of their own, which
+# clocks them well before the registers. Their clock pins are taken off
+# before the tree is built and hung on its nearest register leaf after.
+proc detach_macro_clocks {} {
+    set detached {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} { continue }
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getName] ne "clk"} { continue }
+            set net [$iterm getNet]
+            if {$net eq "NULL"} { continue }
+            lappend detached [list $iterm [$net getName]]
+            $iterm disconnect
+        }
+    }
+    puts "clock: [llength $detached] SRAM clock pins detached"
+    return $detached
+}
+
+# Leaf nets of the tree under a net are those that reach flops, found by
+# walking through buffers and inverters only, so that a pin never moves
+# behind a clock gate.
+proc tree_leaves {root_net} {
+    set leaves {}
+    set queue [list $root_net]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        set has_sink 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] && [[$iterm getMTerm] getIoType] ne "INPUT"} { continue }
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[regexp {^(BUF|INV|CKINV|HB)} [$master getName]] && ![$master isBlock]} {
+                foreach out [$inst getITerms] {
+                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend queue [$out getNet] }
+                }
+            } elseif {[regexp {^(DFF|SDF)} [$master getName]]} {
+                set has_sink 1
+            }
+        }
+        if {$has_sink && $net ne $root_net} { lappend leaves $net }
+    }
+    return $leaves
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return ""
+}
+
+proc attach_macro_clocks {detached} {
+    set block [ord::get_db_block]
+    set leaves_of [dict create]
+    foreach item $detached {
+        lassign $item iterm root_name
+        if {![dict exists $leaves_of $root_name]} {
+            dict set leaves_of $root_name [tree_leaves [$block findNet $root_name]]
+        }
+        set leaves [dict get $leaves_of $root_name]
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        set best [$block findNet $root_name]
+        set best_distance ""
+        foreach net $leaves {
+            set driver [net_driver $net]
+            if {$driver eq ""} { continue }
+            lassign [$driver getLocation] x y
+            set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+            if {$best_distance eq "" || $distance < $best_distance} {
+                set best $net
+                set best_distance $distance
+            }
+        }
+        $iterm connect $best
+        puts "clock: [[$iterm getInst] getName] on [$best getName]"
+    }
+}

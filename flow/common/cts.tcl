@@ -1,0 +1,73 @@
+source flow/common/session.tcl
+source flow/common/clock_sinks.tcl
+
+# DESIGN
+source flow/common/corners.tcl
+read_db $out_dir/3_place.odb
+source flow/common/constraints.tcl
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+
+# CLOCK TREE
+# The skew bound keeps the builder from spending skew on data paths, which
+# the hold repair would then pay for in buffers.
+# The tree is built without non-default rules, because repair after a
+# ruled tree stopped with ODB-0445 on this kit.
+set clock_skew_limit 30
+set detached [detach_macro_clocks]
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L \
+    -max_skew $clock_skew_limit -apply_ndr none
+attach_macro_clocks $detached
+detailed_placement
+
+# PROPAGATED CONSTRAINTS
+# The port budgets follow the tree's mean arrival, so the SDC is read again.
+set ::clock_tree_built 1
+source flow/common/constraints.tcl
+source flow/common/shift_paths.tcl
+estimate_parasitics -placement
+report_clock_skew -digits 1 > $out_dir/4_cts.clock.rpt
+report_clock_skew -hold -digits 1 >> $out_dir/4_cts.clock.rpt
+
+# TIMING REPAIR
+# Hold keeps a margin for the flat timing of the top, which read hold inside
+# a block a few ps worse than the block alone. Every registered input with
+# its zero minimum delay takes hold buffers, so the buffer cap is raised.
+set setup_margin 0
+set hold_margin 10
+set cells_before [llength [[ord::get_db_block] getInsts]]
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
+detailed_placement
+check_placement -verbose
+set cells_added [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before}]
+
+# REPORTS
+estimate_parasitics -placement
+set hold_buffers 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match hold* [$inst getName]]} { incr hold_buffers }
+}
+set report [open $out_dir/4_cts.rpt w]
+foreach corner {slow fast} {
+    puts $report [format "%s_wns_ps %.1f" $corner [worst_slack -corner $corner -max]]
+    puts $report [format "%s_tns_ps %.1f" $corner [total_negative_slack -corner $corner -max]]
+    puts $report [format "%s_hold_wns_ps %.1f" $corner [worst_slack -corner $corner -min]]
+    puts $report [format "%s_hold_tns_ps %.1f" $corner [total_negative_slack -corner $corner -min]]
+}
+dict for {corner pins} [::clock_arrival::sinks clk] {
+    set arrivals [dict values $pins]
+    puts $report [format "%s_insertion_ps min %.1f mean %.1f max %.1f" $corner \
+        [tcl::mathfunc::min {*}$arrivals] [::clock_arrival::mean $pins] [tcl::mathfunc::max {*}$arrivals]]
+}
+puts $report "cells_added $cells_added"
+puts $report "hold_buffers $hold_buffers"
+close $report
+report_clock_skew -digits 1 >> $out_dir/4_cts.clock.rpt
+report_clock_skew -hold -digits 1 >> $out_dir/4_cts.clock.rpt
+report_checks -path_delay max -corner slow -group_path_count 5 > $out_dir/4_cts.timing.rpt
+report_checks -path_delay min -corner fast -group_path_count 5 >> $out_dir/4_cts.timing.rpt
+
+# SAVE
+write_db $out_dir/4_cts.odb
+write_def $out_dir/4_cts.def

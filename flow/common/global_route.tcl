@@ -1,0 +1,33 @@
+source flow/common/session.tcl
+
+# DESIGN
+source flow/common/corners.tcl
+read_db $out_dir/4_cts.odb
+set ::clock_tree_built 1
+source flow/common/constraints.tcl
+source flow/common/shift_paths.tcl
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+
+# GLOBAL ROUTE
+# A quarter of each layer is held back for pin access and the router's
+# detours. Overflow is kept, so that the congestion report is written.
+set_global_routing_layer_adjustment M2-$top_layer 0.25
+global_route -congestion_iterations 100 -allow_congestion \
+    -congestion_report_file $out_dir/5_1_grt.congestion.rpt -verbose
+
+# TIMING
+estimate_parasitics -global_routing
+set report [open $out_dir/5_1_grt.rpt w]
+foreach corner {slow fast} {
+    puts $report [format "%s_wns_ps %.1f" $corner [worst_slack -corner $corner -max]]
+    puts $report [format "%s_tns_ps %.1f" $corner [total_negative_slack -corner $corner -max]]
+    puts $report [format "%s_hold_wns_ps %.1f" $corner [worst_slack -corner $corner -min]]
+    puts $report [format "%s_hold_tns_ps %.1f" $corner [total_negative_slack -corner $corner -min]]
+}
+close $report
+report_checks -path_delay max -corner slow -group_path_count 5 > $out_dir/5_1_grt.timing.rpt
+report_checks -path_delay min -corner fast -group_path_count 5 >> $out_dir/5_1_grt.timing.rpt
+
+# SAVE
+write_db $out_dir/5_1_grt.odb
+write_guides $out_dir/5_1_grt.guide
