@@ -1,14 +1,22 @@
-# LAYOUT THROUGH PLACEMENT
-# Stages of each level, each with a database and a DEF in build/layout/LEVEL:
-# 1_floorplan, 2_global_place, 3_place. The partitions then give their
-# abstract and a timing view per corner, which the top reads. A stage is
-# redone when the content of its inputs changes, never on dates alone.
+# LAYOUT
+# Stages of each level, each with a database in build/layout/LEVEL:
+# 1_floorplan, 2_global_place, 3_place, 4_cts, 5_1_grt, 5_2_route and final
+# (fill, DEF, netlist, extracted SPEF), then the GDS. The partitions give
+# their abstract and a timing view per corner from the final database, which
+# the top reads. A stage is redone when the content of its inputs changes,
+# never on dates alone.
 
 PARTITIONS := stb_bank stb_stream
 CORNERS := slow fast typical
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 
 layout_dir = build/layout/$(1)
+
+# The GDS is streamed out and merged by KLayout, with the partitions' own
+# GDS at the top.
+PYTHON_EXE ?= python3
+gds_run = $(PYTHON_EXE) flow/common/gds.py build/layout/$(1)/final.def build/layout/$(1)/final.gds \
+  $(if $(filter tinamou_stb,$(1)),$(foreach block,$(PARTITIONS),--partition build/layout/$(block)/$(block).lef build/layout/$(block)/final.gds))
 layout_common = flow/common/session.tcl flow/common/sizes.tcl flow/common/libraries.tcl \
   flow/common/constraints.tcl flow/$(1)/settings.tcl constraints/$(1).func.sdc
 partition_views = $(foreach block,$(PARTITIONS),build/layout/$(block)/$(block).lef \
@@ -20,7 +28,14 @@ floorplan_inputs = $(call synth_netlist,$(1)) $(call layout_common,$(1)) flow/co
 global_place_inputs = build/layout/$(1)/1_floorplan.odb $(call layout_common,$(1)) \
   flow/common/scan.tcl flow/common/global_place.tcl
 place_inputs = build/layout/$(1)/2_global_place.odb $(call layout_common,$(1)) flow/common/detail_place.tcl
-views_inputs = build/layout/$(1)/3_place.odb $(call layout_common,$(1)) flow/common/abstract.tcl
+route_common = $(call layout_common,$(1)) flow/common/corners.tcl flow/common/shift_paths.tcl
+cts_inputs = build/layout/$(1)/3_place.odb $(call route_common,$(1)) flow/common/clock_sinks.tcl flow/common/cts.tcl
+global_route_inputs = build/layout/$(1)/4_cts.odb $(call route_common,$(1)) flow/common/global_route.tcl
+detail_route_inputs = build/layout/$(1)/5_1_grt.odb $(call route_common,$(1)) flow/common/detail_route.tcl
+final_inputs = build/layout/$(1)/5_2_route.odb $(call route_common,$(1)) flow/common/final.tcl
+views_inputs = build/layout/$(1)/final.odb build/layout/$(1)/final.spef $(call layout_common,$(1)) flow/common/abstract.tcl
+gds_inputs = build/layout/$(1)/final.def flow/common/gds.py \
+  $(if $(filter tinamou_stb,$(1)),$(foreach block,$(PARTITIONS),build/layout/$(block)/final.gds build/layout/$(block)/$(block).lef))
 
 # $(call layout_stamp,STAMP,FILES) rewrites STAMP only when the sha256 of
 # the files changes, so that only a changed input makes a stage run again.
@@ -49,6 +64,21 @@ build/layout/$(1)/3_place.inputs.sha256: FORCE $(call place_inputs,$(1))
 build/layout/$(1)/views.inputs.sha256: FORCE $(call views_inputs,$(1))
 	$$(call layout_stamp,$$@,$(call views_inputs,$(1)))
 
+build/layout/$(1)/4_cts.inputs.sha256: FORCE $(call cts_inputs,$(1))
+	$$(call layout_stamp,$$@,$(call cts_inputs,$(1)))
+
+build/layout/$(1)/5_1_grt.inputs.sha256: FORCE $(call global_route_inputs,$(1))
+	$$(call layout_stamp,$$@,$(call global_route_inputs,$(1)))
+
+build/layout/$(1)/5_2_route.inputs.sha256: FORCE $(call detail_route_inputs,$(1))
+	$$(call layout_stamp,$$@,$(call detail_route_inputs,$(1)))
+
+build/layout/$(1)/final.inputs.sha256: FORCE $(call final_inputs,$(1))
+	$$(call layout_stamp,$$@,$(call final_inputs,$(1)))
+
+build/layout/$(1)/gds.inputs.sha256: FORCE $(call gds_inputs,$(1))
+	$$(call layout_stamp,$$@,$(call gds_inputs,$(1)))
+
 # STAGES
 build/layout/$(1)/1_floorplan.odb: build/layout/$(1)/1_floorplan.inputs.sha256
 	LEVEL=$(1) $$(call pnr_run,flow/$(1)/floorplan.tcl,build/layout/$(1)/1_floorplan.log) > /dev/null
@@ -60,13 +90,32 @@ build/layout/$(1)/3_place.odb build/layout/$(1)/3_place.def &: build/layout/$(1)
 	LEVEL=$(1) $$(call pnr_run,flow/common/detail_place.tcl,build/layout/$(1)/3_place.log) > /dev/null
 	@cat build/layout/$(1)/3_place.rpt
 
-build/layout/$(1)/3_place.png: build/layout/$(1)/3_place.def
-	LEVEL=$(1) STAGE=3_place $$(PICTURE) flow/common/picture.tcl > build/layout/$(1)/picture.log 2>&1
+build/layout/$(1)/4_cts.odb &: build/layout/$(1)/4_cts.inputs.sha256
+	LEVEL=$(1) $$(call pnr_run,flow/common/cts.tcl,build/layout/$(1)/4_cts.log) > /dev/null
+	@cat build/layout/$(1)/4_cts.rpt
 
-.PHONY: layout-$(1) floorplan-$(1) place-$(1)
+build/layout/$(1)/5_1_grt.odb: build/layout/$(1)/5_1_grt.inputs.sha256
+	LEVEL=$(1) $$(call pnr_run,flow/common/global_route.tcl,build/layout/$(1)/5_1_grt.log) > /dev/null
+	@cat build/layout/$(1)/5_1_grt.rpt
+
+build/layout/$(1)/5_2_route.odb: build/layout/$(1)/5_2_route.inputs.sha256
+	LEVEL=$(1) $$(call pnr_run,flow/common/detail_route.tcl,build/layout/$(1)/5_2_route.log) > /dev/null
+
+build/layout/$(1)/final.odb build/layout/$(1)/final.def build/layout/$(1)/final.v build/layout/$(1)/final.spef &: build/layout/$(1)/final.inputs.sha256
+	LEVEL=$(1) $$(call pnr_run,flow/common/final.tcl,build/layout/$(1)/final.log) > /dev/null
+	@cat build/layout/$(1)/final.rpt
+
+build/layout/$(1)/final.gds: build/layout/$(1)/gds.inputs.sha256
+	$$(call gds_run,$(1)) > build/layout/$(1)/gds.log 2>&1 || { tail -20 build/layout/$(1)/gds.log; exit 1; }
+
+build/layout/$(1)/%.png: build/layout/$(1)/%.def
+	LEVEL=$(1) STAGE=$$* $$(PICTURE) flow/common/picture.tcl > build/layout/$(1)/picture.$$*.log 2>&1
+
+.PHONY: layout-$(1) floorplan-$(1) place-$(1) route-$(1)
 floorplan-$(1): build/layout/$(1)/1_floorplan.odb
 place-$(1): build/layout/$(1)/3_place.odb
-layout-$(1): build/layout/$(1)/3_place.png
+route-$(1): build/layout/$(1)/final.odb
+layout-$(1): build/layout/$(1)/3_place.png build/layout/$(1)/final.png build/layout/$(1)/final.gds
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call layout_level,$(level))))

@@ -5,7 +5,7 @@
 proc detach_macro_clocks {} {
     set detached {}
     foreach inst [[ord::get_db_block] getInsts] {
-        if {![[$inst getMaster] isBlock]} { continue }
+        if {![string match fakeram* [[$inst getMaster] getName]]} { continue }
         foreach iterm [$inst getITerms] {
             if {[[$iterm getMTerm] getName] ne "clk"} { continue }
             set net [$iterm getNet]
@@ -52,9 +52,14 @@ proc net_driver {net} {
     return ""
 }
 
+# Each SRAM clock pin gets a leaf buffer of its own, a copy of the nearest
+# register leaf's buffer on the same parent net. Hung on the register leaf
+# itself, the pin's load and wire clocked the macro 75 ps after the
+# registers that it feeds.
 proc attach_macro_clocks {detached} {
     set block [ord::get_db_block]
     set leaves_of [dict create]
+    set index 0
     foreach item $detached {
         lassign $item iterm root_name
         if {![dict exists $leaves_of $root_name]} {
@@ -62,7 +67,7 @@ proc attach_macro_clocks {detached} {
         }
         set leaves [dict get $leaves_of $root_name]
         lassign [$iterm getAvgXY] found pin_x pin_y
-        set best [$block findNet $root_name]
+        set best_driver ""
         set best_distance ""
         foreach net $leaves {
             set driver [net_driver $net]
@@ -70,11 +75,31 @@ proc attach_macro_clocks {detached} {
             lassign [$driver getLocation] x y
             set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
             if {$best_distance eq "" || $distance < $best_distance} {
-                set best $net
+                set best_driver $driver
                 set best_distance $distance
             }
         }
-        $iterm connect $best
-        puts "clock: [[$iterm getInst] getName] on [$best getName]"
+        if {$best_driver eq ""} {
+            $iterm connect [$block findNet $root_name]
+            puts "clock: [[$iterm getInst] getName] on $root_name"
+            continue
+        }
+        set parent ""
+        foreach driver_pin [$best_driver getITerms] {
+            if {[$driver_pin isInputSignal]} { set parent [$driver_pin getNet] }
+        }
+        set buffer [odb::dbInst_create $block [$best_driver getMaster] clkbuf_sram_$index]
+        set net [odb::dbNet_create $block clknet_sram_$index]
+        $net setSigType CLOCK
+        foreach buffer_pin [$buffer getITerms] {
+            if {[$buffer_pin isInputSignal]} { $buffer_pin connect $parent }
+            if {[$buffer_pin isOutputSignal]} { $buffer_pin connect $net }
+        }
+        $iterm connect $net
+        $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+        $buffer setPlacementStatus PLACED
+        puts "clock: [[$iterm getInst] getName] on [$buffer getName] from [$parent getName]"
+        incr index
     }
+    global_connect
 }

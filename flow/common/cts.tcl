@@ -30,13 +30,16 @@ report_clock_skew -hold -digits 1 >> $out_dir/4_cts.clock.rpt
 
 # TIMING REPAIR
 # Hold keeps a margin for the flat timing of the top, which read hold inside
-# a block a few ps worse than the block alone. Every registered input with
+# a block 4 to 6 ps worse than the block alone. Every registered input with
 # its zero minimum delay takes hold buffers, so the buffer cap is raised.
+# The delay cells are freed for hold repair only, where one of them does the
+# work of a chain of buffers.
 set setup_margin 0
-set hold_margin 10
+set hold_margin 5
 set cells_before [llength [[ord::get_db_block] getInsts]]
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+unset_dont_use {HB*_ASAP7*}
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
 detailed_placement
 check_placement -verbose

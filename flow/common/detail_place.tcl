@@ -6,6 +6,11 @@ read_db $out_dir/2_global_place.odb
 source flow/common/constraints.tcl
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 
+# PORT BUFFERS
+# Every port that switches gets a buffer of its own next to its pin, so that
+# the wire outside sees one known driver or load.
+buffer_ports -inputs -outputs
+
 # ELECTRICAL REPAIR
 # The fanout bound gives scan_en and the other wide nets a buffer tree.
 estimate_parasitics -placement

@@ -10,6 +10,15 @@ set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density $placement_density
 
+# PINS AFTER PLACEMENT
+# Where a level's free pins only face logic of its own, they are placed
+# again by the cells that they serve, and the cells then follow them.
+if {[file exists flow/$level/north_pins.tcl]} {
+    source flow/common/pins.tcl
+    source flow/$level/north_pins.tcl
+    global_placement -timing_driven -routability_driven -density $placement_density
+}
+
 # SCAN CHAINS
 stitch_scan_chains $scan_ports $sync_first_pattern
 

@@ -15,9 +15,27 @@ set_global_routing_layer_adjustment M2-$top_layer 0.25
 global_route -congestion_iterations 100 -allow_congestion \
     -congestion_report_file $out_dir/5_1_grt.congestion.rpt -verbose
 
-# TIMING
+# REPAIR ON ROUTED WIRES
+# Placement estimates read long low-layer wires far too fast, so setup and
+# slew are repaired again with the global routes' parasitics, and only the
+# nets that the repair touched are routed again.
 estimate_parasitics -global_routing
 set report [open $out_dir/5_1_grt.rpt w]
+puts $report [format "before_repair_slow_wns_ps %.1f" [worst_slack -corner slow -max]]
+close $report
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0
+unset_dont_use {HB*_ASAP7*}
+repair_timing -hold -hold_margin 5 -max_buffer_percent 40
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -allow_congestion \
+    -congestion_report_file $out_dir/5_1_grt.incremental_congestion.rpt
+
+# TIMING
+estimate_parasitics -global_routing
+set report [open $out_dir/5_1_grt.rpt a]
 foreach corner {slow fast} {
     puts $report [format "%s_wns_ps %.1f" $corner [worst_slack -corner $corner -max]]
     puts $report [format "%s_tns_ps %.1f" $corner [total_negative_slack -corner $corner -max]]

@@ -2,11 +2,12 @@ proc snap_down {value grid} { format %.3f [expr {floor($value / $grid + 1e-6) * 
 proc snap_up {value grid} { format %.3f [expr {ceil($value / $grid - 1e-6) * $grid}] }
 
 # CELL AREA
-# Standard-cell area in um2 at the end of the flow (taps, scan, tree and
-# repair buffers included, fill excluded). Each figure is refit from the
-# level's first placement, plus 5% for the clock tree and hold repair.
-set bank_cell_area 15400.0            ;# 14,660 placed
-set stream_cell_area 9430.0           ;# 8,980 placed
+# Standard-cell area in um2 at the end of the flow (taps, scan, port, tree
+# and repair buffers included, fill excluded), refit from the first routed
+# run of each partition plus about 0.7% so that the final figure lands
+# under its target.
+set bank_cell_area 15700.0            ;# 15,583 routed
+set stream_cell_area 9940.0           ;# 9,868 routed
 
 # TARGETS
 set bank_utilization 0.62
@@ -38,20 +39,27 @@ set sram_area [expr {$sram_width * ($tall_count * $tall_height + $short_count * 
 set sram_halo_area 1230.0
 
 # TOP ARRANGEMENT
-set edge_margin 1.0                   ;# west, east and south of the partitions
+set edge_margin 1.0                   ;# west and east of the partitions
+set south_margin 3.24                 ;# rows for the stream ports' buffers under the stream unit
 set north_margin 1.0
-set stream_height 30.24               ;# 112 rows
+set stream_height 39.96               ;# 148 rows, the most that keeps the band on the keep-out
 set least_stream_gap 2.0              ;# stream unit to the lower banks
 set band_height 36.0                  ;# between the west banks, holds the keep-out
 set east_drop [expr {$band_height - $channel_limit}]
 set track_x 0.048                     ;# M5 pitch, for the partitions' pins
+set track_offset 0.012                ;# first M5 track from the origin
+
+# A single pin, such as a clock, lands on the nearest M5 track below.
+proc on_track {x} {
+    format %.3f [expr {floor(($x - $::track_offset) / $::track_x + 1e-6) * $::track_x + $::track_offset}]
+}
 
 # BANK SIZE
 # The bank fixes the die: W = 2 w + channel + 2 edge_margin, H = W / 1.5,
 # and H holds two banks, the band, the stream unit and the margins, so
 # w * ((2 w + channel + 2 edge_margin) / 1.5 - fixed) / 2 = bank area.
 set bank_area [expr {$bank_cell_area / $bank_utilization + $sram_area + $sram_halo_area}]
-set vertical_fixed [expr {$edge_margin + $stream_height + $least_stream_gap + $band_height + $north_margin}]
+set vertical_fixed [expr {$south_margin + $stream_height + $least_stream_gap + $band_height + $north_margin}]
 set quad_a [expr {2.0 / $aspect_ratio}]
 set quad_b [expr {($channel_limit + 2 * $edge_margin) / $aspect_ratio - $vertical_fixed}]
 set quad_c [expr {-2.0 * $bank_area}]
@@ -70,7 +78,7 @@ set keepout [list $keepout_x $keepout_y [expr {$keepout_x + $keepout_size}] [exp
 # STREAM UNIT
 set stream_width [snap_up [expr {$stream_cell_area / $stream_utilization / $stream_height}] $partition_x_grid]
 set stream_x [snap_down [expr {($die_width - $stream_width) / 2}] $partition_x_grid]
-set stream_y $edge_margin
+set stream_y $south_margin
 
 # PARTITION ORIGINS
 # Lower left corners in the die, whatever the orientation. The band is
@@ -78,7 +86,7 @@ set stream_y $edge_margin
 # Mirrored banks sit half a track off the others, so that the pins of all
 # four copies land on the top's M5 tracks.
 set spare_height [expr {$die_height - $vertical_fixed - 2 * $bank_height}]
-set stream_gap [expr {$keepout_y + $keepout_size / 2 - $band_height / 2 - $bank_height - $stream_height - $edge_margin}]
+set stream_gap [expr {$keepout_y + $keepout_size / 2 - $band_height / 2 - $bank_height - $stream_height - $south_margin}]
 set stream_gap [snap_down [expr {min(max($stream_gap, $least_stream_gap), $least_stream_gap + $spare_height, $channel_limit)}] $row_height]
 set west_x [snap_up $edge_margin $track_x]
 set east_x [format %.3f [expr {[snap_down [expr {$west_x + $bank_width + $channel_limit}] $track_x] - $track_x / 2}]]
@@ -104,13 +112,13 @@ set bank_keepout_right [expr {$keepout_x + $keepout_size - $west_x + $pin_cleara
 set bank_xtap_range [list $bank_keepout_right [expr {$bank_width - $pin_clearance}]]
 set bank_word_range [list [expr {max($stream_x - $west_x, 0.0)}] $bank_keepout_left]
 set bank_other_range [list [expr {$pin_clearance * 10}] [expr {[lindex $bank_word_range 0] - $pin_clearance}]]
-set bank_clock_x [expr {$bank_width / 2}]
+set bank_clock_x [on_track [expr {$bank_width / 2}]]
 
 # STREAM UNIT PIN RANGES
 # In the stream unit's own frame along its north edge. Banks 0 and 2 stand
 # over its west half and banks 1 and 3 over its east half. The clock, the
 # sequencer and the rest meet the 12 um channel in the middle.
-set stream_middle [expr {$stream_width / 2}]
+set stream_middle [on_track [expr {$stream_width / 2}]]
 set stream_middle_half 8.0
 set stream_west_range [list $pin_clearance [expr {$stream_middle - $stream_middle_half}]]
 set stream_middle_range [list [expr {$stream_middle - $stream_middle_half}] [expr {$stream_middle + $stream_middle_half}]]

@@ -49,7 +49,10 @@ foreach {lower upper} $short {
 set macro_y_grid 2.16                  ;# rows and M4 tracks
 set east_rows 15.0                     ;# row strip at the east end, wide enough for taps
 set pair_count [expr {[llength $columns] / 2}]
-set channel [snap_down [expr {($bank_width - [llength $columns] * $sram_width - $east_rows) / $pair_count}] $site_width]
+# The macros' M4 obstructions reach their edges, so backs that touch break
+# the M4 spacing rule: neighbouring pairs stand two sites apart.
+set back_gap [expr {2 * $site_width}]
+set channel [snap_down [expr {($bank_width - [llength $columns] * $sram_width - $pair_count * $back_gap - $east_rows) / $pair_count}] $site_width]
 set stack_y [snap_up $short_height $macro_y_grid]
 
 set x 0.0
@@ -63,7 +66,7 @@ foreach column $columns {
         set y $stack_y
     }
     if {$column_index % 2} {
-        set x [snap_up [expr {$x + $sram_width}] $site_width]
+        set x [snap_up [expr {$x + $sram_width + $back_gap}] $site_width]
     } else {
         set x [snap_up [expr {$x + $sram_width + $channel}] $site_width]
     }

@@ -1,0 +1,47 @@
+source flow/common/session.tcl
+
+# DESIGN
+source flow/common/corners.tcl
+read_db $out_dir/5_2_route.odb
+
+# FILL
+# Plain fillers only: decap cells placed after routing can break spacing to
+# the wires above them.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+global_connect
+check_placement -verbose
+
+# SAVE
+# The database and DEF are written before extraction, which would drop the
+# router's patches.
+write_db $out_dir/final.odb
+write_def $out_dir/final.def
+write_verilog -remove_cells {FILLER* TAPCELL*} $out_dir/final.v
+
+# EXTRACTION
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out_dir/final.spef
+
+# TIMING
+set ::clock_tree_built 1
+source flow/common/constraints.tcl
+source flow/common/shift_paths.tcl
+read_spef $out_dir/final.spef
+set report [open $out_dir/final.rpt w]
+foreach corner {slow fast} {
+    puts $report [format "%s_wns_ps %.1f" $corner [worst_slack -corner $corner -max]]
+    puts $report [format "%s_tns_ps %.1f" $corner [total_negative_slack -corner $corner -max]]
+    puts $report [format "%s_hold_wns_ps %.1f" $corner [worst_slack -corner $corner -min]]
+    puts $report [format "%s_hold_tns_ps %.1f" $corner [total_negative_slack -corner $corner -min]]
+}
+set drc_count 0
+set drc_file [open $out_dir/5_2_route.drc.rpt]
+while {[gets $drc_file line] >= 0} {
+    if {[string match "violation type:*" $line]} { incr drc_count }
+}
+close $drc_file
+puts $report "router_violations $drc_count"
+close $report
+report_checks -path_delay max -corner slow -group_path_count 5 > $out_dir/final.timing.rpt
+report_checks -path_delay min -corner fast -group_path_count 5 >> $out_dir/final.timing.rpt
