@@ -1,14 +1,27 @@
 #!/bin/bash
-# tools/equiv.sh LEVEL THREADS: proves build/synth/LEVEL/LEVEL.v equal to the RTL
+# tools/equiv.sh LEVEL THREADS [DATABASE FOLDER]: proves build/synth/LEVEL/LEVEL.v, or the
+# netlist of a layout database written into FOLDER, equal to the RTL
 set -euo pipefail
 level=$1
 threads=${2:-4}
+database=${3:-}
+folder=${4:-}
 
 # eqcheck refuses paths through links and inputs in its own folder, so it
-# runs in the real synthesis folder with its inputs one folder below.
-run=$(realpath "build/synth/$level")
+# runs in the real output folder with its inputs one folder below.
+synth=$(realpath "build/synth/$level")
+if [ -z "$database" ]; then
+    run=$synth
+else
+    if [ -z "$folder" ] || [ ! -f "$database" ]; then
+        echo "equiv.sh: give an existing layout database and an output folder" >&2
+        exit 4
+    fi
+    mkdir -p "$folder"
+    run=$(realpath "$folder")
+fi
+rm -rf "$run/equiv"
 mkdir -p "$run/equiv"
-cp "$run/$level.v" "$run/equiv/$level.v"
 
 lib_dir=$FLOW_HOME/platforms/asap7/lib/NLDM
 libs=()
@@ -32,9 +45,58 @@ if [ "$level" = tinamou_stb ]; then
     rules="control_rule: off"
 fi
 
+# NETLIST
+# A layout netlist has its chains stitched, so the proof holds scan_en and
+# test_mode at 0, as the function check does, and leaves scan_out out of
+# both sides, since the RTL ties it low. The checker finds no partner for
+# the lockup latches and then gives no answer, so the copy ties every scan
+# flop's SI low. That is unseen while scan_en is 0, and a flop whose scan
+# enable is stitched to a wrong net still shows as a difference. Cells
+# without signal pins (taps, fill, decap) are left out.
+removed=()
+constants=""
+hints="['stages']"
+if [ -z "$database" ]; then
+    cp "$run/$level.v" "$run/equiv/$level.v"
+else
+    cat > "$run/write_netlist.tcl" <<TCL
+read_db [file normalize {$database}]
+set block [ord::get_db_block]
+foreach bterm [\$block getBTerms] {
+    if {[string match {scan_out*} [\$bterm getName]]} { odb::dbBTerm_destroy \$bterm }
+}
+set tie [odb::dbInst_create \$block [[ord::get_db] findMaster TIELOx1_ASAP7_75t_L] equiv_scan_tie]
+set low [odb::dbNet_create \$block equiv_scan_low]
+[\$tie findITerm L] connect \$low
+foreach inst [\$block getInsts] {
+    if {[string match {SDFH*} [[\$inst getMaster] getName]]} {
+        set scan_pin [\$inst findITerm SI]
+        \$scan_pin disconnect
+        \$scan_pin connect \$low
+    }
+}
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [\$lib getMasters] {
+        set signals 0
+        foreach mterm [\$master getMTerms] {
+            if {[\$mterm getSigType] ni {POWER GROUND}} { incr signals }
+        }
+        if {\$signals == 0} { lappend physical [\$master getName] }
+    }
+}
+write_verilog -remove_cells \$physical {$run/equiv/$level.v}
+TCL
+    nice laypnr -no_init -no_splash -exit -threads "$threads" -log "$run/write_netlist.log" \
+        "$run/write_netlist.tcl" > /dev/null
+    removed=(--remove-port scan_out)
+    constants="constants: {scan_en: 0, test_mode: 0}"
+    hints="['$synth/stages']"
+fi
+
 # REFERENCE
-mapfile -t sources < "$run/sources.f"
-gatesyn ref --top "$level" $(printf -- '--lib %s ' "${libs[@]}") "${boxes[@]}" -I rtl/common \
+mapfile -t sources < "$synth/sources.f"
+gatesyn ref --top "$level" $(printf -- '--lib %s ' "${libs[@]}") "${boxes[@]}" "${removed[@]}" -I rtl/common \
     --threads "$threads" --findings "$run/equiv/findings.txt" -o "$run/equiv/ref.v" "${sources[@]}"
 
 # JOB
@@ -53,13 +115,15 @@ clock: $clocks
 reset: $resets
 reset_cycles: 16
 unset_registers: chosen_after_reset
-hints: ['stages']
+hints: $hints
 threads: $threads
-budget_wall_s: 1800
+budget_wall_s: ${EQUIV_BUDGET_S:-1800}
 report_json: 'equiv/report.json'
+$constants
 $rules
 JOB
 
 # PROOF
+# Only exit 0 is a proof. Undecided (2) and a run past its budget fail too.
 cd "$run"
 eqcheck --config equiv.yaml

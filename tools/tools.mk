@@ -33,3 +33,6 @@ sim_run = $(SIM) -f $(1) --top $(2) --seed $(3) $(4)
 # EQUIVALENCE
 # $(call equiv_run,LEVEL) proves the level's synthesized netlist equal to its RTL
 equiv_run = nice tools/equiv.sh $(1) $(THREADS)
+
+# $(call equiv_layout_run,LEVEL,DATABASE,FOLDER) proves the netlist of a layout database equal to the RTL
+equiv_layout_run = nice tools/equiv.sh $(1) $(THREADS) $(2) $(3)
