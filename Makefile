@@ -9,6 +9,7 @@ $(shell test -e build || test -L build || mkdir build)
 
 include tools/tools.mk
 -include flow/layout.mk
+include tests/own/own.mk
 
 # SOURCES
 RTL ?= rtl
@@ -75,14 +76,16 @@ model:
 	@echo "model runs are kept outside CI and are not set up yet"
 
 # LAYOUT
-# flow/layout.mk adds the layout targets. A level's placed design is checked
-# where it exists, and its netlist otherwise.
+# flow/layout.mk adds the layout targets. The early sign-off judges a level's
+# placed design where it exists, and its netlist otherwise; the own check
+# holds the final design to the floorplan and scan targets.
 placed_def = build/layout/$(1)/3_place.def
+final_def = build/layout/$(1)/final.def
 early_input = $(if $(wildcard $(call placed_def,$(1))),$(call placed_def,$(1)),$(call synth_netlist,$(1)))
 
 # OWN CHECKS
-# The floorplan and scan check runs on each placed level, and once on a copy
-# of the bank broken by script, where it must fail.
+# The floorplan and scan check runs on each level's final design, and once
+# on a copy of the bank broken by script, where it must fail.
 .PHONY: check check-designs $(addprefix check-,$(LEVELS)) check-broken
 check: check-designs $(addprefix check-,$(LEVELS)) check-broken
 
@@ -91,12 +94,12 @@ check-designs:
 
 $(addprefix check-,$(LEVELS)): check-%:
 	@mkdir -p build/check
-	LEVEL=$* DEF=$(call placed_def,$*) $(call pnr_run,scripts/check_layout.tcl,build/check/$*.log) \
+	LEVEL=$* DEF=$(call final_def,$*) $(call pnr_run,scripts/check_layout.tcl,build/check/$*.log) \
 	  | grep -E '^(PASS|FAIL|OPEN|CHECK)'
 
 check-broken:
 	@mkdir -p build/check
-	LEVEL=stb_bank DEF=$(call placed_def,stb_bank) BROKEN_DEF=build/check/stb_bank.broken.def \
+	LEVEL=stb_bank DEF=$(call final_def,stb_bank) BROKEN_DEF=build/check/stb_bank.broken.def \
 	  $(call pnr_run,scripts/break_layout.tcl,build/check/stb_bank.break.log) > /dev/null
 	! PENDING=none LEVEL=stb_bank DEF=build/check/stb_bank.broken.def \
 	  $(call pnr_run,scripts/check_layout.tcl,build/check/stb_bank.broken.log) > build/check/stb_bank.broken.out
@@ -105,11 +108,19 @@ check-broken:
 	grep -q '^FAIL pin_edges' build/check/stb_bank.broken.out
 	grep -q '^FAIL macro_pairs' build/check/stb_bank.broken.out
 
+# SRAM POWER VIEWS
+# Sign-off adds each SRAM's own figure to its Liberty power, so it reads
+# copies of the SRAM views without their internal-power tables.
+sram_power_libs = build/sram_power/fakeram_256x64.lib build/sram_power/fakeram_256x128.lib
+
+$(sram_power_libs) &: scripts/sram_power_lib.py $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib
+	python3 scripts/sram_power_lib.py build/sram_power
+
 # SIGN-OFF
 # Levels run one at a time, because a whole run of one level fills most of
 # the machine's memory.
 .PHONY: signoff $(addprefix signoff-,$(LEVELS)) early $(addprefix early-,$(LEVELS)) function $(addprefix function-,$(LEVELS))
-signoff: layout
+signoff: layout $(sram_power_libs)
 	status=0; \
 	$(MAKE) --no-print-directory -k check || status=1; \
 	for level in $(LEVELS); do \
@@ -117,12 +128,12 @@ signoff: layout
 	done; \
 	exit $$status
 
-$(addprefix signoff-,$(LEVELS)): signoff-%: layout-%
+$(addprefix signoff-,$(LEVELS)): signoff-%: layout-% $(sram_power_libs)
 	signoff run signoff/$*.toml
 
 early: $(addprefix early-,$(LEVELS))
 
-$(addprefix early-,$(LEVELS)): early-%:
+$(addprefix early-,$(LEVELS)): early-%: $(sram_power_libs)
 	signoff run signoff/$*.toml --early $(call early_input,$*)
 
 # The three benches build apart and take most of their time in the C++
@@ -130,13 +141,13 @@ $(addprefix early-,$(LEVELS)): early-%:
 function:
 	$(MAKE) --no-print-directory -k -j 3 -O $(addprefix function-,$(LEVELS))
 
-$(addprefix function-,$(LEVELS)): function-%:
+$(addprefix function-,$(LEVELS)): function-%: $(sram_power_libs)
 	signoff run signoff/$*.toml --only lock,design,bench,mutants
 
 # CI
 # Every step runs even when an earlier one fails, so that one run shows all
 # that is open, and the run fails if any step failed.
-CI_STEPS = function synth equiv layout early check
+CI_STEPS = function synth equiv layout early check own
 
 .PHONY: test layout
 test:

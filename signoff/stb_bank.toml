@@ -24,14 +24,28 @@ output_pct = [0.0, 70.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 
+# Outputs that cross the top to the stream unit or the control block carry
+# up to about 300 um of M7; the x-tap outputs end at the hub.
+[[timing.port]]
+name = ["scan_out*", "res_*", "sts_*"]
+load_ff = 45.0
+
+[[timing.port]]
+name = ["xo_*"]
+load_ff = 12.0
+
 # MACROS
+# The SRAM views are run-time copies without internal-power tables, because
+# the power check adds each macro's own figure on top of its Liberty power.
 [[macro]]
 name = "fakeram_256x64"
 model = ["models/fakeram_256x64.sv"]
+lib = { typical = "build/sram_power/fakeram_256x64.lib" }
 
 [[macro]]
 name = "fakeram_256x128"
 model = ["models/fakeram_256x128.sv"]
+lib = { typical = "build/sram_power/fakeram_256x128.lib" }
 
 # SCAN
 [[inserted]]

@@ -16,13 +16,17 @@ name = "shift"
 sdc = ["constraints/tinamou_stb.shift.sdc"]
 
 # MACROS
+# The SRAM views are run-time copies without internal-power tables, because
+# the power check adds each macro's own figure on top of its Liberty power.
 [[macro]]
 name = "fakeram_256x64"
 model = ["models/fakeram_256x64.sv"]
+lib = { typical = "build/sram_power/fakeram_256x64.lib" }
 
 [[macro]]
 name = "fakeram_256x128"
 model = ["models/fakeram_256x128.sv"]
+lib = { typical = "build/sram_power/fakeram_256x128.lib" }
 
 [[macro]]
 name = "stb_bank"

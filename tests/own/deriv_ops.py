@@ -10,6 +10,22 @@ import simrun  # noqa: E402
 
 TOLERANCE = 0.01
 
+# The broken copy reads BUILD as nine operators whatever the build, so the
+# bench expects the full rate and the count check must fail.
+BROKEN_FILE = "rtl/top/stb_ctrl.sv"
+BROKEN_LINE = "WORD_BUILD: read_value = 32'(DERIV_OPS);"
+BROKEN_TEXT = "WORD_BUILD: read_value = 32'd9;"
+
+
+def make_broken(folder):
+    source = Path(BROKEN_FILE).read_text()
+    if source.count(BROKEN_LINE) != 1:
+        raise SystemExit(f"FAIL deriv_ops broken: the BUILD read is not found exactly once in {BROKEN_FILE}")
+    copy = folder / Path(BROKEN_FILE).name
+    copy.parent.mkdir(parents=True, exist_ok=True)
+    copy.write_text(source.replace(BROKEN_LINE, BROKEN_TEXT))
+    return copy
+
 
 def check(ops, test, text, code, seconds):
     """Return the failures of one run; print its figures."""
@@ -48,14 +64,18 @@ def main():
     parser.add_argument("--out", default="build/h_own/deriv_ops")
     parser.add_argument("--seed", default="1")
     parser.add_argument("--timeout", type=float, default=1800)
+    parser.add_argument("--broken", action="store_true",
+                        help="run on a copy whose BUILD register ignores the count, where the check must fail")
     args = parser.parse_args()
     sim = simrun.simulator()
 
     failed = 0
+    caught = []
     for ops in args.ops:
-        folder = Path(args.out) / f"ops{ops}"
+        folder = Path(args.out) / ("broken" if args.broken else "") / f"ops{ops}"
         filelist = folder / "files.f"
-        status = simrun.subprocess.run([sys.executable, str(Path(__file__).parent / "filelist.py"),
+        replace = ["--replace", f"{BROKEN_FILE}={make_broken(folder)}"] if args.broken else []
+        status = simrun.subprocess.run([sys.executable, str(Path(__file__).parent / "filelist.py"), *replace,
                                         "--define", f"STB_DERIV_OPS={ops}", "--output", str(filelist)])
         for test in args.tests.split(","):
             if status.returncode != 0:
@@ -67,10 +87,18 @@ def main():
             failures = check(ops, test, text, code, seconds)
             if failures:
                 failed += 1
+                caught += [failure for failure in failures if failure.startswith("BUILD gives")]
                 print(f"FAIL deriv_ops {ops} {test} ({seconds:.0f} s): {'; '.join(failures)}")
                 print(simrun.tail(text))
             else:
                 print(f"PASS deriv_ops {ops} {test} ({seconds:.0f} s)")
+
+    if args.broken:
+        if caught:
+            print(f"PASS deriv_ops broken: the check fails on the broken copy ({caught[0]})")
+            sys.exit(0)
+        print("FAIL deriv_ops broken: the check did not flag the BUILD count on the broken copy")
+        sys.exit(1)
     sys.exit(1 if failed else 0)
 
 

@@ -45,7 +45,7 @@ module tb_reset_x;
   wire  [1:0]    s_axil_rresp;
   wire           s_axil_rvalid;
   logic          s_axil_rready = 1'b0;
-  wire  [15:0]   scan_out;
+  wire  [28:0]   scan_out;
 
   tinamou_stb dut (
     .clk            (clk),
@@ -80,7 +80,7 @@ module tb_reset_x;
     .s_axil_rready  (s_axil_rready),
     .test_mode      (1'b0),
     .scan_en        (1'b0),
-    .scan_in        (16'h0000),
+    .scan_in        ('0),
     .scan_out       (scan_out)
   );
 
@@ -95,7 +95,7 @@ module tb_reset_x;
 
   // CONTROL OUTPUTS
   // Sampled in the middle of each cycle, where every output has settled.
-  wire [59:0] control = {s_axis_tready, m_axis_tvalid, m_axis_tlast,
+  wire [72:0] control = {s_axis_tready, m_axis_tvalid, m_axis_tlast,
                          s_axil_awready, s_axil_wready, s_axil_bresp, s_axil_bvalid,
                          s_axil_arready, s_axil_rdata, s_axil_rresp, s_axil_rvalid, scan_out};
 
