@@ -29,7 +29,10 @@ if {![info exists ::env(VIEW_SDC)]} {
     # Views are written without the clock driver, which would count into every arc
     set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports clk]
 }
-set_load 5 $outputs
+# Outputs to the stream unit and the control block run up to about 300 um
+# of top wire on M7 (0.15 fF/um). The x-tap outputs end at the hub.
+set_load 45 [get_ports {scan_out* res_* sts_*}]
+set_load 12 [get_ports xo_*]
 
 # PORT BUDGETS
 source /opt/signoff/sdc.tcl

@@ -31,7 +31,9 @@ if {![info exists ::env(VIEW_SDC)]} {
     set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports clk]
 }
 set_load 5 $stream_outputs
-set_load 5 $outputs
+# Cell words run up to about 300 um of top wire on M7 (0.15 fF/um) to the
+# banks, and the rest as far to the control block and sequencer.
+set_load 45 $outputs
 
 # PORT BUDGETS
 source /opt/signoff/sdc.tcl

@@ -136,3 +136,30 @@ endef
 $(foreach block,$(PARTITIONS),$(eval $(call partition_views_rule,$(block))))
 
 layout: $(addprefix layout-,$(LEVELS))
+
+# FLAT TIMING
+# Every level's final netlist and extracted SPEF in one session for each mode
+# and corner, with each partition's SPEF read once for each copy. The budget
+# table takes setup from the slow corner and hold from the fast one.
+FLAT_MODES := func shift
+FLAT_CORNERS := slow fast
+flat_inputs = $(foreach level,$(LEVELS),build/layout/$(level)/final.v build/layout/$(level)/final.spef) \
+  constraints/tinamou_stb.func.sdc constraints/tinamou_stb.shift.sdc scripts/flat_timing.tcl
+
+build/flat/inputs.sha256: FORCE $(flat_inputs)
+	$(call layout_stamp,$@,$(flat_inputs))
+
+define flat_session
+build/flat/$(1).$(2).ports.tsv: build/flat/inputs.sha256
+	@mkdir -p build/flat
+	MODE=$(1) CORNER=$(2) $$(call pnr_run,scripts/flat_timing.tcl,build/flat/$(1).$(2).log) > /dev/null
+	@cat build/flat/$(1).$(2).rpt
+endef
+$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_session,$(mode),$(corner)))))
+
+build/flat/budgets.rst: build/flat/func.slow.ports.tsv build/flat/func.fast.ports.tsv constraints/stb_bank.func.sdc scripts/budget_table.py
+	python3 scripts/budget_table.py --sdc constraints/stb_bank.func.sdc \
+	  --setup build/flat/func.slow.ports.tsv --hold build/flat/func.fast.ports.tsv -o $@
+
+.PHONY: flat
+flat: build/flat/budgets.rst $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),build/flat/$(mode).$(corner).ports.tsv))

@@ -44,7 +44,7 @@ set south_margin 3.24                 ;# rows for the stream ports' buffers unde
 set north_margin 1.0
 set stream_height 39.96               ;# 148 rows, the most that keeps the band on the keep-out
 set least_stream_gap 2.0              ;# stream unit to the lower banks
-set band_height 36.0                  ;# between the west banks, holds the keep-out
+set band_height 46.0                  ;# between the west banks, holds the keep-out and 16 um of wiring past it
 set east_drop [expr {$band_height - $channel_limit}]
 set track_x 0.048                     ;# M5 pitch, for the partitions' pins
 set track_offset 0.012                ;# first M5 track from the origin
@@ -52,6 +52,17 @@ set track_offset 0.012                ;# first M5 track from the origin
 # A single pin, such as a clock, lands on the nearest M5 track below.
 proc on_track {x} {
     format %.3f [expr {floor(($x - $::track_offset) / $::track_x + 1e-6) * $::track_x + $::track_offset}]
+}
+
+# A partition's clock pin stands on the M5 track halfway between two of its
+# M5 strap pairs (pitch 5.4 um, the first strap centred at 0.3 um, 0.312 um
+# wide together), since a pin beside a strap breaks the M5 spacing rule.
+set partition_strap_pitch 5.4
+set partition_strap_offset 0.3
+proc clear_of_straps {x} {
+    set pitch $::partition_strap_pitch
+    set start [expr {floor(($x - $::partition_strap_offset) / $pitch) * $pitch + $::partition_strap_offset}]
+    on_track [expr {$start + 0.252 + ($pitch - 0.312) / 2}]
 }
 
 # BANK SIZE
@@ -111,15 +122,82 @@ set bank_keepout_left [expr {$keepout_x - $west_x - $pin_clearance}]
 set bank_keepout_right [expr {$keepout_x + $keepout_size - $west_x + $pin_clearance}]
 set bank_xtap_range [list $bank_keepout_right [expr {$bank_width - $pin_clearance}]]
 set bank_word_range [list [expr {max($stream_x - $west_x, 0.0)}] $bank_keepout_left]
-set bank_other_range [list [expr {$pin_clearance * 10}] [expr {[lindex $bank_word_range 0] - $pin_clearance}]]
-set bank_clock_x [on_track [expr {$bank_width / 2}]]
+set bank_other_range $bank_xtap_range
+set bank_clock_x [clear_of_straps [expr {$bank_width / 2}]]
 
 # STREAM UNIT PIN RANGES
 # In the stream unit's own frame along its north edge. Banks 0 and 2 stand
 # over its west half and banks 1 and 3 over its east half. The clock, the
 # sequencer and the rest meet the 12 um channel in the middle.
-set stream_middle [on_track [expr {$stream_width / 2}]]
+set stream_middle [clear_of_straps [expr {$stream_width / 2}]]
 set stream_middle_half 8.0
 set stream_west_range [list $pin_clearance [expr {$stream_middle - $stream_middle_half}]]
 set stream_middle_range [list [expr {$stream_middle - $stream_middle_half}] [expr {$stream_middle + $stream_middle_half}]]
 set stream_east_range [list [expr {$stream_middle + $stream_middle_half}] [expr {$stream_width - $pin_clearance}]]
+
+# CELL-WORD AND RESULT PINS
+# Each bank pin of a cell word or result has its stream-unit pin straight
+# below it, so that the wire between them is one M7 track over the lower
+# bank. The upper banks' pins stand at the same x as the lower ones', so
+# their stream pins stand two tracks nearer the middle, with a free track
+# between for pin access. A position is used only where it keeps 0.1 um
+# clear of the M5 straps of the bank and of the stream unit (a pair of
+# straps every 5.4 um, 0.312 um wide from 0.06 um before the offset) and
+# their via pads.
+proc clear_of_strap_pairs {x} {
+    set from_pair [expr {fmod($x - $::partition_strap_offset + 1000 * $::partition_strap_pitch, $::partition_strap_pitch)}]
+    expr {$from_pair > 0.352 && $from_pair < $::partition_strap_pitch - 0.16}
+}
+
+proc word_pin_names {} {
+    set names {cw_valid res_valid}
+    for {set bit 0} {$bit < 308} {incr bit} { lappend names "cw_data\[$bit\]" }
+    for {set bit 0} {$bit < 120} {incr bit} { lappend names "res_data\[$bit\]" }
+    return $names
+}
+
+# Bank-frame x of every word pin, cell-word and result bits spread side by
+# side in the order of their fields.
+proc word_pin_places {} {
+    global bank_word_range west_x east_x bank_width stream_x stream_width track_x track_offset pin_clearance
+    set usable {}
+    set first [expr {int(ceil(([lindex $bank_word_range 0] - $track_offset) / $track_x))}]
+    set last [expr {int(floor(([lindex $bank_word_range 1] - $track_offset) / $track_x))}]
+    for {set index $first} {$index <= $last} {incr index} {
+        set x [expr {$index * $track_x + $track_offset}]
+        set lower_west [expr {$west_x + $x - $stream_x}]
+        set lower_east [expr {$east_x + $bank_width - $x - $stream_x}]
+        set ok [clear_of_strap_pairs $x]
+        foreach stream_pin [list $lower_west [expr {$lower_west + 2 * $track_x}] $lower_east [expr {$lower_east - 2 * $track_x}]] {
+            if {![clear_of_strap_pairs $stream_pin] || $stream_pin < $pin_clearance || $stream_pin > $stream_width - $pin_clearance} {
+                set ok 0
+            }
+        }
+        if {$ok} { lappend usable [format %.3f $x] }
+    }
+    set order {}
+    set index 0
+    foreach name [word_pin_names] {
+        if {[regexp {^cw_data\[(\d+)\]} $name -> bit]} {
+            set key [expr {($bit + 0.5) / 308.0}]
+        } elseif {[regexp {^res_data\[(\d+)\]} $name -> bit]} {
+            set key [expr {($bit + 0.5) / 120.0}]
+        } else {
+            set key [expr {$index * 1e-6}]
+        }
+        lappend order [list $key $name]
+        incr index
+    }
+    set order [lsort -real -index 0 $order]
+    if {[llength $usable] < [llength $order]} {
+        error "[llength $usable] clear tracks for [llength $order] word pins"
+    }
+    set step [expr {double([llength $usable]) / [llength $order]}]
+    set places {}
+    set index 0
+    foreach item $order {
+        lappend places [lindex $item 1] [lindex $usable [expr {int(($index + 0.5) * $step)}]]
+        incr index
+    }
+    return $places
+}

@@ -103,16 +103,19 @@ add_pdn_connect -grid sram -layers {M4 M5}
 pdngen
 
 # PINS
-# Every pin is on the north edge, on M5. The x-tap pins take the east end
-# next to the hub, the cell-word and result pins the stretch above the
-# stream unit's half, and the clock the middle. Sequencer, configuration,
-# status, reset and test pins go west of the cell words.
+# Every pin is on the north edge, on M5. The cell-word and result pins
+# stand over the stream unit's half, each right above its stream-unit pin.
+# The x-tap, sequencer, configuration, status, reset and test pins share
+# the inner end next to the hub on every track, and the clock takes the
+# middle.
 place_pin -pin_name clk -layer M5 -location [list $bank_clock_x $bank_height]
-set_io_pin_constraint -region top:[join $bank_xtap_range -] -pin_names [port_names {xo_* xi_*}]
-set_io_pin_constraint -region top:[join $bank_word_range -] -pin_names [port_names {cw_* res_*}]
-set_io_pin_constraint -region top:[join $bank_other_range -] \
-    -pin_names [port_names {seq_* cfg_* sts_* rst_n test_mode scan_*}]
-place_pins -hor_layers M4 -ver_layers M5 -exclude left:* -exclude right:* -exclude bottom:*
+foreach {name x} [word_pin_places] {
+    place_pin -pin_name $name -layer M5 -location [list $x $bank_height]
+}
+set_io_pin_constraint -region top:[join $bank_xtap_range -] \
+    -pin_names [port_names {xo_* xi_* seq_* cfg_* sts_* rst_n test_mode scan_*}]
+place_pins -hor_layers M4 -ver_layers M5 -exclude left:* -exclude right:* -exclude bottom:* \
+    -min_distance 1 -min_distance_in_tracks
 
 # SCAN FLOPS
 swap_scan_flops scan_en

@@ -49,13 +49,18 @@ pdngen
 set south_order {}
 for {set bit 576} {$bit < 800} {incr bit} { lappend south_order "m_axis_tdata\[$bit\]" }
 foreach cell {0 1} {
+    set cell_order {}
     for {set field 0} {$field < 9} {incr field} {
         for {set bit 0} {$bit < 32} {incr bit} {
-            lappend south_order "s_axis_tdata\[[expr {416 * $cell + 32 * $field + $bit}]\]"
-            lappend south_order "m_axis_tdata\[[expr {288 * $cell + 32 * $field + $bit}]\]"
+            lappend cell_order "s_axis_tdata\[[expr {416 * $cell + 32 * $field + $bit}]\]"
+            lappend cell_order "m_axis_tdata\[[expr {288 * $cell + 32 * $field + $bit}]\]"
         }
     }
-    for {set bit 288} {$bit < 416} {incr bit} { lappend south_order "s_axis_tdata\[[expr {416 * $cell + $bit}]\]" }
+    for {set bit 288} {$bit < 416} {incr bit} { lappend cell_order "s_axis_tdata\[[expr {416 * $cell + $bit}]\]" }
+    # Banks 1 and 3 are mirrored, so their word pins and the second cell run
+    # from east to west.
+    if {$cell == 1} { set cell_order [lreverse $cell_order] }
+    lappend south_order {*}$cell_order
     if {$cell == 0} {
         lappend south_order s_axis_tvalid s_axis_tlast s_axis_tready m_axis_tvalid m_axis_tlast m_axis_tready
     }
