@@ -166,4 +166,5 @@ images: layout
 	mkdir -p doc/images
 	for level in $(LEVELS); do \
 	  convert build/layout/$$level/3_place.png -resize 800x800 -colors 64 doc/images/$${level}_placed.png; \
+	  convert build/layout/$$level/final.png -resize 800x800 -colors 64 doc/images/$${level}_routed.png; \
 	done

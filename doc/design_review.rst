@@ -264,3 +264,54 @@ requirements found these cases. Rows without a fix stay open.
      - low
      - open
      - own runs at DERIV_OPS 5 and 7
+
+Layout findings
+---------------
+
+The first routed runs of every level changed the floorplan. These changes
+touch the plan, so they are listed here with the run that showed each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - failing case
+     - severity
+     - fix
+     - test or run
+   * - L1: the 36 um band leaves 6 um of wiring past the keep-out for 422
+       nets that cross its x range; the top's global route overflowed
+       there
+     - high
+     - band of 46 um, die 577.53 x 385.02 um
+     - top global route, runs/first_routed_pass.rst
+   * - L2: the 112-row stream unit has too little horizontal wiring on M2
+       and M4 for its length (23,343 tracks over)
+     - high
+     - 148 rows, the most that keeps the band on the keep-out
+     - stream unit global route, runs/first_routed_pass.rst
+   * - L3: word pins placed apart on the banks and the stream unit make
+       each of about 1,700 top wires jog in the band or the east gap
+     - high
+     - both placed from one formula, stream pin right under the bank pin
+     - top global route, runs/first_routed_pass.rst
+   * - L4: the top buffers partition-to-partition nets in the channels,
+       the only rows near them, and pulls the wires there
+     - high
+     - those nets left unbuffered at the top, partition outputs sized for
+       45 fF
+     - top global route, runs/first_routed_pass.rst
+   * - L5: with no rows under the stream unit, the top's stream-port
+       buffers stood far off and one output took 736 ps
+     - high
+     - 3.24 um of rows under the stream unit
+     - top timing after the tree, runs/first_routed_pass.rst
+   * - L6: SRAM clock pins hung on register leaves are clocked 75 ps late,
+       which every read path pays
+     - medium
+     - each SRAM clock pin gets its own leaf buffer
+     - bank timing after the tree, runs/first_routed_pass.rst
+   * - L7: backs of neighbouring SRAM pairs that touch break the M4
+       spacing rule
+     - medium
+     - pairs two sites apart
+     - bank detailed route

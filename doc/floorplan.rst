@@ -1,38 +1,39 @@
 Floorplan and power grid
 ========================
 
-The engine is a rectangle of 557.28 x 371.52 um (3:2) with its origin at the
-south-west corner. Four copies of the bank stand in two rows of two, with the
-36 um band between the west pair. The stream unit lies along the south edge
-under the lower banks. The band holds the monitor keep-out, the control block
-and the sequencer, and the crossbar sits at its east end next to the channel
-between the bank columns. All sizes below come from ``flow/common/sizes.tcl``,
-which derives them from two area figures, so that a refit is a change of one
-line there.
+The engine is a rectangle of 577.53 x 385.02 um (3:2, 222,361 um2) with its
+origin at the south-west corner. Four copies of the bank stand in two rows
+of two, with the 46 um band between the west pair. The stream unit lies
+along the south edge under the lower banks. The band holds the monitor
+keep-out, the control block and the sequencer, and the crossbar sits at its
+east end next to the channel between the bank columns. All sizes below come
+from ``flow/common/sizes.tcl``, which derives them from two area figures, so
+that a refit is a change of one line there. This outline is frozen with the
+RTL.
 
 Sizes
 -----
 
-Utilization is the placed standard-cell area (taps, scan, clock tree and
-repair buffers included, fill excluded) over the core area less the macro
-footprints and their halos. With rows cut round the macros, this is the
-cell area over the row area, which the placement report prints.
+Utilization is the standard-cell area at the end of the flow (taps, scan,
+port buffers, clock tree and repair buffers included, fill excluded) over
+the core area less the macro footprints and their halos. With rows cut round
+the macros, this is the cell area over the row area.
 
 The bank area is its cell area over 0.62, plus 14,747 um2 of SRAM and
 1,230 um2 of core that takes no rows round the wall (halos and cut row
-ends, as measured on the first placed bank). The die follows from
-the bank, because the die width is two banks, the 12 um column channel and a
-1 um margin on each side, and the die height (width over 1.5) must hold two
-banks, the band, the stream unit, at least 2 um above it and the margins. For
-a bank width w this gives
+ends). The die follows from the bank, because the die width is two banks,
+the 12 um column channel and a 1 um margin on each side, and the die height
+(width over 1.5) must hold two banks, the band, the stream unit with the
+rows under it, at least 2 um above it and the north margin. For a bank
+width w this gives
 
 .. math::
 
-   w \left( \frac{2w + 14}{1.5} - 70.24 \right) / 2 = A_{bank}
+   w \left( \frac{2w + 14}{1.5} - 92.2 \right) / 2 = A_{bank}
 
-which sizes.tcl solves and snaps to the placement and track grids. The stream
-unit keeps a height of 30.24 um (112 rows) and takes its width from its area
-at 0.68.
+which sizes.tcl solves and snaps to the placement and track grids. The
+stream unit is 39.96 um (148 rows) high, the most that still lets the band
+cover the keep-out, and takes its width from its area at 0.68.
 
 .. list-table::
    :header-rows: 1
@@ -41,29 +42,37 @@ at 0.68.
      - figure
      - source
    * - bank cell area
-     - 15,400 um2
-     - 14,660 um2 placed, plus 5% for tree and hold buffers
+     - 15,700 um2
+     - 15,583 um2 at the end of the first routed run, plus 0.7%
    * - stream unit cell area
-     - 9,430 um2
-     - 8,980 um2 placed, plus 5% for tree and hold buffers
+     - 9,940 um2
+     - 9,868 um2 at the end of the first routed run, plus 0.7%
    * - bank
-     - 271.296 x 150.120 um
+     - 281.664 x 146.340 um
      - solved from the bank area
    * - stream unit
-     - 458.784 x 30.240 um
+     - 365.904 x 39.960 um
      - area at 0.68
    * - die
-     - 557.280 x 371.520 um
+     - 577.530 x 385.020 um
      - two banks, channel and margins, then 3:2
    * - band between the west banks
-     - 36 um
-     - keep-out plus margins for the band's cells
+     - 46 um
+     - keep-out plus 16 um of wiring past it (see below)
+   * - rows under the stream unit
+     - 3.24 um
+     - buffers of the top's stream ports
    * - column channel, east channel
      - 11.976 um, 12 um
      - limit for a plain channel, less half a track (see below)
    * - keep-out
-     - (207.912, 189.336) to (237.912, 219.336)
+     - (216.012, 196.761) to (246.012, 226.761)
      - 30 um square centred at 0.4 W, 0.55 H
+
+The band was 36 um in the plan. The first top-level global route found 422
+nets that cross the keep-out's x range in the band, against about 190
+tracks in the 6 um that a 36 um band leaves, since the banks block M1 to M6
+and M7 runs north and south. The 46 um band leaves 16 um, about 500 tracks.
 
 Partitions
 ----------
@@ -76,34 +85,34 @@ Partitions
      - orientation
      - north edge of its own frame faces
    * - ``u_bank0``
-     - (1.008, 34.210)
+     - (1.008, 45.090)
      - R0
      - the band
    * - ``u_bank1``
-     - (284.280, 34.210)
+     - (294.648, 45.090)
      - MY
      - the east channel
    * - ``u_bank2``
-     - (1.008, 220.330)
+     - (1.008, 237.430)
      - MX
      - the band
    * - ``u_bank3``
-     - (284.280, 196.330)
+     - (294.648, 203.430)
      - R180
      - the east channel
    * - ``u_stream``
-     - (49.248, 1.000)
+     - (105.408, 3.240)
      - R0
      - the lower banks
 
-``u_bank3`` sits 24 um lower than ``u_bank2``, so the gap between the east
+``u_bank3`` sits 34 um lower than ``u_bank2``, so the gap between the east
 banks is 12 um and the rest of the band height is left as a strip along the
-north edge, where no partition faces another. Every gap between partitions is
-at most 12 um. The gap above the stream unit takes what height is left
-(2.97 um here), so that the band is as close to centred on the keep-out as
-the die allows. The east banks stand half an M5 track (24 nm) off the west
-ones, because a mirrored copy's pins land on the top's tracks only then,
-which makes the column channel 11.976 um.
+north edge, where no partition faces another. Every gap between partitions
+is at most 12 um. The gap above the stream unit is 1.89 um, and the band is
+then as close to centred on the keep-out as the die allows. The east banks
+stand half an M5 track (24 nm) off the west ones, because a mirrored copy's
+pins land on the top's tracks only then, which makes the column channel
+11.976 um.
 
 Bank
 ----
@@ -111,20 +120,20 @@ Bank
 The 13 SRAMs stand as a wall of columns along the bank's south edge, flush
 with it and with the west edge. Columns go in facing pairs, MY then R0, so
 that both macros of a pair have their pins (all on the left edge of the
-macro, on M4) in one 14.472 um channel. The eight 256x128 macros make four
+macro, on M4) in one narrow channel. The eight 256x128 macros make four
 pairs, four 256x64 macros stand two high as the fifth pair, and the last
-256x64 faces the 15 um row strip at the east end. Backs of neighbouring pairs
-touch. The macros block only M1 to M4, so the bank's own signals cross them
-on M5 and M6. The channels are meant for pin access, hold buffers and the
-SRAM port registers, and the rows between the wall and the north edge for
-the rest of the logic. The placer is not fenced, and it also fills the
-channels with other logic where that shortens wires.
+256x64 faces the 15 um row strip at the east end. Neighbouring pairs stand
+two sites apart, because the macros' M4 obstructions reach their edges and
+backs that touch break the M4 spacing rule. The macros block only M1 to M4,
+so the bank's own signals cross them on M5 and M6. The channels are meant
+for pin access, hold buffers and the SRAM port registers, and the rows
+between the wall and the north edge for the rest of the logic.
 
 Rows are cut with a 1 um halo round each macro. The tap cell also serves as
-end cap, so every row piece, including the 12.5 um rows in the channels,
-begins and ends with a tap. The wall sizes itself from the macro count, and
-the floorplan stops if the netlist has another number of SRAMs than the
-sizes assume.
+end cap, so every row piece, including the rows in the channels, begins and
+ends with a tap. The wall sizes itself from the macro count, and the
+floorplan stops if the netlist has another number of SRAMs than the sizes
+assume.
 
 All pins are on the north edge, on M5, and avoid the keep-out's x range,
 because ``u_bank0`` and ``u_bank2`` keep their x axis. The ranges below are
@@ -135,19 +144,27 @@ in the bank's own frame.
 
    * - pins
      - x range (um)
-     - reason
+     - placement
    * - ``xo_*``, ``xi_*``
-     - 237.904 to 270.296
+     - 246.004 to 280.664
      - inner end of the edge, next to the crossbar
    * - ``cw_*``, ``res_*``
-     - 48.240 to 205.904
-     - over the stream unit's half that serves the bank
-   * - ``clk``
-     - 135.648
-     - middle of the edge
+     - 104.400 to 214.004
+     - fixed by formula, each right above its stream-unit pin
    * - ``seq_*``, ``cfg_*``, ``sts_*``, ``rst_n``, test
-     - 10.000 to 47.240
-     - west of the cell words
+     - 104.400 to 214.004
+     - free tracks between the cell-word pins
+   * - ``clk``
+     - 143.484
+     - middle of the edge, halfway between two M5 strap pairs
+
+The cell-word and result pins are spread over the tracks of their range
+that keep 0.1 um clear of the M5 straps of both the bank and the stream
+unit, in the order of their fields (cell-word and result bits side by
+side). The stream unit places its own pins from the same formula, so that
+every wire between a lower bank and the stream unit is one straight M7
+track. An upper bank's pin stands at the same x as the lower bank's, and
+its stream pin two tracks nearer the middle.
 
 The grid has M1 and M2 rails, M5 straps (0.12 um) and M6 straps (0.288 um),
 both at a 5.4 um pitch. The M5 straps run on over the SRAMs and a macro grid
@@ -162,17 +179,22 @@ of the straps, spread evenly and ordered by the data. Input field k of a
 cell stands next to output field k of the same cell, so that each converter
 lies between its own pins. The first cell of a beat goes to banks 0 and 2
 and takes the west half, the second goes to banks 1 and 3 and takes the east
-half, and the handshakes sit between them. Reserved input bits and zero
-output bits fill the two ends.
+half in reverse order, because those banks are mirrored and their word pins
+run from east to west. The handshakes sit between the halves, and reserved
+input bits and zero output bits fill the two ends.
 
-On the north edge, the cell-word and result pins of banks 0 and 2 take the
-west half, those of banks 1 and 3 the east half, and the clock sits in the
-middle, under the column channel, with the sequencer, configuration, status,
-reset and test pins within 8 um of it.
+On the north edge, the cell-word and result pins stand right under the
+lower banks' pins (see Bank), and the clock sits in the middle, under the
+column channel, with the sequencer, configuration, status, reset and test
+pins within 8 um of it. These are placed again after the first global
+placement, by the cells that they serve.
 
 The grid has M1 and M2 rails and M5 straps, which are the supply pins. M4
 straps were tried and dropped: a strap over a rail blocks that rail's via
-stack to M5, and M4 carries the unit's horizontal signals.
+stack to M5, and M4 carries the unit's horizontal signals. The unit routes
+on M2 to M5 only, so its horizontal wiring has M2 and M4. At 112 rows
+(30.24 um high) the first global route overflowed on 23,343 tracks, almost
+all horizontal; at 148 rows it routes clean.
 
 Top
 ---
@@ -182,10 +204,16 @@ The rows through it are cut, so that no tap lands in it, and the grid's
 straps stop at its edge.
 
 Each top-level stream pin stands on the south edge straight under the
-stream unit's pin of the same name, on M5. The AXI4-Lite, ``clk``,
-``rst_n``, ``ctl_phase`` and test pins take the west edge on M4 and M6,
-between y = 184.33 and 220.33 um, the height of the band. North and east
-have no pins.
+stream unit's pin of the same name, on M5, and its port buffer takes the
+3.24 um of rows between them. The AXI4-Lite, ``clk``, ``rst_n``,
+``ctl_phase`` and test pins take the west edge on M4 and M6 at the height of
+the band. North and east have no pins.
+
+A net that runs from one partition straight to others (cell words, results)
+is left unbuffered by the top from global placement on. Its wire runs over
+the banks on M7, where the top has no rows, and buffering it pulled it into
+the channels, which overflowed. Each partition sizes such outputs for about
+300 um of M7 (45 fF) instead.
 
 The top's grid has M7 straps (0.544 um, 10.8 um pitch) over the whole die,
 which are its supply pins and join the banks' M6 pins. M6 straps run where
@@ -225,11 +253,12 @@ net are the only branches that can be told apart, so a chain may still cross
 tree branches that the tree builder makes later. This is judged again after
 the tree. The scan enable gets a buffer tree from the placement repair.
 
-Placement
----------
+Layout flow
+-----------
 
-Each level runs three stages, each saving a database and a DEF in
-``build/layout/LEVEL``:
+Each level runs these stages, each saving a database in
+``build/layout/LEVEL``. A stage runs again only when the content of one of
+its inputs changes.
 
 .. list-table::
    :header-rows: 1
@@ -241,62 +270,46 @@ Each level runs three stages, each saving a database and a DEF in
    * - ``2_global_place``
      - timing-driven and routability-driven global placement, scan stitching
    * - ``3_place``
-     - electrical repair, timing repair, detailed placement, reports
+     - port buffers, electrical and timing repair, detailed placement
+   * - ``4_cts``
+     - clock tree, SRAM clock pins on their own leaf buffers, constraints
+       read again with the tree, repair of slew, setup and hold
+   * - ``5_1_grt``
+     - global route, repair on the routed parasitics, incremental route
+   * - ``5_2_route``
+     - detailed route, with up to two more calls that move the cells of
+       unreachable pins and route the nets involved again
+   * - ``final``
+     - fill, DEF, netlist, extraction, SPEF, timing report
+   * - GDS
+     - KLayout streams the DEF out and merges the cells' and the
+       partitions' GDS
 
-Placement is timed in the functional mode at the slow corner, with the
-level's functional SDC and its 5% derates. The flow leaves ``scan_en`` free
-of case analysis, so that the shift paths are timed and repaired too, and
-does not time the paths from ``scan_en`` itself, which changes only at the
-shift clock. Global placement aims at a density of 0.70 in the bank, 0.75
-in the stream unit and 0.60 at the top. The
-partitions then write their abstract and a timing view for each corner
-(slow, fast, typical), each in a session of its own and without the clock
-port's driving cell. The top reads one bank abstract for all four copies.
+The flow times the functional mode at the slow and fast corners together.
+It leaves ``scan_en`` free of case analysis, so that the shift paths are
+timed and repaired too, and does not time the paths from ``scan_en``
+itself, which changes only at the shift clock. Global placement aims at a
+density of 0.70 in the bank, 0.75 in the stream unit and 0.60 at the top.
+
+The clock tree is built from BUFx12 cells with a 30 ps skew bound and no
+non-default rules, with clock wires estimated on M5. The SRAM clock pins
+are taken off before the tree is built, because the builder would give them
+a tree of their own that clocks them well before the registers. Each is then
+driven by its own copy of the nearest register leaf's buffer, on the same
+parent net. Hung on the register leaf itself, the pin's load and wire
+clocked the macro 75 ps after the registers that it feeds.
+
+Hold repair may use the kit's delay cells, which one run showed to need
+6,100 cells in the stream unit where buffers alone took 15,500, and keeps
+5 ps of margin, because flat timing reads hold inside a block a few ps worse
+than the block alone.
+
+The partitions then write their abstract and a timing view for each corner
+(slow, fast, typical) from the final database and its SPEF, each in a
+session of its own and without the clock port's driving cell. The top reads
+one bank abstract for all four copies.
 
 Results
 -------
 
-Placement of the current synthesized netlists, with estimated wires and
-ideal clocks, at the slow corner. The cell count includes taps, the scan
-lockup latches and the buffers of the repair. The SRAM views are typical
-only, so the bank's figures are estimates. A trial global route of the
-placed bank (not part of the flow) found 233 gcell edges over the adjusted
-capacity, all with free tracks left.
-
-.. list-table::
-   :header-rows: 1
-
-   * - level
-     - synthesized cells
-     - placed cells
-     - utilization
-     - WNS (ps)
-     - TNS (ps)
-     - scan chains
-   * - ``stb_bank``
-     - 78,613
-     - 88,598
-     - 59.4%
-     - 39.7
-     - 0
-     - 3 x 8,797 flops, 34 lockup latches
-   * - ``stb_stream``
-     - 42,028
-     - 47,425
-     - 64.7%
-     - 16.5
-     - 0
-     - 5,632 to 5,633 flops, 34 lockup latches
-   * - ``tinamou_stb``
-     - 5,403
-     - 17,971
-     - 7.3% of the top's own rows
-     - -137.9
-     - -1,489
-     - 1 x 1,725 flops, 3 lockup latches
-
-The bank and the stream unit hold more flip-flops than three chains of
-5,000 can take (26,391 and 16,898), so the bank has six chains and the stream
-unit four. The top's worst paths run from a partition's
-``scan_out`` to its port on the west edge, which the functional mode times
-under the port budget.
+See the run records under ``runs/`` for the figures of each run.

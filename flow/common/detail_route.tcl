@@ -9,15 +9,18 @@ source flow/common/shift_paths.tcl
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 
 # DETAILED ROUTE
-# A call that stops with violations left is followed by up to two more.
-# Before each, the signal nets named in the violations lose their wires and
-# get new global routes, so that they are routed afresh rather than from
-# the knot.
+# A route that stops with violations left is mended in place, and where
+# that is not enough, routed once more from its wires with the nets in the
+# violations first and another draw of the router's choices, and mended
+# again. The report is then written afresh.
 proc violating_nets {file} {
     set nets {}
     set report [open $file]
     while {[gets $report line] >= 0} {
-        foreach {match name} [regexp -all -inline {net:(\S+)} $line] { lappend nets $name }
+        foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+            set net [[ord::get_db_block] findNet $name]
+            if {$net ne "NULL" && ![$net isSpecial]} { lappend nets $name }
+        }
     }
     close $report
     return [lsort -unique $nets]
@@ -31,19 +34,20 @@ proc route_violations {file} {
     close $report
     return $count
 }
+set drc_report $out_dir/5_2_route.drc.rpt
+set time_limit {}
+if {[info exists route_time_limit]} { set time_limit [list -droute_time_limit $route_time_limit] }
 detailed_route -bottom_routing_layer M2 -top_routing_layer $top_layer \
-    -output_drc $out_dir/5_2_route.drc.rpt -droute_end_iter 64 -verbose 1
-for {set call 2} {$call <= 3 && [route_violations $out_dir/5_2_route.drc.rpt] > 0} {incr call} {
-    set block [ord::get_db_block]
-    global_route -start_incremental
-    foreach name [violating_nets $out_dir/5_2_route.drc.rpt] {
-        set net [$block findNet $name]
-        if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} { continue }
-        odb::dbWire_destroy [$net getWire]
+    -output_drc $drc_report -droute_end_iter 64 -verbose 1 {*}$time_limit
+if {[route_violations $drc_report] > 0} {
+    set knot_nets [violating_nets $drc_report]
+    if {[finish_route] > 0 && ![info exists route_time_limit]} {
+        detailed_route -bottom_routing_layer M2 -top_routing_layer $top_layer \
+            -output_drc $drc_report -droute_end_iter 64 -verbose 1 -first_nets $knot_nets -or_seed 7
+        finish_route
     }
-    global_route -end_incremental -allow_congestion
     detailed_route -bottom_routing_layer M2 -top_routing_layer $top_layer \
-        -output_drc $out_dir/5_2_route.drc.rpt -droute_end_iter 64 -verbose 1
+        -output_drc $drc_report -check_only
 }
 
 # SAVE

@@ -19,8 +19,10 @@ write_def $out_dir/final.def
 write_verilog -remove_cells {FILLER* TAPCELL*} $out_dir/final.v
 
 # EXTRACTION
+# A route left with violations is still extracted, so that its timing and
+# views exist; the violations stand in the route report and in sign-off.
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -allow_connection_faults
 write_spef $out_dir/final.spef
 
 # TIMING

@@ -9,9 +9,11 @@ source flow/common/shift_paths.tcl
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 
 # GLOBAL ROUTE
-# A quarter of each layer is held back for pin access and the router's
-# detours. Overflow is kept, so that the congestion report is written.
-set_global_routing_layer_adjustment M2-$top_layer 0.25
+# A share of each layer (a quarter in the partitions) is held back for pin
+# access and the router's detours. Overflow is kept, so that the congestion
+# report is written.
+if {![info exists layer_adjustment]} { set layer_adjustment 0.25 }
+set_global_routing_layer_adjustment M2-$top_layer $layer_adjustment
 global_route -congestion_iterations 100 -allow_congestion \
     -congestion_report_file $out_dir/5_1_grt.congestion.rpt -verbose
 

@@ -122,7 +122,6 @@ set bank_keepout_left [expr {$keepout_x - $west_x - $pin_clearance}]
 set bank_keepout_right [expr {$keepout_x + $keepout_size - $west_x + $pin_clearance}]
 set bank_xtap_range [list $bank_keepout_right [expr {$bank_width - $pin_clearance}]]
 set bank_word_range [list [expr {max($stream_x - $west_x, 0.0)}] $bank_keepout_left]
-set bank_other_range $bank_xtap_range
 set bank_clock_x [clear_of_straps [expr {$bank_width / 2}]]
 
 # STREAM UNIT PIN RANGES

@@ -107,7 +107,8 @@ pdngen
 # stand over the stream unit's half, each right above its stream-unit pin.
 # The x-tap, sequencer, configuration, status, reset and test pins share
 # the inner end next to the hub on every track, and the clock takes the
-# middle.
+# middle. With the configuration pins among the cell words instead, the
+# top's global route overflowed on 13,217 tracks against 5,663.
 place_pin -pin_name clk -layer M5 -location [list $bank_clock_x $bank_height]
 foreach {name x} [word_pin_places] {
     place_pin -pin_name $name -layer M5 -location [list $x $bank_height]

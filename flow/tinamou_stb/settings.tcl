@@ -15,3 +15,13 @@ set partition_halo 0.54
 
 # POWER
 set strap_pitch 10.8
+
+# ROUTING
+# The top's wiring runs in channels with few cells, where little pin access
+# needs tracks held back.
+set layer_adjustment 0.10
+
+# The mouth of the east gap takes the x-tap wires of both east banks and
+# is over its tracks, so the top's detailed route is bounded in time and
+# its violations stand in the report.
+set route_time_limit 1800
