@@ -31,6 +31,12 @@ output_pct = [0.0, 70.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 
+# Cell words and the sequencer and status outputs carry up to about 300 um
+# of top wire on M7.
+[[timing.port]]
+name = ["scan_out*", "cw*", "seq_slots_ready", "seq_room", "sts_*"]
+load_ff = 45.0
+
 # MACROS
 # The unit has no SRAM, but its bench runs the whole engine around it
 [[macro]]
