@@ -309,6 +309,122 @@ def case_saturation():
         raise SystemExit("saturation: expected both sticky bits")
 
 
+# CONVERTER EDGES
+# With every coefficient zero each update adds nothing, so an output field is
+# its own input converted to a sample and back, and a bad bit in either
+# converter shows in the output beat.
+def fp32_pattern(sign, exponent, fraction):
+    return sign << 31 | exponent << 23 | fraction
+
+
+def edge_patterns(rng, field_exp):
+    # Input values around every range limit and rounding case of one field,
+    # by the right shift s = 150 + field_exp - biased exponent.
+    values = []
+    for shift in range(-4, 46):
+        exponent = 150 + field_exp - shift
+        if not 1 <= exponent <= 254:
+            continue
+        fractions = [0, 0x7FFFFF] + [int(f) for f in rng.integers(0, 1 << 23, 4)]
+        if 1 <= shift <= 23:
+            guard = 1 << (shift - 1)
+            lowest = 1 << shift if shift < 23 else 0
+            fractions += [guard, guard | lowest, guard | 1, guard - 1 if shift > 1 else 0]
+        values += [fp32_pattern(sign, exponent, f & 0x7FFFFF) for sign in (0, 1) for f in fractions]
+
+    # every low bit pattern next to the overflow limit at shifts 4 and 5
+    for shift, low_bits in ((4, 5), (5, 6)):
+        exponent = 150 + field_exp - shift
+        if not 1 <= exponent <= 254:
+            continue
+        for high in (0, 0x7FFFFF >> low_bits << low_bits):
+            values += [fp32_pattern(sign, exponent, high | low)
+                       for sign in (0, 1) for low in range(1 << low_bits)]
+
+    # subnormals, zeros, infinities and NaNs
+    subnormal = [k << 21 | extra for k in range(4) for extra in (1, 1 << 20, (1 << 20) + 1, (1 << 21) - 1)]
+    subnormal += [int(f) for f in rng.integers(1, 1 << 23, 8)]
+    values += [fp32_pattern(sign, 0, f) for sign in (0, 1) for f in subnormal]
+    values += [0x00000000, 0x80000000, 0x7F800000, 0xFF800000, 0x7FC00000, 0xFFC00000,
+               0x7F800001, 0xFFFFFFFF, 0x7F7FFFFF, 0xFF7FFFFF]
+    return values
+
+
+def edge_volume(rng, planes, field_exp):
+    # Each value twice, in an even and an odd column, so that both cells of a
+    # beat convert it; the rest random within the sample range.
+    values = edge_patterns(rng, field_exp)
+    cells = planes * ROWS * COLUMNS
+    if 2 * len(values) > cells:
+        raise SystemExit(f"{len(values)} edge values do not fit {cells} cells twice")
+    filler = rng.uniform(-1.0, 1.0, cells) * 2.0 ** min(field_exp + 18, 127)
+    volume = fp32_bits(filler)
+    volume[:2 * len(values):2] = values
+    volume[1:2 * len(values):2] = values
+    return volume.reshape(planes, ROWS, COLUMNS)
+
+
+def conversion_case(name, seed, field_exp):
+    rng = np.random.default_rng(seed)
+    regs = Registers(tile_depth=4, tile_count=1, field_exp=list(field_exp),
+                     sum_exp=list(field_exp))
+    bits = {field: edge_volume(rng, regs.planes, regs.exp_of_field(field)) for field in FIELDS}
+    shape = (regs.planes, ROWS, COLUMNS)
+    coefs = {coef: np.zeros(shape, dtype=np.int64) for coef in COEFFICIENTS}
+    return write(name, regs, bits, coefs, rng)
+
+
+def case_convert_edges():
+    conversion_case("convert_edges", 1011, (-9, 5, -30, 17, 0, -77, 42, -1, 90))
+
+
+def case_convert_subnormal():
+    # exponent -128: outputs of 1 to 3 samples are subnormal
+    conversion_case("convert_subnormal", 1012, (-128,) * 9)
+
+
+def case_convert_overflow():
+    # large exponents: outputs above the largest finite FP32 value saturate
+    conversion_case("convert_overflow", 1013, (109, 110, 112, 115, 118, 120, 122, 125, 127))
+
+
+def case_full_sums():
+    # Sum exponents two steps too fine, and three for vz. The largest sums
+    # saturate, and in every bank each aligned term reaches the top of the
+    # 20-bit range in some sum that does not.
+    rng = np.random.default_rng(1014)
+    regs = Registers(tile_depth=4, tile_count=1)
+    values = wavefield(rng, regs.planes)
+    regs.field_exp = field_exponents(values)
+    coefs, regs.coef_exp = quantize_coefficients(material_coefficients(
+        *uniform_rock(rng, regs.planes, 0.05), regs.tile_depth))
+    bits = {name: fp32_bits(values[name]) for name in FIELDS}
+    regs.sum_exp = sum_exponents(regs, bits, coefs, headroom=-2)
+    regs.sum_exp[FIELDS.index("vz")] -= 1
+    write("full_sums", regs, bits, coefs, rng)
+
+
+def case_fine_sums():
+    # Velocity samples of a few bits and stress sums sixteen steps finer, so
+    # that the stress phase aligns every term with a left shift of eight or
+    # more, where the range check decides. The largest terms saturate.
+    rng = np.random.default_rng(1015)
+    regs = Registers(tile_depth=4, tile_count=1)
+    values = wavefield(rng, regs.planes)
+    regs.field_exp = field_exponents(values)
+    coarse = field_exponents(values, headroom=15)
+    for name in VELOCITY:
+        regs.field_exp[FIELDS.index(name)] = coarse[FIELDS.index(name)]
+    coefs, regs.coef_exp = quantize_coefficients(material_coefficients(
+        *uniform_rock(rng, regs.planes, 0.05), regs.tile_depth))
+    bits = {name: fp32_bits(values[name]) for name in FIELDS}
+    regs.sum_exp = sum_exponents(regs, bits, coefs)
+    finest = min(regs.exp_of_field(name) for name in VELOCITY)
+    for name in STRESS:
+        regs.sum_exp[FIELDS.index(name)] = finest - 16
+    write("fine_sums", regs, bits, coefs, rng)
+
+
 def case_workload():
     rng = np.random.default_rng(1009)
     regs = Registers(tile_depth=4, tile_count=2)
@@ -325,6 +441,26 @@ def case_deep():
     expect_clean(write("deep", regs, bits, coefs, rng), "deep")
 
 
+def case_coarse_sums():
+    # Sums sixteen steps coarser than they need, so that every product is
+    # scaled by a shift near zero and its lowest bits reach the result.
+    rng = np.random.default_rng(1017)
+    regs = Registers(tile_depth=4, tile_count=1)
+    values = wavefield(rng, regs.planes)
+    bits, coefs = realistic(rng, regs, values, uniform_rock(rng, regs.planes, 0.05))
+    regs.sum_exp = [exponent + 16 for exponent in regs.sum_exp]
+    write("coarse_sums", regs, bits, coefs, rng)
+
+
+def case_deep_tile():
+    # Planes 32 and 33 set the sixth bit of every plane counter.
+    rng = np.random.default_rng(1016)
+    regs = Registers(tile_depth=34, tile_count=1)
+    values = wavefield(rng, regs.planes)
+    bits, coefs = realistic(rng, regs, values, uniform_rock(rng, regs.planes, 0.05))
+    expect_clean(write("deep_tile", regs, bits, coefs, rng), "deep_tile")
+
+
 BUILDERS = {
     "smoke": case_smoke,
     "exponents": case_exponents,
@@ -335,6 +471,13 @@ BUILDERS = {
     "saturation": case_saturation,
     "workload": case_workload,
     "deep": case_deep,
+    "convert_edges": case_convert_edges,
+    "convert_subnormal": case_convert_subnormal,
+    "convert_overflow": case_convert_overflow,
+    "full_sums": case_full_sums,
+    "fine_sums": case_fine_sums,
+    "coarse_sums": case_coarse_sums,
+    "deep_tile": case_deep_tile,
 }
 
 

@@ -3,7 +3,7 @@
 module tinamou_stb_tb;
 
   // SIZES
-  localparam int MAX_BEATS    = 8192;
+  localparam int MAX_BEATS    = 20480;
   localparam int MAX_WRITES   = 64;
   localparam int MAX_SWEEPS   = MAX_BEATS / 512;
   localparam int SWEEP_BEATS  = 512;
@@ -32,13 +32,14 @@ module tinamou_stb_tb;
   localparam logic [31:0] CTRL_START    = 32'h1;
   localparam logic [31:0] CTRL_SOFT     = 32'h2;
 
-  localparam int ST_BUSY          = 0;
-  localparam int ST_RESETTING     = 1;
-  localparam int ST_DONE          = 8;
-  localparam int ST_ABORTED       = 9;
-  localparam int ST_START_IGNORED = 10;
-  localparam int ST_CONFIG_ERROR  = 11;
-  localparam int ST_FRAMING       = 14;
+  localparam int ST_BUSY            = 0;
+  localparam int ST_RESETTING       = 1;
+  localparam int ST_DONE            = 8;
+  localparam int ST_ABORTED         = 9;
+  localparam int ST_START_IGNORED   = 10;
+  localparam int ST_CONFIG_ERROR    = 11;
+  localparam int ST_INPUT_SATURATED = 12;
+  localparam int ST_FRAMING         = 14;
   localparam logic [31:0] STICKY_BITS     = 32'h0000_7F00;
   localparam logic [31:0] SATURATION_BITS = 32'h0000_3000;
 
@@ -295,6 +296,12 @@ module tinamou_stb_tb;
   logic   in_last_tlast = 1'b1;   // tlast of the beat taken last
   int     in_stall_run = 0;       // rising edges in a row with a beat offered and not taken
   int     in_stall_longest = 0;
+  int     in_pause_beat = -1;     // case beat offered only after a pause
+  int     in_pause_left = 0;
+  bit     in_closed = 1'b0;       // no run is open for input, so s_axis_tready must stay low
+  bit     in_half_rate = 1'b0;    // offer beats in two cycles of every four
+  int     in_patch_beat = -1;     // case beat sent with one field made infinite
+  int     in_patch_bit = 0;
 
   // OUTPUT STREAM STATE
   typedef enum int {READY_ALWAYS, READY_HOLD, READY_RANDOM} ready_mode_t;
@@ -316,6 +323,11 @@ module tinamou_stb_tb;
   bit     soft_active = 1'b0;     // a soft reset was written and is not judged yet
   longint soft_arm_cycle = 0;     // after this, an idle output closes the run
   bit     abort_seen = 1'b0;
+
+  // The partitions hold their saturation flags until they are reset, and
+  // STATUS takes only a rising flag, so a case reports a flag only if no
+  // case since the last reset has raised it.
+  logic [31:0] flags_high = '0;
 
   // PREVIOUS SAMPLES
   logic          prev_rst_n = 1'b0;
@@ -352,6 +364,7 @@ module tinamou_stb_tb;
   logic [1:0]     write_resp;
   longint         write_accept_edge = 0;   // AXI4-Lite edge that took the later of AW and W
   longint         write_accept_cycle = 0;
+  bit             write_answered;
 
   channel_state_t read_state = CHANNEL_IDLE;
   logic [11:0]    read_addr;
@@ -361,6 +374,7 @@ module tinamou_stb_tb;
   logic [31:0]    read_data;
   logic [1:0]     read_resp;
   longint         read_accept_edge = 0;
+  bit             read_answered;
   bit             ctl_judged_now = 1'b0;
 
   // PER-CYCLE CHECKS
@@ -404,6 +418,11 @@ module tinamou_stb_tb;
       if (smp_out_valid === 1'b1 && $isunknown({smp_out_last, smp_out_data}))
         error("m_axis beat on offer with unknown bits");
     end
+
+    // input is taken only between an accepted START and the last beat of the run
+    if (stream_judged && in_closed && smp_in_ready !== 1'b0)
+      error($sformatf("s_axis_tready is %b while no run is open for input (input beats taken %0d)",
+                      smp_in_ready, in_taken));
 
     if (smp_in_valid === 1'b1 && smp_in_ready !== 1'b1) begin
       in_stall_run++;
@@ -563,11 +582,18 @@ module tinamou_stb_tb;
 
   // STREAM DRIVERS
   task automatic in_offer();
-    if (!in_active || in_next >= in_limit || (in_gap_percent > 0 && random_below(100) < in_gap_percent)) begin
+    if (in_active && in_next == in_pause_beat && in_pause_left > 0) begin
+      in_pause_left--;
+      return;
+    end
+    if (!in_active || in_next >= in_limit || (in_half_rate && cycle % 4 >= 2) ||
+        (in_gap_percent > 0 && random_below(100) < in_gap_percent)) begin
       s_axis_tlast = random32() % 2 == 1;
       return;
     end
     s_axis_tdata = {random192(), case_in[in_next][831:0]};
+    if (in_next == in_patch_beat)
+      s_axis_tdata[in_patch_bit +: 32] = 32'h7F80_0000;
     s_axis_tlast = case_in[in_next][832] ^ (in_next == in_flip_tlast);
     s_axis_tvalid = 1'b1;
   endtask
@@ -579,6 +605,8 @@ module tinamou_stb_tb;
       total_in++;
       in_last_tlast = s_axis_tlast;
       s_axis_tvalid = 1'b0;
+      if (in_taken == case_in_count && in_limit == case_in_count && !soft_active)
+        in_closed = 1'b1;
     end
     if (rst_n !== 1'b1) begin
       s_axis_tvalid = 1'b0;
@@ -635,6 +663,18 @@ module tinamou_stb_tb;
     read_wait = 0;
   endtask
 
+  // Latencies count AXI4-Lite edges from the one that took the request to
+  // the one that samples the response, one more than the edge at which the
+  // design loads it. A START or SOFT_RESET is answered only after the clk
+  // domain has seen it.
+  task automatic check_write_latency(input longint latency);
+    longint expected;
+    expected = write_addr == ADDR_CONTROL && write_strb[0] && write_data[1:0] != 2'b00 ? 5 : 2;
+    if (ctl_judged_now && latency != expected)
+      error($sformatf("write of 0x%08h to 0x%03h answered %0d AXI4-Lite edges after it was taken, expected %0d",
+                      write_data, write_addr, latency, expected));
+  endtask
+
   task automatic axi_step();
     if (rst_n !== 1'b1)
       return;
@@ -654,6 +694,7 @@ module tinamou_stb_tb;
         end
         if (write_addr_taken && write_data_taken) begin
           write_state = CHANNEL_RESPONSE;
+          write_answered = 1'b0;
           write_accept_edge = ctl_edge_count;
           write_accept_cycle = cycle;
           write_wait = 0;
@@ -669,6 +710,10 @@ module tinamou_stb_tb;
         end
       end
       CHANNEL_RESPONSE: begin
+        if (smp_bvalid === 1'b1 && !write_answered) begin
+          write_answered = 1'b1;
+          check_write_latency(ctl_edge_count - write_accept_edge);
+        end
         if (smp_bvalid === 1'b1 && smp_bready === 1'b1) begin
           write_resp = smp_bresp;
           write_done = 1'b1;
@@ -698,6 +743,7 @@ module tinamou_stb_tb;
         if (smp_arvalid === 1'b1 && smp_arready === 1'b1) begin
           s_axil_arvalid = 1'b0;
           read_state = CHANNEL_RESPONSE;
+          read_answered = 1'b0;
           read_accept_edge = ctl_edge_count;
           read_wait = 0;
         end else begin
@@ -707,6 +753,12 @@ module tinamou_stb_tb;
         end
       end
       CHANNEL_RESPONSE: begin
+        if (smp_rvalid === 1'b1 && !read_answered) begin
+          read_answered = 1'b1;
+          if (ctl_judged_now && ctl_edge_count - read_accept_edge != 2)
+            error($sformatf("read of 0x%03h answered %0d AXI4-Lite edges after AR was taken, expected 2",
+                            read_addr, ctl_edge_count - read_accept_edge));
+        end
         if (smp_rvalid === 1'b1 && smp_rready === 1'b1) begin
           read_data = smp_rdata;
           read_resp = smp_rresp;
@@ -851,6 +903,9 @@ module tinamou_stb_tb;
     out_sweep_open = 1'b0;
     soft_active = 1'b0;
     abort_seen = 1'b0;
+    in_closed = 1'b1;
+    in_pause_left = 0;
+    flags_high = '0;
     repeat (length) tick();
     rst_n = 1'b1;
   endtask
@@ -895,6 +950,8 @@ module tinamou_stb_tb;
     in_limit = open_sweep ? sweep_end(in_next) : in_next;
     soft_active = 1'b1;
     abort_seen = 1'b0;
+    in_closed = 1'b0;
+    flags_high = '0;
     soft_arm_cycle = cycle + 64;
     in_stall_run = 0;
     in_stall_longest = 0;
@@ -958,6 +1015,14 @@ module tinamou_stb_tb;
                       what, status, run_was_busy));
   endtask
 
+  // Clears the partitions' saturation flags between cases.
+  task automatic soft_reset_idle(input string what);
+    reg_write(ADDR_STATUS, STICKY_BITS);
+    soft_reset_request(CTRL_SOFT);
+    wait_write_done(what);
+    soft_reset_finish(1'b0, what);
+  endtask
+
   // CASE RUNS
   longint start_cycle = 0;
   int     deriv_ops = 9;
@@ -989,6 +1054,7 @@ module tinamou_stb_tb;
     if (!keep_offer)
       in_next = 0;
     in_limit = case_in_count;
+    in_closed = 1'b0;
     reg_write(ADDR_CONTROL, CTRL_START);
     start_cycle = write_accept_cycle;
     in_active = !hold_input;
@@ -1039,7 +1105,8 @@ module tinamou_stb_tb;
       reg_read(ADDR_STATUS, status);
       polls++;
     end while ((status[ST_BUSY] !== 1'b0 || status[ST_DONE] !== 1'b1) && polls < 64);
-    expected = (32'h1 << ST_DONE) | (case_status[0] & SATURATION_BITS) | extra_status;
+    expected = (32'h1 << ST_DONE) | (case_status[0] & SATURATION_BITS & ~flags_high) | extra_status;
+    flags_high |= case_status[0] & SATURATION_BITS;
     if (status !== expected)
       error($sformatf("case %s: STATUS 0x%08h at the end, expected 0x%08h", case_name, status, expected));
     if (check_counters) begin
@@ -1054,14 +1121,59 @@ module tinamou_stb_tb;
              out_last_cycle - start_cycle);
   endtask
 
-  task automatic run_case(input string name);
+  // A pause before the last beat of the first sweep leaves the input
+  // position on a sweep end with no beat to take.
+  task automatic run_case(input string name, input int pause = 1);
     int errors_before;
     errors_before = errors;
     load_case(name);
     configure_case();
+    in_pause_beat = SWEEP_BEATS - 1;
+    in_pause_left = pause;
     start_case();
     wait_progress(case_in_count, case_out_count, name);
     finish_case(32'h0, 1'b1, errors_before);
+  endtask
+
+  // CONVERTER FLAGS
+  // One infinite field in the clean smoke input, in beat 510 of the first
+  // sweep that uses it, must set input_saturated by itself. A soft reset
+  // clears the partitions' flags before the next converter is tried.
+  task automatic test_converter_flags();
+    logic [31:0] status;
+    int polls;
+    int errors_before;
+    string what;
+
+    errors_before = errors;
+    soft_reset_idle("before the converter flags");
+    load_case("smoke");
+    configure_case();
+    for (int field = 0; field < 9; field++) begin
+      for (int position = 0; position < 2; position++) begin
+        what = $sformatf("infinite %s in cell %0d", field_name(field), position);
+        start_case();
+        out_compare = 1'b0;
+        in_patch_beat = (field < 3 ? 3 * SWEEP_BEATS : SWEEP_BEATS) - 2;
+        in_patch_bit = 416 * position + 32 * field;
+        in_limit = in_patch_beat + 2;
+        wait_progress(in_limit, 0, what);
+        polls = 0;
+        do begin
+          reg_read(ADDR_STATUS, status);
+          polls++;
+        end while (status[ST_INPUT_SATURATED] !== 1'b1 && polls < 16);
+        if (status[ST_INPUT_SATURATED] !== 1'b1)
+          error($sformatf("%s: STATUS 0x%08h, input_saturated not set", what, status));
+        soft_reset_request(CTRL_SOFT);
+        wait_write_done(what);
+        soft_reset_finish(1'b1, what);
+        reg_write(ADDR_STATUS, STICKY_BITS);
+      end
+    end
+    in_patch_beat = -1;
+    $display("FLAGS every converter raised input_saturated on its own: %s",
+             errors == errors_before ? "yes" : "no");
   endtask
 
   // WORKLOAD
@@ -1076,7 +1188,7 @@ module tinamou_stb_tb;
     real updates_per_cycle;
     real model_rate;
 
-    run_case("workload");
+    run_case("workload", 0);
     planes = case_out_count / SWEEP_BEATS - 2;
     counted = planes - 1;
     if (counted < 2 || sweep_first_cycle[1] < 0 || sweep_last_cycle[planes - 1] < 0) begin
@@ -1093,6 +1205,13 @@ module tinamou_stb_tb;
     $display("FIGURE cycles %0d", total);
     $display("WORKLOAD %0d output sweeps in %0d cycles, model rate %0.6f, %0d cycles from START to the last beat (bound %0d)",
              counted, span, model_rate, total, bound);
+    // With nine operators and both streams at full rate nothing stalls, so
+    // each output sweep leaves in 512 consecutive cycles.
+    if (deriv_ops == 9)
+      for (int sweep = 0; sweep < case_out_count / SWEEP_BEATS; sweep++)
+        if (sweep_last_cycle[sweep] - sweep_first_cycle[sweep] != SWEEP_BEATS - 1)
+          error($sformatf("workload: output sweep %0d took %0d cycles from its first beat to its last, not %0d",
+                          sweep, sweep_last_cycle[sweep] - sweep_first_cycle[sweep] + 1, SWEEP_BEATS));
     if (updates_per_cycle < 0.99 * model_rate)
       error($sformatf("workload: %0.4f updates per cycle, the model gives %0.4f", updates_per_cycle, model_rate));
     if (total > bound)
@@ -1102,6 +1221,11 @@ module tinamou_stb_tb;
   // BACKPRESSURE
   task automatic test_backpressure();
     int errors_before;
+
+    // a tile of more than 32 planes at full rate
+    run_case("deep_tile");
+
+    // random gaps on both streams
     errors_before = errors;
     load_case("deep");
     configure_case();
@@ -1312,7 +1436,7 @@ module tinamou_stb_tb;
     logic [11:0] unmapped [10] = '{12'h01C, 12'h044, 12'h05C, 12'h084, 12'h09C, 12'h0AC, 12'h0BC, 12'h0CC, 12'h100, 12'hFFC};
     logic [11:0] unaligned [4] = '{12'h001, 12'h012, 12'h023, 12'h0C5};
     logic [11:0] read_only [5] = '{ADDR_ID, ADDR_BUILD, ADDR_CYCLES, ADDR_BEATS_IN, ADDR_BEATS_OUT};
-    int          strobe_registers [4] = '{0, 2, 11, 23};
+    int          strobe_registers [5] = '{0, 1, 2, 11, 23};
 
     errors_before = errors;
     check_reset_values("after rst_n");
@@ -1370,7 +1494,7 @@ module tinamou_stb_tb;
     reg_expect(ADDR_BEATS_OUT, 32'h0, "BEATS_OUT after writes");
     reg_expect(ADDR_TILE_DEPTH, 32'h3FF, "TILE_DEPTH after the unaligned write");
     for (int index = 0; index < RW_COUNT; index++)
-      if (!(index inside {0, 2, 11, 23}))
+      if (!(index inside {0, 1, 2, 11, 23}))
         reg_expect(rw_address(index), patterns[index] & rw_mask(index), "after error responses");
 
     // a read and a write of one register together
@@ -1587,9 +1711,26 @@ module tinamou_stb_tb;
 
     case (test_name)
       "smoke":        run_case("smoke");
-      "exponents":    run_case("exponents");
-      "materials":    run_case("materials");
-      "saturation":   run_case("saturation");
+      "exponents": begin
+        run_case("exponents");
+        run_case("full_sums");
+        run_case("fine_sums");
+        run_case("coarse_sums");
+      end
+      // At half rate the sequencer waits for an input credit before every slot.
+      "materials": begin
+        in_half_rate = 1'b1;
+        run_case("materials");
+      end
+      "saturation": begin
+        run_case("saturation");
+        run_case("convert_edges");
+        soft_reset_idle("before convert_subnormal");
+        run_case("convert_subnormal");
+        soft_reset_idle("before convert_overflow");
+        run_case("convert_overflow");
+        test_converter_flags();
+      end
       "stagger": begin
         run_case("stagger_forward");
         run_case("stagger_backward");
@@ -1602,6 +1743,12 @@ module tinamou_stb_tb;
       "soft_reset":   test_soft_reset();
       "registers":    test_registers();
       "reset_random": test_reset_random();
+      "case": begin
+        string name;
+        if (!$value$plusargs("case=%s", name))
+          fatal("+test=case needs +case=NAME");
+        run_case(name);
+      end
       default:        fatal({"unknown test ", test_name});
     endcase
     finish_bench();
