@@ -86,8 +86,22 @@ early_input = $(if $(wildcard $(call placed_def,$(1))),$(call placed_def,$(1)),$
 # OWN CHECKS
 # The floorplan and scan check runs on each level's final design, and once
 # on a copy of the bank broken by script, where it must fail.
-.PHONY: check check-designs $(addprefix check-,$(LEVELS)) check-broken
-check: check-designs $(addprefix check-,$(LEVELS)) check-broken
+.PHONY: check check-designs $(addprefix check-,$(LEVELS)) check-broken check-route
+check: check-designs $(addprefix check-,$(LEVELS)) check-broken check-route
+
+# Router violations and negative slack of the final layouts must stand in
+# signoff/pending. The second run, on a report with a violation and a miss
+# that an empty list does not name, must fail.
+check-route:
+	@mkdir -p build/check
+	python3 scripts/check_route.py $(foreach level,$(LEVELS),$(level)=build/layout/$(level)/final.rpt)
+	@: > build/check/pending.empty
+	@printf '%s\n' 'slow_wns_ps -3.0' 'slow_tns_ps -3.0' 'slow_hold_wns_ps 1.0' 'slow_hold_tns_ps 0.0' \
+	  'fast_wns_ps 50.0' 'fast_tns_ps 0.0' 'fast_hold_wns_ps 1.0' 'fast_hold_tns_ps 0.0' 'router_violations 2' \
+	  > build/check/route.bad.rpt
+	! python3 scripts/check_route.py --pending build/check/pending.empty broken=build/check/route.bad.rpt \
+	  > build/check/route.broken.out
+	grep '^FAIL' build/check/route.broken.out
 
 check-designs:
 	python3 scripts/design_lists.py --check

@@ -7,7 +7,7 @@ proc snap_up {value grid} { format %.3f [expr {ceil($value / $grid - 1e-6) * $gr
 # run of each partition plus about 0.7% so that the final figure lands
 # under its target.
 set bank_cell_area 15700.0            ;# 15,583 routed
-set stream_cell_area 9940.0           ;# 9,868 routed
+set stream_cell_area 10150.0          ;# 10,090 routed with 45 fF port loads
 
 # TARGETS
 set bank_utilization 0.62
