@@ -45,13 +45,14 @@ cover the keep-out, and takes its width from its area at 0.68.
      - 15,700 um2
      - 15,583 um2 at the end of the first routed run, plus 0.7%
    * - stream unit cell area
-     - 9,940 um2
-     - 9,868 um2 at the end of the first routed run, plus 0.7%
+     - 10,150 um2
+     - 10,090 um2 at the end of the routed run with 45 fF port loads, plus
+       0.6%
    * - bank
      - 281.664 x 146.340 um
      - solved from the bank area
    * - stream unit
-     - 365.904 x 39.960 um
+     - 373.680 x 39.960 um
      - area at 0.68
    * - die
      - 577.530 x 385.020 um
@@ -101,7 +102,7 @@ Partitions
      - R180
      - the east channel
    * - ``u_stream``
-     - (105.408, 3.240)
+     - (101.520, 3.240)
      - R0
      - the lower banks
 
@@ -149,10 +150,10 @@ in the bank's own frame.
      - 246.004 to 280.664
      - inner end of the edge, next to the crossbar
    * - ``cw_*``, ``res_*``
-     - 104.400 to 214.004
+     - 100.512 to 214.004
      - fixed by formula, each right above its stream-unit pin
    * - ``seq_*``, ``cfg_*``, ``sts_*``, ``rst_n``, test
-     - 104.400 to 214.004
+     - 100.512 to 214.004
      - free tracks between the cell-word pins
    * - ``clk``
      - 143.484

@@ -144,7 +144,7 @@ layout: $(addprefix layout-,$(LEVELS))
 FLAT_MODES := func shift
 FLAT_CORNERS := slow fast
 flat_inputs = $(foreach level,$(LEVELS),build/layout/$(level)/final.v build/layout/$(level)/final.spef) \
-  constraints/tinamou_stb.func.sdc constraints/tinamou_stb.shift.sdc scripts/flat_timing.tcl
+  constraints/tinamou_stb.func.sdc constraints/tinamou_stb.shift.sdc constraints/scan_lockup.func.sdc scripts/flat_timing.tcl
 
 build/flat/inputs.sha256: FORCE $(flat_inputs)
 	$(call layout_stamp,$@,$(flat_inputs))

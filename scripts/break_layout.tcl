@@ -45,6 +45,19 @@ foreach bterm [$block getBTerms] {
     $bpin setPlacementStatus PLACED
     break
 }
+# One lockup latch also drives a flop's data input.
+foreach inst [$block getInsts] {
+    if {![string match DLL* [[$inst getMaster] getName]]} { continue }
+    set latch_net [[$inst findITerm Q] getNet]
+    foreach other [$block getInsts] {
+        if {![string match SDFH* [[$other getMaster] getName]]} { continue }
+        set data [$other findITerm D]
+        $data disconnect
+        $data connect $latch_net
+        break
+    }
+    break
+}
 puts "broken: $swapped cells swapped to SLVT"
 
 write_def $::env(BROKEN_DEF)

@@ -501,6 +501,42 @@ run_check scan_chains {
              [join $lengths /] $longest $chain_limit [expr {100 * $spread}] [expr {100 * $chain_balance}]]
 }
 
+# LOCKUP LATCH LOADS
+# The functional constraints take no setup check from a lockup latch,
+# because its output may reach nothing but scan inputs (SI), through
+# buffers and inverters, or a scan_out port. This check is that proof.
+proc lockup_sinks {net depth} {
+    set sinks {}
+    foreach bterm [$net getBTerms] { lappend sinks "port [$bterm getName]" }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { continue }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        set pin [[$iterm getMTerm] getName]
+        if {[regexp {^(BUF|INV|HB)} $master] && $depth < 64} {
+            lappend sinks {*}[lockup_sinks [output_of $inst] [expr {$depth + 1}]]
+        } else {
+            lappend sinks "$master $pin"
+        }
+    }
+    return $sinks
+}
+
+run_check lockup_loads {
+    set latches 0
+    set wrong {}
+    foreach inst $cells {
+        if {![string match DLL* [[$inst getMaster] getName]]} { continue }
+        incr latches
+        foreach sink [lockup_sinks [output_of $inst] 0] {
+            if {![regexp {^(SDFH\S* SI|port scan_out\[\d+\])$} $sink]} { lappend wrong "[$inst getName] -> $sink" }
+        }
+    }
+    report lockup_loads [expr {[llength $wrong] == 0}] \
+        [format "%d lockup latches, %d loads other than a scan input%s" $latches [llength $wrong] \
+             [expr {[llength $wrong] ? " (first: [lindex $wrong 0])" : ""}]]
+}
+
 # VERDICT
 if {$failures} {
     puts "CHECK FAIL $level: $failures checks failed"

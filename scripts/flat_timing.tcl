@@ -71,6 +71,7 @@ if {$parasitics eq "spef"} {
 # arrival, as at sign-off.
 if {$clocks eq "propagated"} { set ::clock_tree_built 1 }
 read_sdc constraints/tinamou_stb.$mode.sdc
+if {$mode eq "func"} { read_sdc constraints/scan_lockup.func.sdc }
 if {$clocks eq "propagated"} { set_propagated_clock [all_clocks] }
 
 # The SRAMs have a typical view only, so they take 10% each way

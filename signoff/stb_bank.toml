@@ -9,7 +9,7 @@ gds = "build/layout/stb_bank/final.gds"
 # MODES
 [[mode]]
 name = "func"
-sdc = ["constraints/stb_bank.func.sdc"]
+sdc = ["constraints/stb_bank.func.sdc", "constraints/scan_lockup.func.sdc"]
 
 [[mode]]
 name = "shift"

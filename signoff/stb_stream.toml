@@ -9,7 +9,7 @@ gds = "build/layout/stb_stream/final.gds"
 # MODES
 [[mode]]
 name = "func"
-sdc = ["constraints/stb_stream.func.sdc"]
+sdc = ["constraints/stb_stream.func.sdc", "constraints/scan_lockup.func.sdc"]
 
 [[mode]]
 name = "shift"

@@ -9,7 +9,7 @@ gds = "build/layout/tinamou_stb/final.gds"
 # MODES
 [[mode]]
 name = "func"
-sdc = ["constraints/tinamou_stb.func.sdc"]
+sdc = ["constraints/tinamou_stb.func.sdc", "constraints/scan_lockup.func.sdc"]
 
 [[mode]]
 name = "shift"
