@@ -3,8 +3,9 @@ Runs
 
 One row per run that decided something. Slacks are at the slow corner
 (SS, 0.63 V, 100 C) with 5% derates and 21 ps of setup uncertainty, ideal
-clocks before the tree. Area is standard-cell area without the SRAMs. Hold,
-overflow and DRC count stay empty until a run reaches the tree and routing.
+clocks before the tree, and hold at the fast corner. Area is standard-cell
+area with taps, without the SRAMs and fill. Overflow is in global-route
+tracks, DRC is the router's count.
 
 .. list-table::
    :header-rows: 1
@@ -110,33 +111,92 @@ overflow and DRC count stay empty until a run reaches the tree and routing.
      - 17,885
      - 1,896
 
+   * - `first clock tree <first_clock_tree.rst>`_
+     - stb_bank
+     - global route
+     - -230.6
+     - 
+     - +4.1
+     - 304
+     - 
+     - 
+     - 
+   * - 
+     - stb_stream
+     - global route
+     - -449.7
+     - 
+     - +3.3
+     - 23,343
+     - 
+     - 
+     - 
+   * - `first routed pass <first_routed_pass.rst>`_
+     - stb_bank
+     - GDS
+     - -39.2
+     - -3,010
+     - +2.7
+     - 523
+     - 0
+     - 96,247
+     - 15,461
+   * - 
+     - stb_stream
+     - GDS
+     - -10.7
+     - -729
+     - -1.3
+     - 4,260
+     - 1
+     - 59,403
+     - 10,050
+   * - 
+     - tinamou_stb
+     - GDS
+     - -23.4
+     - -6,596
+     - +1.7
+     - 2,284
+     - 19,072
+     - 18,933
+     - 1,716
+
 Area ledger
 -----------
 
-Cell area by stage, in um2, from the synthesis results and the placement
-reports of the run 'scan chains and scan ports'. Tree and route are added
-when the flow reaches them.
+Cell area by stage in um2, taps included and SRAMs and fill left out. The
+synthesis figures are from the first synthesis record, the others from the
+databases of the first routed pass.
 
 .. list-table::
    :header-rows: 1
 
    * - level
      - synthesis
-     - placement (scan, taps, repair)
-     - growth
+     - placement
+     - tree
+     - route
+     - growth after synthesis
      - plan allowance
    * - stb_bank
      - 11,994
-     - 14,730
-     - +23%
+     - 14,825
+     - 15,252
+     - 15,461
+     - +29%
      - +30%
    * - stb_stream
      - 7,368
-     - 8,992
-     - +22%
+     - 9,214
+     - 9,924
+     - 10,050
+     - +36%
      - +30%
    * - tinamou_stb
      - (partitions as views)
-     - 1,896
+     - 1,381
+     - 1,429
+     - 1,716
      - 
      - 
