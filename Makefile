@@ -122,6 +122,7 @@ check-broken:
 	grep -q '^FAIL pin_edges' build/check/stb_bank.broken.out
 	grep -q '^FAIL macro_pairs' build/check/stb_bank.broken.out
 	grep -q '^FAIL lockup_loads' build/check/stb_bank.broken.out
+	grep -q '^FAIL outline' build/check/stb_bank.broken.out
 
 # SRAM POWER VIEWS
 # Sign-off adds each SRAM's own figure to its Liberty power, so it reads

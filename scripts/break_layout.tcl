@@ -58,6 +58,9 @@ foreach inst [$block getInsts] {
     }
     break
 }
+# The die grows by one site.
+set die [$block getDieArea]
+$block setDieArea [odb::Rect [$die xMin] [$die yMin] [expr {[$die xMax] + 54}] [$die yMax]]
 puts "broken: $swapped cells swapped to SLVT"
 
 write_def $::env(BROKEN_DEF)

@@ -18,6 +18,11 @@ set channel_limit 12.0
 set pin_channel_limit 20.0            ;# between the pin edges of a facing SRAM pair
 set keepout_size 30.0
 set bank_orients [dict create u_bank0 R0 u_bank1 MY u_bank2 MX u_bank3 R180]
+# Outlines frozen with the RTL, in um
+set frozen_outline [dict create \
+    tinamou_stb {577.530 385.020} \
+    stb_bank {281.664 146.340} \
+    stb_stream {373.680 39.960}]
 
 # Misses that stand in signoff/pending under check_layout/LEVEL/CHECK are
 # reported as open, and a listed check that passes fails, so that its row
@@ -499,6 +504,16 @@ run_check scan_chains {
     report scan_chain_length [expr {$longest <= $chain_limit && $spread <= $chain_balance}] \
         [format "chains of %s flops, longest %d (limit %d), spread %.1f%% (limit %.0f%%)" \
              [join $lengths /] $longest $chain_limit [expr {100 * $spread}] [expr {100 * $chain_balance}]]
+}
+
+# OUTLINE
+run_check outline {
+    set die [$block getDieArea]
+    set width [expr {[$die dx] / double([$block getDbUnitsPerMicron])}]
+    set height [expr {[$die dy] / double([$block getDbUnitsPerMicron])}]
+    lassign [dict get $frozen_outline $level] frozen_width frozen_height
+    report outline [expr {abs($width - $frozen_width) < 0.0005 && abs($height - $frozen_height) < 0.0005}] \
+        [format "%.3f x %.3f um (frozen %.3f x %.3f um)" $width $height $frozen_width $frozen_height]
 }
 
 # LOCKUP LATCH LOADS
