@@ -150,7 +150,7 @@ $(addprefix signoff-,$(LEVELS)): signoff-%: layout-% $(sram_power_libs)
 early: $(addprefix early-,$(LEVELS))
 
 $(addprefix early-,$(LEVELS)): early-%: $(sram_power_libs)
-	signoff run signoff/$*.toml --early $(call early_input,$*)
+	signoff run signoff/$*.toml --early $(call early_input,$*) --out build/signoff_early/$*
 
 # The three benches build apart and take most of their time in the C++
 # compiler, so they run side by side.
@@ -158,7 +158,7 @@ function:
 	$(MAKE) --no-print-directory -k -j 3 -O $(addprefix function-,$(LEVELS))
 
 $(addprefix function-,$(LEVELS)): function-%: $(sram_power_libs)
-	signoff run signoff/$*.toml --only lock,design,bench,mutants
+	signoff run signoff/$*.toml --only lock,design,bench,mutants,coverage --out build/signoff_function/$*
 
 # CI
 # Every step runs even when an earlier one fails, so that one run shows all

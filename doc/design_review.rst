@@ -114,7 +114,9 @@ marked *planned* name a check that is not in the project yet.
      - The bank is sized from where cells can go (247 x 134 um), with narrow
        pin channels, halos excluded from utilization and local density held
        at 70%.
-     - Placement density map (bank), utilization check, both *planned*.
+     - Utilization check on the final bank, 61.2%
+       (runs/first_routed_pass.rst); the density map picture is not made
+       yet.
    * - R12
      - Hold buffers on 1,474 SRAM inputs alone add 7%, and scan plus growth
        to routing adds 20% to 40%. A 15% allowance puts banks at 65% to 75%
@@ -122,14 +124,17 @@ marked *planned* name a check that is not in the project yet.
      - medium
      - A 30% allowance split into scan, SRAM hold, tree and growth, refitted
        from the first synthesis before the outline is frozen.
-     - Area ledger in runs/, *planned*.
+     - Area ledger at synthesis, placement, tree and route in
+       runs/first_routed_pass.rst: the bank grew 29% from synthesis, inside
+       the allowance, and the stream unit 36%, over it.
    * - R13
      - The 36 um band runs on between the east banks with no cells in it, a
        plain channel three times the 12 um limit.
      - high
      - ``u_bank3`` sits 24 um lower, leaving a 12 um channel. The band's
        west part holds the control block and the sequencer.
-     - Channel-width check, *planned*.
+     - Channel-width check of the layout check on the final top, passes
+       (the band is now 46 um, finding L1).
    * - R14
      - Sign-off adds the stated macro power to the SRAM Liberty's own clock
        energy, so each macro is analysed at 7.8 or 9.8 mW against 4 or 6 mW.
