@@ -1017,39 +1017,46 @@ module stb_bank
   // CHECKS
   // The x-tap path as the bank sees it: E1 holds stress in S cycles and
   // velocity in V cycles, and E5 takes a tap four run cycles after E1 took it.
+`ifndef SYNTHESIS
+  // Checks wait for a first reset, since a simulation may start from
+  // random register contents.
+  logic checked = 1'b0;
+  always @(posedge clk) if (!bank_rst_n) checked <= 1'b1;
+
   stress_export_phase : assert property (
-    @(posedge run_clk) disable iff (!bank_rst_n)
+    @(posedge run_clk) disable iff (!bank_rst_n || !checked)
     !export_holds_stress || (phase == PHASE_S)
   );
 
   velocity_export_phase : assert property (
-    @(posedge run_clk) disable iff (!bank_rst_n)
+    @(posedge run_clk) disable iff (!bank_rst_n || !checked)
     !export_holds_velocity || (phase == PHASE_V)
   );
 
   stress_tap_timing : assert property (
-    @(posedge run_clk) disable iff (!bank_rst_n)
+    @(posedge run_clk) disable iff (!bank_rst_n || !checked)
     !stress_tap_due || $past(export_holds_stress, 3)
   );
 
   velocity_tap_timing : assert property (
-    @(posedge run_clk) disable iff (!bank_rst_n)
+    @(posedge run_clk) disable iff (!bank_rst_n || !checked)
     !velocity_tap_due || $past(export_holds_velocity, 3)
   );
 
   issue_per_slot : assert property (
-    @(posedge run_clk) disable iff (!bank_rst_n)
+    @(posedge run_clk) disable iff (!bank_rst_n || !checked)
     !($past(bank_rst_n) && (phase == PHASE_S)) || (issue == $past(issue))
   );
 
   velocity_in_time : assert property (
-    @(posedge clk) disable iff (!bank_rst_n)
+    @(posedge clk) disable iff (!bank_rst_n || !checked)
     !velocity_pop || !velocity_queue_empty
   );
 
   pair_in_time : assert property (
-    @(posedge clk) disable iff (!bank_rst_n)
+    @(posedge clk) disable iff (!bank_rst_n || !checked)
     !stress_result || (!pair_empty && !stress_pending)
   );
+`endif
 
 endmodule

@@ -72,14 +72,21 @@ module stb_bank_fifo #(
   assign full = (count == COUNT_BITS'(DEPTH));
 
   // OVERFLOW AND UNDERFLOW
+`ifndef SYNTHESIS
+  // Checks wait for a first reset, since a simulation may start from
+  // random register contents.
+  logic checked = 1'b0;
+  always @(posedge clk) if (!rst_n) checked <= 1'b1;
+
   no_underflow : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !checked)
     !(pop && !clear) || !empty
   );
 
   no_overflow : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !checked)
     !(push && !pop && !clear) || !full
   );
+`endif
 
 endmodule

@@ -53,10 +53,17 @@ module stb_bank_ring #(
       );
     end
 
+`ifndef SYNTHESIS
+    // Checks wait for a first reset, since a simulation may start from
+    // random register contents.
+    logic checked = 1'b0;
+    always @(posedge clk) if (!rst_n) checked <= 1'b1;
+
     two_reads : assert property (
-      @(posedge clk) disable iff (!rst_n)
+      @(posedge clk) disable iff (!rst_n || !checked)
       !(read_lead[macro] && read_update[macro])
     );
+`endif
   end
 
 endmodule

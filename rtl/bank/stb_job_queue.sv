@@ -149,11 +149,17 @@ module stb_job_queue #(
   end
 
   // CAPACITY
+`ifndef SYNTHESIS
+  // Checks wait for a first reset, since a simulation may start from
+  // random register contents.
+  logic checked = 1'b0;
+  always @(posedge clk_run) if (!rst_n) checked <= 1'b1;
   always_ff @(posedge clk_run) begin
-    if (rst_n) begin
+    if (rst_n && checked) begin
       assert (!(write && (sets == (POINTER_BITS+1)'(DEPTH)) && !done))
         else $error("job queue overflow");
     end
   end
+`endif
 
 endmodule

@@ -318,14 +318,20 @@ module stb_math #(
       end
     end
 
+`ifndef SYNTHESIS
+    // Checks wait for a first reset, since a simulation may start from
+    // random register contents.
+    logic checked = 1'b0;
+    always @(posedge clk_run) if (!rst_n) checked <= 1'b1;
     always_ff @(posedge clk_run) begin
-      if (rst_n) begin
+      if (rst_n && checked) begin
         assert (!(in_valid && !complete && (record_count == (RECORD_POINTER_BITS+1)'(RECORDS))))
           else $error("record FIFO overflow");
         assert (!(complete && (record_count == '0)))
           else $error("record FIFO underflow");
       end
     end
+`endif
 
     always_comb begin
       source_record = records[0];
@@ -595,11 +601,17 @@ module stb_math #(
   end
 
   // CHECKS
+`ifndef SYNTHESIS
+  // Checks wait for a first reset, since a simulation may start from
+  // random register contents.
+  logic checked = 1'b0;
+  always @(posedge clk) if (!rst_n) checked <= 1'b1;
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checked) begin
       assert (!in_valid || run)
         else $error("job set offered while run is low");
     end
   end
+`endif
 
 endmodule

@@ -56,14 +56,21 @@ module stb_sram_256x128 (
   assign read_data = read_last ? macro_data : held_data;
 
   // ACCESS RULES
+`ifndef SYNTHESIS
+  // Checks wait for a first reset, since a simulation may start from
+  // random register contents.
+  logic checked = 1'b0;
+  always @(posedge clk) if (!rst_n) checked <= 1'b1;
+
   one_access : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !checked)
     !(read && write)
   );
 
   access_in_run : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !checked)
     !(read || write) || run
   );
+`endif
 
 endmodule

@@ -95,10 +95,16 @@ module stb_stream_dealer
   end
 
   // ASSERTIONS
+`ifndef SYNTHESIS
+  // Checks wait for a first reset, since a simulation may start from
+  // random register contents.
+  logic checked = 1'b0;
+  always @(posedge clk) if (!rst_n) checked <= 1'b1;
   always_ff @(posedge clk) begin
-    if (rst_n && issued && start) begin
+    if (rst_n && checked && issued && start) begin
       assert (at_start) else $error("seq_start away from the first slot of a run");
     end
   end
+`endif
 
 endmodule

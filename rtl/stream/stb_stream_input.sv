@@ -340,12 +340,18 @@ module stb_stream_input
     end
   end
 
+`ifndef SYNTHESIS
+  // Checks wait for a first reset, since a simulation may start from
+  // random register contents.
+  logic checked = 1'b0;
+  always @(posedge clk) if (!rst_n) checked <= 1'b1;
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checked) begin
       assert (!pop || filled != '0) else $error("slot taken before it was written");
       assert (!pop || reserved >= COUNT_BITS'(2)) else $error("slot taken from an empty input buffer");
       assert (reserved <= FULL) else $error("input buffer overrun");
     end
   end
+`endif
 
 endmodule

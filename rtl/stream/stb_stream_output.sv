@@ -255,10 +255,16 @@ module stb_stream_output
   end
 
   // ASSERTIONS
+`ifndef SYNTHESIS
+  // Checks wait for a first reset, since a simulation may start from
+  // random register contents.
+  logic checked = 1'b0;
+  always @(posedge clk) if (!rst_n) checked <= 1'b1;
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checked) begin
       assert (!store_write || stored < FULL || load_stored) else $error("output store overrun");
     end
   end
+`endif
 
 endmodule

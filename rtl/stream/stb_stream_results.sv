@@ -173,11 +173,17 @@ module stb_stream_results
   assign beat_valid = run & fp32_valid;
 
   // ASSERTIONS
+`ifndef SYNTHESIS
+  // Checks wait for a first reset, since a simulation may start from
+  // random register contents.
+  logic checked = 1'b0;
+  always @(posedge clk) if (!rst_n) checked <= 1'b1;
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checked) begin
       assert (res_valid == '0 || res_valid == '1) else $error("banks gave results in different cycles");
       assert (!(stress_now && second_pending)) else $error("stress results too close together");
     end
   end
+`endif
 
 endmodule

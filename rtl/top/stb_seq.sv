@@ -181,11 +181,17 @@ module stb_seq
   end
 
   // ASSERTIONS
+`ifndef SYNTHESIS
+  // Checks wait for a first reset, since a simulation may start from
+  // random register contents.
+  logic checked = 1'b0;
+  always @(posedge clk) if (!rst_n) checked <= 1'b1;
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checked) begin
       assert (!(start && busy)) else $error("start while busy");
       assert (!(slot_credit && credits == '1)) else $error("input credit overflow");
     end
   end
+`endif
 
 endmodule

@@ -111,10 +111,17 @@ module stb_xbar
     end
   endfunction
 
+`ifndef SYNTHESIS
+  // Checks wait for a first reset, since a simulation may start from
+  // random register contents.
+  logic checked = 1'b0;
+  always @(posedge clk) if (!rst_n) checked <= 1'b1;
+
   tap_path : assert property (
     @(posedge clk)
-    !(rst_n && $past(rst_n, 1) && $past(rst_n, 2) && $past(run, 1) && $past(run, 2))
+    !(checked && rst_n && $past(rst_n, 1) && $past(rst_n, 2) && $past(run, 1) && $past(run, 2))
       || (xi_data === expected_taps($past(xo_data, 2), $past(cfg_stagger, 1), $past(phase, 1) == PHASE_V))
   );
+`endif
 
 endmodule
