@@ -141,7 +141,9 @@ marked *planned* name a check that is not in the project yet.
      - medium
      - The power analysis reads a run-time copy of each SRAM Liberty without
        its internal-power tables, made by a committed script.
-     - Bank power report, *planned*.
+     - Bank power in the sign-off power check (runs/first_signoff.rst):
+       149.1 mW, of which the SRAMs 70.8 mW, which is 8 x 6 + 5 x 4 mW and
+       their leakage.
    * - R15
      - A locked cell ceiling of 118,000 lets a 150,000-cell bank pass while it
        no longer fits sign-off on our machine.

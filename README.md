@@ -10,49 +10,76 @@ hardened stream unit `stb_stream`, which converts the FP32 streams of its
 1024-bit AXI4-Stream ports. Control is an AXI4-Lite slave at half the core
 clock.
 
-![Placed top level](doc/images/tinamou_stb_placed.png)
+![Routed top level](doc/images/tinamou_stb_routed.png)
 
 ## Status
 
-The RTL, its testbench and the flow through placement are in place at full
-size at every level. Clock tree, routing, GDS and sign-off runs are not done
-yet, so **nothing is signed off**. Figures below come from commit `9d42a57`
-(RTL and constraints) with the layout check fix of `b45ad7e`; the runs are
-recorded in [runs/](runs/README.rst).
+Every level has been taken through the clock tree, routing, fill,
+extraction and GDS, and run through the whole sign-off command once.
+**Nothing is signed off yet**: the top's route does not close and the
+partitions miss setup by up to 39 ps. The RTL and the outline are frozen at
+commit `9d42a57` (RTL) with the die of 577.530 x 385.020 um (222,361 um2).
+Layout figures come from `make layout` at commit `a5b0d14`, whose layout
+inputs are unchanged since; sign-off figures come from the runs recorded in
+[runs/first_signoff.rst](runs/first_signoff.rst). Every run is listed in
+[runs/](runs/README.rst).
 
 | target | limit | measured | state |
 |---|---|---|---|
 | cell-updates per cycle (workload run, across a tile boundary) | 2.0 at nine operators | 2.000 | met (RTL) |
 | DERIV_OPS | 3 to 9 | 9 | met |
-| DERIV_OPS 5 and 7 against the model | same results, 2N/9 | pass, 1.1115 and 1.5556 | met (RTL) |
-| bench runs (sign-off bench check, Verilator) | all pass | 11 of 11 | met |
-| coverage, mutants (top level) | 90%; 26 of 30 and 14 of 20 | pass; 6 survivors | met |
-| equivalence, synthesized netlist against RTL | proved | all three levels | met |
-| placed WNS at 709 ps, slow corner, ideal clocks | 0 ps | bank -1.7, stream +5.3, top +49.6 | open (bank) |
-| bank utilization | 62% | 59.4% | met (placement) |
-| stream-unit utilization | 68% | 64.8% | met (placement) |
+| DERIV_OPS 5 and 7 against the model | same results, 2N/9 | pass, 1.1113 and 1.5559 | met (own runs) |
+| bench runs (sign-off bench check, Verilator) | all pass, under 40 s | 11 of 11, 14.4 s | met |
+| coverage, lines and branches | 90% | over 99% at every level | met |
+| mutants | 26 of 30 and 14 of 20 | 29/30 at every level; 19 to 20 of 20 | met |
+| equivalence, final layout netlist against RTL | proved | all three levels | met (own runs) |
+| setup at 709 ps, slow corner, extracted | 0 ps | bank -39.2, stream -10.7, top -23.4 (with open shorts) | open |
+| hold, fast corner, extracted | 0 ps | bank +2.7, stream -1.3, top +1.7 | open (stream) |
+| flat setup / hold over the hierarchy | 0 ps | -39.2 / -5.6 | open |
+| router violations | none | bank 0, stream 1, top 19,072 | open |
+| bank utilization | 62% | 61.2% | met |
+| stream-unit utilization | 68% | 67.3% | met |
 | channels between partitions | 12 um | 12.00 um | met |
-| keep-out 30 x 30 um at 0.4 W, 0.55 H | no cells, no M1-M7 | 0 cells, blockages in | met (placement) |
-| SLVT share | 28% | bank 7.9%, stream 14.4%, top 6.8% | met |
-| scan chains | at most 5,000 flops, 10% balance | 4,406 / 4,225 / 1,725, 0% | met |
-| cells (mission) | about 290,000 placed | 421,900 placed (362,400 synthesized) | estimate corrected |
-| die | 3:2 rectangle | 557.28 x 371.52 um (207,040 um2) | refitted, not frozen |
-| setup and hold with extracted parasitics, IR drop, DRC, LVS | sign-off | not run | open |
+| keep-out 30 x 30 um at 0.4 W, 0.55 H | no cells, no M1-M7 | 0 cells, blockages in | met |
+| SLVT share | 28% | bank 9.1%, stream 17.8% | met |
+| scan chains | at most 5,000 flops, 10% balance | 4,406 / 4,225 / 1,725, 0%; every chain shifts | met |
+| cells (mission) | about 290,000 placed | 433,680 placed (362,605 synthesized) | estimate corrected |
+| die | 3:2 rectangle | 577.530 x 385.020 um | frozen |
+| whole sign-off at every level | SIGNOFF PASS | see runs/first_signoff.rst | open |
 
 ## Layout
 
-| level | size | cells placed | picture |
-|---|---|---|---|
-| `stb_bank` | 271.3 x 150.1 um | 89,051 | [bank](doc/images/stb_bank_placed.png) |
-| `stb_stream` | 458.8 x 30.2 um | 47,798 | [stream unit](doc/images/stb_stream_placed.png) |
-| `tinamou_stb` | 557.28 x 371.52 um | 17,885 of its own | above |
+| level | size | cells (without taps) | placed | routed |
+|---|---|---|---|---|
+| `stb_bank` | 281.664 x 146.340 um | 90,660 | [placed](doc/images/stb_bank_placed.png) | [routed](doc/images/stb_bank_routed.png) |
+| `stb_stream` | 373.680 x 39.960 um | 58,057 | [placed](doc/images/stb_stream_placed.png) | [routed](doc/images/stb_stream_routed.png) |
+| `tinamou_stb` | 577.530 x 385.020 um | 12,983 of its own | [placed](doc/images/tinamou_stb_placed.png) | above |
+
+## Known weaknesses
+
+- The top's route does not close around the hub and the mouth of the east
+  gap (runs/first_routed_pass.rst); the sign-off checks that read the top's
+  wires are not meaningful until it does.
+- Some RTL assertions of the stream unit and the bank fire at time zero
+  when the simulator starts from random register contents
+  (`+verilator+rand+reset+2`, seeds 1 and 3), before reset has acted. The
+  sign-off runs do not start the RTL that way; the gate-level runs carry no
+  assertions.
+- Mutant survivors that no short run reaches: a plane counter bit that
+  needs 513 planes, a `clk_ctl` phase of the soft-reset acknowledge that
+  the simulator cannot tell apart, the tap FIFO count's reset value, an
+  assembly valid hidden by the tile test, and an SRAM read that acts only
+  with `test_mode` high.
 
 ## Use
 
 ```
 make test        # what CI runs: bench checks and mutants, synthesis, equivalence,
-                 # layout through placement, early sign-off checks, layout check
-make layout      # synthesis and placement of every level
+                 # layout through GDS, early sign-off checks, layout and route
+                 # checks, own runs (operator counts, four-state reset, scan
+                 # shift, layout equivalence)
+make layout      # synthesis, placement, clock tree, routing and GDS of every level
+make flat        # flat timing over the hierarchy and the bank budget table
 make cases       # regenerate tests/cases from the reference model
 make signoff     # whole sign-off of every level (outside CI)
 ```
