@@ -1,5 +1,7 @@
 include = "signoff/tinamou_stb.limits.toml"
 design = "designs/tinamou_stb.json"
+# The top reads four banks and the stream unit flat, so its tools get more time
+patience = 3
 
 [files]
 synth = "build/synth/tinamou_stb/tinamou_stb.v"
