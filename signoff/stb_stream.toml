@@ -59,3 +59,39 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches join scan flops on different clock branches and pass shift data only; the functional mode holds scan_en at 0"
+
+# UNREAD INPUTS
+# Input bits 832 to 1023 of a beat are reserved and ignored. The banks give
+# their results in the same cycle, so only the first bank's valid is read
+# (the others are compared in simulation). The unit has no SRAM whose chip
+# enable test_mode would hold off.
+[[allow]]
+what = "unread_input"
+names = [
+    "res1_valid", "res2_valid", "res3_valid", "test_mode",
+    "s_axis_tdata[832]", "s_axis_tdata[833]", "s_axis_tdata[834]", "s_axis_tdata[835]", "s_axis_tdata[836]", "s_axis_tdata[837]", "s_axis_tdata[838]", "s_axis_tdata[839]",
+    "s_axis_tdata[840]", "s_axis_tdata[841]", "s_axis_tdata[842]", "s_axis_tdata[843]", "s_axis_tdata[844]", "s_axis_tdata[845]", "s_axis_tdata[846]", "s_axis_tdata[847]",
+    "s_axis_tdata[848]", "s_axis_tdata[849]", "s_axis_tdata[850]", "s_axis_tdata[851]", "s_axis_tdata[852]", "s_axis_tdata[853]", "s_axis_tdata[854]", "s_axis_tdata[855]",
+    "s_axis_tdata[856]", "s_axis_tdata[857]", "s_axis_tdata[858]", "s_axis_tdata[859]", "s_axis_tdata[860]", "s_axis_tdata[861]", "s_axis_tdata[862]", "s_axis_tdata[863]",
+    "s_axis_tdata[864]", "s_axis_tdata[865]", "s_axis_tdata[866]", "s_axis_tdata[867]", "s_axis_tdata[868]", "s_axis_tdata[869]", "s_axis_tdata[870]", "s_axis_tdata[871]",
+    "s_axis_tdata[872]", "s_axis_tdata[873]", "s_axis_tdata[874]", "s_axis_tdata[875]", "s_axis_tdata[876]", "s_axis_tdata[877]", "s_axis_tdata[878]", "s_axis_tdata[879]",
+    "s_axis_tdata[880]", "s_axis_tdata[881]", "s_axis_tdata[882]", "s_axis_tdata[883]", "s_axis_tdata[884]", "s_axis_tdata[885]", "s_axis_tdata[886]", "s_axis_tdata[887]",
+    "s_axis_tdata[888]", "s_axis_tdata[889]", "s_axis_tdata[890]", "s_axis_tdata[891]", "s_axis_tdata[892]", "s_axis_tdata[893]", "s_axis_tdata[894]", "s_axis_tdata[895]",
+    "s_axis_tdata[896]", "s_axis_tdata[897]", "s_axis_tdata[898]", "s_axis_tdata[899]", "s_axis_tdata[900]", "s_axis_tdata[901]", "s_axis_tdata[902]", "s_axis_tdata[903]",
+    "s_axis_tdata[904]", "s_axis_tdata[905]", "s_axis_tdata[906]", "s_axis_tdata[907]", "s_axis_tdata[908]", "s_axis_tdata[909]", "s_axis_tdata[910]", "s_axis_tdata[911]",
+    "s_axis_tdata[912]", "s_axis_tdata[913]", "s_axis_tdata[914]", "s_axis_tdata[915]", "s_axis_tdata[916]", "s_axis_tdata[917]", "s_axis_tdata[918]", "s_axis_tdata[919]",
+    "s_axis_tdata[920]", "s_axis_tdata[921]", "s_axis_tdata[922]", "s_axis_tdata[923]", "s_axis_tdata[924]", "s_axis_tdata[925]", "s_axis_tdata[926]", "s_axis_tdata[927]",
+    "s_axis_tdata[928]", "s_axis_tdata[929]", "s_axis_tdata[930]", "s_axis_tdata[931]", "s_axis_tdata[932]", "s_axis_tdata[933]", "s_axis_tdata[934]", "s_axis_tdata[935]",
+    "s_axis_tdata[936]", "s_axis_tdata[937]", "s_axis_tdata[938]", "s_axis_tdata[939]", "s_axis_tdata[940]", "s_axis_tdata[941]", "s_axis_tdata[942]", "s_axis_tdata[943]",
+    "s_axis_tdata[944]", "s_axis_tdata[945]", "s_axis_tdata[946]", "s_axis_tdata[947]", "s_axis_tdata[948]", "s_axis_tdata[949]", "s_axis_tdata[950]", "s_axis_tdata[951]",
+    "s_axis_tdata[952]", "s_axis_tdata[953]", "s_axis_tdata[954]", "s_axis_tdata[955]", "s_axis_tdata[956]", "s_axis_tdata[957]", "s_axis_tdata[958]", "s_axis_tdata[959]",
+    "s_axis_tdata[960]", "s_axis_tdata[961]", "s_axis_tdata[962]", "s_axis_tdata[963]", "s_axis_tdata[964]", "s_axis_tdata[965]", "s_axis_tdata[966]", "s_axis_tdata[967]",
+    "s_axis_tdata[968]", "s_axis_tdata[969]", "s_axis_tdata[970]", "s_axis_tdata[971]", "s_axis_tdata[972]", "s_axis_tdata[973]", "s_axis_tdata[974]", "s_axis_tdata[975]",
+    "s_axis_tdata[976]", "s_axis_tdata[977]", "s_axis_tdata[978]", "s_axis_tdata[979]", "s_axis_tdata[980]", "s_axis_tdata[981]", "s_axis_tdata[982]", "s_axis_tdata[983]",
+    "s_axis_tdata[984]", "s_axis_tdata[985]", "s_axis_tdata[986]", "s_axis_tdata[987]", "s_axis_tdata[988]", "s_axis_tdata[989]", "s_axis_tdata[990]", "s_axis_tdata[991]",
+    "s_axis_tdata[992]", "s_axis_tdata[993]", "s_axis_tdata[994]", "s_axis_tdata[995]", "s_axis_tdata[996]", "s_axis_tdata[997]", "s_axis_tdata[998]", "s_axis_tdata[999]",
+    "s_axis_tdata[1000]", "s_axis_tdata[1001]", "s_axis_tdata[1002]", "s_axis_tdata[1003]", "s_axis_tdata[1004]", "s_axis_tdata[1005]", "s_axis_tdata[1006]", "s_axis_tdata[1007]",
+    "s_axis_tdata[1008]", "s_axis_tdata[1009]", "s_axis_tdata[1010]", "s_axis_tdata[1011]", "s_axis_tdata[1012]", "s_axis_tdata[1013]", "s_axis_tdata[1014]", "s_axis_tdata[1015]",
+    "s_axis_tdata[1016]", "s_axis_tdata[1017]", "s_axis_tdata[1018]", "s_axis_tdata[1019]", "s_axis_tdata[1020]", "s_axis_tdata[1021]", "s_axis_tdata[1022]", "s_axis_tdata[1023]",
+]
+reason = "reserved input bits, result valids that equal the first bank's, and a test pin with no SRAM behind it"
