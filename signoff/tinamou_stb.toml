@@ -77,3 +77,27 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches join scan flops on different clock branches and pass shift data only; the functional mode holds scan_en at 0"
+
+# SCAN PORTS
+# In the functional mode the scan inputs are cut for setup, so the check
+# takes them as asynchronous; the partitions take them only while scan_en
+# is high, which that mode holds low.
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_bank*.scan_in", "u_stream.scan_in"]
+modes = ["func"]
+reason = "scan data is shifted in only with scan_en high, which the functional mode holds low; the shift mode times these ports against the shift clock"
+
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = [
+    "s_axil_arprot", "s_axil_awprot",
+    "s_axil_wdata[15]", "s_axil_wdata[16]", "s_axil_wdata[17]", "s_axil_wdata[18]",
+    "s_axil_wdata[19]", "s_axil_wdata[20]", "s_axil_wdata[21]", "s_axil_wdata[22]",
+    "s_axil_wdata[23]", "s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]",
+    "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]",
+    "s_axil_wdata[31]", "s_axil_wstrb[2]", "s_axil_wstrb[3]",
+]
+reason = "the protection bits are not used, and no register has writable bits above bit 14, so the upper write data and its byte strobes are ignored"
