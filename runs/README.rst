@@ -162,6 +162,15 @@ tracks, DRC is the router's count.
      - 18,933
      - 1,716
 
+Sign-off and flat timing
+------------------------
+
+The first whole sign-off run of each level is recorded in
+`first sign-off runs <first_signoff.rst>`_ (all three FAIL, every miss in
+signoff/pending), and the flat timing over the hierarchy with the bank's
+budget table in `flat timing <flat_timing.rst>`_. ``signoff.csv`` holds the
+figures of the top's run, written by the sign-off command (``--record``).
+
 Area ledger
 -----------
 

@@ -15,14 +15,19 @@ clock.
 ## Status
 
 Every level has been taken through the clock tree, routing, fill,
-extraction and GDS, and run through the whole sign-off command once.
-**Nothing is signed off yet**: the top's route does not close and the
-partitions miss setup by up to 39 ps. The RTL and the outline are frozen at
-commit `9d42a57` (RTL) with the die of 577.530 x 385.020 um (222,361 um2).
-Layout figures come from `make layout` at commit `a5b0d14`, whose layout
-inputs are unchanged since; sign-off figures come from the runs recorded in
-[runs/first_signoff.rst](runs/first_signoff.rst). Every run is listed in
-[runs/](runs/README.rst).
+extraction and GDS, and through one whole run of the sign-off command.
+**Nothing is signed off yet**: the top's route does not close around the
+hub, and the partitions miss setup by up to 39.7 ps. The RTL and the outline
+are frozen: RTL at commit `9d42a57`, with one later change whose reason is
+a sign-off report (`8d59b80`, simulation-only checks that wait for reset;
+the synthesized netlists are byte-identical), and the die of
+577.530 x 385.020 um (222,361 um2). Layout figures come from `make layout`
+at commit `a5b0d14`, repeated exactly by CI from a clean clone at `377bed9`
+(31 minutes for the whole `make test`); sign-off figures come from the runs
+in [runs/first_signoff.rst](runs/first_signoff.rst), flat timing and the
+bank budget table from [runs/flat_timing.rst](runs/flat_timing.rst). Every
+run is listed in [runs/](runs/README.rst), and every open item stands in
+[signoff/pending](signoff/pending).
 
 | target | limit | measured | state |
 |---|---|---|---|
@@ -45,7 +50,10 @@ inputs are unchanged since; sign-off figures come from the runs recorded in
 | scan chains | at most 5,000 flops, 10% balance | 4,406 / 4,225 / 1,725, 0%; every chain shifts | met |
 | cells (mission) | about 290,000 placed | 433,680 placed (362,605 synthesized) | estimate corrected |
 | die | 3:2 rectangle | 577.530 x 385.020 um | frozen |
-| whole sign-off at every level | SIGNOFF PASS | see runs/first_signoff.rst | open |
+| gate-level bench (sign-off gatesim, random starts) | all pass | 22 of 22 at every level | met |
+| static IR drop | 2% in a partition | bank 0.95%, stream 0.57% | met |
+| DRC (kit deck) | none beyond a stock block's | bank 316 M4 markers at SRAM pins, stream 0 | open (bank) |
+| whole sign-off at every level | SIGNOFF PASS | FAIL at every level, see runs/first_signoff.rst | open |
 
 ## Layout
 
@@ -60,11 +68,8 @@ inputs are unchanged since; sign-off figures come from the runs recorded in
 - The top's route does not close around the hub and the mouth of the east
   gap (runs/first_routed_pass.rst); the sign-off checks that read the top's
   wires are not meaningful until it does.
-- Some RTL assertions of the stream unit and the bank fire at time zero
-  when the simulator starts from random register contents
-  (`+verilator+rand+reset+2`, seeds 1 and 3), before reset has acted. The
-  sign-off runs do not start the RTL that way; the gate-level runs carry no
-  assertions.
+- The bank's M4 wires at the SRAM pins break two rules of the kit's deck
+  that the router's checker does not see (316 markers).
 - Mutant survivors that no short run reaches: a plane counter bit that
   needs 513 planes, a `clk_ctl` phase of the soft-reset acknowledge that
   the simulator cannot tell apart, the tap FIFO count's reset value, an
