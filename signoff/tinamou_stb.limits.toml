@@ -59,3 +59,7 @@ min = 2.0
 figure = "bench_deriv_ops"
 min = 3
 max = 9
+
+[[goal]]
+figure = "die_area_um2"
+max = 222361
