@@ -86,19 +86,19 @@ Partitions
      - orientation
      - north edge of its own frame faces
    * - ``u_bank0``
-     - (1.008, 45.090)
+     - (1.008, 45.120)
      - R0
      - the band
    * - ``u_bank1``
-     - (294.648, 45.090)
+     - (294.648, 45.120)
      - MY
      - the east channel
    * - ``u_bank2``
-     - (1.008, 237.430)
+     - (1.008, 237.492)
      - MX
      - the band
    * - ``u_bank3``
-     - (294.648, 203.430)
+     - (294.648, 203.460)
      - R180
      - the east channel
    * - ``u_stream``
@@ -106,14 +106,18 @@ Partitions
      - R0
      - the lower banks
 
-``u_bank3`` sits 34 um lower than ``u_bank2``, so the gap between the east
-banks is 12 um and the rest of the band height is left as a strip along the
-north edge, where no partition faces another. Every gap between partitions
-is at most 12 um. The gap above the stream unit is 1.89 um, and the band is
-then as close to centred on the keep-out as the die allows. The east banks
-stand half an M5 track (24 nm) off the west ones, because a mirrored copy's
-pins land on the top's tracks only then, which makes the column channel
-11.976 um.
+``u_bank3`` sits 34.032 um lower than ``u_bank2``, so the gap between the
+east banks is 12 um and the rest of the band height is left as a strip
+along the north edge, where no partition faces another. Every gap between
+partitions is at most 12 um. The gap above the stream unit is 1.92 um, and
+the band is then as close to centred on the keep-out as the die allows.
+The east banks stand half an M5 track (24 nm) off the west ones, because a
+mirrored copy's north pins land on the top's tracks only then, which makes
+the column channel 11.976 um. In y, the lower banks stand on a multiple of
+the M4 pitch (48 nm) and the flipped ones where their north edge falls
+half a pitch off one, so that the east-edge pins of every copy land on the
+top's M4 tracks. This moved the banks by 14 to 62 nm from the first
+floorplan and made the band 46.032 um.
 
 Bank
 ----
@@ -136,7 +140,8 @@ ends with a tap. The wall sizes itself from the macro count, and the
 floorplan stops if the netlist has another number of SRAMs than the sizes
 assume.
 
-All pins are on the north edge, on M5, and avoid the keep-out's x range,
+Pins are on the north edge on M5, except the first 120 imported tap bits,
+which take the east edge on M4. No pin lies in the keep-out's x range,
 because ``u_bank0`` and ``u_bank2`` keep their x axis. The ranges below are
 in the bank's own frame.
 
@@ -144,20 +149,41 @@ in the bank's own frame.
    :header-rows: 1
 
    * - pins
-     - x range (um)
+     - edge, layer
+     - range (um)
      - placement
-   * - ``xo_*``, ``xi_*``
-     - 246.004 to 280.664
+   * - ``xi_data[119:0]``
+     - east, M4
+     - y 128.172 to 145.308
+     - every third track from the north end, in bit order
+   * - ``xo_*``, ``xi_data[179:120]``
+     - north, M5
+     - x 246.004 to 280.664
      - inner end of the edge, next to the crossbar
-   * - ``cw_*``, ``res_*``
-     - 100.512 to 214.004
-     - fixed by formula, each right above its stream-unit pin
    * - ``seq_*``, ``cfg_*``, ``sts_*``, ``rst_n``, test
-     - 100.512 to 214.004
-     - free tracks between the cell-word pins
+     - north, M5
+     - x 246.004 to 280.664
+     - free tracks of the inner end, among the taps
+   * - ``cw_*``, ``res_*``
+     - north, M5
+     - x 100.512 to 214.004
+     - fixed by formula, each right above its stream-unit pin
    * - ``clk``
-     - 143.484
+     - north, M5
+     - x 143.484
      - middle of the edge, halfway between two M5 strap pairs
+
+The east copies' taps once all stood at the inner end of the north edge,
+which faces the 12 um mouth of the east gap in ``u_bank1`` and
+``u_bank3``. With them, the configuration bus and the sequencer pins, the
+mouth carried 645 nets of the top's global route against 734 tracks, and
+the top did not route. On the east edge, ``u_bank3``'s share faces the hub
+straight across the column channel and ``u_bank1``'s share climbs the
+column channel, which carried 176 nets against 764 tracks (see the cut
+table in the run records). The banks stand where these pins land on the top's M4
+tracks in every orientation (see Top). The configuration pins stay at
+the inner end. Among the cell words they made the top's global route
+overflow on 13,217 tracks against 5,663.
 
 The cell-word and result pins are spread over the tracks of their range
 that keep 0.1 um clear of the M5 straps of both the bank and the stream

@@ -238,6 +238,7 @@ proc expected_edge {level name} {
             return west
         }
         stb_bank {
+            if {$name in [edge_tap_names]} { return east }
             return north
         }
         stb_stream {

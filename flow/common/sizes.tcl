@@ -45,7 +45,6 @@ set north_margin 1.0
 set stream_height 39.96               ;# 148 rows, the most that keeps the band on the keep-out
 set least_stream_gap 2.0              ;# stream unit to the lower banks
 set band_height 46.0                  ;# between the west banks, holds the keep-out and 16 um of wiring past it
-set east_drop [expr {$band_height - $channel_limit}]
 set track_x 0.048                     ;# M5 pitch, for the partitions' pins
 set track_offset 0.012                ;# first M5 track from the origin
 
@@ -101,14 +100,24 @@ set stream_gap [expr {$keepout_y + $keepout_size / 2 - $band_height / 2 - $bank_
 set stream_gap [snap_down [expr {min(max($stream_gap, $least_stream_gap), $least_stream_gap + $spare_height, $channel_limit)}] $row_height]
 set west_x [snap_up $edge_margin $track_x]
 set east_x [format %.3f [expr {[snap_down [expr {$west_x + $bank_width + $channel_limit}] $track_x] - $track_x / 2}]]
-set lower_y [format %.3f [expr {$stream_y + $stream_height + $stream_gap}]]
+# The banks' east-edge pins lie on the bank's own M4 tracks, so every copy
+# stands where those land on the top's M4 tracks (pitch 48 nm, offset 12
+# nm): the lower banks at a multiple of the pitch, the flipped ones where
+# their north edge in the die is half a pitch off one.
+set track_y 0.048
+set lower_y [snap_up [expr {$stream_y + $stream_height + $stream_gap}] $track_y]
 set band_y [format %.3f [expr {$lower_y + $bank_height}]]
-set upper_y [format %.3f [expr {$band_y + $band_height}]]
+set upper_y [format %.3f [expr {[snap_up [expr {$band_y + $band_height + $bank_height - $track_y / 2}] $track_y] + $track_y / 2 - $bank_height}]]
+set east_upper_y [format %.3f [expr {$band_y + $channel_limit}]]
+foreach {flipped_y} [list $upper_y $east_upper_y] {
+    set off_grid [expr {round(($flipped_y + $bank_height) * 1000) % 48}]
+    if {$off_grid != 24} { error "flipped bank at y $flipped_y leaves its M4 pins off the top's tracks" }
+}
 set bank_places [list \
     u_bank0 [list $west_x $lower_y R0] \
     u_bank1 [list $east_x $lower_y MY] \
     u_bank2 [list $west_x $upper_y MX] \
-    u_bank3 [list $east_x [expr {$upper_y - $east_drop}] R180]]
+    u_bank3 [list $east_x $east_upper_y R180]]
 if {$keepout_y < $band_y || $keepout_y + $keepout_size > $upper_y} {
     error "keep-out ($keepout) leaves the band ($band_y to $upper_y)"
 }
@@ -123,6 +132,21 @@ set bank_keepout_right [expr {$keepout_x + $keepout_size - $west_x + $pin_cleara
 set bank_xtap_range [list $bank_keepout_right [expr {$bank_width - $pin_clearance}]]
 set bank_word_range [list [expr {max($stream_x - $west_x, 0.0)}] $bank_keepout_left]
 set bank_clock_x [clear_of_straps [expr {$bank_width / 2}]]
+
+# BANK EAST-EDGE TAP PINS
+# The exported taps and imported tap bits 0 to 119 (fields 0 and 1) leave
+# the inner end of the north edge for the east edge, from its north end
+# down.
+set edge_tap_bits 120
+set edge_pin_pitch 0.144              ;# three M4 tracks
+set edge_pin_height 0.024
+set edge_pin_length 0.084
+proc edge_tap_names {} {
+    set names {}
+    for {set bit 0} {$bit < 60} {incr bit} { lappend names "xo_data\[$bit\]" }
+    for {set bit 0} {$bit < $::edge_tap_bits} {incr bit} { lappend names "xi_data\[$bit\]" }
+    return $names
+}
 
 # STREAM UNIT PIN RANGES
 # In the stream unit's own frame along its north edge. Banks 0 and 2 stand

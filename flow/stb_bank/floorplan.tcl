@@ -103,18 +103,34 @@ add_pdn_connect -grid sram -layers {M4 M5}
 pdngen
 
 # PINS
-# Every pin is on the north edge, on M5. The cell-word and result pins
-# stand over the stream unit's half, each right above its stream-unit pin.
-# The x-tap, sequencer, configuration, status, reset and test pins share
-# the inner end next to the hub on every track, and the clock takes the
-# middle. With the configuration pins among the cell words instead, the
-# top's global route overflowed on 13,217 tracks against 5,663.
+# The cell-word and result pins stand on the north edge over the stream
+# unit's half, each right above its stream-unit pin, and the clock takes
+# the middle. The first 120 imported tap bits take the east edge next to
+# the inner end, on M4, so that the east copies reach the hub through the
+# column channel as well as through the 12 um mouth of the east gap, which
+# overflowed with every tap there. The rest of the taps and the sequencer,
+# configuration, status, reset and test pins share the inner end of the
+# north edge next to the hub. With the configuration pins among the cell
+# words instead, the top's global route overflowed on 13,217 tracks
+# against 5,663.
 place_pin -pin_name clk -layer M5 -location [list $bank_clock_x $bank_height]
 foreach {name x} [word_pin_places] {
     place_pin -pin_name $name -layer M5 -location [list $x $bank_height]
 }
-set_io_pin_constraint -region top:[join $bank_xtap_range -] \
-    -pin_names [port_names {xo_* xi_* seq_* cfg_* sts_* rst_n test_mode scan_*}]
+
+# The east pins stand on every third M4 track, and the top places each
+# copy so that they land on its own M4 tracks.
+set edge_pin_y [expr {floor(($bank_height - $pin_clearance - $track_offset) / $track_x) * $track_x + $track_offset}]
+foreach name [edge_tap_names] {
+    place_pin -pin_name $name -layer M4 -location [list [expr {$bank_width - $edge_pin_length / 2}] $edge_pin_y] -pin_size [list $edge_pin_length $edge_pin_height]
+    set edge_pin_y [expr {$edge_pin_y - $edge_pin_pitch}]
+}
+
+set north_names {}
+foreach name [port_names {xo_* xi_* seq_* cfg_* sts_* rst_n test_mode scan_*}] {
+    if {$name ni [edge_tap_names]} { lappend north_names $name }
+}
+set_io_pin_constraint -region top:[join $bank_xtap_range -] -pin_names $north_names
 place_pins -hor_layers M4 -ver_layers M5 -exclude left:* -exclude right:* -exclude bottom:* \
     -min_distance 1 -min_distance_in_tracks
 
