@@ -72,8 +72,22 @@ cases:
 bench:
 	tests/bench/run.sh
 
+# MODEL RUNS
+# The model's self-checks include the issue rate at every operator count
+# from 3 to 9 and a rerun of every case folder against its expected output.
+# The second run is on a copy of the smoke case with one output digit
+# changed, where the compare must fail.
+model_out = build/model
+
 model:
-	@echo "model runs are kept outside CI and are not set up yet"
+	python3 model/check_model.py
+	@mkdir -p $(model_out)
+	rm -rf $(model_out)/smoke_broken
+	cp -r tests/cases/smoke $(model_out)/smoke_broken
+	awk 'NR == 1 { digit = substr($$0, length($$0)); $$0 = substr($$0, 1, length($$0) - 1) (digit == "0" ? "1" : "0") } 1' \
+	  tests/cases/smoke/out.hex > $(model_out)/smoke_broken/out.hex
+	! python3 model/stb_model.py $(model_out)/smoke_broken > $(model_out)/smoke_broken.out
+	grep MISMATCH $(model_out)/smoke_broken.out
 
 # LAYOUT
 # flow/layout.mk adds the layout targets. The early sign-off judges a level's
@@ -132,17 +146,42 @@ sram_power_libs = build/sram_power/fakeram_256x64.lib build/sram_power/fakeram_2
 $(sram_power_libs) &: scripts/sram_power_lib.py $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib
 	python3 scripts/sram_power_lib.py build/sram_power
 
+# FLAT TIMING CHECK
+# Every flat session must be on extracted parasitics with the tree built and
+# show no negative setup or hold slack. The first run, on a report with a
+# setup miss, must fail.
+flat_reports = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),build/flat/$(mode).$(corner).rpt))
+
+.PHONY: check-flat
+check-flat: flat
+	@mkdir -p build/check
+	@printf '%s\n' 'mode func' 'corner slow' 'stage final' 'parasitics spef' 'clocks propagated' \
+	  'setup_wns_ps -1.0' 'setup_tns_ps -1.0' 'hold_wns_ps 5.0' 'hold_tns_ps 0.0' > build/check/flat.bad.rpt
+	! python3 scripts/check_flat.py build/check/flat.bad.rpt > build/check/flat.broken.out
+	grep '^FAIL' build/check/flat.broken.out
+	python3 scripts/check_flat.py $(flat_reports)
+
 # SIGN-OFF
-# Levels run one at a time, because a whole run of one level fills most of
-# the machine's memory.
+# The project's own checks run before the sign-off command, and the levels
+# run one at a time, because a whole run of one level fills most of the
+# machine's memory. Every step runs even when an earlier one fails, and the
+# target fails at the end if any did.
+#
+# Each sub-make stands on a line of its own, because make -n runs every line
+# that calls it and the sign-off runs must not start under make -n.
+signoff_failed = build/check/signoff.failed
+
 .PHONY: signoff $(addprefix signoff-,$(LEVELS)) early $(addprefix early-,$(LEVELS)) function $(addprefix function-,$(LEVELS))
 signoff: layout $(sram_power_libs)
-	status=0; \
-	$(MAKE) --no-print-directory -k check || status=1; \
+	@mkdir -p $(dir $(signoff_failed))
+	@rm -f $(signoff_failed)
+	$(MAKE) --no-print-directory -k check || echo check >> $(signoff_failed)
+	$(MAKE) --no-print-directory -k own || echo own >> $(signoff_failed)
+	$(MAKE) --no-print-directory check-flat || echo check-flat >> $(signoff_failed)
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml || status=1; \
-	done; \
-	exit $$status
+	  signoff run signoff/$$level.toml || echo "signoff $$level" >> $(signoff_failed); \
+	done
+	@if [ -e $(signoff_failed) ]; then echo "failed: $$(paste -sd, $(signoff_failed))"; exit 1; fi
 
 $(addprefix signoff-,$(LEVELS)): signoff-%: layout-% $(sram_power_libs)
 	signoff run signoff/$*.toml
@@ -163,7 +202,7 @@ $(addprefix function-,$(LEVELS)): function-%: $(sram_power_libs)
 # CI
 # Every step runs even when an earlier one fails, so that one run shows all
 # that is open, and the run fails if any step failed.
-CI_STEPS = function synth equiv layout early check own
+CI_STEPS = model function synth equiv layout early check own
 
 .PHONY: test layout
 test:

@@ -79,18 +79,21 @@ run is listed in [runs/](runs/README.rst), and every open item stands in
 ## Use
 
 ```
-make test        # what CI runs: bench checks and mutants, synthesis, equivalence,
-                 # layout through GDS, early sign-off checks, layout and route
-                 # checks, own runs (operator counts, four-state reset, scan
-                 # shift, layout equivalence)
+make test        # what CI runs: model runs, bench checks and mutants, synthesis,
+                 # equivalence, layout through GDS, early sign-off checks, layout
+                 # and route checks, own runs (operator counts, four-state reset,
+                 # scan shift, layout equivalence)
 make layout      # synthesis, placement, clock tree, routing and GDS of every level
 make flat        # flat timing over the hierarchy and the bank budget table
+make model       # model self-checks, issue rate for 3 to 9 operators, rerun of tests/cases
 make cases       # regenerate tests/cases from the reference model
-make signoff     # whole sign-off of every level (outside CI)
+make signoff     # layout and route checks, own runs, flat timing check, then the
+                 # whole sign-off of every level (outside CI)
 ```
 
 Needed on the machine: the ASAP7 kit of OpenROAD-flow-scripts, OpenROAD,
-ImageMagick for the pictures, Python 3 with NumPy, and the sign-off command
+ImageMagick for the pictures, Python 3 with NumPy and KLayout's Python
+module (`.ci/run` installs a missing one with pip), and the sign-off command
 `signoff`. The synthesis, place-and-route, simulation and equivalence tools
 and their versions are listed in [tools/](tools/README.rst).
 
