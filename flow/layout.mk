@@ -157,9 +157,11 @@ build/flat/$(1).$(2).ports.tsv: build/flat/inputs.sha256
 endef
 $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_session,$(mode),$(corner)))))
 
-build/flat/budgets.rst: build/flat/func.slow.ports.tsv build/flat/func.fast.ports.tsv constraints/stb_bank.func.sdc scripts/budget_table.py
-	python3 scripts/budget_table.py --sdc constraints/stb_bank.func.sdc \
-	  --setup build/flat/func.slow.ports.tsv --hold build/flat/func.fast.ports.tsv -o $@
+flat_ports = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),build/flat/$(mode).$(corner).ports.tsv))
+budget_sdcs = $(foreach level,stb_bank stb_stream,$(foreach mode,$(FLAT_MODES),constraints/$(level).$(mode).sdc))
+
+build/flat/budgets.rst: $(flat_ports) $(budget_sdcs) scripts/budget_table.py
+	python3 scripts/budget_table.py -o $@
 
 .PHONY: flat
 flat: build/flat/budgets.rst $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),build/flat/$(mode).$(corner).ports.tsv))

@@ -7,33 +7,53 @@ import pathlib
 import re
 import sys
 
+LEVELS = ["stb_bank", "stb_stream"]
+MODES = ["func", "shift"]
+LEVEL_TITLES = {"stb_bank": "Bank", "stb_stream": "Stream-unit"}
+FLAT_COLUMNS = ["level", "instance", "port", "direction", "setup_slack_ps", "hold_slack_ps", "arrival_max_ps",
+                "required_max_ps", "arrival_min_ps", "required_min_ps", "clock_mean_ps"]
 
-def parse_arguments():
-    parser = argparse.ArgumentParser(
-        description="Set the bank's port budgets against flat timing, as a reStructuredText table.")
-    parser.add_argument("--sdc", default="constraints/stb_bank.func.sdc", help="the bank's own constraints")
-    parser.add_argument("--setup", nargs="+", required=True, metavar="TSV",
-                        help="port tables of flat timing whose late figures count (slow corner)")
-    parser.add_argument("--hold", nargs="+", default=[], metavar="TSV",
-                        help="port tables whose hold slack counts (fast corner)")
-    parser.add_argument("-o", "--output", help="default: standard output")
-    return parser.parse_args()
+
+class InputError(Exception):
+    pass
+
+
+def fail(message):
+    print(f"FAIL: {message}", file=sys.stderr)
+    sys.exit(1)
+
+
+def read_text(path):
+    try:
+        return pathlib.Path(path).read_text()
+    except OSError as error:
+        raise InputError(f"{path}: {error.strerror}")
 
 
 # BUDGETS
-# The bank's SDC is read as text. Numbers, port lists and the -max delays
-# are resolved through its plain 'set' variables.
+# A partition's SDC is read as text. Numbers, port lists and delays are
+# resolved through its plain 'set' variables, and a port delay line that
+# cannot be read stops the script.
 class Budgets:
     def __init__(self, path):
+        self.path = path
         self.values = {}
         self.port_sets = {}
-        self.max_delay = {"input": [], "output": []}
-        self.uncertainty = 0.0
+        self.delays = {("input", "max"): [], ("input", "min"): [], ("output", "max"): [], ("output", "min"): []}
+        self.setup_uncertainty = None
+        self.hold_uncertainty = None
         self.period = None
-        for line in pathlib.Path(path).read_text().splitlines():
-            self.read_line(line.split("#")[0].strip())
-        if self.period is None or not (self.max_delay["input"] or self.max_delay["output"]):
-            sys.exit(f"{path}: no clock period or no -max port delay found")
+        for number, line in enumerate(read_text(path).splitlines(), 1):
+            try:
+                self.read_line(line.split("#")[0].strip())
+            except (ValueError, KeyError) as error:
+                raise InputError(f"{path}:{number}: cannot read '{line.strip()}' ({error})")
+        missing = [name for name, value in [("clock period", self.period),
+                                            ("setup uncertainty", self.setup_uncertainty),
+                                            ("hold uncertainty", self.hold_uncertainty)] if value is None]
+        missing += [f"-{bound} {direction} delay" for (direction, bound), rules in self.delays.items() if not rules]
+        if missing:
+            raise InputError(f"{path}: no {', no '.join(missing)}")
 
     def resolve(self, text):
         text = text.strip()
@@ -67,42 +87,55 @@ class Budgets:
         if found:
             self.period = self.resolve(found.group(1))
             return
-        found = re.match(r"set_clock_uncertainty -setup (\S+)", line)
+        found = re.match(r"set_clock_uncertainty -(setup|hold) (\S+)", line)
         if found:
-            self.uncertainty = self.resolve(found.group(1))
+            value = self.resolve(found.group(2))
+            if found.group(1) == "setup":
+                self.setup_uncertainty = value
+            else:
+                self.hold_uncertainty = value
             return
-        found = re.match(r"set_(input|output)_delay .*-max (\[expr \{[^}]*\}\]|\S+) (.*)$", line)
-        if found:
-            direction, value, target = found.groups()
-            self.max_delay[direction].append((self.ports(target), self.resolve(value)))
+        if re.match(r"set_(input|output)_delay\b", line):
+            found = re.match(r"set_(input|output)_delay .*-(max|min) (\[expr \{[^}]*\}\]|\S+) (.*)$", line)
+            if not found:
+                raise ValueError("no -max or -min value")
+            direction, bound, value, target = found.groups()
+            self.delays[(direction, bound)].append((self.ports(target), self.resolve(value)))
 
-    def budget(self, port, direction):
+    def budget(self, port, direction, bound):
         chosen = None
-        for patterns, value in self.max_delay[direction]:
+        for patterns, value in self.delays[(direction, bound)]:
             if any(fnmatch.fnmatchcase(port, pattern) for pattern in patterns):
                 chosen = value
         return chosen
 
 
 # FLAT FIGURES
-def number(text):
-    value = float(text)
+# Late figures come from the slow corner and early ones from the fast
+# corner, both counted from the copy's own mean clock arrival.
+def number(text, where):
+    try:
+        value = float(text)
+    except (TypeError, ValueError):
+        raise InputError(f"{where}: '{text}' is no number")
     return value if math.isfinite(value) else None
 
 
-def read_rows(paths):
-    for path in paths:
-        with open(path) as table:
-            for row in csv.DictReader(table, delimiter="\t"):
-                yield row
-
-
-def corners(paths):
-    names = []
-    for path in paths:
-        found = re.fullmatch(r"(\w+)\.(\w+)\.ports\.tsv", pathlib.Path(path).name)
-        names.append(f"{found.group(1)} {found.group(2)}" if found else pathlib.Path(path).name)
-    return ", ".join(dict.fromkeys(names))
+def read_rows(path, level):
+    text = read_text(path)
+    rows = list(csv.DictReader(text.splitlines(), delimiter="\t"))
+    if not rows:
+        raise InputError(f"{path}: no rows")
+    missing = [column for column in FLAT_COLUMNS if column not in rows[0]]
+    if missing:
+        raise InputError(f"{path}: no column {', '.join(missing)}")
+    chosen = [row for row in rows if row["level"] == level]
+    if not chosen:
+        raise InputError(f"{path}: no rows of {level}")
+    for row in chosen:
+        if row["direction"] not in ("input", "output") or None in row or None in row.values():
+            raise InputError(f"{path}: unreadable row of {row['instance']} {row['port']}")
+    return chosen
 
 
 class Port:
@@ -110,36 +143,79 @@ class Port:
         self.name = name
         self.direction = direction
         self.bits = set()
-        self.used = None
-        self.used_by = ""
+        self.late = None
+        self.late_copy = ""
+        self.early = None
+        self.early_copy = ""
         self.setup = None
         self.hold = None
 
-    def add_setup(self, row, budgets):
+    def add_late(self, row, budgets, where):
         self.bits.add(row["port"])
-        mean = number(row["clock_mean_ps"]) or 0.0
-        slack = number(row["setup_slack_ps"])
+        mean = number(row["clock_mean_ps"], where)
         if self.direction == "input":
-            arrival = number(row["arrival_max_ps"])
+            arrival = number(row["arrival_max_ps"], where)
             used = None if arrival is None else arrival - mean
         else:
-            required = number(row["required_max_ps"])
-            used = None if required is None else budgets.period + mean - budgets.uncertainty - required
-        if used is not None and (self.used is None or used > self.used):
-            self.used = used
-            self.used_by = row["instance"]
+            required = number(row["required_max_ps"], where)
+            used = None if required is None else budgets.period + mean - budgets.setup_uncertainty - required
+        if used is not None and (self.late is None or used > self.late):
+            self.late = used
+            self.late_copy = row["instance"]
+        slack = number(row["setup_slack_ps"], where)
         if slack is not None:
             self.setup = slack if self.setup is None else min(self.setup, slack)
 
-    def add_hold(self, row):
-        slack = number(row["hold_slack_ps"])
+    # An input may arrive no earlier than its minimum delay. An output's
+    # minimum delay is how much of the hold requirement the outside covers.
+    def add_early(self, row, budgets, where):
+        mean = number(row["clock_mean_ps"], where)
+        if self.direction == "input":
+            arrival = number(row["arrival_min_ps"], where)
+            figure = None if arrival is None else arrival - mean
+        else:
+            required = number(row["required_min_ps"], where)
+            figure = None if required is None else mean + budgets.hold_uncertainty - required
+        if figure is not None and (self.early is None or figure < self.early):
+            self.early = figure
+            self.early_copy = row["instance"]
+        slack = number(row["hold_slack_ps"], where)
         if slack is not None:
             self.hold = slack if self.hold is None else min(self.hold, slack)
+
+
+def bus_name(port):
+    return re.sub(r"\[\d+\]$", "", port)
+
+
+def flat_ports(flat_dir, level, mode, budgets):
+    ports = {}
+    late_path = pathlib.Path(flat_dir) / f"{mode}.slow.ports.tsv"
+    for row in read_rows(late_path, level):
+        name = bus_name(row["port"])
+        port = ports.setdefault(name, Port(name, row["direction"]))
+        port.add_late(row, budgets, f"{late_path} {row['instance']} {row['port']}")
+    early_path = pathlib.Path(flat_dir) / f"{mode}.fast.ports.tsv"
+    for row in read_rows(early_path, level):
+        name = bus_name(row["port"])
+        if name not in ports:
+            raise InputError(f"{early_path}: port {name} of {level} is not in {late_path}")
+        ports[name].add_early(row, budgets, f"{early_path} {row['instance']} {row['port']}")
+    return sorted(ports.values(), key=lambda port: (port.direction != "input", port.name))
+
+
+def read_level(flat_dir, constraints_dir, level, mode):
+    budgets = Budgets(pathlib.Path(constraints_dir) / f"{level}.{mode}.sdc")
+    return budgets, flat_ports(flat_dir, level, mode, budgets)
 
 
 # TABLE
 def cell(value):
     return "untimed" if value is None else f"{value:.0f}"
+
+
+def difference(first, second):
+    return None if first is None or second is None else first - second
 
 
 def simple_table(header, rows):
@@ -152,33 +228,48 @@ def simple_table(header, rows):
     return lines
 
 
+def budget_table(level, mode, budgets, ports):
+    banked = level == "stb_bank"
+    rows = []
+    for port in ports:
+        late_budget = budgets.budget(port.name, port.direction, "max")
+        early_budget = budgets.budget(port.name, port.direction, "min")
+        row = [port.name, "in" if port.direction == "input" else "out", len(port.bits),
+               cell(late_budget), cell(port.late), cell(difference(late_budget, port.late)),
+               cell(early_budget), cell(port.early), cell(difference(port.early, early_budget))]
+        if banked:
+            row += [port.late_copy if port.late is not None else "", port.early_copy if port.early is not None else ""]
+        rows.append(row)
+    header = ["port", "dir", "bits", "max budget", "max flat", "max spare", "min budget", "min flat", "min spare"]
+    if banked:
+        header += ["max copy", "min copy"]
+    caption = f"{LEVEL_TITLES[level]} port budgets against flat timing, {mode} mode, in ps"
+    return [f".. table:: {caption}", ""] + simple_table(header, rows) + [""]
+
+
+def parse_arguments():
+    parser = argparse.ArgumentParser(
+        description="Set the partitions' port budgets against flat timing, as reStructuredText tables.")
+    parser.add_argument("--flat", default="build/flat", help="folder of the flat timing's MODE.CORNER.ports.tsv")
+    parser.add_argument("--constraints", default="constraints", help="folder of the partitions' LEVEL.MODE.sdc")
+    parser.add_argument("--levels", nargs="+", default=LEVELS, choices=LEVELS)
+    parser.add_argument("--modes", nargs="+", default=MODES, choices=MODES)
+    parser.add_argument("-o", "--output", help="default: standard output")
+    return parser.parse_args()
+
+
 def main():
     args = parse_arguments()
-    budgets = Budgets(args.sdc)
-
-    ports = {}
-    for row in read_rows(args.setup):
-        name = re.sub(r"\[\d+\]$", "", row["port"])
-        port = ports.setdefault(name, Port(name, row["direction"]))
-        port.add_setup(row, budgets)
-    for row in read_rows(args.hold):
-        name = re.sub(r"\[\d+\]$", "", row["port"])
-        if name in ports:
-            ports[name].add_hold(row)
-
-    rows = []
-    for port in sorted(ports.values(), key=lambda port: (port.direction != "input", port.name)):
-        budget = budgets.budget(port.name, port.direction)
-        if budget is None:
-            continue
-        spare = None if port.used is None else budget - port.used
-        rows.append([port.name, "in" if port.direction == "input" else "out", len(port.bits), cell(budget),
-                     cell(port.used), cell(spare), cell(port.setup), cell(port.hold), port.used_by])
-
-    header = ["port", "dir", "bits", "budget", "flat", "spare", "setup slack", "hold slack", "worst copy"]
-    caption = (f"Bank port budgets against flat timing, in ps (setup: {corners(args.setup)}; "
-               f"hold: {corners(args.hold) if args.hold else 'not given'})")
-    text = "\n".join([f".. table:: {caption}", ""] + simple_table(header, rows)) + "\n"
+    lines = [f".. Generated by scripts/budget_table.py from the flat timing in {args.flat} and the",
+             f"   partitions' constraints in {args.constraints}; not edited by hand.", ""]
+    try:
+        for level in args.levels:
+            for mode in args.modes:
+                budgets, ports = read_level(args.flat, args.constraints, level, mode)
+                lines += budget_table(level, mode, budgets, ports)
+    except InputError as error:
+        fail(error)
+    text = "\n".join(lines)
     if args.output:
         pathlib.Path(args.output).write_text(text)
     else:

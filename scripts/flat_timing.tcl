@@ -84,17 +84,17 @@ if {$parasitics eq "spef"} {
     read_spef [spef_file tinamou_stb]
 }
 
-# BANK CLOCK ARRIVAL
-# Mean latency at each bank's own flops, midway between early and late.
-# The bank's port budgets count from it. The pin properties give no clock
+# PARTITION CLOCK ARRIVAL
+# Mean latency at each partition copy's own flops, midway between early and late.
+# Its port budgets count from it. The pin properties give no clock
 # latency, so it is read from report_arrival, as at_mean_arrival does in the constraints.
-proc bank_clock_mean {bank} {
+proc clock_mean {instance} {
     global clocks
     if {$clocks eq "ideal"} { return 0.0 }
     set total 0.0
     set count 0
     foreach pin [all_registers -clock_pins -edge_triggered -rise_clock clk] {
-        if {![string match $bank/* [get_full_name $pin]]} { continue }
+        if {![string match $instance/* [get_full_name $pin]]} { continue }
         set master [get_property [get_cells -of_objects $pin] ref_name]
         if {[string match fakeram* $master] || [string match ICG* $master]} { continue }
         with_output_to_variable text { report_arrival -digits 3 $pin }
@@ -134,8 +134,11 @@ proc net_side {pin bank role inside} {
     return $found
 }
 
-# setup and hold slack, latest arrival and earliest required time: at the
-# loads for an input, at the driver for an output
+# Late figures: setup slack, latest arrival and earliest required time, at
+# the loads for an input and at the driver for an output. Early figures:
+# hold slack at the loads, and the earliest arrival at the driver outside
+# for an input, or at the driver inside for an output, whose hold
+# requirement is that arrival less the hold slack.
 proc port_figures {bank port} {
     set pin [get_pins $bank/$port]
     set output [expr {[get_property $pin direction] eq "output"}]
@@ -144,13 +147,14 @@ proc port_figures {bank port} {
         set drivers [net_side $pin $bank driver 1]
     } else {
         set loads [net_side $pin $bank load 1]
-        set drivers {}
+        set drivers [net_side $pin $bank driver 0]
     }
 
     set setup inf
     set hold inf
     set arrival -inf
     set required inf
+    set early_arrival inf
     foreach edge {rise fall} {
         set edge_setup inf
         foreach load $loads {
@@ -166,8 +170,12 @@ proc port_figures {bank port} {
             set slack [get_property $load slack_min_$edge]
             if {[timed $slack]} { set hold [expr {min($hold, $slack)}] }
         }
+        foreach driver $drivers {
+            set early [get_property $driver arrival_min_$edge]
+            if {[timed $early]} { set early_arrival [expr {min($early_arrival, $early)}] }
+        }
         set setup [expr {min($setup, $edge_setup)}]
-        if {![timed $edge_setup]} { continue }
+        if {!$output || ![timed $edge_setup]} { continue }
         foreach driver $drivers {
             set late [get_property $driver arrival_max_$edge]
             if {[timed $late]} {
@@ -176,7 +184,11 @@ proc port_figures {bank port} {
             }
         }
     }
-    lmap value [list $setup $hold $arrival $required] { format %.1f $value }
+    set early_required inf
+    if {$output && [timed $hold] && [timed $early_arrival]} {
+        set early_required [expr {$early_arrival - $hold}]
+    }
+    lmap value [list $setup $hold $arrival $required $early_arrival $early_required] { format %.1f $value }
 }
 
 # SUMMARY
@@ -201,17 +213,21 @@ report_checks -path_delay min -group_path_count 20 -format end >> $paths
 report_checks -path_delay max -group_path_count 3 -fields {slew capacitance fanout} -digits 1 >> $paths
 report_checks -path_delay min -group_path_count 3 -fields {slew capacitance fanout} -digits 1 >> $paths
 
-# BANK PORTS
+# PARTITION PORTS
 # One row a bit and copy, the clock aside
 set table [open $flat_dir/$mode.$corner.ports.tsv w]
-puts $table [join {instance port direction setup_slack_ps hold_slack_ps arrival_max_ps required_max_ps clock_mean_ps} \t]
-foreach bank $banks {
-    set clock_mean [format %.1f [bank_clock_mean $bank]]
-    foreach pin [lsort -dictionary [lmap pin [get_pins $bank/*] { get_full_name $pin }]] {
-        set port [string range $pin [string length $bank/] end]
-        if {$port eq "clk"} { continue }
-        set direction [get_property [get_pins $pin] direction]
-        puts $table [join [list $bank $port $direction {*}[port_figures $bank $port] $clock_mean] \t]
+puts $table [join {level instance port direction setup_slack_ps hold_slack_ps arrival_max_ps required_max_ps
+    arrival_min_ps required_min_ps clock_mean_ps} \t]
+dict for {level instances} $partitions {
+    foreach instance $instances {
+        set clock_mean [format %.1f [clock_mean $instance]]
+        foreach pin [lsort -dictionary [lmap pin [get_pins $instance/*] { get_full_name $pin }]] {
+            set port [string range $pin [string length $instance/] end]
+            if {$port eq "clk"} { continue }
+            set direction [get_property [get_pins $pin] direction]
+            set figures [port_figures $instance $port]
+            puts $table [join [list $level $instance $port $direction {*}$figures $clock_mean] \t]
+        }
     }
 }
 close $table
