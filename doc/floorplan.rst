@@ -306,6 +306,11 @@ its inputs changes.
    * - ``5_2_route``
      - detailed route, with up to two more calls that move the cells of
        unreachable pins and route the nets involved again
+   * - ``5_3_eco``
+     - on the extracted route, setup and hold repair by sizing, Vt swap and
+       buffering, with the changed nets routed again; a route with
+       violations or with no negative slack goes on unchanged, and a repair
+       that leaves violations or makes any slack worse fails
    * - ``final``
      - fill, DEF, netlist, extraction, SPEF, timing report
    * - GDS

@@ -1,7 +1,8 @@
 # LAYOUT
 # Stages of each level, each with a database in build/layout/LEVEL:
-# 1_floorplan, 2_global_place, 3_place, 4_cts, 5_1_grt, 5_2_route and final
-# (fill, DEF, netlist, extracted SPEF), then the GDS. The partitions give
+# 1_floorplan, 2_global_place, 3_place, 4_cts, 5_1_grt, 5_2_route, 5_3_eco
+# (timing repair on the extracted route) and final (fill, DEF, netlist,
+# extracted SPEF), then the GDS. The partitions give
 # their abstract and a timing view per corner from the final database, which
 # the top reads. A stage is redone when the content of its inputs changes,
 # never on dates alone.
@@ -32,7 +33,8 @@ route_common = $(call layout_common,$(1)) flow/common/corners.tcl flow/common/sh
 cts_inputs = build/layout/$(1)/3_place.odb $(call route_common,$(1)) flow/common/clock_sinks.tcl flow/common/cts.tcl
 global_route_inputs = build/layout/$(1)/4_cts.odb $(call route_common,$(1)) flow/common/global_route.tcl
 detail_route_inputs = build/layout/$(1)/5_1_grt.odb $(call route_common,$(1)) flow/common/detail_route.tcl
-final_inputs = build/layout/$(1)/5_2_route.odb $(call route_common,$(1)) flow/common/final.tcl
+eco_inputs = build/layout/$(1)/5_2_route.odb $(call route_common,$(1)) flow/common/eco.tcl
+final_inputs = build/layout/$(1)/5_3_eco.odb $(call route_common,$(1)) flow/common/final.tcl
 views_inputs = build/layout/$(1)/final.odb build/layout/$(1)/final.spef $(call layout_common,$(1)) flow/common/abstract.tcl
 gds_inputs = build/layout/$(1)/final.def flow/common/gds.py \
   $(if $(filter tinamou_stb,$(1)),$(foreach block,$(PARTITIONS),build/layout/$(block)/final.gds build/layout/$(block)/$(block).lef))
@@ -73,6 +75,9 @@ build/layout/$(1)/5_1_grt.inputs.sha256: FORCE $(call global_route_inputs,$(1))
 build/layout/$(1)/5_2_route.inputs.sha256: FORCE $(call detail_route_inputs,$(1))
 	$$(call layout_stamp,$$@,$(call detail_route_inputs,$(1)))
 
+build/layout/$(1)/5_3_eco.inputs.sha256: FORCE $(call eco_inputs,$(1))
+	$$(call layout_stamp,$$@,$(call eco_inputs,$(1)))
+
 build/layout/$(1)/final.inputs.sha256: FORCE $(call final_inputs,$(1))
 	$$(call layout_stamp,$$@,$(call final_inputs,$(1)))
 
@@ -100,6 +105,10 @@ build/layout/$(1)/5_1_grt.odb: build/layout/$(1)/5_1_grt.inputs.sha256
 
 build/layout/$(1)/5_2_route.odb: build/layout/$(1)/5_2_route.inputs.sha256
 	LEVEL=$(1) $$(call pnr_run,flow/common/detail_route.tcl,build/layout/$(1)/5_2_route.log) > /dev/null
+
+build/layout/$(1)/5_3_eco.odb: build/layout/$(1)/5_3_eco.inputs.sha256
+	LEVEL=$(1) $$(call pnr_run,flow/common/eco.tcl,build/layout/$(1)/5_3_eco.log) > /dev/null
+	@cat build/layout/$(1)/5_3_eco.rpt
 
 build/layout/$(1)/final.odb build/layout/$(1)/final.def build/layout/$(1)/final.v build/layout/$(1)/final.spef &: build/layout/$(1)/final.inputs.sha256
 	LEVEL=$(1) $$(call pnr_run,flow/common/final.tcl,build/layout/$(1)/final.log) > /dev/null

@@ -2,7 +2,7 @@ source flow/common/session.tcl
 
 # DESIGN
 source flow/common/corners.tcl
-read_db $out_dir/5_2_route.odb
+read_db $out_dir/5_3_eco.odb
 
 # FILL
 # Plain fillers only: decap cells placed after routing can break spacing to
@@ -38,7 +38,7 @@ foreach corner {slow fast} {
     puts $report [format "%s_hold_tns_ps %.1f" $corner [total_negative_slack -corner $corner -min]]
 }
 set drc_count 0
-set drc_file [open $out_dir/5_2_route.drc.rpt]
+set drc_file [open $out_dir/5_3_eco.drc.rpt]
 while {[gets $drc_file line] >= 0} {
     if {[string match "violation type:*" $line]} { incr drc_count }
 }
