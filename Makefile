@@ -9,6 +9,7 @@ $(shell test -e build || test -L build || mkdir build)
 
 include tools/tools.mk
 -include flow/layout.mk
+include flow/handoff.mk
 include tests/own/own.mk
 
 # SOURCES

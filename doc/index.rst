@@ -18,5 +18,6 @@ and the layout check fails on any other outline.
    stream_unit
    control
    floorplan
+   integration
    numerics
    design_review

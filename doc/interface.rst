@@ -186,10 +186,41 @@ Registers
 ---------
 
 The AXI4-Lite slave runs on ``clk_ctl``. Addresses are byte addresses of
-32-bit registers. A read or write of an unmapped or unaligned address, and a
-write to a read-only register, returns SLVERR, reads 0 and changes nothing.
-Byte strobes are honoured on read-write registers. The slave takes one write
-and one read at a time; AW and W may arrive in either order or together.
+32-bit registers, decoded over all 12 bits, so no register has an alias. A
+read of an unmapped or unaligned address returns SLVERR with data 0. A write
+to an unmapped or unaligned address, or to a read-only register, returns
+SLVERR and changes nothing.
+
+The slave takes one write and one read at a time, and the two are
+independent. AW and W may arrive in either order or together, and each is
+held until the other arrives. The next AW and W are accepted only after the
+B handshake of the write before. All ready signals are low while the
+``clk_ctl`` domain is in reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - access
+     - takes effect
+     - response
+   * - write
+     - on the ``clk_ctl`` edge after the later of its AW and W handshakes
+     - ``bvalid`` from that edge
+   * - write of CONTROL with START or SOFT_RESET
+     - the request is passed to the ``clk`` domain on that edge, which
+       decides it two ``clk`` cycles later
+     - ``bvalid`` three ``clk_ctl`` edges after the write takes effect, once
+       the ``clk`` domain has answered, with STATUS already showing the
+       outcome
+   * - read
+     - the register is sampled on the ``clk_ctl`` edge after the AR
+       handshake
+     - ``rvalid`` from that edge
+
+Byte strobes select what a write changes. TILE_DEPTH, TILE_COUNT and
+STAGGER take bytes 0 and 1, the exponent registers byte 0. CONTROL acts only
+with ``wstrb[0]`` set, and STATUS clears sticky bits only with ``wstrb[1]``
+set. A write with those strobes clear responds OKAY and changes nothing.
 
 .. list-table::
    :header-rows: 1
@@ -302,17 +333,88 @@ complement values (-3 is written as 0x000000FD).
      - ``framing_error``
      - sticky: ``s_axis_tlast`` did not match the end of a sweep
 
-Where requests meet:
+Where requests meet
+~~~~~~~~~~~~~~~~~~~
 
-- A read and a write of one register completing in the same ``clk_ctl``
-  cycle: the read returns the value before the write.
-- A W1C of a sticky bit in the cycle in which its event sets it: the bit
-  stays set.
-- START while busy or resetting is ignored and sets ``start_ignored``.
-- Configuration registers written while busy are stored at once but take
-  effect at the next START, because each run works from a copy taken at START.
-- START and SOFT_RESET written together: the soft reset acts and START is
-  ignored, setting ``start_ignored``.
+Requests that meet on one register or on the engine's run state have the
+outcomes below. A START or SOFT_RESET is decided in one ``clk`` cycle, two
+``clk`` cycles after its write takes effect.
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests
+     - outcome
+   * - a read and a write of one register
+     - The read returns the value before the write if its AR handshake is
+       on or before the edge of the later of the write's AW and W
+       handshakes, and the new value if it is later.
+   * - a read of STATUS while a write of START or SOFT_RESET waits for its
+       response
+     - ``busy`` (for START) or ``resetting`` (for SOFT_RESET) reads 1. By
+       the response, STATUS shows the outcome, and ``busy`` of an ignored or
+       refused START is back at its value before the request.
+   * - a W1C of a sticky bit and the event that sets it, on one edge
+     - The bit stays set.
+   * - a W1C of ``input_saturated``, ``update_saturated`` or
+       ``framing_error`` while the partition still reports the condition
+     - The bit is cleared. It is set again only by a new report after the
+       partition has been reset (hard or soft), because the partitions hold
+       these flags as levels until then.
+   * - START while busy, including the ``clk`` cycle in which a run ends, or
+       while resetting
+     - The START is ignored and sets ``start_ignored``, whatever the
+       configuration holds. ``config_error`` is not set.
+   * - START and SOFT_RESET in one write
+     - The soft reset acts, and the START is ignored and sets
+       ``start_ignored``.
+   * - START with TILE_DEPTH below 4 or TILE_COUNT 0, while idle
+     - The START is refused and sets ``config_error``. No run starts, and
+       the counters keep their values.
+   * - a write of a configuration register while busy
+     - The register is written at once, and the value takes effect at the
+       next START, because every run works from a copy taken when its START
+       is accepted. Every write whose response came before a START's
+       response is in that copy, and no later one.
+   * - SOFT_RESET while the soft-reset sequence runs
+     - It is ignored. The sequence is not lengthened, and STATUS does not
+       record it.
+   * - SOFT_RESET while idle
+     - The sequence runs as in a run, and ``aborted`` is not set.
+   * - SOFT_RESET while the last output beat of a run is on offer
+     - The run completes, no abort beat follows, and ``done`` is set.
+       ``aborted`` is set as well unless the beat is taken by the first
+       cycle of the sequence.
+   * - SOFT_RESET while an output beat is on offer and ``m_axis_tready``
+       stays low
+     - The sequence waits in its quiesce step until the beat is taken, and
+       ``resetting`` stays 1.
+   * - ``rst_n`` during the soft-reset sequence
+     - The hard reset ends the sequence. A SOFT_RESET written just before
+       ``rst_n`` falls is lost.
+   * - START while input beats are dropped after a soft reset
+     - The run starts, and its input opens only after the beat with
+       ``tlast`` that ends the drop. No dropped beat enters the run.
+   * - an input beat on offer between runs
+     - It is not accepted until a run opens the input, and it is then the
+       run's first beat. If a soft reset comes while it waits, its whole
+       sweep is dropped.
+   * - ``s_axis_tlast`` on the wrong beat
+     - ``framing_error`` is set. Beats are still placed by their count from
+       the start of the run, which ``tlast`` does not correct.
+   * - ``m_axis_tready`` low
+     - The engine holds its pipeline through ``seq_run``, and no result is
+       lost or repeated.
+   * - a read of CYCLES, BEATS_IN or BEATS_OUT
+     - The counter is sampled on the ``clk`` edge halfway between the AR
+       handshake and the loading of ``rdata``, so the value is at most two
+       ``clk`` cycles old.
+   * - a stream handshake in the ``clk`` cycle in which a START is accepted
+     - The counters are cleared in that cycle, and the handshake is counted
+       in the new run. Dropped beats and abort beats are counted too.
+
+CYCLES keeps counting after the run ends, so it does not hold the run's
+length once the run is over.
 
 Resets
 ------
@@ -330,7 +432,7 @@ Resets
      - 16 ``clk`` cycles
    * - SOFT_RESET
      - sequencer, banks, crossbar, stream unit datapath
-     - registers, counters and STATUS in the ``clk_ctl`` domain; the stream packet state
+     - the registers and STATUS, the counters, the run configuration, the stream packet state
      - timed by the engine: 16 ``clk`` cycles once quiet
 
 ``rst_n`` is the reset of both stream interfaces as well: ``s_axis_tready`` and
