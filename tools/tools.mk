@@ -30,6 +30,11 @@ pnr_run = nice $(PNR) -log $(2) $(1)
 # $(call sim_run,FILELIST,TOP,SEED,PLUSARGS)
 sim_run = $(SIM) -f $(1) --top $(2) --seed $(3) $(4)
 
+# The top-level bench's four-state runs. SEED in the random start stands for
+# the seed that a run gives with +random_start.
+bench_env = FOURSTATE_SIM='$(SIM)' \
+  FOURSTATE_RANDOM='--two-state=random:SEED --two-state-module tinamou_stb'
+
 # EQUIVALENCE
 # $(call equiv_run,LEVEL) proves the level's synthesized netlist equal to its RTL
 equiv_run = nice tools/equiv.sh $(1) $(THREADS)
