@@ -71,7 +71,7 @@ cases:
 	python3 model/make_cases.py
 
 bench:
-	tests/bench/run.sh
+	$(bench_env) tests/bench/run.sh
 
 # MODEL RUNS
 # The model's self-checks include the issue rate at every operator count

@@ -461,6 +461,31 @@ def case_deep_tile():
     expect_clean(write("deep_tile", regs, bits, coefs, rng), "deep_tile")
 
 
+def case_round_corner():
+    # One aligned term of vx rounds up to exactly -2^21, the bottom of its
+    # 22-bit range, from below it, which is in range and sets no flag. sxx
+    # steps down to zero past the tile's east edge in row 10 of plane 1, and
+    # an sxy step along y at column 31 brings the sum back into 20 bits.
+    # Every coefficient is zero, so each output field equals its input.
+    rng = np.random.default_rng(1017)
+    regs = Registers(tile_depth=4, tile_count=1)
+    regs.stagger = 0x54E & ~(1 << 6)
+    regs.sum_exp = [100] * 9
+    regs.sum_exp[FIELDS.index("vx")] = -2
+    values = {name: np.zeros((regs.planes, ROWS, COLUMNS)) for name in FIELDS}
+    values["sxx"][1, 10, :] = 483920.0
+    values["sxx"][1, 10, 31] = 483959.0
+    values["sxy"][1, :11, 31] = -423460.0
+    bits = {name: fp32_bits(values[name]) for name in FIELDS}
+    coefs = {name: np.zeros((regs.planes, ROWS, COLUMNS), dtype=np.int64) for name in COEFFICIENTS}
+    samples = {name: model.to_samples(bits[name], 0, model.Sticky()) for name in FIELDS}
+    derivative = model.field_derivative(samples, "sxx", "x", regs)[1, 10, 31]
+    shift = regs.exp_of_sum("vx") - regs.exp_of_field("sxx") + 8
+    if model.shr(int(derivative), shift) != -(1 << 21) or int(derivative) >> shift >= -(1 << 21):
+        raise SystemExit(f"round_corner: derivative {derivative} misses the corner")
+    expect_clean(write("round_corner", regs, bits, coefs, rng), "round_corner")
+
+
 BUILDERS = {
     "smoke": case_smoke,
     "exponents": case_exponents,
@@ -478,6 +503,7 @@ BUILDERS = {
     "fine_sums": case_fine_sums,
     "coarse_sums": case_coarse_sums,
     "deep_tile": case_deep_tile,
+    "round_corner": case_round_corner,
 }
 
 

@@ -284,6 +284,7 @@ module tinamou_stb_tb;
   int     high_edges = 0;         // rising edges since rst_n rose
   int     ctl_edges_low = 0;      // AXI4-Lite edges with rst_n low
   int     ctl_edges_high = 0;     // AXI4-Lite edges after the clk domain left reset
+  int     reset_quiet_edge = 0;   // edge of the current reset from which both stream handshakes are low
   longint ctl_edge_count = 0;
 
   // INPUT STREAM STATE
@@ -391,6 +392,10 @@ module tinamou_stb_tb;
       high_edges = 0;
       ctl_edges_high = 0;
       if (smp_ctl_edge) ctl_edges_low++;
+      if (low_edges == 1)
+        reset_quiet_edge = 0;
+      if (reset_quiet_edge == 0 && smp_in_ready === 1'b0 && smp_out_valid === 1'b0)
+        reset_quiet_edge = low_edges;
     end else begin
       high_edges++;
       ctl_edges_low = 0;
@@ -1036,6 +1041,14 @@ module tinamou_stb_tb;
     if (!keep_offer)
       in_active = 1'b0;
     reg_write(ADDR_STATUS, STICKY_BITS);
+    arm_case(keep_offer);
+    reg_write(ADDR_CONTROL, CTRL_START);
+    start_cycle = write_accept_cycle;
+    in_active = !hold_input;
+  endtask
+
+  // Run bookkeeping for the loaded case, without the START write.
+  task automatic arm_case(input bit keep_offer);
     out_compare = 1'b1;
     out_next = 0;
     out_expected = case_out_count;
@@ -1055,9 +1068,6 @@ module tinamou_stb_tb;
       in_next = 0;
     in_limit = case_in_count;
     in_closed = 1'b0;
-    reg_write(ADDR_CONTROL, CTRL_START);
-    start_cycle = write_accept_cycle;
-    in_active = !hold_input;
   endtask
 
   function automatic int traffic_percent();
@@ -1677,6 +1687,305 @@ module tinamou_stb_tb;
     run_case("smoke");
   endtask
 
+  // OUTPUT STALLS AT FULL RATE
+  // m_axis_tready falls for 1 to 16 cycles while both streams run at one
+  // beat per cycle, at four offsets from an output beat. A store that takes
+  // one beat more than it holds loses or overwrites a beat.
+  task automatic test_stall_full_rate();
+    int errors_before;
+    int lengths [12] = '{1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 12, 16};
+    int trigger;
+    int stalls;
+
+    errors_before = errors;
+    load_case("smoke");
+    configure_case();
+    start_case();
+    trigger = 64;
+    stalls = 0;
+    for (int offset = 0; offset < 4; offset++) begin
+      foreach (lengths[index]) begin
+        wait_progress(0, trigger, "stall_full_rate");
+        if (smp_out_valid !== 1'b1 || smp_in_ready !== 1'b1)
+          error($sformatf("stall_full_rate: streams not at full rate before stall %0d (s_axis_tready %b, m_axis_tvalid %b)",
+                          stalls, smp_in_ready, smp_out_valid));
+        wait_cycles(offset);
+        out_ready_mode = READY_HOLD;
+        wait_cycles(lengths[index]);
+        out_ready_mode = READY_ALWAYS;
+        stalls++;
+        trigger += 36;
+      end
+    end
+    $display("STALL %0d stalls of 1 to 16 cycles at full rate, the last before output beat %0d",
+             stalls, trigger - 36);
+    wait_progress(case_in_count, case_out_count, "stall_full_rate");
+    finish_case(32'h0, 1'b1, errors_before);
+  endtask
+
+  // SOFT RESET WITH THE NEXT RUN ON OFFER
+  // While idle the host already offers the first beat of its next run, which
+  // the engine must leave on the stream until that run is started.
+  task automatic test_soft_reset_idle_offer();
+    int errors_before;
+
+    errors_before = errors;
+    load_case("smoke");
+    configure_case();
+    in_next = 0;
+    in_taken = 0;
+    in_limit = case_in_count;
+    in_closed = 1'b1;
+    in_active = 1'b1;
+    wait_cycles(20);
+    if (s_axis_tvalid !== 1'b1)
+      fatal("soft_reset_idle_offer: bench fault, no beat on offer");
+
+    soft_active = 1'b1;
+    soft_arm_cycle = cycle;
+    reg_write(ADDR_CONTROL, CTRL_SOFT);
+    wait_not_resetting("soft reset with a beat on offer");
+    wait_cycles(64);
+    soft_active = 1'b0;
+    if (in_taken != 0)
+      error($sformatf("soft_reset_idle_offer: the engine took %0d input beats before the next START, through beat %0d",
+                      in_taken, in_next));
+    expect_status(32'h0, "soft reset while idle with a beat on offer");
+
+    // the beat on offer is the first of the run
+    start_case(1'b1);
+    wait_progress(case_in_count, case_out_count, "soft_reset_idle_offer");
+    finish_case(32'h0, 1'b1, errors_before);
+  endtask
+
+  // STREAM HANDSHAKES AT THE FALL OF RST_N
+  // Both handshakes are registers that take rst_n, so each must read 0 from
+  // the second edge of the reset on, whatever drives them when it falls.
+  task automatic check_reset_quiet(input string what);
+    $display("RESET %s: stream handshakes low from edge %0d of rst_n", what, reset_quiet_edge);
+    if (reset_quiet_edge == 0 || reset_quiet_edge > 2)
+      error($sformatf("%s: s_axis_tready and m_axis_tvalid were not both low by the second edge of rst_n", what));
+  endtask
+
+  task automatic ready_reset(input int phase, input string what);
+    while (smp_ctl_edge != phase[0])
+      tick();
+    hard_reset(RESET_CYCLES);
+    out_ready_mode = READY_ALWAYS;
+    check_reset_quiet(what);
+    reg_expect(ADDR_STATUS, 32'h0, {what, ", STATUS after rst_n"});
+    configure_case();
+  endtask
+
+  task automatic test_reset_ready();
+    string what;
+    longint wait_start;
+
+    load_case("smoke");
+    configure_case();
+    for (int phase = 0; phase < 2; phase++) begin
+      // both streams at full rate
+      what = $sformatf("full rate, clk_ctl phase %0d", phase);
+      start_case();
+      wait_progress(0, 200 + 37 * phase, what);
+      if (smp_in_ready !== 1'b1 || smp_out_valid !== 1'b1)
+        error($sformatf("%s: s_axis_tready %b, m_axis_tvalid %b before rst_n", what, smp_in_ready, smp_out_valid));
+      ready_reset(phase, what);
+
+      // output beat held on offer
+      what = $sformatf("output beat held, clk_ctl phase %0d", phase);
+      start_case();
+      wait_progress(0, 100, what);
+      out_ready_mode = READY_HOLD;
+      wait_cycles(12 + phase);
+      ready_reset(phase, what);
+
+      // soft reset sequence, while it waits for the held beat
+      what = $sformatf("soft reset waiting for a held beat, clk_ctl phase %0d", phase);
+      start_case();
+      wait_progress(0, 100, what);
+      out_ready_mode = READY_HOLD;
+      soft_reset_request(CTRL_SOFT);
+      wait_write_taken();
+      wait_cycles(10 + phase);
+      ready_reset(phase, what);
+
+      // input sweep being dropped after a soft reset
+      what = $sformatf("dropping an open input sweep, clk_ctl phase %0d", phase);
+      start_case();
+      wait_progress(300, 0, what);
+      in_active = 1'b0;
+      soft_reset_request(CTRL_SOFT);
+      wait_write_done(what);
+      wait_not_resetting(what);
+      in_active = 1'b1;
+      wait_start = cycle;
+      while (smp_in_ready !== 1'b1 && cycle - wait_start < 200)
+        tick();
+      if (smp_in_ready !== 1'b1)
+        error({what, ": the engine did not take the rest of the open sweep"});
+      wait_cycles(5);
+      ready_reset(phase, what);
+    end
+    run_case("smoke");
+  endtask
+
+  // RESETS ACROSS THE CLOCK CROSSINGS
+  // A write and a read launched in the first host cycle after rst_n rises
+  // wait for the ready signals and then see reset values.
+  task automatic first_access_after_reset(input string what);
+    write_start(ADDR_FIELD_EXP, 32'h5A, 4'hF, ORDER_TOGETHER, 0);
+    read_start(ADDR_STATUS, 0);
+    while (!write_done || !read_done)
+      tick();
+    if (write_resp !== RESP_OKAY)
+      error($sformatf("%s: first write after rst_n answered %b", what, write_resp));
+    if (read_resp !== RESP_OKAY || read_data !== 32'h0)
+      error($sformatf("%s: first read of STATUS after rst_n gave 0x%08h with %b", what, read_data, read_resp));
+    reg_expect(ADDR_FIELD_EXP, 32'h5A, {what, ", first write"});
+    reg_expect(ADDR_TILE_DEPTH, 32'd32, {what, ", TILE_DEPTH"});
+    reg_expect(ADDR_BEATS_IN, 32'h0, {what, ", BEATS_IN"});
+    reg_expect(ADDR_BEATS_OUT, 32'h0, {what, ", BEATS_OUT"});
+  endtask
+
+  task automatic wait_ctl_edge(input longint target);
+    while (ctl_edge_count < target)
+      tick();
+  endtask
+
+  task automatic test_reset_crossing();
+    int errors_before;
+    logic [31:0] status;
+    int resetting_until;
+    int first_accepted;
+    longint response_edge;
+    string what;
+
+    errors_before = errors;
+    load_case("smoke");
+    configure_case();
+
+    // rst_n in each cycle of a START on its way to clk and back
+    for (int offset = 0; offset < 12; offset++) begin
+      what = $sformatf("rst_n %0d cycles after START was taken", offset);
+      in_closed = 1'b0;
+      write_start(ADDR_CONTROL, CTRL_START, 4'hF, ORDER_TOGETHER, 0);
+      while (write_state == CHANNEL_LAUNCH || write_state == CHANNEL_ADDRESS)
+        tick();
+      wait_cycles(offset);
+      hard_reset(RESET_CYCLES);
+      first_access_after_reset(what);
+      configure_case();
+    end
+
+    // rst_n in each cycle of a soft reset, from its request to its end
+    for (int offset = 0; offset < 32; offset++) begin
+      what = $sformatf("rst_n %0d cycles after SOFT_RESET was taken", offset);
+      soft_active = 1'b1;
+      soft_arm_cycle = cycle;
+      write_start(ADDR_CONTROL, CTRL_SOFT, 4'hF, ORDER_TOGETHER, 0);
+      while (write_state == CHANNEL_LAUNCH || write_state == CHANNEL_ADDRESS)
+        tick();
+      wait_cycles(offset);
+      hard_reset(RESET_CYCLES);
+      first_access_after_reset(what);
+    end
+    configure_case();
+
+    // STATUS read in each clk_ctl cycle of a soft reset
+    resetting_until = -1;
+    for (int offset = 0; offset < 16; offset++) begin
+      what = $sformatf("STATUS read %0d clk_ctl edges after SOFT_RESET was taken", offset);
+      soft_active = 1'b1;
+      soft_arm_cycle = cycle;
+      write_start(ADDR_CONTROL, CTRL_SOFT, 4'hF, ORDER_TOGETHER, 0);
+      while (write_state == CHANNEL_LAUNCH || write_state == CHANNEL_ADDRESS)
+        tick();
+      wait_ctl_edge(write_accept_edge + offset);
+      read_start(ADDR_STATUS, 0);
+      while (!read_done || !write_done)
+        tick();
+      if (write_resp !== RESP_OKAY || read_resp !== RESP_OKAY)
+        error($sformatf("%s: answered %b and %b", what, write_resp, read_resp));
+      if ((read_data & ~(32'h1 << ST_RESETTING)) !== 32'h0)
+        error($sformatf("%s: STATUS 0x%08h, expected resetting alone or 0", what, read_data));
+      if (read_data[ST_RESETTING] === 1'b1) begin
+        if (resetting_until != offset - 1 && offset > 0)
+          error($sformatf("%s: resetting set again after it had cleared", what));
+        resetting_until = offset;
+      end
+      wait_not_resetting(what);
+      soft_active = 1'b0;
+    end
+    $display("CROSSING STATUS.resetting read as 1 up to %0d clk_ctl edges after SOFT_RESET was taken",
+             resetting_until);
+    if (resetting_until < 0)
+      error("STATUS.resetting never read as 1 during a soft reset");
+
+    // START in each clk_ctl cycle after the soft reset's response, up to
+    // the first that the engine accepts
+    first_accepted = -1;
+    for (int offset = 0; offset < 32 && first_accepted < 0; offset++) begin
+      what = $sformatf("START %0d clk_ctl edges after the SOFT_RESET response", offset);
+      reg_write(ADDR_STATUS, STICKY_BITS);
+      soft_active = 1'b1;
+      soft_arm_cycle = cycle;
+      write_start(ADDR_CONTROL, CTRL_SOFT, 4'hF, ORDER_TOGETHER, 0);
+      wait_write_done(what);
+      response_edge = ctl_edge_count;
+      soft_active = 1'b0;
+      in_active = 1'b0;
+      arm_case(1'b0);
+      wait_ctl_edge(response_edge + offset);
+      reg_write(ADDR_CONTROL, CTRL_START);
+      start_cycle = write_accept_cycle;
+      reg_read(ADDR_STATUS, status);
+      if (status[ST_START_IGNORED] === 1'b1) begin
+        if (status !== (32'h1 << ST_START_IGNORED) && status !== ((32'h1 << ST_START_IGNORED) | (32'h1 << ST_RESETTING)))
+          error($sformatf("%s: STATUS 0x%08h after an ignored START", what, status));
+        in_closed = 1'b1;
+        out_closed = 1'b1;
+        wait_not_resetting(what);
+      end else begin
+        if (status !== 32'h1)
+          error($sformatf("%s: STATUS 0x%08h after START, expected busy alone", what, status));
+        first_accepted = offset;
+        in_active = 1'b1;
+        wait_progress(case_in_count, case_out_count, what);
+        finish_case(32'h0, 1'b1, errors_before);
+      end
+    end
+    $display("CROSSING first START accepted %0d clk_ctl edges after the SOFT_RESET response", first_accepted);
+    if (first_accepted <= 0)
+      error("no START after a soft reset was both ignored while resetting and then accepted");
+
+    // rst_n alone and with a soft reset, in traffic, at both clk_ctl phases
+    for (int phase = 0; phase < 2; phase++) begin
+      what = $sformatf("rst_n in traffic, clk_ctl phase %0d", phase);
+      configure_case();
+      start_case();
+      wait_progress(0, 300 + 51 * phase, what);
+      while (smp_ctl_edge != phase[0])
+        tick();
+      hard_reset(RESET_CYCLES);
+      first_access_after_reset(what);
+
+      what = $sformatf("soft reset and rst_n in traffic, clk_ctl phase %0d", phase);
+      configure_case();
+      start_case();
+      wait_progress(0, 300, what);
+      soft_reset_request(CTRL_SOFT);
+      wait_write_taken();
+      wait_cycles(5 + 7 * phase);
+      hard_reset(RESET_CYCLES);
+      first_access_after_reset(what);
+    end
+
+    // a whole case after the resets
+    configure_case();
+    run_case("smoke");
+  endtask
+
   // MAIN
   initial begin
     logic [31:0] build;
@@ -1743,6 +2052,11 @@ module tinamou_stb_tb;
       "soft_reset":   test_soft_reset();
       "registers":    test_registers();
       "reset_random": test_reset_random();
+      "stall_full_rate":       test_stall_full_rate();
+      "soft_reset_idle_offer": test_soft_reset_idle_offer();
+      "reset_ready":           test_reset_ready();
+      "reset_crossing":        test_reset_crossing();
+      "round_corner":          run_case("round_corner");
       "case": begin
         string name;
         if (!$value$plusargs("case=%s", name))

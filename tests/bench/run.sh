@@ -11,7 +11,8 @@ usage: tests/bench/run.sh [-m verilator|fourstate|both] [-o DIR] [-j JOBS] [-c C
 Builds the top-level testbench and runs it once per entry of the bench's
 plusargs list in designs/tinamou_stb.json, or once per RUN given (such as
 "+test=smoke" or "+test=backpressure +seed=3"). +period_ns is added from the
-design's clock. The script fails if any run fails.
+design's clock. A run with "+random_start=N" starts the design from random
+register contents drawn with seed N. The script fails if any run fails.
 
   -m   simulator: verilator (two-state), fourstate, or both (default)
   -o   output folder (default build/h_tb/bench)
@@ -23,6 +24,10 @@ Environment:
   FOURSTATE_SIM  four-state simulator command that takes -f FILES, --top TOP,
                  --seed N and plusargs, and compiles and runs in one go
   SEED           seed of the four-state simulator (default 1)
+  FOURSTATE_RANDOM
+                 options of the four-state simulator for a random start of
+                 the design, with SEED standing for N (needed by runs with
+                 +random_start=N)
 EOF
 }
 
@@ -43,6 +48,7 @@ shift $((OPTIND - 1))
 
 verilator_cmd=${VERILATOR:-verilator}
 fourstate_cmd=${FOURSTATE_SIM:-}
+fourstate_random=${FOURSTATE_RANDOM:-}
 seed=${SEED:-1}
 design=designs/tinamou_stb.json
 
@@ -57,6 +63,10 @@ if [[ $# -gt 0 ]]; then
   runs=("$@")
 else
   mapfile -t runs < <(python3 -c "import json; print('\n'.join(json.load(open('$design'))['bench']['plusargs']))")
+fi
+if [[ "$mode" != verilator && -z "$fourstate_random" && "${runs[*]}" == *+random_start=* ]]; then
+  echo "FOURSTATE_RANDOM is not set; runs with +random_start need it (see tools/)" >&2
+  exit 2
 fi
 extra=()
 if [[ -n "$cases" ]]; then
@@ -95,17 +105,30 @@ judge() {
 declare -A result
 declare -A seconds
 
+# Random register contents at the start, for a run that asks for them.
+random_start() {
+  local simulator=$1 plusargs=$2 draw
+  [[ "$plusargs" =~ \+random_start=([0-9]+) ]] || return 0
+  draw=${BASH_REMATCH[1]}
+  if [[ "$simulator" == verilator ]]; then
+    echo "+verilator+rand+reset+2 +verilator+seed+$draw"
+  else
+    echo "${fourstate_random//SEED/$draw}"
+  fi
+}
+
 run_one() {
-  local simulator=$1 plusargs=$2 name log start status
+  local simulator=$1 plusargs=$2 name log start status start_state
   name=$(run_name "$plusargs")
   log=$out/$simulator/$name.log
+  start_state=$(random_start "$simulator" "$plusargs")
   start=$(date +%s.%N)
   if [[ "$simulator" == verilator ]]; then
     # shellcheck disable=SC2086
-    nice "$out/verilator/bench" $plusargs "${extra[@]}" +period_ns="$period" > "$log" 2>&1
+    nice "$out/verilator/bench" $plusargs $start_state "${extra[@]}" +period_ns="$period" > "$log" 2>&1
   else
     # shellcheck disable=SC2086
-    nice $fourstate_cmd -f "$files" --top tinamou_stb_tb --seed "$seed" $plusargs "${extra[@]}" \
+    nice $fourstate_cmd $start_state -f "$files" --top tinamou_stb_tb --seed "$seed" $plusargs "${extra[@]}" \
       +period_ns="$period" > "$log" 2>&1
   fi
   status=$?
