@@ -308,9 +308,10 @@ its inputs changes.
        unreachable pins and route the nets involved again
    * - ``5_3_eco``
      - on the extracted route, setup and hold repair by sizing, Vt swap and
-       buffering, with the changed nets routed again; a route with
-       violations or with no negative slack goes on unchanged, and a repair
-       that leaves violations or makes any slack worse fails
+       buffering, with the changed nets routed again. A route with
+       violations or no negative slack goes on unchanged, and so does the
+       routed database when the repair leaves violations or makes any slack
+       worse (the report names the faults)
    * - ``final``
      - fill, DEF, netlist, extraction, SPEF, timing report
    * - GDS

@@ -76,6 +76,9 @@ proc pass_unchanged {reason before input_violations} {
     write_report $out_dir/5_3_eco.rpt $before $before [dict create \
         eco_applied 0 input_router_violations $input_violations cells_changed 0 \
         nets_rerouted 0 router_violations $input_violations]
+    set report [open $out_dir/5_3_eco.rpt a]
+    puts $report "eco_skipped \"$reason\""
+    close $report
     exit
 }
 
@@ -255,17 +258,20 @@ report_checks -path_delay min -corner fast -group_path_count 5 >> $out_dir/5_3_e
 
 # JUDGEMENT
 # The route must be clean, a met slack must stay met and a missed one must
-# not grow, at both corners. Otherwise the stage fails and leaves no
-# 5_3_eco.odb.
+# not grow, at both corners. Otherwise the repair is rejected: the routed
+# database goes on unchanged, and the report gives the faults.
 set faults {}
 if {$violations > 0} {
-    lappend faults "the route left $violations violations (see $drc_report)"
+    lappend faults "the route left $violations violations"
 }
 dict for {key value} $after {
     set old [dict get $before $key]
     if {$value < min($old, 0.0)} { lappend faults [format "%s went from %.1f to %.1f" $key $old $value] }
 }
 if {[llength $faults]} {
-    error "ECO failed: [join $faults {, }]"
+    file delete -force $out_dir/5_3_eco.unchecked.odb
+    file rename -force $drc_report $out_dir/5_3_eco.rejected.drc.rpt
+    file rename -force $out_dir/5_3_eco.rpt $out_dir/5_3_eco.rejected.rpt
+    pass_unchanged "the repair was rejected: [join $faults {, }]" $before $input_violations
 }
 file rename -force $out_dir/5_3_eco.unchecked.odb $out_dir/5_3_eco.odb
