@@ -12,10 +12,14 @@ set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 buffer_ports -inputs -outputs
 
 # ELECTRICAL REPAIR
-# The fanout bound gives scan_en and the other wide nets a buffer tree.
+# The fanout bound gives scan_en and the other wide nets a buffer tree. A
+# level may bound the wire length too, so that a far load gets a second
+# buffer on the way.
 estimate_parasitics -placement
 set_max_fanout 24 [current_design]
-repair_design
+set wire_limit {}
+if {[info exists max_wire_length]} { set wire_limit [list -max_wire_length $max_wire_length] }
+repair_design {*}$wire_limit
 detailed_placement
 
 # TIMING REPAIR

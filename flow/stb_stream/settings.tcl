@@ -10,6 +10,7 @@ set sync_first_pattern {*_sync.first_stage*}
 
 # PLACEMENT
 set placement_density 0.75
+set max_wire_length 80                ;# um, input flops stand up to 125 um from their pins
 
 # POWER
 set strap_pitch 5.4
