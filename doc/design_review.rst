@@ -229,12 +229,20 @@ requirements found these cases. Rows without a fix stay open.
      - planned
    * - D2: first port budgets split 709 ps, not the 688 ps left after setup uncertainty
      - medium
-     - open
-     - flat timing (planned)
+     - no change: each partition's own run takes the 21 ps of setup
+       uncertainty inside, so 496 ps port delays leave 192 ps in each
+       partition and 305 ps of top wire (192 + 305 + 192 = 688 ps); the
+       stream ports' 340 ps leave 348 ps inside
+     - the flat budget table times every crossing once against 688 ps and
+       lists each port's budget against its flat figure (``make flat``)
    * - D3: output store of eight beats may take nine when m_axis_tready falls at full rate
      - medium
-     - open
-     - +test=backpressure, planned directed case
+     - no change: the store and output register hold eight beats at most,
+       its full capacity
+     - ``+test=stall_full_rate``: 48 stalls of 1 to 16 cycles at four
+       offsets with both streams at full rate, every beat against the
+       model, with the store-overrun assertion; passes, and fails on a copy
+       whose store latency is one cycle short
    * - D4: a soft reset while idle with a beat on offer drops the next run's first sweep
      - medium
      - open
@@ -253,12 +261,17 @@ requirements found these cases. Rows without a fix stay open.
      - utilization check after the tree (planned)
    * - D8: tap pins do not fit their edge range at three tracks
      - low
-     - open
-     - pin check
+     - the exported taps and imported tap bits 0 to 119 take the bank's
+       east edge on M4 at every third track, the rest of the inner end
+       every other track (layout finding L8)
+     - pin-edge check of the layout check, top global route
    * - D9: s_axis_tready falls a few edges after rst_n falls
      - low
-     - open
-     - +test=hard_reset
+     - no change: both handshakes are low from the second edge of the reset
+     - ``+test=reset_ready``: ``rst_n`` at full rate, with a held output
+       beat, during a soft reset and while an open sweep is dropped, at
+       both ``clk_ctl`` phases; passes, and fails on a copy whose ready and
+       valid take only the registered reset
    * - D10: one rounding corner may set the saturation flag where the model does not
      - low
      - open
@@ -269,8 +282,12 @@ requirements found these cases. Rows without a fix stay open.
      - own runs at DERIV_OPS 5 and 7
    * - D12: the issue-time formula undercounts below nine operators
      - low
-     - open
-     - own runs at DERIV_OPS 5 and 7
+     - no RTL change: the rate that the formula sets holds below nine
+       operators
+     - own runs at DERIV_OPS 5 and 7 (``make own``) measure updates per
+       cycle against 2N/9 within 1% and pass, and fail on a copy that
+       reports nine operators; they measure the rate, not the issue times
+       themselves
 
 Layout findings
 ---------------
