@@ -21,7 +21,7 @@ adds the timing that the implementation gives it.
    * - ``stb_ctrl``
      - ``clk_ctl``, ``clk``
      - AXI4-Lite slave, configuration and status registers, run
-       configuration, counters
+       configuration, bank configuration writes, counters
    * - ``stb_seq``
      - ``clk``
      - tile sequencer (described in the stream-unit note)
@@ -119,10 +119,25 @@ a run is in progress, while the soft-reset sequence runs, or when it arrives
 together with SOFT_RESET. Otherwise it is refused (``config_error``) when
 TILE_DEPTH is below 4 or TILE_COUNT is 0, and accepted in all other cases. On
 acceptance the ``clk`` domain copies every configuration register into the run
-configuration that the banks, the stream unit and the sequencer read, clears
-the counters and sends the sequencer a one-cycle ``start``. The run ends with
+configuration, which the stream unit, the crossbar and the sequencer read, and
+clears the counters. It then writes the run configuration into the banks as
+the interface note gives, from a word counter and a registered word select.
+The first word is on the bank port two cycles after the cycle of acceptance,
+and the sequencer's one-cycle ``start`` follows ten cycles after that cycle. The run ends with
 the sequencer's ``done`` pulse, which sets ``done``, or when the soft reset
 puts the partitions into reset, which sets ``aborted``.
+
+The ``clk`` pulse of SOFT_RESET stops the bank writes and withholds
+``start``. ``busy`` stays set until the partitions enter reset, so the run is
+reported as aborted like one that had started. The host cannot reach this
+window through AXI4-Lite, because the response to START waits for the
+``clk`` domain and the next write takes longer than the eight words. The unit
+bench reaches it by changing the request toggle itself.
+
+The assertions in ``stb_ctrl`` check that ``seq_start`` follows an unbroken
+sequence of words 0 to 7 in the cycle after word 7, and that a sequence is cut
+short only by a soft reset. The bank asserts that its configuration registers
+do not change in a cycle in which ``run`` is 1, or just after one.
 
 - CYCLES counts every ``clk`` cycle from the accepted START on and stops at
   0xFFFFFFFF. It keeps counting after the run, so it gives the run length only
@@ -228,8 +243,12 @@ FAIL.
   reads of every register, every error response, reads and writes that
   overlap, START while busy or resetting, both configuration errors,
   START with SOFT_RESET, the W1C race, the counters, and the soft-reset
-  sequence against a stream-unit model with a stalled output beat. It ends
-  with hard resets of 16 to 18 cycles while idle, inside a write and in
-  mid-run, checking the release order and the first access after each.
+  sequence against a stream-unit model with a stalled output beat. A bank
+  model takes the configuration writes and checks their order, their content
+  and the cycle of ``seq_start`` at every run start. A soft reset request is
+  placed in each cycle of the writes and the two after them. The bench ends
+  with hard resets of 16 to 18 cycles while idle, inside a write, inside the
+  configuration writes and in mid-run, checking the release order and the
+  first access after each.
 - ``tb_xbar`` checks the crossbar against an offset-table model for all 64
   x-stagger settings with random ``run`` holds, and a reset in mid-run.

@@ -504,18 +504,10 @@ register stages, so every unit sees them in the same cycle.
      - in
      - 180
      - x taps imported
-   * - ``cfg_depth``, ``cfg_tiles``
+   * - ``cfg_write``, ``cfg_address``, ``cfg_data``
      - in
-     - 10 each
-     - TILE_DEPTH and TILE_COUNT of the run
-   * - ``cfg_stagger``
-     - in
-     - 12
-     - STAGGER of the run
-   * - ``cfg_field_exp``, ``cfg_sum_exp``, ``cfg_coef_exp``
-     - in
-     - 72, 72, 24
-     - exponents of the run, entry i at ``[8i+7:8i]``
+     - 1, 3, 32
+     - configuration write port, see below
    * - ``cfg_bank``
      - in
      - 2
@@ -656,3 +648,45 @@ columns at offsets -1, +1, +2 from the receiving bank; with backward stagger
 -2, -1, +1. The crossbar takes the sample at offset ``o`` from bank
 ``(b + o) mod 4``, which exports the same column group as bank ``b``; the
 receiving bank keeps a window of three column groups to line the groups up.
+
+Configuration writes
+~~~~~~~~~~~~~~~~~~~~
+
+Each bank keeps the run configuration in its own registers, which the
+control block writes through the bank's configuration port. In every cycle in
+which ``cfg_write`` is 1, the bank's input register takes ``cfg_address`` and
+``cfg_data``, and the word is written into the configuration registers on the
+next edge. Bits that a word does not use are ignored. The registers reset
+with the bank to the reset values of the matching configuration registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``cfg_address``
+     - ``cfg_data``
+     - content
+   * - 0
+     - ``[9:0]``, ``[19:10]``, ``[31:20]``
+     - TILE_DEPTH, TILE_COUNT, STAGGER
+   * - 1, 2, 3
+     - ``[31:0]``, ``[31:0]``, ``[7:0]``
+     - FIELD_EXP entries 0 to 3, 4 to 7 and 8, entry i at ``[8j+7:8j]`` with j = i mod 4
+   * - 4, 5, 6
+     - ``[31:0]``, ``[31:0]``, ``[7:0]``
+     - SUM_EXP entries in the same way
+   * - 7
+     - ``[23:0]``
+     - COEF_EXP entries 0 to 2, entry k at ``[8k+7:8k]``
+
+After each accepted START the control block sends the eight words, in
+address order, to all four banks on eight consecutive cycles, and
+``seq_start`` leaves the control block in the cycle after the last word. A
+bank's ``seq_`` input register therefore takes ``seq_start`` three cycles
+after its configuration input register took word 7, and the configuration
+registers hold the new run two cycles before the bank sees the start.
+``cfg_write`` is 1 only between runs, so the configuration is static while
+``seq_run`` is 1.
+
+A soft reset request during the sequence stops it. No ``seq_start`` follows,
+the banks keep a partly written configuration until the soft reset clears
+them, and the run ends as aborted.

@@ -467,8 +467,9 @@ Pins
 - All bank pins are on the bank's band-facing edge. The tap pins sit at the
   inner end of that edge, next to the crossbar. Cell-word and result pins sit
   above the half of the stream unit that serves that bank. No bank pin lies
-  in the x range of the keep-out. A bank has about 880 pins, which take about
-  127 um of its 247 um edge at three M5 tracks each.
+  in the x range of the keep-out. A bank has about 720 pins, which take about
+  104 um of its 247 um edge at three M5 tracks each. The run configuration
+  enters through a 36-pin write port rather than 200 parallel pins.
 
 Inside a bank
 ~~~~~~~~~~~~~

@@ -21,12 +21,9 @@ module stb_bank
   output logic [XTAP_OUT_BITS-1:0] xo_data,
   input  logic [XTAP_IN_BITS-1:0] xi_data,
   input  logic [1:0] cfg_bank,                          // index of this bank, tied per instance
-  input  logic [DEPTH_BITS-1:0] cfg_depth,
-  input  logic [DEPTH_BITS-1:0] cfg_tiles,
-  input  logic [11:0] cfg_stagger,
-  input  logic [FIELDS*EXP_BITS-1:0] cfg_field_exp,
-  input  logic [FIELDS*EXP_BITS-1:0] cfg_sum_exp,
-  input  logic [COEF_KINDS*EXP_BITS-1:0] cfg_coef_exp,
+  input  logic cfg_write,
+  input  logic [2:0] cfg_address,                       // word of the run configuration
+  input  logic [31:0] cfg_data,
   output logic sts_saturated
 );
 
@@ -177,6 +174,24 @@ module stb_bank
     .gated_clk   (s_clk)
   );
 
+  // CONFIGURATION INPUT REGISTER
+  logic config_write;
+  logic [2:0] config_address;
+  logic [31:0] config_data;
+
+  always_ff @(posedge clk) begin
+    if (!bank_rst_n) begin
+      config_write <= 1'b0;
+    end else begin
+      config_write <= cfg_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    config_address <= cfg_address;
+    config_data <= cfg_data;
+  end
+
   // CONFIGURATION REGISTERS
   logic [1:0] bank;
   logic [DEPTH_BITS-1:0] depth;
@@ -191,12 +206,29 @@ module stb_bank
 
   always_ff @(posedge clk) begin
     bank <= cfg_bank;
-    depth <= cfg_depth;
-    tiles <= cfg_tiles;
-    stagger <= cfg_stagger;
-    field_exp <= cfg_field_exp;
-    sum_exp <= cfg_sum_exp;
-    coef_exp <= cfg_coef_exp;
+  end
+
+  // Word writes
+  always_ff @(posedge clk) begin
+    if (!bank_rst_n) begin
+      depth <= RESET_DEPTH;
+      tiles <= RESET_TILES;
+      stagger <= RESET_STAGGER;
+      field_exp <= '0;
+      sum_exp <= '0;
+      coef_exp <= '0;
+    end else if (config_write) begin
+      case (config_address)
+        3'd0: {stagger, tiles, depth} <= config_data;
+        3'd1: field_exp[31:0] <= config_data;
+        3'd2: field_exp[63:32] <= config_data;
+        3'd3: field_exp[71:64] <= config_data[7:0];
+        3'd4: sum_exp[31:0] <= config_data;
+        3'd5: sum_exp[63:32] <= config_data;
+        3'd6: sum_exp[71:64] <= config_data[7:0];
+        default: coef_exp <= config_data[23:0];
+      endcase
+    end
   end
 
   // Derived from the registered copies, to keep the port paths short
@@ -1056,6 +1088,12 @@ module stb_bank
   pair_in_time : assert property (
     @(posedge clk) disable iff (!bank_rst_n || !checked)
     !stress_result || (!pair_empty && !stress_pending)
+  );
+
+  // The run configuration is written only between runs
+  config_between_runs : assert property (
+    @(posedge clk) disable iff (!bank_rst_n || !checked)
+    !($past(bank_rst_n) && $changed({depth, tiles, stagger, field_exp, sum_exp, coef_exp})) || (!run && !$past(run))
   );
 `endif
 

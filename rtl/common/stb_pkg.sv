@@ -56,6 +56,11 @@ package stb_pkg;
   localparam int K_SHEAR = 2;
   localparam int COEF_KINDS = 3;
 
+  // RUN CONFIGURATION AT RESET
+  localparam logic [DEPTH_BITS-1:0] RESET_DEPTH = 10'd32;
+  localparam logic [DEPTH_BITS-1:0] RESET_TILES = 10'd1;
+  localparam logic [11:0] RESET_STAGGER = 12'h54E;
+
   // PHASES
   localparam logic PHASE_V = 1'b0;
   localparam logic PHASE_S = 1'b1;

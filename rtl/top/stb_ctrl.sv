@@ -1,4 +1,4 @@
-// AXI4-Lite control and status registers, run configuration and counters.
+// AXI4-Lite control and status registers, run configuration, bank configuration writes and counters.
 module stb_ctrl
   import stb_pkg::*;
 (
@@ -43,8 +43,9 @@ module stb_ctrl
   output logic [DEPTH_BITS-1:0]          cfg_tiles,
   output logic [11:0]                    cfg_stagger,
   output logic [FIELDS*EXP_BITS-1:0]     cfg_field_exp,
-  output logic [FIELDS*EXP_BITS-1:0]     cfg_sum_exp,
-  output logic [COEF_KINDS*EXP_BITS-1:0] cfg_coef_exp
+  output logic                           cfg_write,
+  output logic [2:0]                     cfg_address,
+  output logic [31:0]                    cfg_data
 );
 
   localparam logic [1:0] RESP_OKAY = 2'd0;
@@ -184,9 +185,9 @@ module stb_ctrl
   // REGISTER WRITES
   always_ff @(posedge clk_ctl) begin
     if (!ctl_rst_n) begin
-      tile_depth <= 10'd32;
-      tile_count <= 10'd1;
-      stagger <= 12'h54E;
+      tile_depth <= RESET_DEPTH;
+      tile_count <= RESET_TILES;
+      stagger <= RESET_STAGGER;
       field_exp <= '0;
       sum_exp <= '0;
       coef_exp <= '0;
@@ -383,7 +384,7 @@ module stb_ctrl
       end else if (seq_done || soft_abort) begin
         busy <= 1'b0;
       end
-      seq_start <= start_accept;
+      seq_start <= cfg_write & (cfg_address == 3'd7) & ~soft_pulse;
       if (start_pulse) begin
         start_ack <= ~start_ack;
       end
@@ -394,11 +395,16 @@ module stb_ctrl
   end
 
   // RUN CONFIGURATION
+  // The sum and coefficient exponents reach the banks only by the
+  // configuration writes below.
+  logic [FIELDS*EXP_BITS-1:0]     cfg_sum_exp;
+  logic [COEF_KINDS*EXP_BITS-1:0] cfg_coef_exp;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      cfg_depth <= 10'd32;
-      cfg_tiles <= 10'd1;
-      cfg_stagger <= 12'h54E;
+      cfg_depth <= RESET_DEPTH;
+      cfg_tiles <= RESET_TILES;
+      cfg_stagger <= RESET_STAGGER;
       cfg_field_exp <= '0;
       cfg_sum_exp <= '0;
       cfg_coef_exp <= '0;
@@ -409,6 +415,54 @@ module stb_ctrl
       cfg_field_exp <= field_exp;
       cfg_sum_exp <= sum_exp;
       cfg_coef_exp <= coef_exp;
+    end
+  end
+
+  // BANK CONFIGURATION WRITES
+  // The eight words of the run configuration go to every bank on eight
+  // consecutive cycles, and seq_start follows the last one. A soft reset
+  // request stops the sequence, so the run never starts and ends as aborted.
+  logic        writing;
+  logic [2:0]  word_index;
+  logic [31:0] word;
+
+  always_comb begin
+    case (word_index)
+      3'd0: word = {cfg_stagger, cfg_tiles, cfg_depth};
+      3'd1: word = cfg_field_exp[31:0];
+      3'd2: word = cfg_field_exp[63:32];
+      3'd3: word = 32'(cfg_field_exp[71:64]);
+      3'd4: word = cfg_sum_exp[31:0];
+      3'd5: word = cfg_sum_exp[63:32];
+      3'd6: word = 32'(cfg_sum_exp[71:64]);
+      default: word = 32'(cfg_coef_exp);
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      writing <= 1'b0;
+      word_index <= '0;
+      cfg_write <= 1'b0;
+    end else begin
+      if (start_accept) begin
+        writing <= 1'b1;
+      end else if (soft_pulse || word_index == 3'd7) begin
+        writing <= 1'b0;
+      end
+      if (start_accept || soft_pulse) begin
+        word_index <= '0;
+      end else if (writing) begin
+        word_index <= word_index + 3'd1;
+      end
+      cfg_write <= writing & ~soft_pulse;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (writing) begin
+      cfg_address <= word_index;
+      cfg_data <= word;
     end
   end
 
@@ -515,5 +569,30 @@ module stb_ctrl
       endcase
     end
   end
+
+  // ASSERTIONS
+`ifndef SYNTHESIS
+  // Checks wait for a first reset, since a simulation may start from
+  // random register contents.
+  logic checked = 1'b0;
+  always @(posedge clk) if (!rst_n) checked <= 1'b1;
+
+  start_after_writes : assert property (
+    @(posedge clk) disable iff (!rst_n || !checked)
+    !seq_start || (!writing && !cfg_write && $past(cfg_write) && ($past(cfg_address) == 3'd7))
+  );
+
+  write_order : assert property (
+    @(posedge clk) disable iff (!rst_n || !checked)
+    !cfg_write || ($past(cfg_write)
+                   ? (($past(cfg_address) != 3'd7) && (cfg_address == $past(cfg_address) + 3'd1))
+                   : (cfg_address == 3'd0))
+  );
+
+  write_count : assert property (
+    @(posedge clk) disable iff (!rst_n || !checked)
+    !($past(cfg_write) && ($past(cfg_address) != 3'd7) && !$past(soft_pulse)) || cfg_write
+  );
+`endif
 
 endmodule

@@ -90,8 +90,9 @@ module tinamou_stb
   logic [DEPTH_BITS-1:0]          cfg_tiles;
   logic [11:0]                    cfg_stagger;
   logic [FIELDS*EXP_BITS-1:0]     cfg_field_exp;
-  logic [FIELDS*EXP_BITS-1:0]     cfg_sum_exp;
-  logic [COEF_KINDS*EXP_BITS-1:0] cfg_coef_exp;
+  logic                           cfg_write;
+  logic [2:0]                     cfg_address;
+  logic [31:0]                    cfg_data;
   logic [BANKS-1:0]               bank_saturated;
   logic                           sts_input_saturated;
   logic                           sts_framing_error;
@@ -135,8 +136,9 @@ module tinamou_stb
     .cfg_tiles            (cfg_tiles),
     .cfg_stagger          (cfg_stagger),
     .cfg_field_exp        (cfg_field_exp),
-    .cfg_sum_exp          (cfg_sum_exp),
-    .cfg_coef_exp         (cfg_coef_exp)
+    .cfg_write            (cfg_write),
+    .cfg_address          (cfg_address),
+    .cfg_data             (cfg_data)
   );
 
   // SEQUENCER
@@ -275,12 +277,9 @@ module tinamou_stb
     .xo_data       (xo_data[0]),
     .xi_data       (xi_data[0]),
     .cfg_bank      (2'd0),
-    .cfg_depth     (cfg_depth),
-    .cfg_tiles     (cfg_tiles),
-    .cfg_stagger   (cfg_stagger),
-    .cfg_field_exp (cfg_field_exp),
-    .cfg_sum_exp   (cfg_sum_exp),
-    .cfg_coef_exp  (cfg_coef_exp),
+    .cfg_write     (cfg_write),
+    .cfg_address   (cfg_address),
+    .cfg_data      (cfg_data),
     .sts_saturated (bank_saturated[0])
   );
 
@@ -302,12 +301,9 @@ module tinamou_stb
     .xo_data       (xo_data[1]),
     .xi_data       (xi_data[1]),
     .cfg_bank      (2'd1),
-    .cfg_depth     (cfg_depth),
-    .cfg_tiles     (cfg_tiles),
-    .cfg_stagger   (cfg_stagger),
-    .cfg_field_exp (cfg_field_exp),
-    .cfg_sum_exp   (cfg_sum_exp),
-    .cfg_coef_exp  (cfg_coef_exp),
+    .cfg_write     (cfg_write),
+    .cfg_address   (cfg_address),
+    .cfg_data      (cfg_data),
     .sts_saturated (bank_saturated[1])
   );
 
@@ -329,12 +325,9 @@ module tinamou_stb
     .xo_data       (xo_data[2]),
     .xi_data       (xi_data[2]),
     .cfg_bank      (2'd2),
-    .cfg_depth     (cfg_depth),
-    .cfg_tiles     (cfg_tiles),
-    .cfg_stagger   (cfg_stagger),
-    .cfg_field_exp (cfg_field_exp),
-    .cfg_sum_exp   (cfg_sum_exp),
-    .cfg_coef_exp  (cfg_coef_exp),
+    .cfg_write     (cfg_write),
+    .cfg_address   (cfg_address),
+    .cfg_data      (cfg_data),
     .sts_saturated (bank_saturated[2])
   );
 
@@ -356,12 +349,9 @@ module tinamou_stb
     .xo_data       (xo_data[3]),
     .xi_data       (xi_data[3]),
     .cfg_bank      (2'd3),
-    .cfg_depth     (cfg_depth),
-    .cfg_tiles     (cfg_tiles),
-    .cfg_stagger   (cfg_stagger),
-    .cfg_field_exp (cfg_field_exp),
-    .cfg_sum_exp   (cfg_sum_exp),
-    .cfg_coef_exp  (cfg_coef_exp),
+    .cfg_write     (cfg_write),
+    .cfg_address   (cfg_address),
+    .cfg_data      (cfg_data),
     .sts_saturated (bank_saturated[3])
   );
 

@@ -11,7 +11,11 @@ module stb_bank_tb;
   int seed = 1;
   int drain_slots = 64;
   bit passthrough = 0;       // the arithmetic unit is a stand-in that returns the old values
+  int config_trials = 20;
   logic [11:0] stagger;
+  logic [FIELDS*EXP_BITS-1:0] field_exp = '0;
+  logic [FIELDS*EXP_BITS-1:0] sum_exp = '0;
+  logic [COEF_KINDS*EXP_BITS-1:0] coef_exp = '0;
 
   localparam int SET_BITS = 720;
 
@@ -33,6 +37,9 @@ module stb_bank_tb;
   logic [BANKS-1:0][XTAP_OUT_BITS-1:0] xo_data;
   logic [BANKS-1:0][XTAP_IN_BITS-1:0] xi_data;
   logic [BANKS-1:0] saturated;
+  logic cfg_write = 1'b0;
+  logic [2:0] cfg_address = '0;
+  logic [31:0] cfg_data = '0;
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     stb_bank u_bank (
@@ -53,12 +60,9 @@ module stb_bank_tb;
       .xo_data       (xo_data[b]),
       .xi_data       (xi_data[b]),
       .cfg_bank      (2'(b)),
-      .cfg_depth     (10'(depth)),
-      .cfg_tiles     (10'(tiles)),
-      .cfg_stagger   (stagger),
-      .cfg_field_exp ('0),
-      .cfg_sum_exp   ('0),
-      .cfg_coef_exp  ('0),
+      .cfg_write     (cfg_write),
+      .cfg_address   (cfg_address),
+      .cfg_data      (cfg_data),
       .sts_saturated (saturated[b])
     );
   end
@@ -206,6 +210,120 @@ module stb_bank_tb;
     end
   endtask
 
+  // CONFIGURATION PORT
+  function automatic logic [31:0] config_word(int index);
+    case (index)
+      0: return {stagger, 10'(tiles), 10'(depth)};
+      1: return field_exp[31:0];
+      2: return field_exp[63:32];
+      3: return 32'(field_exp[71:64]);
+      4: return sum_exp[31:0];
+      5: return sum_exp[63:32];
+      6: return 32'(sum_exp[71:64]);
+      default: return 32'(coef_exp);
+    endcase
+  endfunction
+
+  // Bits that the word leaves unused are set, to show that they are ignored
+  function automatic logic [31:0] padded_word(int index);
+    case (index)
+      3, 6: return config_word(index) | 32'hFFFF_FF00;
+      7: return config_word(index) | 32'hFF00_0000;
+      default: return config_word(index);
+    endcase
+  endfunction
+
+  // The eight words on consecutive cycles, as the control block sends them
+  task automatic write_config();
+    for (int index = 0; index < 8; index++) begin
+      cfg_write <= 1'b1;
+      cfg_address <= 3'(index);
+      cfg_data <= padded_word(index);
+      @(negedge clk);
+    end
+    cfg_write <= 1'b0;
+    cfg_address <= 3'($urandom);
+    cfg_data <= $urandom;
+    repeat (2) @(negedge clk);
+  endtask
+
+  // Words in a random order with gaps, and bus values with the strobe low
+  task automatic write_config_scattered();
+    int order [8];
+    for (int index = 0; index < 8; index++) order[index] = index;
+    order.shuffle();
+    foreach (order[i]) begin
+      repeat ($urandom_range(0, 2)) begin
+        cfg_write <= 1'b0;
+        cfg_address <= 3'($urandom);
+        cfg_data <= $urandom;
+        @(negedge clk);
+      end
+      cfg_write <= 1'b1;
+      cfg_address <= 3'(order[i]);
+      cfg_data <= padded_word(order[i]);
+      @(negedge clk);
+    end
+    cfg_write <= 1'b0;
+    cfg_address <= 3'($urandom);
+    cfg_data <= $urandom;
+    repeat (2) @(negedge clk);
+  endtask
+
+  // Configuration registers of each bank, in word order
+  localparam int CONFIG_BITS = 32 + 2 * FIELDS * EXP_BITS + COEF_KINDS * EXP_BITS;
+  logic [BANKS-1:0][CONFIG_BITS-1:0] held_config;
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_held
+    assign held_config[b] = {g_bank[b].u_bank.coef_exp, g_bank[b].u_bank.sum_exp, g_bank[b].u_bank.field_exp,
+                             g_bank[b].u_bank.stagger, g_bank[b].u_bank.tiles, g_bank[b].u_bank.depth};
+  end
+
+  task automatic check_config(string label);
+    logic [CONFIG_BITS-1:0] expected;
+    expected = {coef_exp, sum_exp, field_exp, stagger, 10'(tiles), 10'(depth)};
+    for (int b = 0; b < BANKS; b++) begin
+      if (held_config[b] !== expected) begin
+        $display("%s: bank %0d holds %h, expected %h", label, b, held_config[b], expected);
+        errors++;
+      end
+    end
+  endtask
+
+  // Reset values, then random contents through both kinds of write
+  task automatic test_config_port();
+    int run_depth;
+    int run_tiles;
+    logic [11:0] run_stagger;
+    run_depth = depth;
+    run_tiles = tiles;
+    run_stagger = stagger;
+    depth = int'(RESET_DEPTH);
+    tiles = int'(RESET_TILES);
+    stagger = RESET_STAGGER;
+    check_config("reset");
+    for (int trial = 0; trial < config_trials; trial++) begin
+      depth = $urandom_range(0, 1023);
+      tiles = $urandom_range(0, 1023);
+      stagger = 12'($urandom);
+      field_exp = {$urandom, $urandom, $urandom};
+      sum_exp = {$urandom, $urandom, $urandom};
+      coef_exp = 24'($urandom);
+      if (trial % 2 == 0) begin
+        write_config();
+      end else begin
+        write_config_scattered();
+      end
+      check_config($sformatf("trial %0d", trial));
+    end
+    depth = run_depth;
+    tiles = run_tiles;
+    stagger = run_stagger;
+    field_exp = '0;
+    sum_exp = '0;
+    coef_exp = '0;
+  endtask
+
   // RESULT CHECK
   // A result is taken in a cycle that follows a run cycle, as the stream unit does.
   logic run_seen;
@@ -330,6 +448,7 @@ module stb_bank_tb;
     void'($value$plusargs("runs=%d", runs));
     void'($value$plusargs("hold=%d", hold_percent));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("config_trials=%d", config_trials));
     passthrough = $test$plusargs("passthrough");
     void'($urandom(seed));
     stagger = 12'($urandom);
@@ -341,12 +460,20 @@ module stb_bank_tb;
     repeat (20) @(negedge clk);
     rst_n <= 1'b1;
     repeat (4) @(negedge clk);
+    test_config_port();
     for (int r = 0; r < runs; r++) begin
       for (int b = 0; b < BANKS; b++) begin
         pairs[b] = 0;
         velocity_sets[b] = 0;
         stress_sets[b] = 0;
       end
+      // every run after the first takes a new stagger
+      if (r > 0) begin
+        stagger = 12'($urandom);
+        $display("run %0d stagger %h", r, stagger);
+      end
+      write_config();
+      check_config($sformatf("run %0d", r));
       run_once();
       for (int b = 0; b < BANKS; b++) begin
         if (pairs[b] != 256 * (depth * tiles + 2) || half[b] != 0) begin

@@ -66,8 +66,9 @@ module tb_control;
   logic [DEPTH_BITS-1:0]          cfg_tiles;
   logic [11:0]                    cfg_stagger;
   logic [FIELDS*EXP_BITS-1:0]     cfg_field_exp;
-  logic [FIELDS*EXP_BITS-1:0]     cfg_sum_exp;
-  logic [COEF_KINDS*EXP_BITS-1:0] cfg_coef_exp;
+  logic                           cfg_write;
+  logic [2:0]                     cfg_address;
+  logic [31:0]                    cfg_data;
 
   stb_clock_div u_clock_div (
     .clk       (clk),
@@ -131,8 +132,9 @@ module tb_control;
     .cfg_tiles            (cfg_tiles),
     .cfg_stagger          (cfg_stagger),
     .cfg_field_exp        (cfg_field_exp),
-    .cfg_sum_exp          (cfg_sum_exp),
-    .cfg_coef_exp         (cfg_coef_exp)
+    .cfg_write            (cfg_write),
+    .cfg_address          (cfg_address),
+    .cfg_data             (cfg_data)
   );
 
   // SEQUENCER MODEL
@@ -161,6 +163,78 @@ module tb_control;
     end
   end
 
+  // BANK CONFIGURATION MODEL
+  // Keeps the words as a bank does. Every seq_start must come in the cycle
+  // after an unbroken sequence of the eight words, START_DELAY cycles after
+  // the START was accepted, and only a soft reset may break a sequence off.
+  localparam int START_DELAY = 10;
+
+  logic [7:0][31:0] bank_words;
+  int   words_in_row = 0;
+  int   since_accept = 0;
+  int   starts_seen = 0;
+  int   sequences_cut = 0;
+  bit   soft_seen_in_sequence = 1'b0;
+  int   errors = 0;
+
+  always @(posedge clk) begin
+    if (!clk_rst_n) begin
+      words_in_row <= 0;
+      since_accept <= 0;
+      soft_seen_in_sequence <= 1'b0;
+    end else begin
+      if (u_ctrl.start_accept) begin
+        since_accept <= 1;
+        soft_seen_in_sequence <= 1'b0;
+      end else if (since_accept != 0) begin
+        since_accept <= since_accept + 1;
+      end
+      if (u_ctrl.soft_pulse) begin
+        soft_seen_in_sequence <= 1'b1;
+      end
+      if (cfg_write) begin
+        bank_words[cfg_address] <= cfg_data;
+        if (cfg_address !== 3'(words_in_row) || words_in_row >= 8) begin
+          $error("configuration word %0d written as word %0d of its sequence", cfg_address, words_in_row);
+          errors++;
+        end
+        words_in_row <= words_in_row + 1;
+      end else begin
+        if (words_in_row != 0 && words_in_row != 8) begin
+          if (!soft_seen_in_sequence && !u_ctrl.soft_pulse) begin
+            $error("configuration sequence broke off after %0d words", words_in_row);
+            errors++;
+          end
+          sequences_cut <= sequences_cut + 1;
+          since_accept <= 0;
+        end
+        words_in_row <= 0;
+      end
+      if (seq_start) begin
+        if (words_in_row != 8 || cfg_write || since_accept != START_DELAY) begin
+          $error("seq_start after %0d words, %0d cycles from the accepted START", words_in_row, since_accept);
+          errors++;
+        end
+        since_accept <= 0;
+        starts_seen <= starts_seen + 1;
+      end
+    end
+  end
+
+  task automatic wait_run_start(int starts_before);
+    int cycles;
+    cycles = 0;
+    while (starts_seen == starts_before && cycles < 100) begin
+      @(posedge clk);
+      cycles++;
+    end
+    #50;
+    if (starts_seen == starts_before) begin
+      $error("no seq_start after START");
+      errors++;
+    end
+  endtask
+
   // STREAM UNIT MODEL
   // A beat on offer stays until m_tready takes it; quiesce stops new offers
   // and input acceptance one cycle after it arrives.
@@ -187,7 +261,6 @@ module tb_control;
   end
 
   // CHECKS ON THE PARTITION RESET
-  int errors = 0;
   int hold_length = 0;
   int quiesce_cycles = 0;
 
@@ -497,6 +570,7 @@ module tb_control;
     logic [31:0] cycles_before;
     int beats_in_sent;
     int beats_out_sent;
+    int starts_before;
 
     // configuration taken at START
     write_expect(12'h010, 32'd7, 4'hF, OKAY);
@@ -506,22 +580,27 @@ module tb_control;
     write_expect(12'h080, 32'h12, 4'h1, OKAY);
     write_expect(12'h0A8, 32'h80, 4'h1, OKAY);
     run_length = 300;
+    starts_before = starts_seen;
     write_expect(12'h008, 32'h1, 4'h1, OKAY);
     read_value(12'h00C, status);
     if (!status[BUSY]) begin
       $error("STATUS.busy not set after the START response");
       errors++;
     end
-    if (cfg_depth !== 10'd7 || cfg_tiles !== 10'd3 || cfg_stagger !== 12'h0A5 || cfg_field_exp[7:0] !== 8'hF3
-        || cfg_sum_exp[71:64] !== 8'h12 || cfg_coef_exp[23:16] !== 8'h80) begin
+    wait_run_start(starts_before);
+    if (cfg_depth !== 10'd7 || cfg_tiles !== 10'd3 || cfg_stagger !== 12'h0A5 || cfg_field_exp[7:0] !== 8'hF3) begin
       $error("run configuration not taken at START");
+      errors++;
+    end
+    if (bank_words !== {32'h0080_0000, 32'h0000_0012, 64'h0, 32'h0, 32'h0, 32'h0000_00F3, {12'h0A5, 10'd3, 10'd7}}) begin
+      $error("banks were sent %h", bank_words);
       errors++;
     end
 
     // written while busy: stored, not used until the next START
     write_expect(12'h010, 32'd9, 4'hF, OKAY);
     read_expect(12'h010, 32'd9, OKAY);
-    if (cfg_depth !== 10'd7) begin
+    if (cfg_depth !== 10'd7 || bank_words[0][9:0] !== 10'd7) begin
       $error("run configuration changed during the run");
       errors++;
     end
@@ -691,6 +770,53 @@ module tb_control;
     write_expect(12'h014, 32'd1, 4'hF, OKAY);
   endtask
 
+  // A soft reset request in each cycle of the configuration writes and just
+  // after them. The host cannot send one this early, so the bench flips the
+  // request toggle itself. A cut sequence must give no seq_start, and every
+  // case must end as an aborted run.
+  task automatic test_soft_in_writes();
+    logic [31:0] status;
+    logic        flipped;
+    int          starts_before;
+    int          cut_before;
+    int          starts_first;
+    int          cut_first;
+    starts_first = starts_seen;
+    cut_first = sequences_cut;
+    for (int offset = 0; offset <= 9; offset++) begin
+      run_length = 100000;
+      starts_before = starts_seen;
+      cut_before = sequences_cut;
+      fork
+        write_expect(12'h008, 32'h1, 4'h1, OKAY);
+        begin
+          @(posedge clk iff u_ctrl.start_accept);
+          repeat (offset) @(posedge clk);
+          #50;
+          flipped = ~u_ctrl.soft_toggle;
+          force u_ctrl.soft_toggle = flipped;
+          @(posedge clk);
+          #50;
+          release u_ctrl.soft_toggle;
+        end
+      join
+      wait_idle();
+      read_value(12'h00C, status);
+      if (!status[ABORTED] || status[DONE] || status[BUSY]) begin
+        $error("soft reset %0d cycles into the writes: STATUS 0x%08h", offset, status);
+        errors++;
+      end
+      if ((offset <= 7) != (starts_seen == starts_before) || (offset <= 6) != (sequences_cut != cut_before)) begin
+        $error("soft reset %0d cycles into the writes: %0d seq_start, %0d cut sequences", offset,
+               starts_seen - starts_before, sequences_cut - cut_before);
+        errors++;
+      end
+      write_expect(12'h00C, 32'h0000_7F00, 4'h2, OKAY);
+    end
+    $display("soft reset in the writes: %0d runs started, %0d sequences cut", starts_seen - starts_first,
+             sequences_cut - cut_first);
+  endtask
+
   // Levels from the partitions set their bits once; a W1C racing a new event keeps the bit.
   task automatic test_flags();
     logic [31:0] status;
@@ -758,7 +884,8 @@ module tb_control;
     int ctl_release;
     int edges;
     int ctl_edges;
-    // position: 0 idle, 1 inside a write, 2 inside a run with traffic
+    // position: 0 idle, 1 inside a write, 2 inside a run with traffic,
+    // 3 inside the configuration writes of a START
     if (position == 2) begin
       run_length = 1000;
       write_expect(12'h008, 32'h1, 4'h1, OKAY);
@@ -767,6 +894,15 @@ module tb_control;
       s_tvalid = 1'b1;
       m_tready = 1'b1;
       repeat ($urandom_range(3, 40)) @(posedge clk);
+    end
+    if (position == 3) begin
+      awaddr = 12'h008;
+      awvalid = 1'b1;
+      wdata = 32'h1;
+      wstrb = 4'h1;
+      wvalid = 1'b1;
+      @(posedge clk iff u_ctrl.start_accept);
+      repeat ($urandom_range(0, 9)) @(posedge clk);
     end
     if (position == 1) begin
       awaddr = 12'h010;
@@ -834,9 +970,10 @@ module tb_control;
     test_read_during_write();
     test_run();
     test_soft_reset();
+    test_soft_in_writes();
     test_flags();
     for (int length = 16; length <= 18; length++) begin
-      for (int position = 0; position < 3; position++) begin
+      for (int position = 0; position < 4; position++) begin
         test_hard_reset(length, position);
       end
     end
