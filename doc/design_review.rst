@@ -288,6 +288,43 @@ requirements found these cases. Rows without a fix stay open.
        cycle against 2N/9 within 1% and pass, and fail on a copy that
        reports nine operators; they measure the rate, not the issue times
        themselves
+   * - D13: the floorplan note put the banks' configuration pins among the
+       cell-word pins, which the first routed pass had tried and dropped
+     - low
+     - the note gives the pins as placed, and the configuration now comes
+       through a 36-pin write port at the inner end (L10)
+     - pin-edge check of the layout check
+   * - D14: ``make model`` only printed that nothing was set up
+     - low
+     - it runs the model's self-checks (conversions, packing, issue rate
+       for 3 to 9 operators, every case folder) and a compare that must
+       fail on a broken copy of a case
+     - ``make model``, first step of CI
+   * - D15: ``make signoff`` ran neither flat timing nor the project's own
+       checks
+     - medium
+     - it runs the layout and route checks, the own runs (four-state reset,
+       scan shift through every chain, layout equivalence, operator
+       counts) and the flat timing check, then each level's sign-off, and
+       fails at the end if any failed
+     - ``make signoff``; the flat check fails on a made-up report
+   * - D16: 4,709 hold buffers in the stream unit and 3,041 in the bank
+     - medium
+     - counted by source after the tree: input ports 1,861 and 1,046,
+       scan shift 148 and 715, register to register 2,700 and 1,145 (skew
+       between clock-gate branches, about 33 ps at the fast corner). The
+       bank's tree bound of 30 ps was below the 46 ps that the builder
+       keeps back, so the tree fell back to its own balance; 60 ps gave
+       a shorter tree. Port minimum delays come from flat timing in the
+       rebudget
+     - hold-buffer count by source (``scripts/hold_buffer_sources.tcl``)
+       at each clock-tree stage
+   * - D17: CI relied on the machine's Python having NumPy
+     - low
+     - ``.ci/run`` checks every Python module that CI imports in the
+       interpreter that uses it, installs a missing one and stops if it
+       still cannot be imported
+     - seen to fail on a made-up package name
 
 Layout findings
 ---------------
@@ -339,3 +376,21 @@ touch the plan, so they are listed here with the run that showed each.
      - medium
      - pairs two sites apart
      - bank detailed route
+   * - L8: the mouth of the east gap carried 645 nets against 732 tracks,
+       the east banks' 480 tap pins among them, and the top did not route
+     - high
+     - the exported taps and imported tap bits 0 to 119 on the bank's east
+       edge (M4), which faces the hub or the column channel in every copy;
+       banks placed so that those pins land on the top's M4 tracks
+     - cut table and top route, runs/top_route.rst
+   * - L9: about 280 pins on every M5 track at a bank's inner end could not
+       all turn up to M6 (5,300 router violations at the pins)
+     - high
+     - inner end on every other track, and fewer pins there (L10)
+     - top detailed route, runs/top_route.rst
+   * - L10: the configuration buses (200 bits to every bank) took about
+       200 of the mouth's nets and most of the inner ends' pins
+     - high
+     - an eight-word write port into each bank (36 pins), written after
+       START before the sequencer starts (RTL change, reason this report)
+     - bank and control unit benches, top bench, top route
