@@ -245,8 +245,8 @@ requirements found these cases. Rows without a fix stay open.
        whose store latency is one cycle short
    * - D4: a soft reset while idle with a beat on offer drops the next run's first sweep
      - medium
-     - open
-     - +test=soft_reset, planned idle case
+     - a beat on offer at a soft reset opens an input sweep only while a run is open for input
+     - +test=soft_reset_idle_offer, passes
    * - D5: scan paths of the mirrored banks cross the die in func mode
      - medium
      - func SDC cuts setup on scan ports, hold kept
@@ -274,8 +274,8 @@ requirements found these cases. Rows without a fix stay open.
        valid take only the registered reset
    * - D10: one rounding corner may set the saturation flag where the model does not
      - low
-     - open
-     - planned directed case
+     - the shifter flags underflow on the rounded value, so -2^21 - 1 with its round bit gives -2^21 unflagged
+     - +test=round_corner, passes, and the tb_align_shift unit bench
    * - D11: two notes gave different latency bounds below nine operators
      - low
      - RTL uses 46 - 4N

@@ -397,8 +397,8 @@ outcomes below. A START or SOFT_RESET is decided in one ``clk`` cycle, two
        ``tlast`` that ends the drop. No dropped beat enters the run.
    * - an input beat on offer between runs
      - It is not accepted until a run opens the input, and it is then the
-       run's first beat. If a soft reset comes while it waits, its whole
-       sweep is dropped.
+       run's first beat. A soft reset while it waits leaves it on the
+       stream (step 1 of the soft reset sequence).
    * - ``s_axis_tlast`` on the wrong beat
      - ``framing_error`` is set. Beats are still placed by their count from
        the start of the run, which ``tlast`` does not correct.
@@ -447,7 +447,10 @@ reset reaches every register.
 The soft reset runs as a sequence:
 
 1. ``s_axis_tready`` falls, and the engine notes whether an input sweep is
-   open (a beat of it accepted without its ``tlast``, or a beat on offer).
+   open. It is open if a beat of it was accepted without its ``tlast``, or if
+   a beat is on offer while a run is open for input, which is from the
+   accepted START to the run's last input beat. A beat on offer while no run
+   is open for input belongs to the next run and stays on the stream.
 2. No new output beat is offered. A beat already on offer stays valid until
    it is taken.
 3. The ``clk`` domain except the packet state is reset for 16 cycles, and
@@ -457,8 +460,8 @@ The soft reset runs as a sequence:
    sweep was open, the engine accepts and drops input beats up to and
    including the next beat with ``tlast``.
 
-The host, after a soft reset, finishes the input sweep that it had started
-(or the beat that it had on offer) and starts the next run with a new START.
+After a soft reset the host finishes the input sweep that step 1 found
+open, and starts the next run with a new START.
 No port accepts a transfer while the logic behind it is in reset.
 
 Partition ports

@@ -165,7 +165,12 @@ without the increment:
   thermometer mask of ``k`` checks the high bits of ``x`` against its sign;
 - otherwise the result overflows only if ``floor(y / 2)`` is above
   ``2^21 - 1``, or equal to it with the round bit set, and underflows only if
-  it is below ``-2^21``.
+  it is below ``-2^21 - 1``, or equal to it without the round bit.
+
+At ``floor(y / 2) = -2^21 - 1`` with the round bit set the result is exactly
+``-2^21``, which is in range. The shifter then passes ``-2^21`` with a round
+bit of 0 and does not flag saturation, because ``floor(y / 2)`` does not fit
+the 22-bit base.
 
 The shift codes come from the exponents alone, so they are computed in the
 unit and reloaded every run cycle (24 alignment codes and 9 rescale codes of
@@ -350,3 +355,12 @@ the latency: exact with nine operators, within the bound with fewer. The
 configurations cover zero, small, typical and random exponents, shifts at and
 beyond the clamp limits and left shifts, and the sets include full-swing
 taps and sets in which each kind of saturation happens alone.
+
+``tb_align_shift`` checks the shifter alone at both widths (``IN_BITS`` 30
+and 36) against ``shr`` and ``sat`` of the reference model, and runs with
+``make -C tests/unit/math align``. ``align_vectors.py`` writes, for every
+shift code, inputs around both ends of the range at every rounding position,
+around the 24-bit fit limit and at the input extremes, followed by 20,000
+random vectors. The bench compares the base plus its round bit and the
+saturation flag with the model, and fails on any difference or when no
+vectors were read.

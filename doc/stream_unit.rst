@@ -230,7 +230,9 @@ the logic behind them.
 The packet state is two bits on ``hard_rst_n`` alone:
 
 - the input sweep is open after a beat without ``tlast`` is accepted, or when
-  a beat is on offer while ``seq_quiesce`` is high;
+  a beat is on offer while ``seq_quiesce`` is high and the input side is open
+  for a run (a beat on offer between runs belongs to the next run and stays
+  on the stream);
 - the output sweep is open after a beat without ``tlast`` is taken.
 
 While ``seq_quiesce`` is high, ``s_axis_tready`` is low and no new beat is
@@ -242,7 +244,7 @@ until it is taken. ``sts_quiet`` rises once ``seq_quiesce`` has been seen,
 After a reset the output register starts with zero data. If the output sweep
 was open, the abort beat (bit 1023 and ``tlast``) is offered before any other
 beat. If the input sweep was open, beats are accepted and dropped up to and
-including the next beat with ``tlast``, whether a run has started or not.
+including the next beat with ``tlast``, also before the next START.
 
 Status
 ------

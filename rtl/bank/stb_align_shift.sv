@@ -38,18 +38,24 @@ module stb_align_shift #(
   assign oversized = |(above & differs);
 
   // SATURATION
+  // A half of -2^21 - 1 with the round bit set rounds to exactly -2^21. It
+  // takes the minimum without its round bit, but is in range and not flagged.
   logic [22:0] half;
+  logic low_ones;
   logic over;
-  logic under;
+  logic below;                 // half under -2^21
+  logic under;                 // rounded result under -2^21
   logic to_max;
   logic to_min;
 
   assign half = scaled[23:1];
-  assign over = (half[22:21] == 2'b01) || ((half[22:21] == 2'b00) && (&half[20:0]) && scaled[0]);
-  assign under = half[22:21] == 2'b10;
+  assign low_ones = &half[20:0];
+  assign over = (half[22:21] == 2'b01) || ((half[22:21] == 2'b00) && low_ones && scaled[0]);
+  assign below = half[22:21] == 2'b10;
+  assign under = below && !(low_ones && scaled[0]);
   assign to_max = oversized ? ~value[IN_BITS-1] : over;
-  assign to_min = oversized ? value[IN_BITS-1] : under;
-  assign saturated = to_max | to_min;
+  assign to_min = oversized ? value[IN_BITS-1] : below;
+  assign saturated = oversized | over | under;
 
   always_comb begin
     if (to_max) begin
@@ -61,6 +67,6 @@ module stb_align_shift #(
     end
   end
 
-  assign round_up = scaled[0] & ~saturated;
+  assign round_up = scaled[0] & ~(to_max | to_min);
 
 endmodule

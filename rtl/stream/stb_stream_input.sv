@@ -42,12 +42,15 @@ module stb_stream_input
 
   // PACKET STATE
   // Kept through a soft reset: an input sweep is open when a beat of it was
-  // accepted without tlast, or when a beat sits on offer while quiescing.
+  // accepted without tlast, or when a beat sits on offer while quiescing and
+  // the run is open for input. A beat on offer while no run is open belongs
+  // to the next run, so it is left on the stream and not dropped.
   logic accept;
   logic input_open;
   logic input_synced;
   logic dropping;
   logic take;
+  logic run_open;
 
   assign accept = s_axis_tvalid & s_axis_tready;
 
@@ -56,7 +59,7 @@ module stb_stream_input
       input_open <= 1'b0;
     end else if (accept) begin
       input_open <= ~s_axis_tlast;
-    end else if (quiesce & s_axis_tvalid) begin
+    end else if (quiesce & s_axis_tvalid & run_open) begin
       input_open <= 1'b1;
     end
   end
@@ -76,7 +79,6 @@ module stb_stream_input
   // RUN WINDOW
   // Beats of a run are taken only once the run has started, so that they
   // are converted with its own field exponents.
-  logic       run_open;
   logic       run_open_next;
   logic [8:0] beat;
   logic       sweep_end;
