@@ -12,7 +12,7 @@ set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 # the hold repair would then pay for in buffers.
 # The tree is built without non-default rules, because repair after a
 # ruled tree stopped with ODB-0445 on this kit.
-set clock_skew_limit 30
+if {![info exists clock_skew_limit]} { set clock_skew_limit 30 }
 set detached [detach_macro_clocks]
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L \
     -max_skew $clock_skew_limit -apply_ndr none
@@ -36,6 +36,9 @@ report_clock_skew -hold -digits 1 >> $out_dir/4_cts.clock.rpt
 # work of a chain of buffers.
 set setup_margin 0
 set hold_margin 5
+if {[info exists repair_area_per_period]} {
+    set_opt_config -area_per_period $repair_area_per_period -close_reachable 1
+}
 set cells_before [llength [[ord::get_db_block] getInsts]]
 repair_design
 repair_timing -setup -setup_margin $setup_margin

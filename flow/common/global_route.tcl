@@ -25,6 +25,9 @@ estimate_parasitics -global_routing
 set report [open $out_dir/5_1_grt.rpt w]
 puts $report [format "before_repair_slow_wns_ps %.1f" [worst_slack -corner slow -max]]
 close $report
+if {[info exists repair_area_per_period]} {
+    set_opt_config -area_per_period $repair_area_per_period -close_reachable 1
+}
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0
