@@ -103,3 +103,72 @@ proc attach_macro_clocks {detached} {
     }
     global_connect
 }
+
+# DIVIDED CLOCK
+# The divided clock's tree hangs below the divider register, which the
+# builder clocks as an ordinary leaf, so its registers came 465 ps after the
+# core clock's and every crossing between the two lost that much. The
+# divider register and the mux's bypass input move up the core clock's tree
+# to the net whose arrival takes that difference back, as far as the
+# register's own input from ctl_phase allows.
+proc sink_arrivals {root_net} {
+    set total 0.0
+    set count 0
+    foreach net [tree_leaves $root_net] {
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || ![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} { continue }
+            set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+            set total [expr {$total + [get_property $pin arrival_max_rise]}]
+            incr count
+        }
+    }
+    if {$count == 0} { error "no registers under [$root_net getName]" }
+    return [expr {$total / $count}]
+}
+
+proc pin_arrival {inst_name pin_name} {
+    get_property [sta::find_pin "$inst_name/$pin_name"] arrival_max_rise
+}
+
+proc balance_divided_clock {register mux} {
+    set block [ord::get_db_block]
+    set clock_pin [[$block findInst $register] findITerm CLK]
+    set mux_inst [$block findInst $mux]
+    set core_mean [sink_arrivals [[$block findBTerm clk] getNet]]
+    set divided_mean [sink_arrivals [[$mux_inst findITerm Y] getNet]]
+    set register_arrival [pin_arrival $register CLK]
+    set target [expr {$register_arrival - ($divided_mean - $core_mean)}]
+
+    # The register also samples ctl_phase against its input budget, so it
+    # moves no earlier than that path's setup slack allows, less 20 ps.
+    set input_slack [get_property [sta::find_pin "$register/D"] slack_max]
+    set target [expr {max($target, $register_arrival - ($input_slack - 20.0))}]
+
+    # Nets from the register's leaf up to the root, each with its driver's
+    # output arrival
+    set best_net ""
+    set best_error ""
+    set net [$clock_pin getNet]
+    while {$net ne "NULL"} {
+        set driver [net_driver $net]
+        if {$driver eq "" || ![regexp {^(BUF|INV|CKINV)} [[$driver getMaster] getName]]} { break }
+        set output ""
+        set input "NULL"
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isOutputSignal]} { set output [[$iterm getMTerm] getName] }
+            if {[$iterm isInputSignal]} { set input [$iterm getNet] }
+        }
+        set error [expr {abs([pin_arrival [$driver getName] $output] - $target)}]
+        if {$best_error eq "" || $error < $best_error} {
+            set best_net $net
+            set best_error $error
+        }
+        set net $input
+    }
+    if {$best_net eq ""} { error "no buffer above $register" }
+    $clock_pin connect $best_net
+    [$mux_inst findITerm A2] connect $best_net
+    puts [format "clock: %s and %s/A2 on %s, divided clock %.0f ps after the core clock before, aiming at %.0f ps for the register (%.0f off)" \
+        $register $mux [$best_net getName] [expr {$divided_mean - $core_mean}] $target $best_error]
+}

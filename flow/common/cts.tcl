@@ -25,6 +25,11 @@ set ::clock_tree_built 1
 source flow/common/constraints.tcl
 source flow/common/shift_paths.tcl
 estimate_parasitics -placement
+if {[info exists divided_clock]} {
+    balance_divided_clock {*}$divided_clock
+    detailed_placement
+    estimate_parasitics -placement
+}
 report_clock_skew -digits 1 > $out_dir/4_cts.clock.rpt
 report_clock_skew -hold -digits 1 >> $out_dir/4_cts.clock.rpt
 

@@ -9,6 +9,10 @@ set partitions {stb_bank stb_stream}
 set scan_ports {{scan_in[28] scan_out[28]}}
 set sync_first_pattern {*_sync.first_stage*}
 
+# CLOCK TREE
+# Divider register and clock mux of clk_ctl
+set divided_clock {{u_clock_div.divider$_DFF_P_} u_clock_div.u_clock_mux}
+
 # PLACEMENT
 set placement_density 0.60
 set partition_halo 0.54
