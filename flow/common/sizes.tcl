@@ -151,9 +151,14 @@ proc edge_tap_names {} {
 # STREAM UNIT PIN RANGES
 # In the stream unit's own frame along its north edge. Banks 0 and 2 stand
 # over its west half and banks 1 and 3 over its east half. The clock, the
-# sequencer and the rest meet the 12 um channel in the middle.
+# sequencer and the rest take the middle, under the 12 um channel and the
+# lower banks' inner ends, where no word pin stands. Packed within 8 um of
+# the channel, two tracks apart, their wires broke the top's M6 rules in the
+# 1.9 um gap over the stream unit (556 router violations); 24 um each side
+# spreads them about eight tracks apart, and the top reaches those under a
+# bank on M7.
 set stream_middle [clear_of_straps [expr {$stream_width / 2}]]
-set stream_middle_half 8.0
+set stream_middle_half 24.0
 set stream_west_range [list $pin_clearance [expr {$stream_middle - $stream_middle_half}]]
 set stream_middle_range [list [expr {$stream_middle - $stream_middle_half}] [expr {$stream_middle + $stream_middle_half}]]
 set stream_east_range [list [expr {$stream_middle + $stream_middle_half}] [expr {$stream_width - $pin_clearance}]]

@@ -110,9 +110,9 @@ pdngen
 # the hub through the column channel as well as through the 12 um mouth of
 # the east gap, which overflowed with every tap there. The rest of the taps
 # and the sequencer, configuration, status, reset and test pins share the
-# inner end of the north edge next to the hub, on every other track, since
-# on every track the top's vias from those pins up to M6 broke the cut
-# spacing. With the configuration pins among the cell words instead, the
+# inner end of the north edge next to the hub, five tracks apart, since
+# on every track or every other track the top's vias from those pins up to
+# M6 broke the cut spacing. With the configuration pins among the cell words instead, the
 # top's global route overflowed on 13,217 tracks against 5,663.
 place_pin -pin_name clk -layer M5 -location [list $bank_clock_x $bank_height]
 foreach {name x} [word_pin_places] {
@@ -133,7 +133,7 @@ foreach name [port_names {xo_* xi_* seq_* cfg_* sts_* rst_n test_mode scan_*}] {
 }
 set_io_pin_constraint -region top:[join $bank_xtap_range -] -pin_names $north_names
 place_pins -hor_layers M4 -ver_layers M5 -exclude left:* -exclude right:* -exclude bottom:* \
-    -min_distance 2 -min_distance_in_tracks
+    -min_distance 5 -min_distance_in_tracks
 
 # SCAN FLOPS
 swap_scan_flops scan_en

@@ -14,4 +14,5 @@ foreach {name x} [word_pin_places] {
 }
 set_io_pin_constraint -region top:[join $stream_middle_range -] \
     -pin_names [port_names {seq_* cfg_* sts_* rst_n hard_rst_n test_mode scan_*}]
-place_pins -hor_layers M4 -ver_layers M5 -exclude left:* -exclude right:* -exclude bottom:*
+place_pins -hor_layers M4 -ver_layers M5 -exclude left:* -exclude right:* -exclude bottom:* \
+    -min_distance 6 -min_distance_in_tracks
