@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import fnmatch
 import math
 import pathlib
 import sys
@@ -17,12 +18,12 @@ EARLY_MARGIN = 10
 
 
 class Proposal:
-    def __init__(self, port, budgets):
+    def __init__(self, port, budgets, kept=False):
         self.port = port
         self.old_max = budgets.budget(port.name, port.direction, "max")
         self.old_min = budgets.budget(port.name, port.direction, "min")
-        self.new_max = self.old_max if port.late is None else math.ceil(port.late + LATE_MARGIN)
-        self.new_min = self.old_min if port.early is None else math.floor(port.early - EARLY_MARGIN)
+        self.new_max = self.old_max if port.late is None or kept else math.ceil(port.late + LATE_MARGIN)
+        self.new_min = self.old_min if port.early is None or kept else math.floor(port.early - EARLY_MARGIN)
         if self.old_max is None or self.old_min is None:
             raise InputError(f"{budgets.path}: {port.name} has no -max or no -min delay")
 
@@ -35,9 +36,10 @@ class Proposal:
         return self.port.name + "*"
 
 
-def proposals(flat_dir, constraints_dir, level, mode):
+def proposals(flat_dir, constraints_dir, level, mode, keep):
     budgets, ports = read_level(flat_dir, constraints_dir, level, mode)
-    return budgets, [Proposal(port, budgets) for port in ports]
+    return budgets, [Proposal(port, budgets, any(fnmatch.fnmatchcase(port.name, pattern) for pattern in keep))
+                     for port in ports]
 
 
 # SDC FRAGMENT
@@ -110,6 +112,8 @@ def parse_arguments():
     parser.add_argument("--constraints", default="constraints", help="folder of the partitions' LEVEL.MODE.sdc")
     parser.add_argument("--out", required=True, help="folder for the proposals")
     parser.add_argument("--note", default="", help="a sentence on the layouts that the figures come from")
+    parser.add_argument("--keep", nargs="*", default=[], help="port patterns whose budgets stay as they are")
+    parser.add_argument("--keep-reason", default="", help="why the kept ports keep their budgets")
     return parser.parse_args()
 
 
@@ -123,11 +127,15 @@ def main():
         table += [args.note, ""]
     table += [f"Late budgets take the worst flat figure plus {LATE_MARGIN} ps, early budgets the earliest "
               f"less {EARLY_MARGIN} ps. Ports that flat timing leaves untimed keep their budgets.", ""]
+    if args.keep:
+        if not args.keep_reason:
+            fail("--keep needs --keep-reason")
+        table += [f"Kept as they were: {', '.join(args.keep)}. {args.keep_reason}", ""]
     try:
         for level in LEVELS:
             by_mode = {}
             for mode in MODES:
-                budgets, entries = proposals(args.flat, args.constraints, level, mode)
+                budgets, entries = proposals(args.flat, args.constraints, level, mode, args.keep)
                 by_mode[mode] = entries
                 (out_dir / f"{level}.{mode}.budgets.sdc").write_text(sdc_fragment(level, mode, entries))
                 table += change_table(level, mode, entries)

@@ -47,6 +47,34 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7} {
         $keepout_x1 $keepout_y1 $keepout_x2 $keepout_y2
 }
 
+# PIN ROWS
+# Along the inner end of each bank's north edge, M6 and M7 are blocked for
+# half a micron outside the bank. The router had dropped from M7 onto the
+# M6 track that lies just inside the bank's edge to reach a pin, and shorted
+# with the bank's abstract there on about 800 pins; the pins are now reached
+# on M5 from the band or the gap.
+set pin_row_depth 0.5
+foreach {name place} $bank_places {
+    lassign $place bank_x bank_y orient
+    set low [expr {[lindex $bank_xtap_range 0] - $pin_row_depth}]
+    set high [expr {[lindex $bank_xtap_range 1] + $pin_row_depth}]
+    if {$orient in {MY R180}} {
+        lassign [list [expr {$bank_width - $high}] [expr {$bank_width - $low}]] low high
+    }
+    set x1 [expr {round(($bank_x + $low) * $units)}]
+    set x2 [expr {round(($bank_x + $high) * $units)}]
+    if {$orient in {R0 MY}} {
+        set y1 [expr {round(($bank_y + $bank_height) * $units)}]
+        set y2 [expr {round(($bank_y + $bank_height + $pin_row_depth) * $units)}]
+    } else {
+        set y1 [expr {round(($bank_y - $pin_row_depth) * $units)}]
+        set y2 [expr {round($bank_y * $units)}]
+    }
+    foreach layer {M6 M7} {
+        odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] $x1 $y1 $x2 $y2
+    }
+}
+
 # ROWS AND TAPS
 # Slivers between the partitions and the die edge take no rows. The rows
 # through the keep-out are cut by hand, since the row cutter sees only
