@@ -30,7 +30,8 @@ if {$view_stage eq "final"} {
 # edge, so a top wire that comes onto a pin on the edge crosses it, and the
 # router reported a short with the block at every such pin. The part past
 # the edge is cut away over each pin on that layer, as wide as the pin and
-# its spacing.
+# 72 nm on each side (with only the spacing rule's width on each side, the
+# router's wires met the cut's walls: 944 spacing faults).
 proc notch_edge_pins {lef_file} {
     set block [ord::get_db_block]
     set units [$block getDbUnitsPerMicron]
@@ -57,7 +58,7 @@ proc notch_edge_pins {lef_file} {
         regexp -start $obstructions $pattern $text -> x1 y1 x2 y2
         if {$y2 <= $top} { continue }
         set spacing [[[ord::get_db_tech] findLayer $layer] getSpacing]
-        set spacing [expr {$spacing / double($units)}]
+        set spacing [expr {max(3 * $spacing / double($units), 0.072)}]
         set rects [list [list $x1 $y1 $x2 $top]]
         set from $x1
         foreach span [lsort -real -index 0 $spans] {

@@ -7,9 +7,15 @@ proc swap_scan_flops {scan_enable} {
     set block [ord::get_db_block]
     set enable_net [[$block findBTerm $scan_enable] getNet]
     set count 0
+    set excluded {}
+    if {[info exists ::scan_excluded]} { set excluded $::scan_excluded }
     foreach inst [$block getInsts] {
         set master_name [[$inst getMaster] getName]
         if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} $master_name -> drive vt]} { continue }
+        if {[lsearch -exact $excluded [$inst getName]] >= 0} {
+            puts "scan: [$inst getName] left out"
+            continue
+        }
         set scan_master [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
         set name [$inst getName]
         set nets {}

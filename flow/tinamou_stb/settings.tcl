@@ -8,6 +8,11 @@ set partitions {stb_bank stb_stream}
 # SCAN
 set scan_ports {{scan_in[28] scan_out[28]}}
 set sync_first_pattern {*_sync.first_stage*}
+# The clk_ctl divider register is left out of the chains. Its output is the
+# source of the divided clock, so a shift path from it cannot take hold
+# buffers, and it stands early on the clk tree (see CLOCK TREE). Test mode
+# bypasses it, so no test needs its state.
+set scan_excluded {{u_clock_div.divider$_DFF_P_}}
 
 # CLOCK TREE
 # Divider register and clock mux of clk_ctl
