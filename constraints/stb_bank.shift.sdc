@@ -35,9 +35,53 @@ set_load 45 [get_ports {scan_out* res_* sts_*}]
 set_load 12 [get_ports xo_*]
 
 # PORT BUDGETS
+# Written by scripts/apply_budgets.py from the flat timing of the layout at
+# commit ee84883 (runs/rebudget.rst).
+# Flat timing's worst figure over every copy, plus 35 ps for -max and less 10 ps for -min.
+# Ports that flat timing leaves untimed keep their first budgets.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set_input_delay {*}$outside -max [expr {$port_share * $period}] $inputs
-set_input_delay {*}$outside -min 0 $inputs
-set_output_delay {*}$outside -max [expr {$port_share * $period}] $outputs
-set_output_delay {*}$outside -min 0 $outputs
+
+# Inputs
+set_input_delay {*}$outside -max 269 [get_ports {cfg_address*}]
+set_input_delay {*}$outside -min 14 [get_ports {cfg_address*}]
+set_input_delay {*}$outside -max 7000 [get_ports {cfg_bank*}]
+set_input_delay {*}$outside -min 0 [get_ports {cfg_bank*}]
+set_input_delay {*}$outside -max 331 [get_ports {cfg_data*}]
+set_input_delay {*}$outside -min 6 [get_ports {cfg_data*}]
+set_input_delay {*}$outside -max 226 [get_ports {cfg_write}]
+set_input_delay {*}$outside -min 27 [get_ports {cfg_write}]
+set_input_delay {*}$outside -max 282 [get_ports {cw_data*}]
+set_input_delay {*}$outside -min 16 [get_ports {cw_data*}]
+set_input_delay {*}$outside -max 249 [get_ports {cw_valid}]
+set_input_delay {*}$outside -min 38 [get_ports {cw_valid}]
+set_input_delay {*}$outside -max 400 [get_ports {rst_n}]
+set_input_delay {*}$outside -min 59 [get_ports {rst_n}]
+set_input_delay {*}$outside -max 7000 [get_ports {scan_en}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_en}]
+set_input_delay {*}$outside -max 5484 [get_ports {scan_in*}]
+set_input_delay {*}$outside -min 32 [get_ports {scan_in*}]
+set_input_delay {*}$outside -max 171 [get_ports {seq_issue}]
+set_input_delay {*}$outside -min -1 [get_ports {seq_issue}]
+set_input_delay {*}$outside -max 150 [get_ports {seq_phase}]
+set_input_delay {*}$outside -min 0 [get_ports {seq_phase}]
+set_input_delay {*}$outside -max 152 [get_ports {seq_run}]
+set_input_delay {*}$outside -min 0 [get_ports {seq_run}]
+set_input_delay {*}$outside -max 155 [get_ports {seq_start}]
+set_input_delay {*}$outside -min 0 [get_ports {seq_start}]
+set_input_delay {*}$outside -max 7000 [get_ports {test_mode}]
+set_input_delay {*}$outside -min 0 [get_ports {test_mode}]
+set_input_delay {*}$outside -max 244 [get_ports {xi_data*}]
+set_input_delay {*}$outside -min -5 [get_ports {xi_data*}]
+
+# Outputs
+set_output_delay {*}$outside -max 262 [get_ports {res_data*}]
+set_output_delay {*}$outside -min 19 [get_ports {res_data*}]
+set_output_delay {*}$outside -max 199 [get_ports {res_valid}]
+set_output_delay {*}$outside -min 48 [get_ports {res_valid}]
+set_output_delay {*}$outside -max 5478 [get_ports {scan_out*}]
+set_output_delay {*}$outside -min 72 [get_ports {scan_out*}]
+set_output_delay {*}$outside -max 512 [get_ports {sts_saturated}]
+set_output_delay {*}$outside -min 105 [get_ports {sts_saturated}]
+set_output_delay {*}$outside -max 421 [get_ports {xo_data*}]
+set_output_delay {*}$outside -min 46 [get_ports {xo_data*}]

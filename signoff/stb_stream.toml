@@ -15,6 +15,348 @@ sdc = ["constraints/stb_stream.func.sdc", "constraints/scan_lockup.func.sdc"]
 name = "shift"
 sdc = ["constraints/stb_stream.shift.sdc"]
 
+# FLAT BUDGETS, written by scripts/apply_budgets.py from scripts/rebudget.py
+[[timing.port]]
+name = ["cfg_depth*"]
+modes = ["func"]
+input_ns = [0.038, 0.320]
+
+[[timing.port]]
+name = ["cfg_field_exp*"]
+modes = ["func"]
+input_ns = [0.019, 0.326]
+
+[[timing.port]]
+name = ["cfg_tiles*"]
+modes = ["func"]
+input_ns = [0.026, 0.300]
+
+[[timing.port]]
+name = ["hard_rst_n"]
+modes = ["func"]
+input_ns = [0.095, 0.361]
+
+[[timing.port]]
+name = ["res0_data*"]
+modes = ["func"]
+input_ns = [-0.011, 0.217]
+
+[[timing.port]]
+name = ["res0_valid"]
+modes = ["func"]
+input_ns = [0.003, 0.190]
+
+[[timing.port]]
+name = ["res1_data*"]
+modes = ["func"]
+input_ns = [0.004, 0.214]
+
+[[timing.port]]
+name = ["res1_valid"]
+modes = ["func"]
+input_ns = [0.018, 0.496]
+
+[[timing.port]]
+name = ["res2_data*"]
+modes = ["func"]
+input_ns = [-0.009, 0.226]
+
+[[timing.port]]
+name = ["res2_valid"]
+modes = ["func"]
+input_ns = [0.004, 0.496]
+
+[[timing.port]]
+name = ["res3_data*"]
+modes = ["func"]
+input_ns = [0.003, 0.213]
+
+[[timing.port]]
+name = ["res3_valid"]
+modes = ["func"]
+input_ns = [0.017, 0.496]
+
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func"]
+input_ns = [0.088, 0.364]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.194, 0.496]
+
+[[timing.port]]
+name = ["seq_issue"]
+modes = ["func"]
+input_ns = [0.041, 0.244]
+
+[[timing.port]]
+name = ["seq_phase"]
+modes = ["func"]
+input_ns = [0.036, 0.240]
+
+[[timing.port]]
+name = ["seq_quiesce"]
+modes = ["func"]
+input_ns = [0.083, 0.346]
+
+[[timing.port]]
+name = ["seq_run"]
+modes = ["func"]
+input_ns = [0.033, 0.234]
+
+[[timing.port]]
+name = ["seq_start"]
+modes = ["func"]
+input_ns = [0.037, 0.229]
+
+[[timing.port]]
+name = ["cw0_data*"]
+modes = ["func"]
+output_ns = [0.066, 0.304]
+
+[[timing.port]]
+name = ["cw0_valid"]
+modes = ["func"]
+output_ns = [0.081, 0.251]
+
+[[timing.port]]
+name = ["cw1_data*"]
+modes = ["func"]
+output_ns = [0.049, 0.287]
+
+[[timing.port]]
+name = ["cw1_valid"]
+modes = ["func"]
+output_ns = [0.064, 0.235]
+
+[[timing.port]]
+name = ["cw2_data*"]
+modes = ["func"]
+output_ns = [0.078, 0.326]
+
+[[timing.port]]
+name = ["cw2_valid"]
+modes = ["func"]
+output_ns = [0.095, 0.269]
+
+[[timing.port]]
+name = ["cw3_data*"]
+modes = ["func"]
+output_ns = [0.053, 0.286]
+
+[[timing.port]]
+name = ["cw3_valid"]
+modes = ["func"]
+output_ns = [0.075, 0.250]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.219, 0.496]
+
+[[timing.port]]
+name = ["seq_room"]
+modes = ["func"]
+output_ns = [0.101, 0.337]
+
+[[timing.port]]
+name = ["seq_slots_ready"]
+modes = ["func"]
+output_ns = [0.107, 0.363]
+
+[[timing.port]]
+name = ["sts_done"]
+modes = ["func"]
+output_ns = [0.101, 0.345]
+
+[[timing.port]]
+name = ["sts_framing_error"]
+modes = ["func"]
+output_ns = [0.095, 0.334]
+
+[[timing.port]]
+name = ["sts_input_saturated"]
+modes = ["func"]
+output_ns = [0.120, 0.390]
+
+[[timing.port]]
+name = ["sts_quiet"]
+modes = ["func"]
+output_ns = [0.121, 0.411]
+
+[[timing.port]]
+name = ["cfg_depth*"]
+modes = ["shift"]
+input_ns = [0.038, 0.320]
+
+[[timing.port]]
+name = ["cfg_field_exp*"]
+modes = ["shift"]
+input_ns = [0.019, 0.326]
+
+[[timing.port]]
+name = ["cfg_tiles*"]
+modes = ["shift"]
+input_ns = [0.026, 0.300]
+
+[[timing.port]]
+name = ["hard_rst_n"]
+modes = ["shift"]
+input_ns = [0.095, 0.361]
+
+[[timing.port]]
+name = ["res0_data*"]
+modes = ["shift"]
+input_ns = [-0.011, 0.217]
+
+[[timing.port]]
+name = ["res0_valid"]
+modes = ["shift"]
+input_ns = [0.003, 0.190]
+
+[[timing.port]]
+name = ["res1_data*"]
+modes = ["shift"]
+input_ns = [0.004, 0.214]
+
+[[timing.port]]
+name = ["res1_valid"]
+modes = ["shift"]
+input_ns = [0.018, 7.000]
+
+[[timing.port]]
+name = ["res2_data*"]
+modes = ["shift"]
+input_ns = [-0.009, 0.226]
+
+[[timing.port]]
+name = ["res2_valid"]
+modes = ["shift"]
+input_ns = [0.004, 7.000]
+
+[[timing.port]]
+name = ["res3_data*"]
+modes = ["shift"]
+input_ns = [0.003, 0.213]
+
+[[timing.port]]
+name = ["res3_valid"]
+modes = ["shift"]
+input_ns = [0.017, 7.000]
+
+[[timing.port]]
+name = ["rst_n"]
+modes = ["shift"]
+input_ns = [0.088, 0.364]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["shift"]
+input_ns = [0.194, 5.706]
+
+[[timing.port]]
+name = ["seq_issue"]
+modes = ["shift"]
+input_ns = [0.041, 0.244]
+
+[[timing.port]]
+name = ["seq_phase"]
+modes = ["shift"]
+input_ns = [0.036, 0.240]
+
+[[timing.port]]
+name = ["seq_quiesce"]
+modes = ["shift"]
+input_ns = [0.083, 0.346]
+
+[[timing.port]]
+name = ["seq_run"]
+modes = ["shift"]
+input_ns = [0.033, 0.234]
+
+[[timing.port]]
+name = ["seq_start"]
+modes = ["shift"]
+input_ns = [0.037, 0.229]
+
+[[timing.port]]
+name = ["cw0_data*"]
+modes = ["shift"]
+output_ns = [0.066, 0.304]
+
+[[timing.port]]
+name = ["cw0_valid"]
+modes = ["shift"]
+output_ns = [0.081, 0.251]
+
+[[timing.port]]
+name = ["cw1_data*"]
+modes = ["shift"]
+output_ns = [0.049, 0.287]
+
+[[timing.port]]
+name = ["cw1_valid"]
+modes = ["shift"]
+output_ns = [0.064, 0.235]
+
+[[timing.port]]
+name = ["cw2_data*"]
+modes = ["shift"]
+output_ns = [0.078, 0.326]
+
+[[timing.port]]
+name = ["cw2_valid"]
+modes = ["shift"]
+output_ns = [0.095, 0.269]
+
+[[timing.port]]
+name = ["cw3_data*"]
+modes = ["shift"]
+output_ns = [0.053, 0.286]
+
+[[timing.port]]
+name = ["cw3_valid"]
+modes = ["shift"]
+output_ns = [0.075, 0.250]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["shift"]
+output_ns = [0.218, 5.605]
+
+[[timing.port]]
+name = ["seq_room"]
+modes = ["shift"]
+output_ns = [0.101, 0.337]
+
+[[timing.port]]
+name = ["seq_slots_ready"]
+modes = ["shift"]
+output_ns = [0.107, 0.363]
+
+[[timing.port]]
+name = ["sts_done"]
+modes = ["shift"]
+output_ns = [0.101, 0.345]
+
+[[timing.port]]
+name = ["sts_framing_error"]
+modes = ["shift"]
+output_ns = [0.095, 0.334]
+
+[[timing.port]]
+name = ["sts_input_saturated"]
+modes = ["shift"]
+output_ns = [0.120, 0.390]
+
+[[timing.port]]
+name = ["sts_quiet"]
+modes = ["shift"]
+output_ns = [0.121, 0.411]
+# END FLAT BUDGETS
+
 # PORT BUDGETS
 # First budgets before the flat rebudget: 30% of the period inside the unit
 # for the bank and sequencer ports, 340 ps outside for the streams
