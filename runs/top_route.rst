@@ -132,6 +132,25 @@ and in ``u_bank1`` its wires climb the column channel to the hub.
      - 215 / 732
      - 603 / 764
      - 2,598
+   * - layout at ``ee84883``
+     - and the pins spread (inner end five tracks apart, stream unit's
+       control pins over 48 um)
+     - 
+     - 
+     - 
+     - 953
+   * - t6
+     - and M6, M7 blocked 0.5 um outside the inner pin ends
+     - 
+     - 
+     - 
+     - 653
+   * - t7
+     - and the abstract notched over each edge pin
+     - 
+     - 218 / 732
+     - 565 / 764
+     - 178
 
 In t1 the mouth still carried the crossbar's export stage, which the placer
 put next to the east banks' export pins, so t2 moved the exported taps to
@@ -249,4 +268,86 @@ clock mux's bypass input up the ``clk`` tree to the buffer whose arrival
 takes that difference back, as far as the ``ctl_phase`` input to the same
 register allows (20 ps of its setup slack kept). In t5 that took the path
 to -25 ps at global route; the ``ctl_phase`` input limits the move.
+
+Pin access at the bank's edge
+-----------------------------
+
+With the pins spread, the router's violations fell to 953, and almost all
+were shorts between the top's wires and a bank's own obstruction at the
+inner-end pins. Two causes showed in the routed wires. First, a broadcast
+net (``cfg_address[0]``, say) links ``u_bank0`` and ``u_bank2`` straight
+across the band, since the mirrored copies keep their x, and the router
+dropped from M7 onto the M6 track that lies 20 nm inside the bank's edge to
+reach the pin: blocking M6 and M7 for 0.5 um outside the inner ends (t6)
+removed those. Second, the abstract's obstruction on each layer reaches 42
+nm past the bank's edge, while the inner-end pins, placed by the pin placer,
+end at the edge, so every wire onto such a pin crossed the obstruction. The
+word pins, placed one by one, reach to the obstruction's edge and had no
+such faults. The abstract is now notched over each edge pin, 72 nm each
+side: with only the spacing rule's width, the wires met the notch's walls
+(944 spacing faults in a first try). In t7, 178 violations were left: 57
+where the column channel meets the hub and about 100 along the 1.9 um gap
+over the stream unit, where word wires drop from M7 to their pins.
+
+After t7, at the same cuts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cross-section
+     - cut (um)
+     - M2 or M3
+     - M4 or M5
+     - M6 or M7
+     - all
+     - load
+   * - band beside the keep-out
+     - x = 231, 191.46 to 237.492
+     - 73 / 1194
+     - 75 / 959
+     - 54 / 693
+     - 195 / 2846
+     - 7%
+   * - hub, east-west
+     - x = 264, 191.46 to 237.492
+     - 111 / 1194
+     - 134 / 959
+     - 82 / 647
+     - 300 / 2800
+     - 11%
+   * - hub, north-south
+     - y = 214, 246.012 to 282.672
+     - 68 / 1018
+     - 40 / 746
+     - 26 / 506
+     - 133 / 2270
+     - 6%
+   * - mouth of the east gap
+     - x = 296, 191.46 to 203.46
+     - 83 / 311
+     - 110 / 250
+     - 54 / 171
+     - 218 / 732
+     - 30%
+   * - east gap
+     - x = 400, 191.46 to 203.46
+     - 1 / 311
+     - 14 / 250
+     - 24 / 171
+     - 38 / 732
+     - 5%
+   * - column channel north
+     - y = 260, 282.672 to 294.648
+     - 17 / 333
+     - 9 / 244
+     - 5 / 186
+     - 31 / 763
+     - 4%
+   * - column channel south
+     - y = 190.8, 282.672 to 294.648
+     - 277 / 333
+     - 196 / 244
+     - 139 / 187
+     - 565 / 764
+     - 74%
 

@@ -47,6 +47,16 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7} {
         $keepout_x1 $keepout_y1 $keepout_x2 $keepout_y2
 }
 
+# COLUMN CHANNEL
+# The placer filled the channel between the lower banks with crossbar
+# cells next to the east-edge tap pins, and their nets took the channel's
+# mouth at the hub to 74% of its tracks. A soft blockage keeps global
+# placement out of it, so that only the pins' own wires climb it, while
+# repair may still buffer there.
+set channel_box [list [expr {round(($west_x + $bank_width) * $units)}] [expr {round($lower_y * $units)}] \
+    [expr {round($east_x * $units)}] [expr {round($band_y * $units)}]]
+[odb::dbBlockage_create $block {*}$channel_box] setSoft
+
 # PIN ROWS
 # Along the inner end of each bank's north edge, M6 and M7 are blocked for
 # half a micron outside the bank. The router had dropped from M7 onto the
