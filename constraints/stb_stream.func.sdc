@@ -37,7 +37,12 @@ set_load 45 $outputs
 
 # PORT BUDGETS
 # Written by scripts/apply_budgets.py from the flat timing of the layout at
-# commit ee84883 (runs/rebudget.rst).
+# commit ee84883 (runs/rebudget.rst), except the AXI4-Stream outputs'
+# minimum of -30 ps, set by hand afterwards: the top's tree clocks the
+# stream unit early to cover its own insertion, and that lead shrinks by up
+# to 32 ps once the top's clock wires are routed, so the top padded those
+# outputs for hold with 250 ps of delay cells and missed setup by 38 ps.
+# Kept inside the unit, the margin costs a few small cells.
 # Flat timing's worst figure over every copy, plus 35 ps for -max and less 10 ps for -min.
 # Ports that flat timing leaves untimed keep their first budgets.
 source /opt/signoff/sdc.tcl
@@ -113,13 +118,13 @@ set_output_delay {*}$outside -min 53 [get_ports {cw3_data*}]
 set_output_delay {*}$outside -max 250 [get_ports {cw3_valid}]
 set_output_delay {*}$outside -min 75 [get_ports {cw3_valid}]
 set_output_delay {*}$outside -max 340 [get_ports {m_axis_tdata*}]
-set_output_delay {*}$outside -min 0 [get_ports {m_axis_tdata*}]
+set_output_delay {*}$outside -min -30 [get_ports {m_axis_tdata*}]
 set_output_delay {*}$outside -max 340 [get_ports {m_axis_tlast}]
-set_output_delay {*}$outside -min 0 [get_ports {m_axis_tlast}]
+set_output_delay {*}$outside -min -30 [get_ports {m_axis_tlast}]
 set_output_delay {*}$outside -max 340 [get_ports {m_axis_tvalid}]
-set_output_delay {*}$outside -min 0 [get_ports {m_axis_tvalid}]
+set_output_delay {*}$outside -min -30 [get_ports {m_axis_tvalid}]
 set_output_delay {*}$outside -max 340 [get_ports {s_axis_tready}]
-set_output_delay {*}$outside -min 0 [get_ports {s_axis_tready}]
+set_output_delay {*}$outside -min -30 [get_ports {s_axis_tready}]
 set_output_delay {*}$outside -max 496.3 [get_ports {scan_out*}]
 set_output_delay {*}$outside -min 219 [get_ports {scan_out*}]
 set_output_delay {*}$outside -max 337 [get_ports {seq_room}]

@@ -364,7 +364,7 @@ output_ns = [0.121, 0.411]
 name = ["s_axis_*", "m_axis_*"]
 modes = ["func"]
 input_ns = [0.0, 0.340]
-output_ns = [0.0, 0.340]
+output_ns = [-0.030, 0.340]
 
 [[timing.port]]
 name = ["*"]

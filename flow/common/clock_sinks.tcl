@@ -131,33 +131,20 @@ proc pin_arrival {inst_name pin_name} {
     get_property [sta::find_pin "$inst_name/$pin_name"] arrival_max_rise
 }
 
-proc balance_divided_clock {register mux} {
-    set block [ord::get_db_block]
-    set clock_pin [[$block findInst $register] findITerm CLK]
-    set mux_inst [$block findInst $mux]
-    set core_mean [sink_arrivals [[$block findBTerm clk] getNet]]
-    set divided_mean [sink_arrivals [[$mux_inst findITerm Y] getNet]]
-    set register_arrival [pin_arrival $register CLK]
-    set target [expr {$register_arrival - ($divided_mean - $core_mean)}]
-
-    # The register also samples ctl_phase against its input budget, so it
-    # moves no earlier than that path's setup slack allows, less 20 ps.
-    set input_slack [get_property [sta::find_pin "$register/D"] slack_max]
-    set target [expr {max($target, $register_arrival - ($input_slack - 20.0))}]
-
-    # Nets from the register's leaf up to the root, each with its driver's
-    # output arrival
+# Of the buffers from a clock pin's leaf up to the root, the net driven by
+# the one whose output arrival is nearest the target
+proc tree_net_near {iterm target} {
     set best_net ""
     set best_error ""
-    set net [$clock_pin getNet]
+    set net [$iterm getNet]
     while {$net ne "NULL"} {
         set driver [net_driver $net]
         if {$driver eq "" || ![regexp {^(BUF|INV|CKINV)} [[$driver getMaster] getName]]} { break }
         set output ""
         set input "NULL"
-        foreach iterm [$driver getITerms] {
-            if {[$iterm isOutputSignal]} { set output [[$iterm getMTerm] getName] }
-            if {[$iterm isInputSignal]} { set input [$iterm getNet] }
+        foreach pin [$driver getITerms] {
+            if {[$pin isOutputSignal]} { set output [[$pin getMTerm] getName] }
+            if {[$pin isInputSignal]} { set input [$pin getNet] }
         }
         set error [expr {abs([pin_arrival [$driver getName] $output] - $target)}]
         if {$best_error eq "" || $error < $best_error} {
@@ -166,9 +153,34 @@ proc balance_divided_clock {register mux} {
         }
         set net $input
     }
-    if {$best_net eq ""} { error "no buffer above $register" }
-    $clock_pin connect $best_net
-    [$mux_inst findITerm A2] connect $best_net
-    puts [format "clock: %s and %s/A2 on %s, divided clock %.0f ps after the core clock before, aiming at %.0f ps for the register (%.0f off)" \
-        $register $mux [$best_net getName] [expr {$divided_mean - $core_mean}] $target $best_error]
+    if {$best_net eq ""} { error "no buffer above [[$iterm getInst] getName]" }
+    return [list $best_net $best_error]
+}
+
+proc balance_divided_clock {register mux} {
+    set block [ord::get_db_block]
+    set clock_pin [[$block findInst $register] findITerm CLK]
+    set mux_inst [$block findInst $mux]
+    set bypass_pin [$mux_inst findITerm A2]
+    set core_mean [sink_arrivals [[$block findBTerm clk] getNet]]
+    set divided_mean [sink_arrivals [[$mux_inst findITerm Y] getNet]]
+    set register_arrival [pin_arrival $register CLK]
+    set late [expr {$divided_mean - $core_mean}]
+
+    # The register also samples ctl_phase against its input budget, so it
+    # moves no earlier than that path's setup slack allows, less 20 ps.
+    set input_slack [get_property [sta::find_pin "$register/D"] slack_max]
+    set register_target [expr {max($register_arrival - $late, $register_arrival - ($input_slack - 20.0))}]
+
+    # The bypass input carries clk_ctl in test mode, without the register's
+    # clock-to-output, and has no such bound.
+    set clock_to_output [expr {[pin_arrival $register QN] - $register_arrival}]
+    set bypass_target [expr {$register_arrival - $late + $clock_to_output}]
+
+    lassign [tree_net_near $clock_pin $register_target] register_net register_error
+    lassign [tree_net_near $bypass_pin $bypass_target] bypass_net bypass_error
+    $clock_pin connect $register_net
+    $bypass_pin connect $bypass_net
+    puts [format "clock: divided clock %.0f ps after the core clock; %s on %s (%.0f ps off its target), %s/A2 on %s (%.0f ps off)" \
+        $late $register [$register_net getName] $register_error $mux [$bypass_net getName] $bypass_error]
 }
