@@ -73,6 +73,12 @@ cases:
 bench:
 	$(bench_env) tests/bench/run.sh
 
+# The sign-off bench takes at most twelve runs, so the directed runs of the
+# review findings and the reset crossings run here, in both simulators.
+.PHONY: directed
+directed:
+	mapfile -t runs < tests/bench/directed.txt && $(bench_env) tests/bench/run.sh -j 4 -o build/bench_directed "$${runs[@]}"
+
 # MODEL RUNS
 # The model's self-checks include the issue rate at every operator count
 # from 3 to 9 and a rerun of every case folder against its expected output.
@@ -203,7 +209,7 @@ $(addprefix function-,$(LEVELS)): function-%: $(sram_power_libs)
 # CI
 # Every step runs even when an earlier one fails, so that one run shows all
 # that is open, and the run fails if any step failed.
-CI_STEPS = model function synth equiv layout early check own
+CI_STEPS = model function directed synth equiv layout early check own
 
 .PHONY: test layout
 test:

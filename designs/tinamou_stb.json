@@ -71,13 +71,7 @@
       "+test=workload",
       "+test=saturation",
       "+test=reset_random +seed=1",
-      "+test=stall_full_rate",
-      "+test=soft_reset_idle_offer",
-      "+test=reset_ready",
-      "+test=round_corner",
-      "+test=reset_crossing",
-      "+test=reset_crossing +random_start=1",
-      "+test=reset_random +seed=2 +random_start=2"
+      "+test=round_corner"
     ]
   },
   "spec": "doc/specification.rst",

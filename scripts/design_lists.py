@@ -22,13 +22,7 @@ BENCH_RUNS = [
     "+test=workload",
     "+test=saturation",
     "+test=reset_random +seed=1",
-    "+test=stall_full_rate",
-    "+test=soft_reset_idle_offer",
-    "+test=reset_ready",
     "+test=round_corner",
-    "+test=reset_crossing",
-    "+test=reset_crossing +random_start=1",
-    "+test=reset_random +seed=2 +random_start=2",
 ]
 MACROS = ["fakeram_256x64", "fakeram_256x128"]
 
