@@ -257,8 +257,10 @@ requirements found these cases. Rows without a fix stay open.
      - layout check, scan shift simulation
    * - D7: bank utilization may pass 62% after tree and hold buffers
      - low
-     - open
-     - utilization check after the tree (planned)
+     - no change: a 60 ps skew bound for the tree cut the hold buffers
+       from 3,041 to about 2,800, and the bank ends at 61.5%
+     - utilization check of the layout check on the final bank (layout at
+       ``805de51``)
    * - D8: tap pins do not fit their edge range at three tracks
      - low
      - the exported taps and imported tap bits 0 to 119 take the bank's

@@ -236,6 +236,26 @@ stream unit's pin of the same name, on M5, and its port buffer takes the
 ``ctl_phase`` and test pins take the west edge on M4 and M6 at the height of
 the band. North and east have no pins.
 
+The banks' east-edge tap pins reach the hub across or up the column channel
+between the bank columns. A soft placement blockage keeps global placement
+out of the channel between the lower banks, because the placer filled it
+with crossbar cells whose nets took the channel's mouth at the hub to 74%
+of its tracks. Along the inner end of each bank's north edge, M6 and M7 are
+blocked for 0.5 um outside the bank, so that the router reaches those pins
+on M5 and never through the M6 track that lies just inside the bank. The
+partitions' abstracts are notched past their north edge over each pin that
+ends at the edge (see Bank and the run record of the top's route).
+
+``clk_ctl`` is made by the divider register and the clock mux in the band.
+The tree builder clocks the divider as an ordinary leaf and hangs the whole
+``clk_ctl`` tree below it, so its registers came 330 to 465 ps after the
+``clk`` registers. After the tree, the divider register moves up the ``clk``
+tree as far as its ``ctl_phase`` input allows (20 ps of setup kept), and
+the mux's bypass input, which carries ``clk_ctl`` in test mode, moves up to
+where ``clk_ctl``'s registers land on ``clk``'s mean. The divider register
+is left out of the scan chains, because its output is the divided clock's
+source and its shift path cannot take hold buffers.
+
 A net that runs from one partition straight to others (cell words, results)
 is left unbuffered by the top from global placement on. Its wire runs over
 the banks on M7, where the top has no rows, and buffering it pulled it into
