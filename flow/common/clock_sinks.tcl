@@ -184,3 +184,121 @@ proc balance_divided_clock {register mux} {
     puts [format "clock: divided clock %.0f ps after the core clock; %s on %s (%.0f ps off its target), %s/A2 on %s (%.0f ps off)" \
         $late $register [$register_net getName] $register_error $mux [$bypass_net getName] $bypass_error]
 }
+
+# GATED CLOCK AND PARTITIONS
+# At the top, the crossbar's 960 registers hang below one clock gate, whose
+# own subtree came 120 ps after the ungated leaves, while the builder put
+# the partitions' clock pins where their inner trees bring their flops in
+# line with the ungated leaves. After global routing the crossbar's
+# registers stood 47 ps after the partitions' flops, and the top's port
+# budgets, which follow the top's mean arrival (the crossbar's), left the
+# stream unit's AXI4-Stream inputs 78 ps short.
+
+# A partition's inner insertion at the slow corner: the middle of its
+# view's min_clock_tree_path and max_clock_tree_path rise tables at the
+# clock pin's slew. The two tables give its earliest and latest flop.
+proc liberty_table_at {text start template_text slew} {
+    if {![regexp -start $start {cell_rise\((\w+)\)[^"]*"([^"]*)"} $text -> template values]} {
+        error "clock tree path without a cell_rise table"
+    }
+    set at [string first "lu_table_template($template)" $template_text]
+    if {$at < 0 || ![regexp -start $at {index_1\("([^"]*)"\)} $template_text -> index]} {
+        error "clock tree path table without template $template"
+    }
+    set xs [split $index ,]
+    set ys [split $values ,]
+    if {[llength $xs] != [llength $ys]} { error "clock tree path table of [llength $ys] values for [llength $xs] slews" }
+    if {$slew <= [lindex $xs 0]} { return [lindex $ys 0] }
+    for {set i 1} {$i < [llength $xs]} {incr i} {
+        set x0 [lindex $xs [expr {$i - 1}]]
+        set x1 [lindex $xs $i]
+        if {$slew <= $x1} {
+            set y0 [lindex $ys [expr {$i - 1}]]
+            set y1 [lindex $ys $i]
+            return [expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}]
+        }
+    }
+    return [lindex $ys end]
+}
+
+proc partition_insertion {block clock_pin slew} {
+    global layout_root
+    set file [open $layout_root/$block/$block.slow.lib]
+    set text [read $file]
+    close $file
+    set start [string first "pin(\"$clock_pin\")" $text]
+    if {$start < 0} { error "$block.slow.lib has no pin $clock_pin" }
+    set min_at [string first "timing_type : min_clock_tree_path;" $text $start]
+    set max_at [string first "timing_type : max_clock_tree_path;" $text $start]
+    if {$min_at < 0 || $max_at < 0} { error "$block.slow.lib gives no clock tree path at $clock_pin" }
+    set low [liberty_table_at $text $min_at $text $slew]
+    set high [liberty_table_at $text $max_at $text $slew]
+    return [expr {($low + $high) / 2.0}]
+}
+
+# The slow corner's late arrival of each partition's flops, on average:
+# its clock pin's arrival plus its inner insertion
+proc partition_flop_arrival {} {
+    set block [ord::get_db_block]
+    set total 0.0
+    set count 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![$master isBlock] || [string match fakeram* [$master getName]]} { continue }
+        set pin [sta::find_pin "[$inst getName]/clk"]
+        if {$pin eq "" || $pin eq "NULL"} { continue }
+        set slew [get_property $pin slew_max]
+        set arrival [get_property $pin arrival_max_rise]
+        set insertion [partition_insertion [$master getName] clk $slew]
+        puts [format "clock: %s/clk at %.0f ps, inner insertion %.0f ps (slew %.0f ps)" \
+            [$inst getName] $arrival $insertion $slew]
+        set total [expr {$total + $arrival + $insertion}]
+        incr count
+    }
+    if {$count == 0} { error "no partition clock pins" }
+    return [expr {$total / $count}]
+}
+
+# Each clock gate named moves up the tree until the mean of its registers
+# meets the partitions' flops, as far as its enable's setup slack allows,
+# less 20 ps. Run again after global routing, on the routed estimates.
+proc balance_gated_clocks {gates} {
+    set block [ord::get_db_block]
+    set target [partition_flop_arrival]
+    foreach gate $gates {
+        set inst [$block findInst $gate]
+        if {$inst eq "NULL"} { error "no clock gate $gate" }
+        set clock_pin [$inst findITerm CLK]
+        set gated_net [[$inst findITerm GCLK] getNet]
+        set gated_mean [sink_arrivals_from $gated_net]
+        set late [expr {$gated_mean - $target}]
+        set gate_arrival [pin_arrival $gate CLK]
+        set enable_slack [get_property [sta::find_pin "$gate/ENA"] slack_max]
+        set gate_target [expr {max($gate_arrival - $late, $gate_arrival - ($enable_slack - 20.0))}]
+        if {$gate_target >= $gate_arrival} {
+            puts [format "clock: %s registers %.0f ps from the partitions' flops; left in place" $gate $late]
+            continue
+        }
+        lassign [tree_net_near $clock_pin $gate_target] gate_net gate_error
+        $clock_pin connect $gate_net
+        puts [format "clock: %s registers %.0f ps after the partitions' flops (%.0f ps); %s/CLK on %s (%.0f ps off its target)" \
+            $gate $late $target $gate [$gate_net getName] $gate_error]
+    }
+}
+
+# Registers below a net, those on the net itself included
+proc sink_arrivals_from {net} {
+    set total 0.0
+    set count 0
+    foreach leaf [concat [list $net] [tree_leaves $net]] {
+        foreach iterm [$leaf getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || ![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} { continue }
+            set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+            set total [expr {$total + [get_property $pin arrival_max_rise]}]
+            incr count
+        }
+    }
+    if {$count == 0} { error "no registers under [$net getName]" }
+    return [expr {$total / $count}]
+}

@@ -25,6 +25,12 @@ set ::clock_tree_built 1
 source flow/common/constraints.tcl
 source flow/common/shift_paths.tcl
 estimate_parasitics -placement
+if {[info exists gated_clocks]} {
+    balance_gated_clocks $gated_clocks
+    source flow/common/constraints.tcl
+    source flow/common/shift_paths.tcl
+    estimate_parasitics -placement
+}
 if {[info exists divided_clock]} {
     balance_divided_clock {*}$divided_clock
     detailed_placement

@@ -1,4 +1,5 @@
 source flow/common/session.tcl
+source flow/common/clock_sinks.tcl
 
 # DESIGN
 source flow/common/corners.tcl
@@ -17,11 +18,26 @@ set_global_routing_layer_adjustment M2-$top_layer $layer_adjustment
 global_route -congestion_iterations 100 -allow_congestion \
     -congestion_report_file $out_dir/5_1_grt.congestion.rpt -verbose
 
+# GATED CLOCKS ON ROUTED WIRES
+# The routed clock wires are slower than the tree builder's estimate, and
+# most in the gated subtrees, so each clock gate named in the settings is
+# balanced again against the partitions' flops, and its two clock nets are
+# routed again. The port budgets then follow the new mean arrival.
+estimate_parasitics -global_routing
+if {[info exists gated_clocks]} {
+    global_route -start_incremental
+    balance_gated_clocks $gated_clocks
+    global_route -end_incremental -allow_congestion \
+        -congestion_report_file $out_dir/5_1_grt.gate_congestion.rpt
+    source flow/common/constraints.tcl
+    source flow/common/shift_paths.tcl
+    estimate_parasitics -global_routing
+}
+
 # REPAIR ON ROUTED WIRES
 # Placement estimates read long low-layer wires far too fast, so setup and
 # slew are repaired again with the global routes' parasitics, and only the
 # nets that the repair touched are routed again.
-estimate_parasitics -global_routing
 set report [open $out_dir/5_1_grt.rpt w]
 puts $report [format "before_repair_slow_wns_ps %.1f" [worst_slack -corner slow -max]]
 close $report

@@ -15,6 +15,10 @@ set sync_first_pattern {*_sync.first_stage*}
 set scan_excluded {{u_clock_div.divider$_DFF_P_}}
 
 # CLOCK TREE
+# The crossbar's clock gate, whose 960 registers came 120 ps after the
+# ungated leaves and 47 ps after the partitions' flops (see
+# balance_gated_clocks)
+set gated_clocks {u_xbar.u_gate.u_cell}
 # Divider register and clock mux of clk_ctl
 set divided_clock {{u_clock_div.divider$_DFF_P_} u_clock_div.u_clock_mux}
 
