@@ -101,14 +101,14 @@ dict for {key value} $before {
 }
 
 # UNCHANGED DATABASE
-# A route that is not clean is passed on as it is, because timing on its
-# shorts and opens means little and an ECO route would work on every one of
-# its violations again. The same holds when no slack is negative.
-if {$input_violations > 0} {
-    pass_unchanged "the route has $input_violations violations" $before $input_violations
-}
+# With no negative slack the routed database goes on as it is. A route with
+# a few violations left is repaired too: the ECO's route works on those
+# violations again, and the judgement below rejects a result with more of
+# them. (The stream unit's route ended with one cut-spacing violation, and
+# the skipped ECO left a setup miss of 9.7 ps on an output port buffer that
+# sizing mends.)
 if {$misses == 0} {
-    pass_unchanged "no negative slack" $before 0
+    pass_unchanged "no negative slack" $before $input_violations
 }
 
 # REPAIR
@@ -183,7 +183,7 @@ foreach net_name [lsort -unique $touched_nets] {
 set changed [expr {$added + $removed + $resized + $moved}]
 puts "ECO: $added added, $removed removed, $resized resized ($vt_swapped Vt swaps), $moved moved, [llength $rerouted] nets to route"
 if {$changed == 0} {
-    pass_unchanged "the repair found no change that gains" $before 0
+    pass_unchanged "the repair found no change that gains" $before $input_violations
 }
 global_route -end_incremental -allow_congestion \
     -congestion_report_file $out_dir/5_3_eco.congestion.rpt
@@ -249,7 +249,7 @@ foreach inst [$block getInsts] {
     if {[string match *_ASAP7_75t_SL [$master getName]]} { incr slvt }
 }
 write_report $out_dir/5_3_eco.rpt $before $after [dict create \
-    eco_applied 1 input_router_violations 0 cells_changed $changed cells_added $added \
+    eco_applied 1 input_router_violations $input_violations cells_changed $changed cells_added $added \
     cells_removed $removed cells_resized $resized cells_vt_swapped $vt_swapped cells_moved $moved \
     nets_rerouted [llength $rerouted] slvt_percent [format %.1f [expr {100.0 * $slvt / $logic_cells}]] \
     router_violations $violations]
@@ -261,8 +261,8 @@ report_checks -path_delay min -corner fast -group_path_count 5 >> $out_dir/5_3_e
 # not grow, at both corners. Otherwise the repair is rejected: the routed
 # database goes on unchanged, and the report gives the faults.
 set faults {}
-if {$violations > 0} {
-    lappend faults "the route left $violations violations"
+if {$violations > $input_violations} {
+    lappend faults "the route left $violations violations, against $input_violations before"
 }
 dict for {key value} $after {
     set old [dict get $before $key]
