@@ -1,0 +1,17 @@
+# Router steps that go beyond OpenROAD's own commands. The layout scripts
+# call these procedures, so that another router can be swapped in here.
+
+# Mends the markers left on a routed design and returns the count left.
+proc mend_route {} {
+    finish_route
+}
+
+# Repairs timing on the extracted route and routes again, in rounds that
+# are undone when they lose: sizing, buffering and hold padding on the
+# routed design, with its detailed route between rounds. Each round's route
+# also works on the violations that the route had left.
+proc repair_on_route {rounds top_layer} {
+    repair_routed_timing -rounds $rounds -setup_margin 0 -hold_margin 0 \
+        -extract_args [list -ext_model_file $::platform_dir/rcx_patterns.rules] \
+        -route_args [list -bottom_routing_layer M2 -top_routing_layer $top_layer]
+}
