@@ -24,7 +24,7 @@ partition_views = $(foreach block,$(PARTITIONS),build/layout/$(block)/$(block).l
   $(foreach corner,$(CORNERS),build/layout/$(block)/$(block).$(corner).lib))
 
 # Inputs of each stage, by level
-floorplan_inputs = $(call synth_netlist,$(1)) $(call layout_common,$(1)) flow/common/lefs.tcl \
+floorplan_inputs = $(call synth_netlist,$(1)) $(call layout_common,$(1)) flow/common/lefs.tcl $(wildcard flow/$(1)/*.tcl) \
   flow/common/pins.tcl flow/common/scan.tcl flow/$(1)/floorplan.tcl $(if $(filter tinamou_stb,$(1)),$(partition_views))
 global_place_inputs = build/layout/$(1)/1_floorplan.odb $(call layout_common,$(1)) \
   flow/common/scan.tcl flow/common/global_place.tcl
@@ -32,8 +32,8 @@ place_inputs = build/layout/$(1)/2_global_place.odb $(call layout_common,$(1)) f
 route_common = $(call layout_common,$(1)) flow/common/corners.tcl flow/common/shift_paths.tcl
 cts_inputs = build/layout/$(1)/3_place.odb $(call route_common,$(1)) flow/common/clock_sinks.tcl flow/common/cts.tcl
 global_route_inputs = build/layout/$(1)/4_cts.odb $(call route_common,$(1)) flow/common/clock_sinks.tcl flow/common/global_route.tcl
-detail_route_inputs = build/layout/$(1)/5_1_grt.odb $(call route_common,$(1)) flow/common/detail_route.tcl
-eco_inputs = build/layout/$(1)/5_2_route.odb $(call route_common,$(1)) flow/common/eco.tcl
+detail_route_inputs = build/layout/$(1)/5_1_grt.odb $(call route_common,$(1)) tools/route_steps.tcl flow/common/detail_route.tcl
+eco_inputs = build/layout/$(1)/5_2_route.odb $(call route_common,$(1)) tools/route_steps.tcl flow/common/eco.tcl
 final_inputs = build/layout/$(1)/5_3_eco.odb $(call route_common,$(1)) flow/common/final.tcl
 views_inputs = build/layout/$(1)/final.odb build/layout/$(1)/final.spef $(call layout_common,$(1)) flow/common/abstract.tcl
 gds_inputs = build/layout/$(1)/final.def flow/common/gds.py \

@@ -18,6 +18,9 @@ CUTS = [
     ("east gap", "x", 400.0, 191.46, 203.46),
     ("column channel north", "y", 260.0, 282.672, 294.648),
     ("column channel south", "y", 190.8, 282.672, 294.648),
+    ("over the west lower bank", "y", 120.0, 1.008, 282.672),
+    ("over the east lower bank", "y", 120.0, 294.648, 576.522),
+    ("under the stream unit", "x", 290.0, 0.0, 3.24),
 ]
 
 HORIZONTAL = ("M2", "M4", "M6")

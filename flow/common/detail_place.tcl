@@ -11,6 +11,84 @@ set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 # the wire outside sees one known driver or load.
 buffer_ports -inputs -outputs
 
+# A port that reaches a partition's pin takes that pin on its own net, so
+# that the wire between them is a short drop under the partition; its
+# buffer, placed at the port, serves only the rest of its loads, and goes
+# where there is no other load. At the top, the 1,536 AXI4-Stream port
+# buffers sat in the strip under the stream unit, and their wires left 68
+# spacing faults there and 17 ps on each stream input. Those port nets are
+# kept from repair, which had put a buffer between port and partition pin on
+# the handshake signals that also reach the top's logic (32 ps).
+if {[info exists direct_partition_ports] && $direct_partition_ports} {
+    set block [ord::get_db_block]
+    set gone {}
+    set kept {}
+    set direct_nets {}
+    foreach inst [$block getInsts] {
+        if {![regexp {^(input|output)\d+$} [$inst getName] -> kind]} { continue }
+        set in_net [[$inst findITerm A] getNet]
+        set out_net [[$inst findITerm Y] getNet]
+        if {$kind eq "input"} {
+            set port_net $in_net
+            set load_net $out_net
+            set partition_pins {}
+            foreach iterm [$load_net getITerms] {
+                if {[[[$iterm getInst] getMaster] isBlock]} { lappend partition_pins $iterm }
+            }
+            if {![llength $partition_pins]} { continue }
+            foreach iterm $partition_pins {
+                $iterm disconnect
+                $iterm connect $port_net
+            }
+        } else {
+            # A partition pin that drives the buffer's input drives the port
+            # itself, and the buffer takes the input net's other loads.
+            set driver ""
+            foreach iterm [$in_net getITerms] {
+                if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isBlock]} { set driver $iterm }
+            }
+            if {$driver eq ""} { continue }
+            set port_net $in_net
+            set load_net $out_net
+            set ports [$out_net getBTerms]
+            foreach bterm $ports {
+                $bterm disconnect
+                $bterm connect $port_net
+            }
+            foreach iterm [$port_net getITerms] {
+                if {$iterm eq $driver || [$iterm getInst] eq $inst} { continue }
+                $iterm disconnect
+                $iterm connect $load_net
+            }
+        }
+        lappend direct_nets $port_net
+        set loads 0
+        foreach iterm [$load_net getITerms] {
+            if {[$iterm getInst] ne $inst} { incr loads }
+        }
+        if {$loads == 0} {
+            lappend gone $inst
+        } else {
+            lappend kept $inst
+            set box [[lindex [[lindex [$port_net getBTerms] 0] getBPins] 0] getBBox]
+            $inst setLocation [$box xMin] [$box yMin]
+            $inst setPlacementStatus PLACED
+        }
+    }
+    foreach inst $gone {
+        set load_net [[$inst findITerm Y] getNet]
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} { $iterm disconnect }
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $load_net
+    }
+    foreach net $direct_nets {
+        set_dont_touch [get_nets [$net getName]]
+    }
+    puts "ports: [llength $direct_nets] ports wired straight to partition pins, [llength $gone] port buffers taken off, [llength $kept] kept at their ports for the other loads"
+}
+
 # ELECTRICAL REPAIR
 # The fanout bound gives scan_en and the other wide nets a buffer tree. A
 # level may bound the wire length too, so that a far load gets a second

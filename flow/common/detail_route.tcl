@@ -1,4 +1,5 @@
 source flow/common/session.tcl
+source tools/route_steps.tcl
 
 # DESIGN
 source flow/common/corners.tcl
@@ -41,10 +42,10 @@ detailed_route -bottom_routing_layer M2 -top_routing_layer $top_layer \
     -output_drc $drc_report -droute_end_iter 64 -verbose 1 {*}$time_limit
 if {[route_violations $drc_report] > 0} {
     set knot_nets [violating_nets $drc_report]
-    if {[finish_route] > 0 && ![info exists route_time_limit]} {
+    if {[mend_route] > 0 && ![info exists route_time_limit]} {
         detailed_route -bottom_routing_layer M2 -top_routing_layer $top_layer \
             -output_drc $drc_report -droute_end_iter 64 -verbose 1 -first_nets $knot_nets -or_seed 7
-        finish_route
+        mend_route
     }
     detailed_route -bottom_routing_layer M2 -top_routing_layer $top_layer \
         -output_drc $drc_report -check_only

@@ -1,4 +1,5 @@
 source flow/common/session.tcl
+source tools/route_steps.tcl
 
 # DESIGN
 source flow/common/corners.tcl
@@ -75,7 +76,7 @@ proc pass_unchanged {reason before input_violations} {
     file copy -force $out_dir/5_2_route.drc.rpt $out_dir/5_3_eco.drc.rpt
     write_report $out_dir/5_3_eco.rpt $before $before [dict create \
         eco_applied 0 input_router_violations $input_violations cells_changed 0 \
-        nets_rerouted 0 router_violations $input_violations]
+        router_violations $input_violations]
     set report [open $out_dir/5_3_eco.rpt a]
     puts $report "eco_skipped \"$reason\""
     close $report
@@ -95,63 +96,46 @@ define_process_corner -ext_model_index 0 X
 extract_and_read $out_dir/5_3_eco.before.spef
 set before [slack_figures]
 set input_violations [count_violations $out_dir/5_2_route.drc.rpt]
+# Setup and hold are repaired to a margin of 3 ps, since sign-off's
+# extraction read the bank's hold on an SRAM address pin at -1.0 ps where
+# the flow read +0.8 ps.
+set setup_margin 3.0
+set hold_margin 3.0
 set misses 0
 dict for {key value} $before {
-    if {$value < 0} { incr misses }
+    if {$value < 0 || ([string match *hold_wns* $key] && $value < $hold_margin)
+        || ([regexp {^(slow|fast)_wns} $key] && $value < $setup_margin)} { incr misses }
 }
 
 # UNCHANGED DATABASE
-# With no negative slack the routed database goes on as it is. A route with
-# a few violations left is repaired too: the ECO's route works on those
-# violations again, and the judgement below rejects a result with more of
-# them. (The stream unit's route ended with one cut-spacing violation, and
-# the skipped ECO left a setup miss of 9.7 ps on an output port buffer that
-# sizing mends.)
-if {$misses == 0} {
-    pass_unchanged "no negative slack" $before $input_violations
+# With setup and hold over their margins and a clean route the routed
+# database goes on as it is. A route with violations left is repaired too: the ECO's routes work
+# on those violations again, and the judgement below rejects a result with
+# more of them.
+if {$misses == 0 && $input_violations == 0} {
+    pass_unchanged "setup and hold over their margins and a clean route" $before 0
 }
 
 # REPAIR
-# Sizing, Vt swap and buffering only. Cells stay where they are, and hold
-# repair pads only the ends that miss, so that the route changes around the
-# repaired paths alone.
+# The router's own repair on the routed design: rounds of sizing, Vt swap,
+# buffering and hold padding on the extracted route, each routed again in
+# detail and undone when it loses. Its routes also work again on the
+# violations that the route had left: at the top, the 61 M7 shorts over the
+# lower banks went, which a second call of the detailed router had not
+# moved. (Sizing with every other cell locked, and routing the touched nets
+# again by hand, left 97 opens at the stream unit's port buffers.)
 set cells_before [cell_states $block]
-global_route -start_incremental
-repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_gate_cloning -skip_remap \
-    -skip_cell_moves -skip_placing_again
 unset_dont_use {HB*_ASAP7*}
-repair_timing -hold -hold_margin 0 -hold_missed_only -skip_placing_again
-
-# LEGALIZATION
-# Every cell that kept its master and place is locked, so that only new and
-# resized cells move.
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $cells_before $name] || [$inst getPlacementStatus] ne "PLACED"} { continue }
-    lassign [dict get $cells_before $name] master location orient
-    if {[[$inst getMaster] getName] eq $master && [$inst getLocation] eq $location && [$inst getOrient] eq $orient} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+repair_on_route 3 $top_layer $setup_margin $hold_margin
 
 # CHANGES
-# A cell counts as changed when it is new, gone, resized or moved. Every
-# signal net on a cell whose master, place or connections changed loses its
-# wires and is routed again.
+# A cell counts as changed when it is new, gone, resized or moved.
 set cells_after [cell_states $block]
 set added 0
 set removed 0
 set resized 0
 set vt_swapped 0
 set moved 0
-set touched_nets {}
 foreach name [lsort -unique [concat [dict keys $cells_before] [dict keys $cells_after]]] {
     set old [expr {[dict exists $cells_before $name] ? [dict get $cells_before $name] : {}}]
     set new [expr {[dict exists $cells_after $name] ? [dict get $cells_after $name] : {}}]
@@ -168,67 +152,13 @@ foreach name [lsort -unique [concat [dict keys $cells_before] [dict keys $cells_
     } elseif {[lrange $old 1 2] ne [lrange $new 1 2]} {
         incr moved
     }
-    foreach {pin net_name} [concat [lindex $old 3] [lindex $new 3]] {
-        lappend touched_nets $net_name
-    }
-}
-set rerouted {}
-foreach net_name [lsort -unique $touched_nets] {
-    set net [$block findNet $net_name]
-    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} { continue }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    lappend rerouted $net
 }
 set changed [expr {$added + $removed + $resized + $moved}]
-puts "ECO: $added added, $removed removed, $resized resized ($vt_swapped Vt swaps), $moved moved, [llength $rerouted] nets to route"
-if {$changed == 0} {
-    pass_unchanged "the repair found no change that gains" $before $input_violations
-}
-global_route -end_incremental -allow_congestion \
-    -congestion_report_file $out_dir/5_3_eco.congestion.rpt
+puts "ECO: $added added, $removed removed, $resized resized ($vt_swapped Vt swaps), $moved moved"
 
-# DETAILED ROUTE
-# The router can stop with DRT-1231 (no access to a pin) on a net that the
-# ECO did not touch, whose old wires block the way. The wires of every net
-# named in the message are destroyed too and the route is run again.
+# The route is checked afresh.
 set drc_report $out_dir/5_3_eco.drc.rpt
-set route_options [list -bottom_routing_layer M2 -top_routing_layer $top_layer \
-    -output_drc $drc_report -droute_end_iter 64 -verbose 1]
-for {set attempt 1} {[catch {detailed_route {*}$route_options} message]} {incr attempt} {
-    if {$attempt >= 3 || ![string match *DRT-1231* $message]} { error "ECO route failed: $message" }
-    set blocked {}
-    foreach word [regexp -all -inline {[^\s,;:()'"]+} $message] {
-        set net [$block findNet $word]
-        set inst [$block findInst $word]
-        if {$net eq "NULL" && $inst eq "NULL"} {
-            set iterm [$block findITerm $word]
-            if {$iterm ne "NULL"} { set inst [$iterm getInst] }
-        }
-        if {$net ne "NULL"} { lappend blocked $net }
-        if {$inst ne "NULL"} {
-            foreach iterm [$inst getITerms] {
-                if {[$iterm getNet] ne "NULL"} { lappend blocked [$iterm getNet] }
-            }
-        }
-    }
-    set blocked [lsort -unique [lmap net $blocked {
-        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} { continue } else { set net }
-    }]]
-    if {![llength $blocked]} { error "ECO route failed, no net named: $message" }
-    puts "ECO route stopped with DRT-1231, routing [llength $blocked] more nets again"
-    foreach net $blocked {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    }
-}
-
-# Nets left in violations go first in a second call, with another draw of
-# the router's choices.
-if {[count_violations $drc_report] > 0} {
-    detailed_route {*}$route_options -first_nets [violating_nets $drc_report $block] -or_seed 7
-}
-detailed_route {*}$route_options -check_only
+detailed_route -bottom_routing_layer M2 -top_routing_layer $top_layer -output_drc $drc_report -check_only
 set violations [count_violations $drc_report]
 
 # SAVE
@@ -251,7 +181,7 @@ foreach inst [$block getInsts] {
 write_report $out_dir/5_3_eco.rpt $before $after [dict create \
     eco_applied 1 input_router_violations $input_violations cells_changed $changed cells_added $added \
     cells_removed $removed cells_resized $resized cells_vt_swapped $vt_swapped cells_moved $moved \
-    nets_rerouted [llength $rerouted] slvt_percent [format %.1f [expr {100.0 * $slvt / $logic_cells}]] \
+    slvt_percent [format %.1f [expr {100.0 * $slvt / $logic_cells}]] \
     router_violations $violations]
 report_checks -path_delay max -corner slow -group_path_count 5 > $out_dir/5_3_eco.timing.rpt
 report_checks -path_delay min -corner fast -group_path_count 5 >> $out_dir/5_3_eco.timing.rpt

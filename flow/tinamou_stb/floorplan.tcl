@@ -31,7 +31,7 @@ foreach inst [$block getInsts] {
         }
         stb_stream {
             set stream_inst $inst
-            place_macro -macro_name [$inst getName] -location [list $stream_x $stream_y] -orientation R0 -exact
+            place_macro -macro_name [$inst getName] -location [list $stream_x [expr {$stream_y - $stream_drop}]] -orientation R0 -exact
             $inst setPlacementStatus FIRM
         }
     }

@@ -23,6 +23,14 @@ set gated_clocks {u_xbar.u_gate.u_cell}
 set divided_clock {{u_clock_div.divider$_DFF_P_} u_clock_div.u_clock_mux}
 
 # PLACEMENT
+# The AXI4-Stream ports drop straight onto the stream unit's pins.
+set direct_partition_ports 1
+# With no port buffers in the margin under it, the stream unit stands low
+# in that margin, and the gap to the lower banks (1.92 um before) gains what
+# it gives up: the 1,720 stream-to-bank nets climb from M5 to M7 in that
+# gap. With 1.92 um the router left 57 M7 shorts over the lower banks after
+# the ECO's routes, with 4.08 um none (trials at global route and ECO).
+set stream_drop 2.16
 set placement_density 0.60
 set partition_halo 0.54
 
