@@ -49,6 +49,11 @@ set_load 45 $outputs
 # 10 ps short, since the top's port reference and the unit's clock pin
 # share only the top's first levels (5% derate on 600 ps of tree, with no
 # credit at a port reference); 25 ps more inside the unit covers that.
+# The AXI4-Stream inputs' minimum of -40 ps is set by hand as well: with
+# the ports wired straight to the unit's pins, the top read hold on them
+# at -30.6 ps (slow) and -18.5 ps (fast) after routing, and its own hold
+# buffers did not fit in the strip under the unit; the unit keeps 40 ps of
+# hold margin on those inputs inside instead.
 # Flat timing's worst figure over every copy, plus 35 ps for -max and less 10 ps for -min.
 # Ports that flat timing leaves untimed keep their first budgets.
 source /opt/signoff/sdc.tcl
@@ -64,7 +69,7 @@ set_input_delay {*}$outside -min 26 [get_ports {cfg_tiles*}]
 set_input_delay {*}$outside -max 361 [get_ports {hard_rst_n}]
 set_input_delay {*}$outside -min 95 [get_ports {hard_rst_n}]
 set_input_delay {*}$outside -max 340 [get_ports {m_axis_tready}]
-set_input_delay {*}$outside -min 0 [get_ports {m_axis_tready}]
+set_input_delay {*}$outside -min -40 [get_ports {m_axis_tready}]
 set_input_delay {*}$outside -max 217 [get_ports {res0_data*}]
 set_input_delay {*}$outside -min -11 [get_ports {res0_data*}]
 set_input_delay {*}$outside -max 190 [get_ports {res0_valid}]
@@ -84,11 +89,11 @@ set_input_delay {*}$outside -min 17 [get_ports {res3_valid}]
 set_input_delay {*}$outside -max 364 [get_ports {rst_n}]
 set_input_delay {*}$outside -min 88 [get_ports {rst_n}]
 set_input_delay {*}$outside -max 340 [get_ports {s_axis_tdata*}]
-set_input_delay {*}$outside -min 0 [get_ports {s_axis_tdata*}]
+set_input_delay {*}$outside -min -40 [get_ports {s_axis_tdata*}]
 set_input_delay {*}$outside -max 340 [get_ports {s_axis_tlast}]
-set_input_delay {*}$outside -min 0 [get_ports {s_axis_tlast}]
+set_input_delay {*}$outside -min -40 [get_ports {s_axis_tlast}]
 set_input_delay {*}$outside -max 340 [get_ports {s_axis_tvalid}]
-set_input_delay {*}$outside -min 0 [get_ports {s_axis_tvalid}]
+set_input_delay {*}$outside -min -40 [get_ports {s_axis_tvalid}]
 set_input_delay {*}$outside -max 496.3 [get_ports {scan_en}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_en}]
 set_input_delay {*}$outside -max 496.3 [get_ports {scan_in*}]

@@ -361,11 +361,13 @@ output_ns = [0.121, 0.411]
 # First budgets before the flat rebudget: 30% of the period inside the unit
 # for the bank and sequencer ports, 340 ps outside for the streams; the
 # stream outputs later took 365 ps, so that the top's clock derate fits
-# between its port reference and the unit's clock pin (see the SDC)
+# between its port reference and the unit's clock pin, and the stream
+# inputs a minimum of -40 ps, so that the unit keeps their hold margin
+# inside (see the SDC)
 [[timing.port]]
 name = ["s_axis_*", "m_axis_*"]
 modes = ["func"]
-input_ns = [0.0, 0.340]
+input_ns = [-0.040, 0.340]
 output_ns = [-0.030, 0.365]
 
 [[timing.port]]
