@@ -177,6 +177,8 @@ check-flat: flat
 # Each sub-make stands on a line of its own, because make -n runs every line
 # that calls it and the sign-off runs must not start under make -n.
 signoff_failed = build/check/signoff.failed
+# Cores for each sign-off run; its figures go to runs/signoff.csv.
+SIGNOFF_CORES ?= 6
 
 .PHONY: signoff $(addprefix signoff-,$(LEVELS)) early $(addprefix early-,$(LEVELS)) function $(addprefix function-,$(LEVELS))
 signoff: layout $(sram_power_libs)
@@ -186,7 +188,7 @@ signoff: layout $(sram_power_libs)
 	$(MAKE) --no-print-directory -k own || echo own >> $(signoff_failed)
 	$(MAKE) --no-print-directory check-flat || echo check-flat >> $(signoff_failed)
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml || echo "signoff $$level" >> $(signoff_failed); \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) --record || echo "signoff $$level" >> $(signoff_failed); \
 	done
 	@if [ -e $(signoff_failed) ]; then echo "failed: $$(paste -sd, $(signoff_failed))"; exit 1; fi
 
