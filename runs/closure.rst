@@ -1,0 +1,226 @@
+Closure pass
+============
+
+The layout of every level was rebuilt from an empty build folder on a new
+machine (15 cores, 47 GB), at commit ``232e723`` first, and then again after
+each change below. Slacks are the flow's own (slow corner setup, fast
+corner hold, extraction of the routed design, with 3 ps margins in the ECO
+stage from round E on); router violations are the detailed
+router's count after its last check. Sign-off figures are in the last
+section. Trials ran from a copy of a saved stage with a changed script and
+are named T1 to T9; their folders were scratch and are not kept.
+
+Round D: the rebuild at 232e723
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - setup (ps)
+     - hold (ps)
+     - router violations
+     - note
+   * - stb_bank
+     - +8.3
+     - +0.8
+     - 0
+     - as in the previous routed pass (the flow repeats exactly)
+   * - stb_stream
+     - -9.7
+     - -0.0
+     - 1 (V3 cut spacing)
+     - ECO stage skipped on the violation; the miss is ``m_axis_tdata[26]``,
+       an output port buffer at 155 ps on a 170 um wire
+   * - tinamou_stb
+     - -45.2
+     - +8.1
+     - 168
+     - global route -78.6 ps on the stream unit's AXI4-Stream inputs
+
+Top clock: the crossbar's gated registers
+-----------------------------------------
+
+Report lines (global route, ``s_axis_tvalid`` to ``u_stream``)::
+
+    636.9 clock network delay (propagated)    launch: the port reference,
+                                              u_xbar.xi_data[360]/CLK, behind
+                                              u_xbar.u_gate.u_cell (ICG) and
+                                              three more buffers
+    288.5 clock network delay (propagated)    capture: u_stream/clk
+    slack -78.57
+
+Diagnosis: the top's port budgets follow the mean arrival of its registers,
+and 960 of its 1,464 registers hang below the crossbar's one clock gate,
+whose subtree came 120 ps after the ungated leaves. The tree builder had
+put the partitions' clock pins where their inner insertion (275 to 298 ps,
+from the views' clock-tree-path tables) brings their flops in line with
+the ungated leaves, so the crossbar stood 47 ps (after the tree) to 74 ps
+(after global routing) after the partitions' flops.
+
+Fix (``f6d52a7``): ``balance_gated_clocks`` moves the gate's clock pin up
+the tree until its registers meet the partitions' flops, after the tree and
+again on the global route. Global route of the top: -78.6 to -13.2 ps.
+
+Stream unit outputs
+-------------------
+
+The stream unit alone missed 9.7 ps on ``m_axis_tdata[26]``, and the top
+read the same output 30 ps short, since the top's port reference and the
+unit's clock pin share only the first levels of the top's tree (5% derate
+on 600 ps, with no reconvergence credit at a port reference). Fix
+(``7d8f6aa``): the AXI4-Stream outputs take 365 ps outside the unit (was
+340). The unit then routed with 0 violations, +7.9 ps and +5.5 ps.
+
+Top route
+---------
+
+After the clock fix the top left 183 router violations: 68 M5 spacing
+faults under the stream unit's south edge, 61 M7 shorts over the lower
+banks, and the rest at the lower banks' north-east corners. The cut over
+each lower bank holds 860 nets against 4,401 M7 tracks, and global routing
+left no overflow there (M7 at 10.5% of its resource), so the shorts were
+not a shortage of tracks. Trials from the routed or globally routed top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - change
+     - router violations
+     - finding
+   * - T1
+     - detailed route without its time bound
+     - 183
+     - the router stops on its own: DRT-9984, "fewer wires over blocks
+       (most over u_stream)"
+   * - T2
+     - ``-spread_off_track``
+     - 183
+     - no effect
+   * - T4
+     - global-route adjustment 0.5 on M7
+     - 185
+     - no effect: not a capacity fault
+   * - T5
+     - second call on the violating nets with another seed
+     - 183
+     - the router put its first wiring back
+   * - T7
+     - the router's own repair on the routed design (round D route)
+     - 87
+     - the 61 M7 shorts went; the 67 M5 faults stayed
+   * - T3
+     - AXI4-Stream ports without port buffers
+     - 212
+     - global route +11.5 ps; the M5 faults stayed: they lie between the
+       top's wires and the unit's obstruction, 42 nm past its south edge
+   * - T8
+     - T3 with the south-edge notches
+     - 136, 74 after the ECO
+     - M5 faults gone; 57 M7 shorts stayed after the ECO's routes; hold
+       -30.6 ps (slow) and -18.5 ps (fast) on the stream inputs, and the
+       ECO's hold buffers did not fit in the strip under the unit
+   * - T6
+     - T8 with the stream unit 2.16 um lower (gap to the lower banks 1.92 to
+       4.08 um)
+     - 109, 4 after the ECO
+     - the 1,720 stream-to-bank nets climb from M5 to M7 in that gap; the
+       ECO was rejected on 0.4 ps of setup (handshake ports, below)
+   * - T9
+     - T6 with the handshake ports' buffers kept for the top's own loads
+     - 4
+     - 4 M5 shorts at pins inside the unit's north edge; -15.9 ps on
+       ``m_axis_tready``, where repair had put a buffer between port and
+       unit pin
+
+Fixes taken into the flow: the abstract's obstruction is notched over the
+pins on both the north and the south edge, also where a pin straddles the
+edge (4,038 notches in the stream unit, 115 before); a port that reaches a
+partition pin takes that pin on its own net, its buffer stays at the port
+for the top's other loads only, and the port net is kept from repair; the
+stream unit stands 2.16 um lower in the margin under it; the ECO stage uses
+the router's repair on the routed design; the stream unit's AXI4-Stream
+inputs keep 40 ps of hold margin inside (``-min -40``), since the top's
+hold buffers do not fit under the unit.
+
+An earlier attempt to mend the route by routing the violating nets again
+(previous session) took the top from 135 to 2,030 violations and was
+dropped; it is the third of the route attempts above with T5 and T7.
+
+Round E
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - setup (ps)
+     - hold (ps)
+     - router violations
+     - note
+   * - stb_bank
+     - +3.5
+     - +7.3
+     - 0
+     - ECO with a 3 ps hold margin: 411 delay cells
+   * - stb_stream
+     - +3.7
+     - +5.2
+     - 0
+     - ECO mended the route's one violation
+   * - tinamou_stb
+     - +2.1
+     - +8.0
+     - 4
+     - global route -23.4 ps (stream inputs); the routed extraction and the
+       ECO read +2.1 ps. The 4 M5 shorts are at pins that the pin placer put
+       inside the stream unit's north edge (7 nm into its obstruction)
+
+Attempt: those pins were drawn across the edge like the word pins. The
+stream unit's layout then came out with 14 router violations and -27.8 ps
+on ``m_axis_tready`` to the enable of the output registers' clock gate
+(``u_output.u_data_gate``), whose clock arrives 254 ps before the unit's
+mean (83.6 against 337.5 ps), so that an input with 340 ps outside leaves
+41 ps for the logic to the gate's enable; the same path met in round E by
+3.7 ps. The change was taken back. That enable path, and the like one from
+``s_axis_tvalid`` to ``u_input.u_input_gate``, are the unit's narrowest.
+
+Two more attempts at those four shorts, from the round-E route:
+
+- T10: the top's detailed route with vias kept inside M5 pins
+  (``-via_in_pin_bottom_layer M5 -via_in_pin_top_layer M5``): the same 4
+  shorts.
+- Round I: M6 blocked over the last 0.3 um of the unit under its control
+  pins, so that they would be reached on M5 from the gap: 4 M5 and 4 M6
+  shorts, and the crossbar's gate came out 55 ps late at global route
+  (-67.5 ps there). Taken back.
+
+The four shorts stay open (signoff/pending) with these three attempts.
+
+Round H (the flow as committed, the same figures as round E)
+-----------------------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - setup (ps)
+     - hold (ps)
+     - router violations
+     - hold buffers after the tree
+   * - stb_bank
+     - +3.5
+     - +7.3
+     - 0
+     - 2,783, and 411 delay cells in the ECO
+   * - stb_stream
+     - +3.7
+     - +5.2
+     - 0
+     - 6,819
+   * - tinamou_stb
+     - +2.1
+     - +8.0
+     - 4 (M5 shorts, above)
+     - 229
