@@ -320,7 +320,11 @@ requirements found these cases. Rows without a fix stay open.
        a shorter tree. Port minimum delays come from flat timing in the
        rebudget
      - hold-buffer count by source (``scripts/hold_buffer_sources.tcl``)
-       at each clock-tree stage
+       at each clock-tree stage. Since then the stream unit's inputs keep
+       40 ps of hold margin and its outputs 30 ps inside (L13), which the
+       top could not give, and the unit ends with 6,819 after the tree;
+       the bank with 2,783, and 411 delay cells from the ECO stage's 3 ps
+       hold margin (runs/closure.rst, round H)
    * - D17: CI relied on the machine's Python having NumPy
      - low
      - ``.ci/run`` checks every Python module that CI imports in the
@@ -396,3 +400,38 @@ touch the plan, so they are listed here with the run that showed each.
      - an eight-word write port into each bank (36 pins), written after
        START before the sequencer starts (RTL change, reason this report)
      - bank and control unit benches, top bench, top route
+   * - L11: the crossbar's 960 registers hang below one clock gate and
+       came 47 to 74 ps after the partitions' flops; the top's port budgets
+       follow their mean, and the stream unit's AXI4-Stream inputs missed
+       by 78 ps at global route
+     - high
+     - the gate moves up the tree until its registers meet the partitions'
+       flops (pin arrival plus the views' inner insertion), after the tree
+       and again on the global route
+     - top global route, runs/closure.rst
+   * - L12: the partitions' obstruction reaches 42 nm past their south
+       edge too, and past straddling pins; 68 M5 faults under the stream
+       unit
+     - high
+     - notches over every pin on the north and south edges
+     - top detailed route, runs/closure.rst
+   * - L13: the 1,536 AXI4-Stream port buffers crowded the rows under the
+       stream unit and cost 17 ps on each input
+     - high
+     - ports wired straight to the unit's pins, their buffers kept only
+       for the top's own loads; the unit takes 365 ps outside on its
+       outputs and keeps 40 ps of hold margin inside on its inputs
+       (supersedes L5)
+     - top route and timing, stream unit layout, runs/closure.rst
+   * - L14: the 1,720 stream-to-bank nets climb from M5 to M7 in the gap
+       between the stream unit and the lower banks; at 1.92 um the router
+       left 57 M7 shorts over the lower banks
+     - high
+     - the stream unit 2.16 um lower in the margin that L13 freed (gap
+       4.08 um)
+     - top detailed route and ECO, runs/closure.rst
+   * - L15: four stream-unit control pins that the pin placer put inside
+       the north edge; the top's via into each stands 7 nm past the pin
+     - medium
+     - open after three attempts (signoff/pending)
+     - top detailed route, runs/closure.rst

@@ -60,9 +60,9 @@ cover the keep-out, and takes its width from its area at 0.68.
    * - band between the west banks
      - 46 um
      - keep-out plus 16 um of wiring past it (see below)
-   * - rows under the stream unit
-     - 3.24 um
-     - buffers of the top's stream ports
+   * - margin under the stream unit
+     - 3.24 um, of which the unit takes 2.16 um
+     - the stream ports drop straight onto its pins (see below)
    * - column channel, east channel
      - 11.976 um, 12 um
      - limit for a plain channel, less half a track (see below)
@@ -102,15 +102,19 @@ Partitions
      - R180
      - the east channel
    * - ``u_stream``
-     - (101.520, 3.240)
+     - (101.520, 1.080)
      - R0
      - the lower banks
 
 ``u_bank3`` sits 34.032 um lower than ``u_bank2``, so the gap between the
 east banks is 12 um and the rest of the band height is left as a strip
 along the north edge, where no partition faces another. Every gap between
-partitions is at most 12 um. The gap above the stream unit is 1.92 um, and
-the band is then as close to centred on the keep-out as the die allows.
+partitions is at most 12 um. The band is as close to centred on the
+keep-out as the die allows with a gap of 1.92 um above the stream unit;
+the unit then stands 2.16 um lower, in the margin under it, which its port
+buffers no longer need, so that the gap is 4.08 um: the 1,720 nets between
+the stream unit and the banks climb from M5 to M7 there, and at 1.92 um
+the router left 57 M7 shorts over the lower banks (runs/closure.rst).
 The east banks stand half an M5 track (24 nm) off the west ones, because a
 mirrored copy's north pins land on the top's tracks only then, which makes
 the column channel 11.976 um. In y, the lower banks stand on a multiple of
@@ -231,8 +235,14 @@ The rows through it are cut, so that no tap lands in it, and the grid's
 straps stop at its edge.
 
 Each top-level stream pin stands on the south edge straight under the
-stream unit's pin of the same name, on M5, and its port buffer takes the
-3.24 um of rows between them. The AXI4-Lite, ``clk``, ``rst_n``,
+stream unit's pin of the same name, on M5, and is wired straight to it: a
+port that reaches a partition pin takes that pin on its own net, and its
+port buffer stays, at the port, only where the top's own logic also reads
+or drives the signal (the handshakes). Those port nets are kept from
+repair. The stream unit keeps the hold margin of its AXI4-Stream inputs
+(40 ps) and outputs (30 ps) inside, and takes 365 ps outside on its outputs,
+since the top's port reference and the unit's clock pin share only the
+first levels of the top's tree. The AXI4-Lite, ``clk``, ``rst_n``,
 ``ctl_phase`` and test pins take the west edge on M4 and M6 at the height of
 the band. North and east have no pins.
 
@@ -243,8 +253,16 @@ with crossbar cells whose nets took the channel's mouth at the hub to 74%
 of its tracks. Along the inner end of each bank's north edge, M6 and M7 are
 blocked for 0.5 um outside the bank, so that the router reaches those pins
 on M5 and never through the M6 track that lies just inside the bank. The
-partitions' abstracts are notched past their north edge over each pin that
-ends at the edge (see Bank and the run record of the top's route).
+partitions' abstracts are notched past their north and south edges over
+each pin that ends at or straddles the edge (see Bank and the run records
+of the top's route).
+
+The crossbar's 960 registers hang below one clock gate, whose subtree came
+47 to 74 ps after the partitions' flops; the top's port budgets follow the
+mean arrival of its registers, which is the crossbar's. After the tree, and
+again on the global route's wires, the gate's clock pin moves up the tree
+until its registers meet the partitions' flops (each partition's clock-pin
+arrival plus the inner insertion that its view gives).
 
 ``clk_ctl`` is made by the divider register and the clock mux in the band.
 The tree builder clocks the divider as an ordinary leaf and hangs the whole
