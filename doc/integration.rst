@@ -40,19 +40,19 @@ Outline
      - lower left (um)
      - orientation
    * - ``u_bank0``
-     - (1.008, 45.090)
+     - (1.008, 45.120)
      - R0
    * - ``u_bank1``
-     - (294.648, 45.090)
+     - (294.648, 45.120)
      - MY
    * - ``u_bank2``
-     - (1.008, 237.430)
+     - (1.008, 237.492)
      - MX
    * - ``u_bank3``
-     - (294.648, 203.430)
+     - (294.648, 203.460)
      - R180
    * - ``u_stream``
-     - (101.520, 3.240)
+     - (101.520, 1.080)
      - R0
 
 The derivation of these sizes is in the floorplan note.
@@ -85,7 +85,11 @@ and east edges face other engines and carry no pins.
      - 
 
 Each south pin stands straight under the stream unit's pin of the same name,
-and the order follows the data. From west to east:
+and is wired to it by 1.08 um of M5 with no buffer at the engine's edge:
+the load that a neighbour sees is the stream unit's own input buffer, and
+the drive is the unit's own output. Only the four handshakes that the
+engine's control block also reads or drives keep a buffer for that branch.
+The order follows the data. From west to east:
 
 - ``m_axis_tdata[576]`` to ``[799]``, bits that are always zero;
 - the first cell of each beat, with input bit ``s_axis_tdata[32f + i]`` next

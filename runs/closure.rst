@@ -224,3 +224,76 @@ Round H (the flow as committed, the same figures as round E)
      - +8.0
      - 4 (M5 shorts, above)
      - 229
+
+Flat timing of round H
+----------------------
+
+``make check-flat`` in the release run (below), every level's final
+netlist and extracted SPEF in one session for each mode and corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup WNS / TNS (ps)
+     - hold WNS / TNS (ps)
+   * - func, slow
+     - -62.6 / -116.9
+     - +21.3 / 0
+   * - func, fast
+     - +141.6 / 0
+     - +5.2 / 0
+   * - shift, slow
+     - +99.7 / 0
+     - -57.9
+   * - shift, fast
+     - +362.6 / 0
+     - -42.7 / -6,031.2
+
+Func, slow: the stream unit's handshake outputs ``m_axis_tvalid`` and
+``s_axis_tready``, which the top's own logic reads too. Wired straight to
+the port, the unit's pin now drives the port, the top's buffer for its
+other loads and the wire to it, 24.7 fF, through a delay cell of the unit's
+hold repair (HB2xp67, 229 ps, 450 ps of slew); the unit was built for
+5 fF there. The top alone, timed on the unit's view, read +19.2 ps on them:
+there the output arrives at 876.1 ps against 963.2 ps in the flat session,
+so the view's arc, made at the unit's 5 fF budget, gives 87 ps less than
+the delay cell takes into 24.7 fF, and the port references of the two
+sessions differ by about 12 ps. One attempt (round J): a load of 30 fF on
+those two outputs in the unit's constraints. The unit came out at +3.7 ps
+and +4.1 ps with a clean route, and the top at +9.3 ps and +8.3 ps, but its
+route left 106 violations, 62 of them M7 shorts over the lower banks again
+(DRT-9984: "the count falls too little from its peak"), and the ECO stage,
+with timing met, made no change that would route them again. The change
+was taken back; the flat setup miss stays open. Other fixes not tried: the
+top's buffer for those outputs kept at the unit's pin, which needs rows
+there.
+
+The M7 shorts over the lower banks come and go with small changes (4 in
+round H, 106 in round J, with the same floorplan): where the ECO stage made
+changes, its routes removed them (T6, T7), where it had none to make, they
+stayed.
+
+Shift, both corners: ``u_ctrl``'s ``clk_ctl`` registers to their ``clk``
+copies (``sum_exp`` to ``cfg_sum_exp`` and the like). In test mode the clock
+mux's bypass input carries ``clk_ctl``; placed after the tree on placement
+estimates, it gives those registers their clock 100 ps before the ``clk``
+registers once routed (265.6 against 368.2 ps at the fast corner), and the
+flow times the functional mode only. The top's own shift-mode timing shows
+the same -42.7 ps. Three attempts:
+
+1. Previous pass (``805de51``): the bypass input moved up the tree on its
+   own target; flat shift hold then read -70 ps the other way (``clk_ctl``
+   registers late).
+2. T11: divider register and bypass input placed again after global
+   routing, anywhere in the tree (not only above their pins): shift hold
+   -21.7 ps (fast) and -35.4 ps (slow); func setup -2.9 ps and hold -3.9 ps
+   on the stream inputs.
+3. T12 (on T11): the ECO stage also reads the shift mode and repairs its
+   hold on the routed design: +4.2 ps (fast) and +12.1 ps (slow) with 175
+   delay cells, but the stream inputs' setup in func fell to -15.7 ps (the
+   routes round the new cells moved the clock wires), and the stage
+   rejected its own result.
+
+Neither change is in the flow; the shift-mode hold stays open
+(signoff/pending).

@@ -1,3 +1,1 @@
-Layout pictures, made by ``make images`` from the pictures of the layout
-flow (``build/layout/LEVEL/3_place.png`` after placement and
-``build/layout/LEVEL/final.png`` after routing and fill).
+Pictures of the layouts, reduced by ImageMagick (make images) from the flow's PNG files. The current set comes from the release run of commit ab1ca36 (runs/release.rst).
