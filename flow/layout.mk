@@ -35,7 +35,7 @@ global_route_inputs = build/layout/$(1)/4_cts.odb $(call route_common,$(1)) flow
 detail_route_inputs = build/layout/$(1)/5_1_grt.odb $(call route_common,$(1)) tools/route_steps.tcl flow/common/detail_route.tcl
 eco_inputs = build/layout/$(1)/5_2_route.odb $(call route_common,$(1)) tools/route_steps.tcl flow/common/eco.tcl
 final_inputs = build/layout/$(1)/5_3_eco.odb $(call route_common,$(1)) flow/common/final.tcl
-views_inputs = build/layout/$(1)/final.odb build/layout/$(1)/final.spef $(call layout_common,$(1)) flow/common/abstract.tcl
+views_inputs = build/layout/$(1)/final.odb build/layout/$(1)/final.spef $(call layout_common,$(1)) constraints/scan_lockup.func.sdc flow/common/abstract.tcl
 gds_inputs = build/layout/$(1)/final.def flow/common/gds.py \
   $(if $(filter tinamou_stb,$(1)),$(foreach block,$(PARTITIONS),build/layout/$(block)/final.gds build/layout/$(block)/$(block).lef))
 

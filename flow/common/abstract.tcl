@@ -17,6 +17,14 @@ set ::clock_tree_built [expr {$view_stage ne "3_place"}]
 set sdc_file constraints/$level.func.sdc
 if {[info exists ::env(SDC)]} { set sdc_file $::env(SDC) }
 read_sdc $sdc_file
+# The functional views carry the same lockup-latch exception as sign-off's
+# functional mode. Without it the timing model took the half-cycle paths
+# through the scan lockup latches for the block's minimum period (1.84 ns
+# in the stream unit, 1.14 ns in the bank), which the top's sign-off then
+# held against the 709 ps clock.
+if {![info exists ::env(SDC)]} {
+    read_sdc constraints/scan_lockup.func.sdc
+}
 if {$view_stage eq "final"} {
     read_spef $out_dir/final.spef
 } else {

@@ -55,6 +55,10 @@ if {[info exists direct_partition_ports] && $direct_partition_ports} {
                 $bterm disconnect
                 $bterm connect $port_net
             }
+            # The net that kept the port's name no longer holds the port. A
+            # DEF reader joins a net to the port of its name, and sign-off
+            # found the handshake outputs shorted through their buffers.
+            $out_net rename "[$out_net getName]_in_top"
             foreach iterm [$port_net getITerms] {
                 if {$iterm eq $driver || [$iterm getInst] eq $inst} { continue }
                 $iterm disconnect
