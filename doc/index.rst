@@ -21,3 +21,4 @@ and the layout check fails on any other outline.
    integration
    numerics
    design_review
+   release

@@ -9,9 +9,10 @@ one stream unit ``stb_stream``. The chip team takes the engine's netlist, its
 merged GDS, its constraints and its parasitics, and the partitions' abstracts
 and timing views where it wants to time or check below the engine's boundary.
 
-These notes are written from the layout of the first routed pass and the
-first whole sign-off runs. The engine is **not signed off**, and the views
-are those of the best routed database (see Sign-off state).
+These notes are written from the layout and the whole sign-off runs of the
+release 1.0 run (commit ``ab1ca36``, runs/release.rst). The stream unit is
+signed off; the bank is open on its SRAM abstracts' DRC classes, and the
+engine is **not signed off** (see Sign-off state).
 
 Outline
 -------
@@ -445,36 +446,32 @@ view and a cut-off GDS, and must fail on both.
 Sign-off state
 --------------
 
-Each level went through one whole sign-off run (first whole sign-off runs),
-and every level gave FAIL. Nothing is signed off. Every miss stands in the
-pending list with its figure.
+From the release 1.0 run (runs/release.rst), each level's whole sign-off:
 
 .. list-table::
    :header-rows: 1
 
    * - level
-     - open
-   * - ``stb_bank``
-     - Setup misses by 39.7 ps at the slow corner on 215 of 54,280
-       endpoints, on SRAM read paths and operator adders. The kit's deck
-       finds 316 DRC markers at the SRAM pins.
+     - verdict and open items
    * - ``stb_stream``
-     - One short on M2 stands in routing and LVS. Setup misses by 4.7 ps
-       and hold by 1.2 ps on result inputs. Two pins have 379 ps of slew
-       against 320 ps.
+     - SIGNOFF PASS. Setup +3.3 ps, hold +4.5 ps, 43.9 mW.
+   * - ``stb_bank``
+     - SIGNOFF OPEN: the deck finds 302 M4.S.2 and 16 M4.W.5 markers on the
+       kit's SRAM abstracts' own shapes, which sign-off does not count as a
+       stock block's class (a pending row marked ``tool:``). Every other
+       item passes: setup +4.2 ps, hold +7.6 ps, 150.1 mW.
    * - ``tinamou_stb``
-     - The route leaves 19,072 router violations in the crossbar hub and
-       the mouth of the east gap, with 4,236 DRC markers and the LVS
-       errors there. Its extraction stops every timing and power check. The
-       partitions' runs say FAIL.
-   * - both partitions
-     - The record of figures starts at each one's next whole run.
+     - SIGNOFF FAIL. Open after the fixes of commit ``9505ee7``: port
+       buffers on the 2,054 AXI4-Stream ports, which are wired straight to
+       the stream unit; slew on 18 stream-to-bank nets; setup -18.3 ps on
+       ``s_axis_tvalid``; hold -57.6 ps in shift mode on the ``clk_ctl`` to
+       ``clk`` paths; the ``clk_ctl`` divider register's port skew; static
+       IR drop of 1.84% (VDD) and 2.13% (VSS) in the column channel against
+       the top's 1.0%; the SRAM classes inside the banks; 4 M5 shorts at
+       stream-unit pins. Each stands in the pending list with its cause.
 
-Every other check of the two partitions passed, the bank's gate-level
-bench and the stream unit's structure check in later partial runs after
-their fixes. Flat timing of
-the whole engine (flat timing of the first routed pass) gave -39.2 ps of
-setup at the slow corner, inside the banks, and -5.6 ps of hold at the fast
-corner, at the divider's ``ctl_phase`` input and SRAM inputs in ``u_bank2``.
-The shift mode met setup. Every timed bank port kept at least 103 ps of its
-budget in every copy.
+Flat timing of the whole engine (release run) gave -62.6 ps of setup at the
+slow corner in the functional mode (-5.0 ps after ``9505ee7``, on
+``s_axis_tvalid``), +5.2 ps of hold at the fast corner, and -57.9 ps of hold
+in shift mode. A chip team that takes these views takes them with those
+misses open.

@@ -162,6 +162,56 @@ tracks, DRC is the router's count.
      - 18,933
      - 1,716
 
+Closure and release
+-------------------
+
+Later runs, each with its record: the top's route with its cut tables and
+trials (`top route <top_route.rst>`_), the rebudget of every partition port
+from flat timing (`rebudget <rebudget.rst>`_), the closure pass on the new
+machine with rounds D to J and trials T1 to T12 (`closure <closure.rst>`_),
+and the release run of ``make signoff`` from a clean checkout
+(`release 1.0 <release.rst>`_). Flow figures (slow-corner setup and
+fast-corner hold on the extracted route, router violations):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stb_bank
+     - stb_stream
+     - tinamou_stb
+   * - round D (rebuild)
+     - ``232e723``
+     - +8.3 / +0.8 / 0
+     - -9.7 / -0.0 / 1
+     - -45.2 / +8.1 / 168
+   * - round E
+     - before ``d7d144b``
+     - +3.5 / +7.3 / 0
+     - +3.7 / +5.2 / 0
+     - +2.1 / +8.0 / 4
+   * - round G (stream pins across the edge, taken back)
+     - not committed
+     - +3.5 / +7.3 / 0
+     - -27.8 / +5.0 / 14
+     - not run
+   * - round I (M6 blocked over the unit's pins, taken back)
+     - not committed
+     - as E
+     - as E
+     - -67.5 at global route / 4 M5 and 4 M6 shorts
+   * - round H, release 1.0
+     - ``ab1ca36``
+     - +3.5 / +7.3 / 0
+     - +3.7 / +5.2 / 0
+     - +2.1 / +8.0 / 4
+   * - round J (30 fF on two stream outputs, taken back)
+     - not committed
+     - as H
+     - +3.7 / +4.1 / 0
+     - +9.3 / +8.3 / 106
+
 Sign-off and flat timing
 ------------------------
 

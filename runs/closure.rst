@@ -297,3 +297,19 @@ the same -42.7 ps. Three attempts:
 
 Neither change is in the flow; the shift-mode hold stays open
 (signoff/pending).
+
+After the release run
+---------------------
+
+The release run's top report (runs/release.rst) found three more faults of
+the direct port wiring and the views: a net that kept a port's name
+(structure, equivalence), the lockup paths in the views' minimum periods,
+and the missing port buffers. The first two were fixed (``9505ee7``); flat
+timing then read -5.0 ps of setup (func, slow), on ``s_axis_tvalid`` to the
+stream unit's input clock gate, in place of -62.6 ps.
+
+T13: the port buffers back (``direct_partition_ports 0``) with the stream
+unit lowered: global route -69.2 ps and the routed top -64.3 ps (TNS
+-25.6 ns) on every stream input, since the buffers stood beyond the unit,
+and 70 router violations (24 M7 and 20 M6 shorts). Not taken; the port
+buffers stay open in signoff/pending.

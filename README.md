@@ -14,67 +14,70 @@ clock.
 
 ## Status
 
-Every level has been taken through the clock tree, routing, fill,
-extraction and GDS, and through one whole run of the sign-off command.
-**Nothing is signed off yet**: the top's route does not close around the
-hub, and the partitions miss setup by up to 39.7 ps. The RTL and the outline
-are frozen: RTL at commit `9d42a57`, with one later change whose reason is
-a sign-off report (`8d59b80`, simulation-only checks that wait for reset;
-the synthesized netlists are byte-identical), and the die of
-577.530 x 385.020 um (222,361 um2). Layout figures come from `make layout`
-at commit `a5b0d14`, repeated exactly by CI from a clean clone at `377bed9`
-(31 minutes for the whole `make test`); sign-off figures come from the runs
-in [runs/first_signoff.rst](runs/first_signoff.rst), flat timing and the
-bank budget table from [runs/flat_timing.rst](runs/flat_timing.rst). Every
-run is listed in [runs/](runs/README.rst), and every open item stands in
-[signoff/pending](signoff/pending).
+**Release 1.0 run** (runs/release.rst): `make signoff` once, start to
+finish, from a clean clone of commit `ab1ca36` with an empty build folder
+(01:23 to 03:13 UTC on 2026-12-25). Its verdicts:
 
-| target | limit | measured | state |
+| level | sign-off verdict | open or failed |
+|---|---|---|
+| `stb_stream` | **SIGNOFF PASS** (25 passed) | none |
+| `stb_bank` | SIGNOFF OPEN (25 passed) | drc: the kit's SRAM abstracts' own M4 classes (a `tool:` row) |
+| `tinamou_stb` | SIGNOFF FAIL (18 passed) | structure, equiv, rtl, electrical, slack, clocks, ir, drc failed; routing and levels open |
+
+Two of the top's causes were fixed after the run (`9505ee7`: a net that
+kept a port's name, and the lockup-latch exception missing from the
+partitions' views); the top's whole run at that commit gives TOP_K_SUMMARY.
+**Only the stream unit is signed off.** Everything that stays open is in
+[signoff/pending](signoff/pending) with its figure and cause, and the
+closure work with every trial is in [runs/closure.rst](runs/closure.rst).
+The RTL and the die of 577.530 x 385.020 um are frozen.
+
+| target | limit | measured (release run unless said) | state |
 |---|---|---|---|
-| cell-updates per cycle (workload run, across a tile boundary) | 2.0 at nine operators | 2.000 | met (RTL) |
-| DERIV_OPS | 3 to 9 | 9 | met |
-| DERIV_OPS 5 and 7 against the model | same results, 2N/9 | pass, 1.1113 and 1.5559 | met (own runs) |
-| bench runs (sign-off bench check, Verilator) | all pass, under 40 s | 11 of 11, 14.4 s | met |
-| coverage, lines and branches | 90% | over 99% at every level | met |
-| mutants | 26 of 30 and 14 of 20 | 29/30 at every level; 19 to 20 of 20 | met |
-| equivalence, final layout netlist against RTL | proved | all three levels | met (own runs) |
-| setup at 709 ps, slow corner, extracted | 0 ps | bank -39.2, stream -10.7, top -23.4 (with open shorts) | open |
-| hold, fast corner, extracted | 0 ps | bank +2.7, stream -1.3, top +1.7 | open (stream) |
-| flat setup / hold over the hierarchy | 0 ps | -39.2 / -5.6 | open |
-| router violations | none | bank 0, stream 1, top 19,072 | open |
-| bank utilization | 62% | 61.2% | met |
-| stream-unit utilization | 68% | 67.3% | met |
+| cell-updates per cycle (workload run, across a tile boundary) | 2.0 at nine operators | 2.000 | met |
+| DERIV_OPS 5 and 7 against the model | 2N/9 | 1.1113 and 1.5559 (own runs) | met |
+| bench runs (sign-off bench, Verilator) | all pass | 15 of 15 at every level | met |
+| directed runs of the review findings and reset crossings | all pass | 6 of 6 in both simulators (`make directed`, this session) | met |
+| setup at 709 ps, slow corner, sign-off extraction | 0 ps | bank +4.2, stream +3.3, top -18.3 | open (top) |
+| hold, both modes and corners, sign-off extraction | 0 ps | bank +7.6, stream +4.5, top -57.6 (shift mode) | open (top) |
+| flat setup / hold over the hierarchy, func and shift | 0 ps | func -62.6 / +5.2, shift +99.7 / -57.9; after `9505ee7` func -5.0 | open |
+| router violations | none | bank 0, stream 0, top 4 | open (top) |
+| bank utilization | 62% | 61.6% | met |
+| stream-unit utilization | 68% | 67.6% | met |
 | channels between partitions | 12 um | 12.00 um | met |
-| keep-out 30 x 30 um at 0.4 W, 0.55 H | no cells, no M1-M7 | 0 cells, blockages in | met |
-| SLVT share | 28% | bank 9.1%, stream 17.8% | met |
-| scan chains | at most 5,000 flops, 10% balance | 4,406 / 4,225 / 1,725, 0%; every chain shifts | met |
-| cells (mission) | about 290,000 placed | 433,680 placed (362,605 synthesized) | estimate corrected |
-| die | 3:2 rectangle | 577.530 x 385.020 um | frozen |
-| gate-level bench (sign-off gatesim, random starts) | all pass | 22 of 22 at every level | met |
-| static IR drop | 2% in a partition | bank 0.95%, stream 0.57% | met |
-| DRC (kit deck) | none beyond a stock block's | bank 316 M4 markers at SRAM pins, stream 0 | open (bank) |
-| whole sign-off at every level | SIGNOFF PASS | FAIL at every level, see runs/first_signoff.rst | open |
+| keep-out 30 x 30 um | no cells, no M1-M7 | 0 cells, 0 wires, blockages in | met |
+| SLVT share | at most 28% | bank 15.2%, stream 10.7%, top 10.0% | met |
+| scan chains | at most 5,000 flops, 10% balance | 4,412 / 4,225 / 1,764, 0%; every chain shifts (own run) | met |
+| equivalence, final layout netlists against RTL | proved | all three levels (own runs and sign-off's equiv at bank and stream) | met |
+| static IR drop | 2% in a partition, 1% at the top | bank and stream pass; top 1.84% VDD, 2.13% VSS | open (top) |
+| DRC (kit deck) | none beyond a stock block's | stream 0; bank and top only the SRAM abstracts' M4 classes | open (`tool:`) |
+| port buffers at every top port | sign-off electrical | 2,054 stream ports wired straight to the unit | open (top) |
+| whole sign-off at every level | SIGNOFF PASS | stream PASS, bank OPEN, top FAIL | open |
 
 ## Layout
 
-| level | size | cells (without taps) | placed | routed |
+Pictures from the release run's layout (commit `ab1ca36`).
+
+| level | size | cells after placement (release run) | placed | routed |
 |---|---|---|---|---|
-| `stb_bank` | 281.664 x 146.340 um | 90,660 | [placed](doc/images/stb_bank_placed.png) | [routed](doc/images/stb_bank_routed.png) |
-| `stb_stream` | 373.680 x 39.960 um | 58,057 | [placed](doc/images/stb_stream_placed.png) | [routed](doc/images/stb_stream_routed.png) |
-| `tinamou_stb` | 577.530 x 385.020 um | 12,983 of its own | [placed](doc/images/tinamou_stb_placed.png) | above |
+| `stb_bank` | 281.664 x 146.340 um | 90,067 | [placed](doc/images/stb_bank_placed.png) | [routed](doc/images/stb_bank_routed.png) |
+| `stb_stream` | 373.680 x 39.960 um | 51,019 | [placed](doc/images/stb_stream_placed.png) | [routed](doc/images/stb_stream_routed.png) |
+| `tinamou_stb` | 577.530 x 385.020 um | 12,574 of its own | [placed](doc/images/tinamou_stb_placed.png) | above |
 
 ## Known weaknesses
 
-- The top's route does not close around the hub and the mouth of the east
-  gap (runs/first_routed_pass.rst); the sign-off checks that read the top's
-  wires are not meaningful until it does.
-- The bank's M4 wires at the SRAM pins break two rules of the kit's deck
-  that the router's checker does not see (316 markers).
-- Mutant survivors that no short run reaches: a plane counter bit that
-  needs 513 planes, a `clk_ctl` phase of the soft-reset acknowledge that
-  the simulator cannot tell apart, the tap FIFO count's reset value, an
-  assembly valid hidden by the tile test, and an SRAM read that acts only
-  with `test_mode` high.
+- The top's interface to the stream unit is the narrowest part of the
+  design: its AXI4-Stream inputs reach clock-gate enables inside the unit
+  with about 41 ps of logic left, and the top's slack there moves by
+  15 ps and more with small layout changes (runs/closure.rst).
+- The M7 shorts over the lower banks come and go with small changes; the
+  ECO stage's routes removed them where it had changes to make.
+- Shift mode: the `clk_ctl` registers get their test-mode clock 100 ps
+  before the `clk` registers, and the flow times the functional mode only.
+- The kit's SRAM abstracts break two M4 rules of its own deck (bank and top).
+- Mutant survivors that no short run reaches are listed by the sign-off
+  runs' mutants notes (for example a sweep counter's bit 9 in the stream
+  unit).
 
 ## Use
 
@@ -88,7 +91,8 @@ make flat        # flat timing over the hierarchy and the bank budget table
 make model       # model self-checks, issue rate for 3 to 9 operators, rerun of tests/cases
 make cases       # regenerate tests/cases from the reference model
 make signoff     # layout and route checks, own runs, flat timing check, then the
-                 # whole sign-off of every level (outside CI)
+                 # whole sign-off of every level on SIGNOFF_CORES cores, which
+                 # records its figures in runs/signoff.csv (outside CI)
 ```
 
 Needed on the machine: the ASAP7 kit of OpenROAD-flow-scripts, OpenROAD,
