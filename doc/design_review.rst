@@ -421,8 +421,10 @@ touch the plan, so they are listed here with the run that showed each.
      - ports wired straight to the unit's pins, their buffers kept only
        for the top's own loads; the unit takes 365 ps outside on its
        outputs and keeps 40 ps of hold margin inside on its inputs
-       (supersedes L5)
-     - top route and timing, stream unit layout, runs/closure.rst
+       (supersedes L5). Sign-off asks for a buffer at every port, so the
+       ports' own buffers stay open (signoff/pending)
+     - top route and timing, stream unit layout, runs/closure.rst; the
+       release run's electrical item
    * - L14: the 1,720 stream-to-bank nets climb from M5 to M7 in the gap
        between the stream unit and the lower banks; at 1.92 um the router
        left 57 M7 shorts over the lower banks
