@@ -47,7 +47,7 @@ Figures of the release run
    * - ``tinamou_stb``
      - SIGNOFF FAIL
      - -18.3 (func) / -57.6 (shift)
-     - 1,543 of its own
+     - 1,231 of its own
      - 652.2 with the partitions
 
 Flat timing: func setup -62.6 ps (slow) and hold +5.2 ps (fast); shift

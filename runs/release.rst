@@ -1,0 +1,184 @@
+Release 1.0 run
+===============
+
+``make -j 2 THREADS=6 SIGNOFF_CORES=8 signoff`` ran once, start to finish,
+from a fresh clone of commit ``ab1ca36`` with an empty build folder, on the
+15-core machine of the closure pass: synthesis and layout of every level,
+the layout and route checks, the project's own runs, flat timing, and the
+whole sign-off of each level, one after the other, each recording its
+figures. It started at 01:23 and ended at 03:13 (UTC, 2026-12-25): 9 minutes
+of layout, 1 of own checks, 35 of the bank's sign-off, 15 of the stream
+unit's and 42 of the top's.
+The clone stood in a folder of its own, where the sign-off command found
+no locked limits to compare, so its ``lock`` item is not applicable there;
+the same three configurations pass ``lock`` in the project's working copy
+(``signoff run ... --only lock``, same commit of the limits files).
+
+Verdicts
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - verdict
+     - open or failed items
+   * - ``stb_bank``
+     - SIGNOFF OPEN: 25 passed, 1 open
+     - drc: 302 M4.S.2 and 16 M4.W.5 markers on the SRAM abstracts' shapes
+       (the pending row's reason starts with ``tool:``)
+   * - ``stb_stream``
+     - **SIGNOFF PASS**: 25 passed
+     - none
+   * - ``tinamou_stb``
+     - SIGNOFF FAIL: 18 passed, 8 failed, 2 open
+     - failed: structure, equiv, rtl, electrical, slack, clocks, ir, drc;
+       open: routing (4 M5 shorts), levels (the bank's run)
+
+Figures (runs/signoff.csv, written by the runs)
+-----------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - stb_bank
+     - stb_stream
+     - tinamou_stb
+   * - setup slack (ns)
+     - +0.0042
+     - +0.0033
+     - -0.0183 (func, SS)
+   * - hold slack (ns)
+     - +0.0076
+     - +0.0045
+     - -0.0576 (shift, SS)
+   * - cell area (um2)
+     - 15,393
+     - 10,054
+     - 1,231 of its own
+   * - power (mW)
+     - 150.1
+     - 43.9
+     - 652.2 (with the partitions)
+   * - wire length (um)
+     - 647,312
+     - 444,424
+     - 454,250
+   * - timed endpoints
+     - 109,090
+     - 72,241
+     - 16,325
+   * - bench cycles, updates per cycle
+     - 6,264, 2
+     - 6,264, 2
+     - 6,258, 2
+
+The project's own checks in the same run
+----------------------------------------
+
+- layout checks (utilization, pin edges, keep-out, channels, layers, Vt mix,
+  scan chains, outline, lockup loads): PASS at all three levels, and each
+  check fails on its broken copy; bank 61.6% of free core, stream 67.6%,
+  SLVT 15.2%, 10.7% and 10.0%; widest channel 12.00 um.
+- route check: the top's 4 router violations stand as the pending row
+  ``tinamou_stb:routing``; bank and stream 0.
+- own runs: PASS (operator counts 5 and 7 at 2N/9, four-state reset run,
+  scan shift through all 39 chains, equivalence of each final layout
+  netlist with its RTL); each fails on its broken copy.
+- flat timing: FAIL. func, slow: setup -62.6 ps (the stream unit's
+  handshake outputs ``m_axis_tvalid`` and ``s_axis_tready``); func, fast:
+  hold +5.2 ps; shift: hold -57.9 ps (slow) and -42.7 ps (fast) on the
+  ``clk_ctl`` to ``clk`` paths of ``u_ctrl``. See runs/closure.rst.
+
+The top's failures
+------------------
+
+Excerpts of the top's report (``build/signoff/tinamou_stb``)::
+
+    FAIL  structure  fail loop: 2 combinational loops ...: (output3768), (output3810)
+                     fail drivers: 2 nets with drivers that can fight ...: m_axis_tvalid, s_axis_tready
+    FAIL  equiv      fail outputs: 2 of 1068 outputs differ from the synthesised netlist: m_axis_tvalid, s_axis_tready
+    FAIL  rtl        (the same two outputs, and u_ctrl.beat_in, u_ctrl.beat_out)
+    FAIL  electrical fail slew/func/SS: 18 pins over; worst u_bank2/cw_data[209] 0.5041 ns (at most 0.3199)
+                     fail port_buffers: 2054 ports meet logic with no buffer or pad between
+    FAIL  slack      fail setup/func/SS: -0.018279 ns, s_axis_tvalid to u_stream/s_axis_tvalid
+                     fail min_period/func/SS: -1.1302 ns, u_stream/clk (bank copies -0.4276 ns)
+                     fail hold/shift/SS: -0.05762 ns, u_ctrl.sum_exp[60] to u_ctrl.cfg_sum_exp[60]
+    FAIL  clocks     fail port_skew/func/SS/clk: 0.094524 ns (at most 0.03545), u_clock_div.divider
+    FAIL  ir         fail drop/VDD: 1.8377 % (at most 1); fail drop/VSS: 2.125 % (at most 1)
+    FAIL  drc        fail rule/M4.S.2: 982 ...; fail rule/M4.W.5: 504 ... (inside the banks)
+    OPEN  routing    fail rules/Short/M5: 4 ... [open: 4 M5 shorts ...]
+    OPEN  levels     fail stb_bank: ... says OPEN
+    SIGNOFF FAIL tinamou_stb (not signed off): 18 passed; failed: equiv, rtl, structure,
+      ir, drc, slack, clocks, electrical; open: routing, levels
+
+Causes found from this report, and what followed (commit ``9505ee7``, the
+working copy's run below):
+
+- structure, equiv, rtl: the top net that had carried a handshake output's
+  name kept it after the port moved onto the stream unit's pin, and a DEF
+  reader joins a net to the port of its name. Renamed; all three pass.
+- min_period: the partitions' views were written without the lockup-latch
+  exception of the functional mode, and the model took the lockup paths
+  for the minimum period. Written with it: 705 and 701 ps; the item passes.
+- port_buffers: the ports wired straight to the stream unit's pins (a
+  closure change) have no buffer at the top, which sign-off asks for. Open
+  (signoff/pending), with the two arrangements that were tried.
+- slew, setup, shift hold, port skew, IR drop, the banks' DRC classes and
+  the 4 shorts: open, each with its cause in signoff/pending.
+
+The top's whole run in the working copy after those fixes
+----------------------------------------------------------
+
+``signoff run signoff/tinamou_stb.toml -j 10 --record`` at commit
+``9505ee7`` (the same bank and stream unit layouts; the top's layout
+repeated round H's figures: +2.1 ps, +8.0 ps, 4 router violations), with
+the partitions' reports of the release run beside it for ``levels``:
+
+::
+
+    FAIL  electrical   6 of 13 items passed, 381 s
+            fail slew/func/SS: 18 pins over; worst u_bank2/cw_data[209] 0.5041 ns (at most 0.3199), u_bank2/cw_data[274] 0.4337 ns (at most 0.3199)
+            fail slew/func/TT: 7 pins over; worst u_bank2/cw_data[209] 0.4549 ns (at most 0.3199), u_bank2/cw_data[274] 0.3896 ns (at most 0.3199)
+            fail slew/func/FF: 4 pins over; worst u_bank2/cw_data[209] 0.4291 ns (at most 0.3199), u_bank2/cw_data[274] 0.3661 ns (at most 0.3199)
+            fail slew/shift/SS: 18 pins over; worst u_bank2/cw_data[209] 0.5041 ns (at most 0.3199), u_bank2/cw_data[274] 0.4337 ns (at most 0.3199)
+            fail slew/shift/TT: 7 pins over; worst u_bank2/cw_data[209] 0.4549 ns (at most 0.3199), u_bank2/cw_data[274] 0.3896 ns (at most 0.3199)
+            fail slew/shift/FF: 4 pins over; worst u_bank2/cw_data[209] 0.4291 ns (at most 0.3199), u_bank2/cw_data[274] 0.3661 ns (at most 0.3199)
+            fail port_buffers: 2054 ports meet logic with no buffer or pad between: m_axis_tdata[0], m_axis_tdata[1000], m_axis_tdata[1001], m_axis_tdata[1002], m_axis_tdata[1003] and 2049 more
+    FAIL  slack        32 of 36 items passed, 381 s
+            fail setup/func/SS: -0.018279 ns (at least 0), s_axis_tvalid to u_stream/s_axis_tvalid; 9 of 7064 endpoints miss, by 0.06721 ns in all
+            fail hold/shift/SS: -0.05762 ns (at least 0), u_ctrl.sum_exp[60]$_SDFFE_PP0P_/QN to u_ctrl.cfg_sum_exp[60]$_SDFFE_PP0P_/D; 181 of 7095 endpoints miss, by 6.684 ns in all
+            fail hold/shift/TT: -0.04775 ns (at least 0), u_ctrl.sum_exp[60]$_SDFFE_PP0P_/QN to u_ctrl.cfg_sum_exp[60]$_SDFFE_PP0P_/D; 184 of 7095 endpoints miss, by 6.116 ns in all
+            fail hold/shift/FF: -0.042316 ns (at least 0), u_ctrl.sum_exp[60]$_SDFFE_PP0P_/QN to u_ctrl.cfg_sum_exp[60]$_SDFFE_PP0P_/D; 188 of 7095 endpoints miss, by 5.836 ns in all
+    FAIL  clocks       10 of 13 items passed, 707 s
+            fail port_skew/func/SS/clk: 0.094524 ns (at most 0.03545), u_clock_div.divider$_DFF_P_/CLK at 0.4817, mean 0.5762; 3 of 4 port registers over
+            fail port_skew/func/TT/clk: 0.068911 ns (at most 0.03545), u_clock_div.divider$_DFF_P_/CLK at 0.3657, mean 0.4346; 1 of 4 port registers over
+            fail port_skew/func/FF/clk: 0.054425 ns (at most 0.03545), u_clock_div.divider$_DFF_P_/CLK at 0.2989, mean 0.3534; 1 of 4 port registers over
+    OPEN  routing      5 of 6 items passed, 888 s
+            fail rules/Short/M5: 4 in /var/cache/tinamou-stb/build/signoff/tinamou_stb/routing/violations.txt: _03004_ and inst:u_stream at 274.476 40.953 um, inst:u_stream and net252 at 290.604 40.953 um, inst:u_stream and 
+    FAIL  ir           0 of 2 items passed, 1008 s
+            fail drop/VDD: 1.8377 % (at most 1), 12.9 mV at _07763_ (293.841, 220.05)
+            fail drop/VSS: 2.125 % (at most 1), 14.9 mV at _07764_ (293.895, 220.32)
+    FAIL  drc          3 of 5 items passed, 2262 s
+            fail rule/M4.S.2: 982 of 'Min. horizontal spacing between M4 : 40nm' at (267.70, 45.18) in tinamou_stb, (267.72, 45.18) in tinamou_stb, (267.70, 46.33) in tinamou_stb and 979 more; stock blocks have none
+            fail rule/M4.W.5: 504 of 'Min. horizontal width of M4 : 44nm' at (184.20, 81.18) in tinamou_stb, (184.18, 81.18) in tinamou_stb, (184.20, 81.76) in tinamou_stb and 501 more; stock blocks have none
+    OPEN  levels       1 of 2 items passed, 0 s
+            fail stb_bank: build/signoff/stb_bank/report.json says OPEN [open: the bank's whole run says FAIL on its open DRC row]
+    SIGNOFF FAIL tinamou_stb (not signed off): 22 passed; failed: ir, drc, slack, clocks, electrical; open: routing, levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+The same layout figures as the release run (runs/signoff.csv holds them:
+setup -18.3 ps, hold -57.6 ps in shift mode, 652.2 mW). Structure,
+equivalence and RTL now pass, the minimum-period items of the slack check
+pass, and ``lock`` passes; the rest stays as in signoff/pending. The
+pending rows for ir, drc, slack, clocks and electrical were written while
+this run went on, and it read the earlier list, so it names those items
+failed rather than open.
+
+
+What was not checked
+--------------------
+
+- ``lock`` in the release folder (see above).
+- The deck DRC ran on the windows that the sign-off command draws, as in
+  every run (its notes give the share).

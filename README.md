@@ -26,7 +26,8 @@ finish, from a clean clone of commit `ab1ca36` with an empty build folder
 
 Two of the top's causes were fixed after the run (`9505ee7`: a net that
 kept a port's name, and the lockup-latch exception missing from the
-partitions' views); the top's whole run at that commit gives TOP_K_SUMMARY.
+partitions' views); the top's whole run at that commit gives SIGNOFF FAIL with 22 passed (structure, equivalence, RTL and lock now pass; ir,
+drc, slack, clocks and electrical fail, routing and levels open).
 **Only the stream unit is signed off.** Everything that stays open is in
 [signoff/pending](signoff/pending) with its figure and cause, and the
 closure work with every trial is in [runs/closure.rst](runs/closure.rst).
