@@ -168,7 +168,7 @@ Closure and release
 Later runs, each with its record: the top's route with its cut tables and
 trials (`top route <top_route.rst>`_), the rebudget of every partition port
 from flat timing (`rebudget <rebudget.rst>`_), the closure pass on the new
-machine with rounds D to J and trials T1 to T12 (`closure <closure.rst>`_),
+machine with rounds D to J and trials T1 to T13 (`closure <closure.rst>`_),
 and the release run of ``make signoff`` from a clean checkout
 (`release 1.0 <release.rst>`_). Flow figures (slow-corner setup and
 fast-corner hold on the extracted route, router violations):
