@@ -10,8 +10,10 @@ proc mend_route {} {
 # are undone when they lose: sizing, buffering and hold padding on the
 # routed design, with its detailed route between rounds. Each round's route
 # also works on the violations that the route had left.
-proc repair_on_route {rounds top_layer setup_margin hold_margin} {
+# A slew margin makes the repair of slew limits aim below them.
+proc repair_on_route {rounds top_layer setup_margin hold_margin {slew_margin 0}} {
     repair_routed_timing -rounds $rounds -setup_margin $setup_margin -hold_margin $hold_margin \
         -extract_args [list -ext_model_file $::platform_dir/rcx_patterns.rules] \
+        -design_args [list -slew_margin $slew_margin] \
         -route_args [list -bottom_routing_layer M2 -top_routing_layer $top_layer]
 }
