@@ -108,19 +108,51 @@ proc attach_macro_clocks {detached} {
 # The divided clock's tree hangs below the divider register, which the
 # builder clocks as an ordinary leaf, so its registers came 465 ps after the
 # core clock's and every crossing between the two lost that much. The
-# divider register and the mux's bypass input move up the core clock's tree
-# to the net whose arrival takes that difference back, as far as the
-# register's own input from ctl_phase allows.
-proc sink_arrivals {root_net} {
+# divider register moves up the core clock's tree to take part of that
+# back. It also samples ctl_phase, so sign-off holds it to the port skew
+# limit around the core clock's mean (35 ps): it moves no further than
+# port_skew_bound before the mean. The crossing paths keep the rest of the
+# difference in their setup slack.
+proc sink_arrivals {root_net {pattern *}} {
     set total 0.0
     set count 0
     foreach net [tree_leaves $root_net] {
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
             if {![$iterm isInputSignal] || ![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} { continue }
+            if {![string match $pattern [$inst getName]]} { continue }
             set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
             set total [expr {$total + [get_property $pin arrival_max_rise]}]
             incr count
+        }
+    }
+    if {$count == 0} { error "no registers matching $pattern under [$root_net getName]" }
+    return [expr {$total / $count}]
+}
+
+# The mean over every register under a net, behind clock gates too, as
+# sign-off takes it for the port skew
+proc all_sink_arrivals {root_net} {
+    set total 0.0
+    set count 0
+    set queue [list $root_net]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} { continue }
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[$master isBlock]} { continue }
+            if {[regexp {^(BUF|INV|CKINV|HB|ICG)} [$master getName]]} {
+                foreach out [$inst getITerms] {
+                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend queue [$out getNet] }
+                }
+            } elseif {[regexp {^(DFF|SDF)} [$master getName]]} {
+                set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+                set total [expr {$total + [get_property $pin arrival_max_rise]}]
+                incr count
+            }
         }
     }
     if {$count == 0} { error "no registers under [$root_net getName]" }
@@ -157,32 +189,225 @@ proc tree_net_near {iterm target} {
     return [list $best_net $best_error]
 }
 
-proc balance_divided_clock {register mux} {
+# Of every buffer output in the tree under a root net, the net whose
+# arrival is nearest the target; among those within 5 ps of the best, the
+# one whose driver stands nearest the pin. Unlike tree_net_near, this can
+# also move a pin later in the tree.
+proc tree_net_any {iterm target root_net} {
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set units [[ord::get_db_block] getDbUnitsPerMicron]
+    set candidates {}
+    set queue [list $root_net]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach sink [$net getITerms] {
+            if {![$sink isInputSignal]} { continue }
+            set inst [$sink getInst]
+            if {![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} { continue }
+            foreach out [$inst getITerms] {
+                if {![$out isOutputSignal] || [$out getNet] eq "NULL"} { continue }
+                set arrival [pin_arrival [$inst getName] [[$out getMTerm] getName]]
+                lassign [$inst getLocation] x y
+                lappend candidates [list [expr {abs($arrival - $target)}] \
+                    [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($units)}] [$out getNet]]
+                lappend queue [$out getNet]
+            }
+        }
+    }
+    if {![llength $candidates]} { error "no tree net under [$root_net getName]" }
+    set best [lindex [lsort -real -index 0 $candidates] 0 0]
+    set near [lmap item $candidates { if {[lindex $item 0] <= $best + 5.0} { set item } else { continue } }]
+    set chosen [lindex [lsort -real -index 1 $near] 0]
+    return [list [lindex $chosen 2] [lindex $chosen 0]]
+}
+
+# In test mode the clk_ctl registers shift on clk through the mux's bypass
+# input, without the divider register's clock-to-output. Left where the
+# tree builder put it, the bypass gave them their clock 100 ps before the
+# clk registers that they exchange data with (peers), and shift-mode hold
+# missed by 58 ps. The bypass input goes to the net, anywhere in the tree,
+# whose arrival brings the clk_ctl registers to the peers' mean.
+proc balance_divided_clock {register mux peers port_skew_bound} {
     set block [ord::get_db_block]
+    set root [[$block findBTerm clk] getNet]
     set clock_pin [[$block findInst $register] findITerm CLK]
     set mux_inst [$block findInst $mux]
-    set bypass_pin [$mux_inst findITerm A2]
-    set core_mean [sink_arrivals [[$block findBTerm clk] getNet]]
+    set core_mean [all_sink_arrivals $root]
+    set peer_mean [sink_arrivals $root $peers]
     set divided_mean [sink_arrivals [[$mux_inst findITerm Y] getNet]]
     set register_arrival [pin_arrival $register CLK]
-    set late [expr {$divided_mean - $core_mean}]
+    set late [expr {$divided_mean - $peer_mean}]
 
     # The register also samples ctl_phase against its input budget, so it
     # moves no earlier than that path's setup slack allows, less 20 ps.
     set input_slack [get_property [sta::find_pin "$register/D"] slack_max]
-    set register_target [expr {max($register_arrival - $late, $register_arrival - ($input_slack - 20.0))}]
-
-    # The bypass input carries clk_ctl in test mode, without the register's
-    # clock-to-output, and has no such bound.
-    set clock_to_output [expr {[pin_arrival $register QN] - $register_arrival}]
-    set bypass_target [expr {$register_arrival - $late + $clock_to_output}]
-
-    lassign [tree_net_near $clock_pin $register_target] register_net register_error
-    lassign [tree_net_near $bypass_pin $bypass_target] bypass_net bypass_error
+    set register_target [expr {max($register_arrival - $late, $core_mean - $port_skew_bound,
+        $register_arrival - ($input_slack - 20.0))}]
+    lassign [tree_net_any $clock_pin $register_target $root] register_net register_error
     $clock_pin connect $register_net
-    $bypass_pin connect $bypass_net
-    puts [format "clock: divided clock %.0f ps after the core clock; %s on %s (%.0f ps off its target), %s/A2 on %s (%.0f ps off)" \
-        $late $register [$register_net getName] $register_error $mux [$bypass_net getName] $bypass_error]
+    puts [format "clock: divided clock %.0f ps after its peers (core mean %.0f ps); %s on %s (%.0f ps off its target %.0f)" \
+        $late $core_mean $register [$register_net getName] $register_error $register_target]
+}
+
+# The bypass input's own wire counts too, so with a parasitics command
+# (refresh) the tap is chosen again until the pin itself arrives within 8 ps
+# of its target. Without one, after global routing, the present wire stands
+# for the new one.
+proc balance_bypass {mux peers refresh} {
+    set block [ord::get_db_block]
+    set root [[$block findBTerm clk] getNet]
+    set mux_inst [$block findInst $mux]
+    set bypass_pin [$mux_inst findITerm A2]
+    set peer_mean [sink_arrivals $root $peers]
+    set divided_depth [expr {[sink_arrivals [[$mux_inst findITerm Y] getNet]] - [pin_arrival $mux B2]}]
+    set bypass_target [expr {$peer_mean - $divided_depth}]
+    # The present wire from the tap to the pin stands for the new one
+    set driver [net_driver [$bypass_pin getNet]]
+    set wire 0.0
+    foreach pin [$driver getITerms] {
+        if {[$pin isOutputSignal]} { set wire [expr {[pin_arrival $mux A2] - [pin_arrival [$driver getName] [[$pin getMTerm] getName]]}] }
+    }
+    set tap_target [expr {$bypass_target - $wire}]
+    set rounds [expr {$refresh eq "" ? 1 : 4}]
+    for {set round 0} {$round < $rounds} {incr round} {
+        lassign [tree_net_any $bypass_pin $tap_target $root] bypass_net bypass_error
+        $bypass_pin connect $bypass_net
+        if {$refresh eq ""} { break }
+        uplevel #0 $refresh
+        set bypass_error [expr {[pin_arrival $mux A2] - $bypass_target}]
+        if {abs($bypass_error) <= 8.0} { break }
+        set tap_target [expr {$tap_target - $bypass_error}]
+    }
+    puts [format "clock: %s/A2 on %s (%.0f ps off its target %.0f, peers' mean %.0f)" \
+        $mux [$bypass_net getName] $bypass_error $bypass_target $peer_mean]
+}
+
+# The tree builder moves the clock mux next to the divided tree's root,
+# while the divider register and the inverter on its output stayed beside
+# the ctl_phase input, 80 um away: that wire put 80 ps into every clk_ctl
+# arrival. Both move next to the mux once the tree is built; the ctl_phase
+# input has over 600 ps of setup slack for the longer way.
+proc place_divider {register mux} {
+    set block [ord::get_db_block]
+    set register_inst [$block findInst $register]
+    set mux_inst [$block findInst $mux]
+    lassign [$mux_inst getLocation] x y
+    set moved [list $register_inst]
+    set net [[$mux_inst findITerm B2] getNet]
+    set driver [net_driver $net]
+    while {$driver ne "" && $driver ne $register_inst && [llength [$driver getITerms]] <= 4} {
+        lappend moved $driver
+        set input "NULL"
+        foreach pin [$driver getITerms] { if {[$pin isInputSignal]} { set input [$pin getNet] } }
+        if {$input eq "NULL"} { break }
+        set driver [net_driver $input]
+    }
+    foreach inst $moved {
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+    }
+    puts "clock: [join [lmap inst $moved { $inst getName }] {, }] moved next to $mux"
+}
+
+# PORT REGISTERS
+# Sign-off holds each register on a port path within 35 ps of the core
+# clock's mean. The stream handshake registers in u_ctrl came 36 ps after
+# it, so each register that an input port reaches through logic, away from
+# the mean by more than the bound, moves to the tree net that brings it
+# nearest the mean.
+proc port_registers {untimed} {
+    set block [ord::get_db_block]
+    set registers {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND}} { continue }
+        set untimed_port 0
+        foreach pattern $untimed { if {[string match $pattern [$bterm getName]]} { set untimed_port 1 } }
+        if {$untimed_port} { continue }
+        set net [$bterm getNet]
+        if {$net eq "NULL"} { continue }
+        set queue [list $net]
+        set seen [dict create [$net getName] 1]
+        while {[llength $queue]} {
+            set net [lindex $queue 0]
+            set queue [lrange $queue 1 end]
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} { continue }
+                set inst [$iterm getInst]
+                set master [$inst getMaster]
+                if {[$master isBlock]} { continue }
+                if {[$master isSequential]} {
+                    if {[[$iterm getMTerm] getName] eq "D"} { dict set registers [$inst getName] 1 }
+                    continue
+                }
+                foreach out [$inst getITerms] {
+                    if {![$out isOutputSignal] || [$out getNet] eq "NULL"} { continue }
+                    set name [[$out getNet] getName]
+                    if {[dict exists $seen $name]} { continue }
+                    dict set seen $name 1
+                    lappend queue [$out getNet]
+                }
+            }
+        }
+    }
+    return [dict keys $registers]
+}
+
+proc balance_port_registers {bound untimed skip} {
+    set block [ord::get_db_block]
+    set root [[$block findBTerm clk] getNet]
+    set core_mean [all_sink_arrivals $root]
+    set leaves [lmap net [tree_leaves $root] { $net getName }]
+    foreach name [port_registers $untimed] {
+        if {$name in $skip} { continue }
+        set clock_pin [[$block findInst $name] findITerm CLK]
+        if {$clock_pin eq "NULL"} { continue }
+        # Registers of the divided clock keep their own tree
+        if {[[$clock_pin getNet] getName] ni $leaves} { continue }
+        set arrival [pin_arrival $name CLK]
+        if {abs($arrival - $core_mean) <= $bound} { continue }
+        lassign [tree_net_any $clock_pin $core_mean $root] net error
+        $clock_pin connect $net
+        puts [format "clock: port register %s at %.0f ps, mean %.0f ps; on %s (%.0f ps off)" \
+            $name $arrival $core_mean [$net getName] $error]
+    }
+}
+
+# PARTITION LAG
+# A stream input's budget counts from the top's mean arrival, taken at its
+# reference register's late edge, while the stream unit captures it on its
+# own early edge. At the top's depth of about 600 ps the 5% derates cost
+# that 25 ps, and sign-off read the inputs 18 ps short. The partition's
+# clock pin is fed through the given number of clock buffers next to it, so
+# that its flops come later (useful skew). Its outputs' setup and its
+# inputs' hold pay for it: with three buffers sign-off read +60 ps on the
+# inputs' setup, but -30 ps on their hold and -10 ps on the handshake
+# outputs; with one, +36 ps and +12 ps, and the outputs passed.
+proc partition_flops_after_mean {name} {
+    set block [ord::get_db_block]
+    set master [[[$block findInst $name] getMaster] getName]
+    set pin [sta::find_pin $name/clk]
+    set flops [expr {[get_property $pin arrival_max_rise] + [partition_insertion $master clk [get_property $pin slew_max]]}]
+    return [expr {$flops - [all_sink_arrivals [[$block findBTerm clk] getNet]]}]
+}
+
+proc delay_partition_clocks {lags} {
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
+    foreach {name count} $lags {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} { error "no partition $name" }
+        set before [partition_flops_after_mean $name]
+        lassign [[$inst findITerm clk] getAvgXY] found x y
+        for {set index 0} {$index < $count} {incr index} {
+            insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [get_pins $name/clk] \
+                -location [list [expr {$x / double($units)}] [expr {$y / double($units) - 2.0}]] \
+                -buffer_name clklag_$name -net_name clknet_lag_$name
+        }
+        estimate_parasitics -placement
+        puts [format "clock: %s flops %.0f ps after the top's mean, %.0f ps through %d buffers" \
+            $name $before [partition_flops_after_mean $name] $count]
+    }
 }
 
 # GATED CLOCK AND PARTITIONS
@@ -238,13 +463,14 @@ proc partition_insertion {block clock_pin slew} {
 
 # The slow corner's late arrival of each partition's flops, on average:
 # its clock pin's arrival plus its inner insertion
-proc partition_flop_arrival {} {
+proc partition_flop_arrival {{skip {}}} {
     set block [ord::get_db_block]
     set total 0.0
     set count 0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         if {![$master isBlock] || [string match fakeram* [$master getName]]} { continue }
+        if {[$inst getName] in $skip} { continue }
         set pin [sta::find_pin "[$inst getName]/clk"]
         if {$pin eq "" || $pin eq "NULL"} { continue }
         set slew [get_property $pin slew_max]
@@ -262,9 +488,9 @@ proc partition_flop_arrival {} {
 # Each clock gate named moves up the tree until the mean of its registers
 # meets the partitions' flops, as far as its enable's setup slack allows,
 # less 20 ps. Run again after global routing, on the routed estimates.
-proc balance_gated_clocks {gates} {
+proc balance_gated_clocks {gates {skip {}}} {
     set block [ord::get_db_block]
-    set target [partition_flop_arrival]
+    set target [partition_flop_arrival $skip]
     foreach gate $gates {
         set inst [$block findInst $gate]
         if {$inst eq "NULL"} { error "no clock gate $gate" }

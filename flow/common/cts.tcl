@@ -17,6 +17,9 @@ set detached [detach_macro_clocks]
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L \
     -max_skew $clock_skew_limit -apply_ndr none
 attach_macro_clocks $detached
+if {[info exists divided_clock]} {
+    place_divider {*}$divided_clock
+}
 detailed_placement
 
 # PROPAGATED CONSTRAINTS
@@ -26,14 +29,27 @@ source flow/common/constraints.tcl
 source flow/common/shift_paths.tcl
 estimate_parasitics -placement
 if {[info exists gated_clocks]} {
-    balance_gated_clocks $gated_clocks
+    balance_gated_clocks $gated_clocks [if {[info exists partition_clock_lags]} { dict keys $partition_clock_lags }]
     source flow/common/constraints.tcl
     source flow/common/shift_paths.tcl
     estimate_parasitics -placement
 }
 if {[info exists divided_clock]} {
-    balance_divided_clock {*}$divided_clock
+    balance_divided_clock {*}$divided_clock $divided_clock_peers $port_skew_bound
+    estimate_parasitics -placement
+    balance_bypass [lindex $divided_clock 1] $divided_clock_peers {estimate_parasitics -placement}
+}
+if {[info exists port_skew_bound]} {
+    balance_port_registers $port_skew_bound $untimed_inputs [lindex $divided_clock 0]
+    estimate_parasitics -placement
+}
+if {[info exists partition_clock_lags]} {
+    delay_partition_clocks $partition_clock_lags
+}
+if {[info exists divided_clock] || [info exists port_skew_bound] || [info exists partition_clock_lags]} {
     detailed_placement
+    source flow/common/constraints.tcl
+    source flow/common/shift_paths.tcl
     estimate_parasitics -placement
 }
 report_clock_skew -digits 1 > $out_dir/4_cts.clock.rpt
@@ -51,10 +67,17 @@ if {[info exists repair_area_per_period]} {
     set_opt_config -area_per_period $repair_area_per_period -close_reachable 1
 }
 set cells_before [llength [[ord::get_db_block] getInsts]]
-repair_design
+if {![info exists slew_margin]} { set slew_margin 0 }
+repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use {HB*_ASAP7*}
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
+if {[info exists shift_hold_margin]} {
+    source flow/common/shift_mode.tcl
+    set ::parasitics_refresh {estimate_parasitics -placement}
+    repair_shift_hold $shift_hold_margin
+    repair_timing -setup -setup_margin $setup_margin
+}
 detailed_placement
 check_placement -verbose
 set cells_added [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before}]

@@ -49,6 +49,8 @@ proc cell_states {block} {
     return $states
 }
 
+# With shift_hold_margin set, the shift mode's hold is read and judged too,
+# though the repair itself works in the functional mode.
 proc slack_figures {} {
     set figures [dict create]
     foreach corner {slow fast} {
@@ -56,6 +58,10 @@ proc slack_figures {} {
         dict set figures ${corner}_tns_ps [total_negative_slack -corner $corner -max]
         dict set figures ${corner}_hold_wns_ps [worst_slack -corner $corner -min]
         dict set figures ${corner}_hold_tns_ps [total_negative_slack -corner $corner -min]
+    }
+    if {[info exists ::shift_hold_margin]} {
+        source flow/common/shift_mode.tcl
+        set figures [dict merge $figures [shift_hold_figures]]
     }
     return $figures
 }
@@ -87,6 +93,7 @@ proc extract_and_read {spef} {
     extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules -allow_connection_faults
     write_spef $spef
     read_spef $spef
+    set ::parasitics_refresh [list read_spef $spef]
 }
 
 # EXTRACTION
@@ -100,6 +107,7 @@ set input_violations [count_violations $out_dir/5_2_route.drc.rpt]
 # extraction read the bank's hold on an SRAM address pin at -1.0 ps where
 # the flow read +0.8 ps.
 set setup_margin 3.0
+if {[info exists eco_setup_margin]} { set setup_margin $eco_setup_margin }
 set hold_margin 3.0
 set misses 0
 dict for {key value} $before {
@@ -126,7 +134,8 @@ if {$misses == 0 && $input_violations == 0} {
 # again by hand, left 97 opens at the stream unit's port buffers.)
 set cells_before [cell_states $block]
 unset_dont_use {HB*_ASAP7*}
-repair_on_route 3 $top_layer $setup_margin $hold_margin
+if {![info exists eco_slew_margin]} { set eco_slew_margin 0 }
+repair_on_route 3 $top_layer $setup_margin $hold_margin $eco_slew_margin
 
 # CHANGES
 # A cell counts as changed when it is new, gone, resized or moved.

@@ -26,12 +26,27 @@ global_route -congestion_iterations 100 -allow_congestion \
 estimate_parasitics -global_routing
 if {[info exists gated_clocks]} {
     global_route -start_incremental
-    balance_gated_clocks $gated_clocks
+    balance_gated_clocks $gated_clocks [if {[info exists partition_clock_lags]} { dict keys $partition_clock_lags }]
     global_route -end_incremental -allow_congestion \
         -congestion_report_file $out_dir/5_1_grt.gate_congestion.rpt
     source flow/common/constraints.tcl
     source flow/common/shift_paths.tcl
     estimate_parasitics -global_routing
+    if {[info exists partition_clock_lags]} {
+        foreach {name offset} $partition_clock_lags {
+            puts [format "clock: %s flops %.0f ps after the top's mean on the routed clock" $name [partition_flops_after_mean $name]]
+        }
+    }
+}
+
+# DIVIDED CLOCK'S BYPASS ON ROUTED WIRES
+if {[info exists divided_clock]} {
+    global_route -start_incremental
+    balance_bypass [lindex $divided_clock 1] $divided_clock_peers {}
+    global_route -end_incremental -allow_congestion \
+        -congestion_report_file $out_dir/5_1_grt.bypass_congestion.rpt
+    estimate_parasitics -global_routing
+    puts [format "clock: %s/A2 at %.0f ps on the routed clock" [lindex $divided_clock 1] [pin_arrival [lindex $divided_clock 1] A2]]
 }
 
 # REPAIR ON ROUTED WIRES
@@ -45,10 +60,17 @@ if {[info exists repair_area_per_period]} {
     set_opt_config -area_per_period $repair_area_per_period -close_reachable 1
 }
 global_route -start_incremental
-repair_design
+if {![info exists slew_margin]} { set slew_margin 0 }
+repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin 0
 unset_dont_use {HB*_ASAP7*}
 repair_timing -hold -hold_margin 5 -max_buffer_percent 40
+if {[info exists shift_hold_margin]} {
+    source flow/common/shift_mode.tcl
+    set ::parasitics_refresh {estimate_parasitics -global_routing}
+    repair_shift_hold $shift_hold_margin
+    repair_timing -setup -setup_margin 0
+}
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -allow_congestion \

@@ -140,6 +140,31 @@ set m5_offset [format %.3f [expr {fmod($stream_x + 0.3, $strap_pitch)}]]
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset $m5_offset
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch [expr {$strap_pitch / 2}] -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.128 -pitch $strap_pitch -offset 1.0
+
+# Static IR analysis draws each bank's current at the middle of each of its
+# M6 supply pins, so a bank whose middle lies between the M7 pairs fed it
+# through 2 um of M6: 13.8 mV of drop on the east banks against 5.4 mV on
+# the west ones, whose middle lies under a pair. A pair of M7 straps is
+# added over the middle of each bank column that the regular pairs miss.
+set m7_pair_middle [expr {1.0 + 0.336}]
+set bank_middles [lsort -unique -real [lmap {name place} $bank_places { expr {[lindex $place 0] + $bank_width / 2.0} }]]
+foreach middle $bank_middles {
+    set phase [expr {fmod($middle - $m7_pair_middle, $strap_pitch)}]
+    if {min($phase, $strap_pitch - $phase) < 0.6} { continue }
+    add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.128 -pitch $strap_pitch \
+        -offset [format %.3f [expr {$middle - 0.336}]] -number_of_straps 1
+}
+
+# The hub's rails ended 7 to 9 um past the last M5 strap, at the keep-out
+# and at the east banks' edge, and its drop reached 14.9 mV (2.1%) there.
+# M5 straps at half the pitch are added; they are cut away again after the
+# grid is built everywhere but over the hub and the column channel, and
+# below the lower banks, where they would crowd the stream unit's north pins.
+set hub_x1 [lindex $keepout 2]
+set hub_x2 $east_x
+set hub_m5_offset [format %.3f [expr {$m5_offset + $strap_pitch / 2.0}]]
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset $hub_m5_offset
+
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
@@ -150,6 +175,32 @@ add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch $via6_pitch
 define_pdn_grid -name stream -macro -cells stb_stream
 add_pdn_connect -grid stream -layers {M5 M6}
 pdngen
+
+# The added M5 straps outside the hub and the column channel, and below
+# the lower banks, with their vias
+set cut_y [expr {round($lower_y * $units)}]
+set removed 0
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            set middle [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
+            set phase [expr {fmod($middle - $hub_m5_offset + 0.1, $strap_pitch) - 0.1}]
+            # Each added pair is two straps, 0.192 um apart
+            if {abs($phase) > 0.07 && abs($phase - 0.192) > 0.07} { continue }
+            if {$middle > $hub_x1 && $middle < $hub_x2 && [$box yMax] > $cut_y} { continue }
+            if {[$box isVia]} {
+                set via [$box getBlockVia]
+                if {$via eq "NULL"} { set via [$box getTechVia] }
+                if {[[$via getTopLayer] getName] ni {M3 M4 M5} && [[$via getBottomLayer] getName] ne "M5"} { continue }
+            } elseif {[[$box getTechLayer] getName] ni {M3 M4 M5}} {
+                continue
+            }
+            odb::dbSBox_destroy $box
+            incr removed
+        }
+    }
+}
+puts "power: [llength $bank_middles] bank columns, $removed shapes of the added M5 straps cut"
 
 # PINS
 # Each stream pin stands on the south edge right under the stream unit's

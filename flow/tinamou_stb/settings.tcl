@@ -19,8 +19,31 @@ set scan_excluded {{u_clock_div.divider$_DFF_P_}}
 # ungated leaves and 47 ps after the partitions' flops (see
 # balance_gated_clocks)
 set gated_clocks {u_xbar.u_gate.u_cell}
-# Divider register and clock mux of clk_ctl
+# Divider register and clock mux of clk_ctl, and the clk registers that
+# the clk_ctl registers exchange data with
 set divided_clock {{u_clock_div.divider$_DFF_P_} u_clock_div.u_clock_mux}
+set divided_clock_peers {u_ctrl.*}
+# Port registers stay within this distance of the clk mean, inside sign-off's
+# 35.45 ps (5% of the period), with room for the routed wires
+set port_skew_bound 15.0
+set untimed_inputs {clk rst_n test_mode scan_en scan_in*}
+# The stream unit's clock pin comes one clock buffer late (see
+# delay_partition_clocks)
+set partition_clock_lags {u_stream 1}
+
+# TIMING REPAIR
+# Shift-mode hold is repaired too, since test mode moves the clk_ctl
+# registers onto clk. Slew is repaired with a margin, because the nets
+# between partitions that cross a lower bank routed with far more
+# capacitance than the global route's estimate (56 fF on a 196 um net).
+set shift_hold_margin 10.0
+set slew_margin 30
+# The ECO repairs setup to 15 ps, since sign-off's extraction and port
+# references read the top's input paths about 20 ps worse than the flow's.
+# Sign-off read the slew on the nets between partitions 25% over the
+# flow's extraction (428 against 344 ps), so its slew repair aims 30% low.
+set eco_setup_margin 15.0
+set eco_slew_margin 30
 
 # PLACEMENT
 # The AXI4-Stream ports drop straight onto the stream unit's pins.
