@@ -1,5 +1,6 @@
 source flow/common/session.tcl
 source flow/common/clock_sinks.tcl
+source flow/common/partition_nets.tcl
 
 # DESIGN
 source flow/common/corners.tcl
@@ -62,6 +63,9 @@ if {[info exists repair_area_per_period]} {
 global_route -start_incremental
 if {![info exists slew_margin]} { set slew_margin 0 }
 repair_design -slew_margin $slew_margin
+if {[info exists partition_net_slew]} {
+    buffer_partition_nets {*}$partition_net_slew
+}
 repair_timing -setup -setup_margin 0
 unset_dont_use {HB*_ASAP7*}
 repair_timing -hold -hold_margin 5 -max_buffer_percent 40
