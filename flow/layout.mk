@@ -34,7 +34,7 @@ cts_inputs = build/layout/$(1)/3_place.odb $(call route_common,$(1)) flow/common
 global_route_inputs = build/layout/$(1)/4_cts.odb $(call route_common,$(1)) flow/common/clock_sinks.tcl flow/common/shift_mode.tcl flow/common/partition_nets.tcl flow/common/global_route.tcl
 detail_route_inputs = build/layout/$(1)/5_1_grt.odb $(call route_common,$(1)) tools/route_steps.tcl flow/common/detail_route.tcl
 eco_inputs = build/layout/$(1)/5_2_route.odb $(call route_common,$(1)) tools/route_steps.tcl flow/common/shift_mode.tcl flow/common/eco.tcl
-final_inputs = build/layout/$(1)/5_3_eco.odb $(call route_common,$(1)) flow/common/final.tcl
+final_inputs = build/layout/$(1)/5_3_eco.odb $(call route_common,$(1)) flow/common/final.tcl flow/common/final_timing.tcl
 views_inputs = build/layout/$(1)/final.odb build/layout/$(1)/final.spef $(call layout_common,$(1)) constraints/scan_lockup.func.sdc flow/common/abstract.tcl
 gds_inputs = build/layout/$(1)/final.def flow/common/gds.py \
   $(if $(filter tinamou_stb,$(1)),$(foreach block,$(PARTITIONS),build/layout/$(block)/final.gds build/layout/$(block)/$(block).lef))
@@ -112,6 +112,8 @@ build/layout/$(1)/5_3_eco.odb: build/layout/$(1)/5_3_eco.inputs.sha256
 
 build/layout/$(1)/final.odb build/layout/$(1)/final.def build/layout/$(1)/final.v build/layout/$(1)/final.spef &: build/layout/$(1)/final.inputs.sha256
 	LEVEL=$(1) $$(call pnr_run,flow/common/final.tcl,build/layout/$(1)/final.log) > /dev/null
+	$(foreach corner,slow fast,LEVEL=$(1) CORNER=$(corner) \
+	  $$(call pnr_run,flow/common/final_timing.tcl,build/layout/$(1)/final_timing.$(corner).log) > /dev/null &&) true
 	@cat build/layout/$(1)/final.rpt
 
 build/layout/$(1)/final.gds: build/layout/$(1)/gds.inputs.sha256
