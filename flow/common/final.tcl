@@ -25,14 +25,31 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -allow_connection_faults
 write_spef $out_dir/final.spef
 
+# TIMING
+# With final_corner_sessions set, the figures come from one session per
+# corner instead (final_timing.tcl).
+set report [open $out_dir/final.rpt w]
+if {![info exists final_corner_sessions]} {
+    set ::clock_tree_built 1
+    source flow/common/constraints.tcl
+    source flow/common/shift_paths.tcl
+    read_spef $out_dir/final.spef
+    foreach corner {slow fast} {
+        puts $report [format "%s_wns_ps %.1f" $corner [worst_slack -corner $corner -max]]
+        puts $report [format "%s_tns_ps %.1f" $corner [total_negative_slack -corner $corner -max]]
+        puts $report [format "%s_hold_wns_ps %.1f" $corner [worst_slack -corner $corner -min]]
+        puts $report [format "%s_hold_tns_ps %.1f" $corner [total_negative_slack -corner $corner -min]]
+    }
+    report_checks -path_delay max -corner slow -group_path_count 5 > $out_dir/final.timing.rpt
+    report_checks -path_delay min -corner fast -group_path_count 5 >> $out_dir/final.timing.rpt
+}
+
 # ROUTE
-# The timing figures follow, one session per corner (final_timing.tcl).
 set drc_count 0
 set drc_file [open $out_dir/5_3_eco.drc.rpt]
 while {[gets $drc_file line] >= 0} {
     if {[string match "violation type:*" $line]} { incr drc_count }
 }
 close $drc_file
-set report [open $out_dir/final.rpt w]
 puts $report "router_violations $drc_count"
 close $report

@@ -1,10 +1,15 @@
 source flow/common/session.tcl
 
 # CORNER
-# Each corner is timed in a session of its own, as sign-off does, so that
-# the port budgets take the reference register that sign-off takes. With
-# both corners in one session the flow read the stream unit's outputs 40 to
-# 70 ps worse than sign-off and its inputs 20 ps better.
+# At a level that sets final_corner_sessions each corner is timed in a
+# session of its own, as sign-off does, so that the port budgets take the
+# reference register that sign-off takes. At the top, with both corners in
+# one session, the flow read the stream unit's outputs at -19.0 ps where
+# sign-off read +28.0 ps; one session per corner read +7.5 ps. In the
+# partitions the two-corner session came within 1 ps of sign-off (the
+# stream unit +3.7 against +3.3 ps) and one session per corner did not
+# (-4.8 ps), so they keep it.
+if {![info exists final_corner_sessions]} { exit }
 set corner $::env(CORNER)
 source flow/common/libraries.tcl
 read_db $out_dir/final.odb

@@ -48,6 +48,8 @@ set partition_net_slew {200 170}
 # flow's extraction (428 against 344 ps), so its slew repair aims 30% low.
 set eco_setup_margin 15.0
 set eco_slew_margin 30
+# Final figures one corner to a session (see final_timing.tcl)
+set final_corner_sessions 1
 
 # PLACEMENT
 # The AXI4-Stream ports drop straight onto the stream unit's pins.
