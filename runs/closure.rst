@@ -313,3 +313,139 @@ unit lowered: global route -69.2 ps and the routed top -64.3 ps (TNS
 -25.6 ns) on every stream input, since the buffers stood beyond the unit,
 and 70 router violations (24 M7 and 20 M6 shorts). Not taken; the port
 buffers stay open in signoff/pending.
+
+Round L: the top's clocks, supply grid and partition nets
+----------------------------------------------------------
+
+We read the reports of the top's whole run after ``9505ee7`` and found a
+cause for each timing, clock, IR and slew item:
+
+- Port skew: the ``clk_ctl`` divider register, which samples ``ctl_phase``,
+  had been moved up the tree to take 95 ps out of the ``clk_ctl`` arrival.
+  That arrival was long because the tree builder had moved the clock mux
+  80 um away from the divider register and the inverter on its output,
+  next to the divided tree's root: the wire put 80 ps into every ``clk_ctl``
+  arrival (``clock: divided clock 325 ps after its peers``).
+- Shift-mode hold: the mux's bypass input sat on ``clkbuf_7_0_0_clk``
+  (315 ps at SS), 124 ps before the target, because its target had counted
+  that wire and the search went only up the tree from its pin.
+- Stream inputs (-18.3 ps): the input budget counts from the reference
+  register's late edge (618 ps at SS), and the stream unit captures on its
+  own early edge, so the 5% derates at the top's depth cost 25 ps.
+- IR (2.13%): static analysis draws each bank's current at the middle of
+  each of its M6 supply pins. The west banks' middle lies under an M7 pair,
+  the east banks' 2.2 um from one, so their current ran through 2 um of M6
+  (13.8 mV against 5.4 mV). In the hub the rails ran 8.6 um past the last M5
+  strap to the east banks' edge (14.9 mV at x 294 um).
+- Slew: the nets between partitions are kept from repair (see the global
+  placement script) and cross a bank on M7, so the partition's output
+  driver alone drives about 45 fF of wire.
+
+Fixes, in the flow from ``69fff10`` and ``7cd0e53``: the divider register
+and its inverter move next to the mux once the tree is built, and the
+register moves up the tree no further than 15 ps before the clk mean; the
+bypass input goes to the tree net, anywhere in the tree, that brings the
+``clk_ctl`` registers to their ``u_ctrl`` peers, and is placed again after
+global routing; registers on port paths over 15 ps from the mean move to
+it; the stream unit's clock pin gets one clock buffer (useful skew);
+shift-mode hold is repaired at the tree and global-route stages in its own
+constraints and judged in the ECO stage; slew is repaired with a 30%
+margin; an M7 pair stands over the east bank column's middle and M5 straps
+at half pitch over the hub and column channel; partition nets whose slew at
+global route is over 200 ps get a buffer at the driver and one at each load
+over 170 um away.
+
+Runs L1 to L9 (the flow's slow-corner setup and fast-corner hold on the
+extracted route; sign-off figures from ``signoff run --only`` on that
+layout):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - flow setup / hold (ps)
+     - router violations
+     - sign-off
+   * - L1
+     - bounded divider, bypass anywhere, one lag buffer set by an offset,
+       shift-mode hold repair, grid
+     - -20.0 / +3.9, shift hold -55.8
+     - 4
+     - not run
+   * - L2
+     - bypass target from the mux's B2 pin
+     - -53.3 at global route
+     - not routed
+     - ``clk_ctl`` to ``clk`` crossings -108 ps at the tree: divider 80 um
+       from the mux
+   * - L3
+     - divider and inverter next to the mux
+     - +0.8 / +10.0, shift hold +17.4
+     - 4
+     - not run
+   * - L4, L5
+     - stream flops 30 ps after the top's mean (three lag buffers); L5
+       places the bypass again after global routing (no change)
+     - -27.4 / +10.3 (stream outputs)
+     - 4
+     - inputs' setup +60 ps, their hold -29.6 ps, handshake outputs
+       -9.5 ps; port skew passes; IR: VDD not in one piece (M3 pads of
+       the cut straps left behind)
+   * - L6
+     - one lag buffer; the cut straps' M3 and M4 pads go too
+     - -6.9 / +9.3 (the flow's reading of the stream outputs)
+     - 4
+     - slack passes (setup +36.1 ps, hold +9.7 ps, shift hold +27.9 ps
+       at SS), port skew 25.5 ps, IR 0.64%, slew 7 pins, 376 ps
+   * - L7
+     - a buffer at the driver of 339 partition nets
+     - -17.9 / +10.3
+     - 4
+     - slack passes (+24.5 / +8.2 ps), slew 2 pins, 365 ps
+   * - L8
+     - and a buffer at 165 far loads
+     - -19.0 / +10.1
+     - 4
+     - slack passes (+28.0 / +8.5 ps), slew 4 pins, 359 ps (SS only)
+   * - L9
+     - buffers on every net with a far load (604 nets, 430 loads)
+     - -6.2 / +9.7
+     - 239 (M7 shorts over the lower banks; ECO rejected)
+     - not run
+   * - L10
+     - L8 with a bound of 170 ps (817 nets, 356 loads)
+     - as L8
+     - 4
+     - slew 7 pins, 347 ps, at the far-load buffers' inputs
+   * - L11
+     - L8 with 0.16 um wide M7 on the buffered nets
+     - +11.1 / +8.9 (one session per corner)
+     - 186 (M2 to M7, at pins)
+     - not run
+
+L8 is the flow as committed. Its nets between partitions keep up to
+359 ps of slew at SS: the far end of 150 to 196 um of M7 over a bank is set
+by the wire's own resistance, and neither more buffers at the ends nor a
+wider wire routed (signoff/pending).
+
+The flow read the stream unit's outputs at the top 40 to 70 ps worse than
+sign-off and its inputs about 20 ps better: the port budgets take a
+reference register near the mean, and the flow's session, with both
+corners loaded, took another one. The top's final figures now come from
+one session per corner, as sign-off's do (L8: +7.5 ps against +28.0 ps in
+sign-off, where the two-corner session read -19.0 ps). The partitions keep
+the two-corner session, which came within 1 ps of sign-off there (the
+stream unit +3.7 against +3.3 ps), while one session per corner read
+-4.8 ps. The ECO stage still judges on the two-corner figures, which is
+why it rejected its repairs in L9 and T14c.
+
+Port buffers, third attempt (T14, T14b, T14c, not taken): the port buffers
+back, with rows completed under the stream unit at one row's clearance.
+T14 (rows cut again by the tap placer): the legaliser put buffers up to
+50 um from their ports, sign-off -27.9 ps on the inputs and -40.1 ps on the
+outputs, but the port buffer check passed. T14b: buffers held at their
+ports, same rows. T14c: rows added after the tap placer with their own
+taps: the flow read -2.7 ps, but the route left 178 violations (106 M7
+shorts over the west part of ``u_bank0``), and the ECO was rejected on the
+flow's output figures.
