@@ -14,50 +14,52 @@ clock.
 
 ## Status
 
-**Release 1.0 run** (runs/release.rst): `make signoff` once, start to
-finish, from a clean clone of commit `ab1ca36` with an empty build folder
-(01:23 to 03:13 UTC on 2026-12-25). Its verdicts:
+**Round L** (runs/closure.rst): the top's clocking, supply grid and nets
+between partitions were reworked after the release run, and the top's
+layout rebuilt at commit `4a14e52` (the partitions' layouts are the
+release run's, unchanged). Whole sign-off runs of this session:
 
 | level | sign-off verdict | open or failed |
 |---|---|---|
-| `stb_stream` | **SIGNOFF PASS** (25 passed) | none |
-| `stb_bank` | SIGNOFF OPEN (25 passed) | drc: the kit's SRAM abstracts' own M4 classes (a `tool:` row) |
-| `tinamou_stb` | SIGNOFF FAIL (18 passed) | structure, equiv, rtl, electrical, slack, clocks, ir, drc failed; routing and levels open |
+| `stb_stream` | **SIGNOFF PASS** (26 passed), this session | none |
+| `stb_bank` | SIGNOFF OPEN (25 passed), release run; its DRC item run again this session with the same result | drc: the kit's SRAM abstracts' own M4 classes (a `tool:` row) |
+| `tinamou_stb` | SIGNOFF FAIL (24 passed), this session at `4a14e52` | ir failed; routing, drc, electrical and levels open |
 
-Two of the top's causes were fixed after the run (`9505ee7`: a net that
-kept a port's name, and the lockup-latch exception missing from the
-partitions' views); the top's whole run at that commit gives SIGNOFF FAIL with 22 passed (structure, equivalence, RTL and lock now pass; ir,
-drc, slack, clocks and electrical fail, routing and levels open).
-**Only the stream unit is signed off.** Everything that stays open is in
-[signoff/pending](signoff/pending) with its figure and cause, and the
-closure work with every trial is in [runs/closure.rst](runs/closure.rst).
+The top's setup, hold (both modes), clocks and port skew now pass, where
+the release run failed them. Its IR item failed by 0.09% in that run, with
+the stream unit's current taken from Liberty alone (its own run had not yet
+judged the rebuilt GDS); see the IR row below. **Only the stream unit is
+signed off.** Everything that stays open is in
+[signoff/pending](signoff/pending) with its figure, cause and attempts.
 The RTL and the die of 577.530 x 385.020 um are frozen.
 
-| target | limit | measured (release run unless said) | state |
+| target | limit | measured (whole runs of this session unless said) | state |
 |---|---|---|---|
 | cell-updates per cycle (workload run, across a tile boundary) | 2.0 at nine operators | 2.000 | met |
 | DERIV_OPS 5 and 7 against the model | 2N/9 | 1.1113 and 1.5559 (own runs) | met |
 | bench runs (sign-off bench, Verilator) | all pass | 15 of 15 at every level | met |
-| directed runs of the review findings and reset crossings | all pass | 6 of 6 in both simulators (`make directed`, this session) | met |
-| setup at 709 ps, slow corner, sign-off extraction | 0 ps | bank +4.2, stream +3.3, top -18.3 | open (top) |
-| hold, both modes and corners, sign-off extraction | 0 ps | bank +7.6, stream +4.5, top -57.6 (shift mode) | open (top) |
-| flat setup / hold over the hierarchy, func and shift | 0 ps | func -62.6 / +5.2, shift +99.7 / -57.9; after `9505ee7` func -5.0 | open |
-| router violations | none | bank 0, stream 0, top 4 | open (top) |
+| directed runs of the review findings and reset crossings | all pass | 6 of 6 in both simulators (`make directed`, previous session) | met |
+| setup at 709 ps, slow corner, sign-off extraction | 0 ps | bank +4.2 (release), stream +3.3, top +28.0 | met |
+| hold, both modes and corners, sign-off extraction | 0 ps | bank +7.6 (release), stream +4.5, top +8.5 | met |
+| port skew at the top | 35.45 ps | 25.5 ps (divider register and stream handshake registers) | met |
+| flat setup / hold over the hierarchy, func and shift (`make check-flat`) | 0 ps | func slow -0.9 / +21.3, func fast +154.5 / +5.2, shift slow +94.2 / +21.3, shift fast +352.3 / +5.2 | open (one output) |
+| router violations | none | bank 0, stream 0, top 4 M5 shorts | open (top) |
 | bank utilization | 62% | 61.6% | met |
 | stream-unit utilization | 68% | 67.6% | met |
 | channels between partitions | 12 um | 12.00 um | met |
 | keep-out 30 x 30 um | no cells, no M1-M7 | 0 cells, 0 wires, blockages in | met |
-| SLVT share | at most 28% | bank 15.2%, stream 10.7%, top 10.0% | met |
+| SLVT share | at most 28% | bank 15.2%, stream 10.7%, top 11.8% | met |
 | scan chains | at most 5,000 flops, 10% balance | 4,412 / 4,225 / 1,764, 0%; every chain shifts (own run) | met |
-| equivalence, final layout netlists against RTL | proved | all three levels (own runs and sign-off's equiv at bank and stream) | met |
-| static IR drop | 2% in a partition, 1% at the top | bank and stream pass; top 1.84% VDD, 2.13% VSS | open (top) |
+| equivalence, final layout netlists against RTL | proved | all three levels (own runs and sign-off's equiv) | met |
+| static IR drop | 2% in a partition, 1% at the top | bank 1.03%, stream 0.58%; top VSS 1.09% at `u_bank1` (stream from Liberty), IR_WITH_STREAM | open (top) |
+| slew at the top | 320 ps | 359 ps at 4 partition pins (SS only) | open (top) |
 | DRC (kit deck) | none beyond a stock block's | stream 0; bank and top only the SRAM abstracts' M4 classes | open (`tool:`) |
 | port buffers at every top port | sign-off electrical | 2,054 stream ports wired straight to the unit | open (top) |
 | whole sign-off at every level | SIGNOFF PASS | stream PASS, bank OPEN, top FAIL | open |
 
 ## Layout
 
-Pictures from the release run's layout (commit `ab1ca36`).
+Pictures of the partitions from the release run's layout (commit `ab1ca36`, unchanged since), of the top from commit `4a14e52`.
 
 | level | size | cells after placement (release run) | placed | routed |
 |---|---|---|---|---|
@@ -73,8 +75,13 @@ Pictures from the release run's layout (commit `ab1ca36`).
   15 ps and more with small layout changes (runs/closure.rst).
 - The M7 shorts over the lower banks come and go with small changes; the
   ECO stage's routes removed them where it had changes to make.
-- Shift mode: the `clk_ctl` registers get their test-mode clock 100 ps
-  before the `clk` registers, and the flow times the functional mode only.
+- The flow reads the top's stream ports 20 to 40 ps worse than sign-off,
+  because its port budgets take another reference register; the top's
+  final figures come from one session per corner, but the ECO stage still
+  judges on a two-corner session and rejected repairs on that account.
+- The stream unit's clock pin is one clock buffer late at the top (useful
+  skew for its inputs); its inputs' hold and its handshake outputs pay for
+  it, and flat timing reads the output `m_axis_tvalid` 0.9 ps short.
 - The kit's SRAM abstracts break two M4 rules of its own deck (bank and top).
 - Mutant survivors that no short run reaches are listed by the sign-off
   runs' mutants notes (for example a sweep counter's bit 9 in the stream
