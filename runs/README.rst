@@ -168,7 +168,7 @@ Closure and release
 Later runs, each with its record: the top's route with its cut tables and
 trials (`top route <top_route.rst>`_), the rebudget of every partition port
 from flat timing (`rebudget <rebudget.rst>`_), the closure pass on the new
-machine with rounds D to J and trials T1 to T13 (`closure <closure.rst>`_),
+machine with rounds D to L and trials T1 to T14 (`closure <closure.rst>`_),
 and the release run of ``make signoff`` from a clean checkout
 (`release 1.0 <release.rst>`_). Flow figures (slow-corner setup and
 fast-corner hold on the extracted route, router violations):
@@ -211,6 +211,26 @@ fast-corner hold on the extracted route, router violations):
      - as H
      - +3.7 / +4.1 / 0
      - +9.3 / +8.3 / 106
+   * - round L6 (clocking, shift hold, grid)
+     - ``69fff10``
+     - as H
+     - as H
+     - -6.9 / +9.3 / 4 (sign-off +36.1 / +9.7)
+   * - round L8 (nets between partitions)
+     - ``7cd0e53``, whole run at ``4a14e52``
+     - as H
+     - as H
+     - +7.5 / +10.6 / 4 (one session per corner; sign-off +28.0 / +8.5)
+   * - round L9 (every far net buffered, not taken)
+     - not committed
+     - as H
+     - as H
+     - -6.2 / +9.7 / 239
+   * - T14c (port buffers in completed rows, not taken)
+     - not committed
+     - as H
+     - as H
+     - -2.7 / +9.9 / 178
 
 Sign-off and flat timing
 ------------------------

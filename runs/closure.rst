@@ -424,6 +424,17 @@ layout):
      - 186 (M2 to M7, at pins)
      - not run
 
+Two more runs on the supply grid, from L8, neither taken:
+
+- L12: a second M7 pair beside the first over the east banks' middle. The
+  node of ``u_bank1`` stayed at 7.65 mV (VSS), and the rebuilt layout read
+  -10.4 ps in the flow.
+- L13: an M6 pair across the die at the stream unit's middle height, where
+  analysis draws its current. The unit's node fell from 10.7 to 5.1 mV and
+  the top's worst drop to 1.09% (``u_bank1``), but the rebuilt layout read
+  -78.3 ps on the stream outputs and -22.7 ps of shift-mode hold in the
+  flow, and its ECO was rejected.
+
 L8 is the flow as committed. Its nets between partitions keep up to
 359 ps of slew at SS: the far end of 150 to 196 um of M7 over a bank is set
 by the wire's own resistance, and neither more buffers at the ends nor a
@@ -449,3 +460,41 @@ ports, same rows. T14c: rows added after the tap placer with their own
 taps: the flow read -2.7 ps, but the route left 178 violations (106 M7
 shorts over the west part of ``u_bank0``), and the ECO was rejected on the
 flow's output figures.
+
+Whole runs of round L
+---------------------
+
+At ``4a14e52`` (the L8 layout; the partitions' layouts are the release
+run's):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - verdict
+     - figures
+   * - tinamou_stb
+     - SIGNOFF FAIL, 24 passed; ir failed; routing, drc, electrical and
+       levels open
+     - setup +28.0 ps, hold +8.5 ps, port skew 25.5 ps, IR 1.09% (VSS,
+       ``u_bank1``), slew 4 pins at 359 ps, 4 M5 shorts, DRC 1,008 M4.S.2
+       and 504 M4.W.5 markers on the SRAM abstracts
+   * - stb_stream
+     - SIGNOFF PASS, 26 passed
+     - setup +3.3 ps, hold +4.5 ps, 43.9 mW
+   * - stb_bank
+     - drc only: 302 M4.S.2 and 16 M4.W.5 markers, as in the release run
+     - 
+
+The top's run took the stream unit's power from Liberty alone, because the
+unit's own run had not yet judged its GDS, which the flow had written
+again. With that run done, ``signoff run --only ir`` on the same layout
+read 1.65% (VDD) and 1.53% (VSS) at the stream unit's node.
+
+Own checks on the same build: ``make check`` and ``make own`` pass (scan
+shift through every chain, four-state reset, layout equivalence of all
+three levels). ``make check-flat`` fails on one path: func slow -0.9 ps on
+the output ``m_axis_tvalid`` (the stream unit's hold delay cells drive the
+port and the top's loads, and its clock pin is one buffer late); the
+other sessions pass (func fast +154.5 / +5.2 ps, shift slow +94.2 /
++21.3 ps, shift fast +352.3 / +5.2 ps).

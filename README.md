@@ -51,7 +51,7 @@ The RTL and the die of 577.530 x 385.020 um are frozen.
 | SLVT share | at most 28% | bank 15.2%, stream 10.7%, top 11.8% | met |
 | scan chains | at most 5,000 flops, 10% balance | 4,412 / 4,225 / 1,764, 0%; every chain shifts (own run) | met |
 | equivalence, final layout netlists against RTL | proved | all three levels (own runs and sign-off's equiv) | met |
-| static IR drop | 2% in a partition, 1% at the top | bank 1.03%, stream 0.58%; top VSS 1.09% at `u_bank1` (stream from Liberty), IR_WITH_STREAM | open (top) |
+| static IR drop | 2% in a partition, 1% at the top | bank 1.03%, stream 0.58%; top 1.65% VDD at the stream unit's node with its own run counted (`--only ir` on the same layout; the whole run, with its current from Liberty alone, read 1.09% VSS at `u_bank1`) | open (top) |
 | slew at the top | 320 ps | 359 ps at 4 partition pins (SS only) | open (top) |
 | DRC (kit deck) | none beyond a stock block's | stream 0; bank and top only the SRAM abstracts' M4 classes | open (`tool:`) |
 | port buffers at every top port | sign-off electrical | 2,054 stream ports wired straight to the unit | open (top) |
