@@ -446,7 +446,8 @@ view and a cut-off GDS, and must fail on both.
 Sign-off state
 --------------
 
-From the release 1.0 run (runs/release.rst), each level's whole sign-off:
+Each level's latest whole sign-off (runs/closure.rst, round L; the
+partitions' layouts are those of the release 1.0 run):
 
 .. list-table::
    :header-rows: 1
@@ -456,22 +457,20 @@ From the release 1.0 run (runs/release.rst), each level's whole sign-off:
    * - ``stb_stream``
      - SIGNOFF PASS. Setup +3.3 ps, hold +4.5 ps, 43.9 mW.
    * - ``stb_bank``
-     - SIGNOFF OPEN: the deck finds 302 M4.S.2 and 16 M4.W.5 markers on the
-       kit's SRAM abstracts' own shapes, which sign-off does not count as a
-       stock block's class (a pending row marked ``tool:``). Every other
-       item passes: setup +4.2 ps, hold +7.6 ps, 150.1 mW.
+     - SIGNOFF OPEN (release run): the deck finds 302 M4.S.2 and 16 M4.W.5
+       markers on the kit's SRAM abstracts' own shapes, which sign-off does
+       not count as a stock block's class (a pending row marked ``tool:``).
+       Every other item passes: setup +4.2 ps, hold +7.6 ps, 150.1 mW.
    * - ``tinamou_stb``
-     - SIGNOFF FAIL. Open after the fixes of commit ``9505ee7``: port
-       buffers on the 2,054 AXI4-Stream ports, which are wired straight to
-       the stream unit; slew on 18 stream-to-bank nets; setup -18.3 ps on
-       ``s_axis_tvalid``; hold -57.6 ps in shift mode on the ``clk_ctl`` to
-       ``clk`` paths; the ``clk_ctl`` divider register's port skew; static
-       IR drop of 1.84% (VDD) and 2.13% (VSS) in the column channel against
-       the top's 1.0%; the SRAM classes inside the banks; 4 M5 shorts at
-       stream-unit pins. Each stands in the pending list with its cause.
+     - SIGNOFF OPEN (24 passed), everything that fails is pending. Setup +28.0 ps, hold +8.5 ps, both modes, and port
+       skew 25.5 ps pass. Open: port buffers on the 2,054 AXI4-Stream
+       ports, which are wired straight to the stream unit; slew up to 359 ps
+       on 4 nets between partitions; static IR drop of 1.65% against the
+       top's 1.0%, at the stream unit's node; the SRAM classes inside the
+       banks; 4 M5 shorts at stream-unit pins. Each stands in the pending
+       list with its cause.
 
-Flat timing of the whole engine (release run) gave -62.6 ps of setup at the
-slow corner in the functional mode (-5.0 ps after ``9505ee7``, on
-``s_axis_tvalid``), +5.2 ps of hold at the fast corner, and -57.9 ps of hold
-in shift mode. A chip team that takes these views takes them with those
-misses open.
+Flat timing of the whole engine (``make check-flat`` on the same build)
+passes in shift mode and at the fast corner, and misses by 0.9 ps at the
+slow corner in the functional mode, on the output ``m_axis_tvalid``. A
+chip team that takes these views takes them with those misses open.

@@ -498,3 +498,9 @@ the output ``m_axis_tvalid`` (the stream unit's hold delay cells drive the
 port and the top's loads, and its clock pin is one buffer late); the
 other sessions pass (func fast +154.5 / +5.2 ps, shift slow +94.2 /
 +21.3 ps, shift fast +352.3 / +5.2 ps).
+
+After the IR row went into the pending list, the top's whole run at
+``7b32af4`` (same layout) gave SIGNOFF OPEN with 24 passed: routing, ir
+(1.65% VDD and 1.53% VSS at the stream unit's node, now with its own run
+counted), drc, electrical and levels open, each on its pending row; levels
+passes for the stream unit and stays open on the bank's DRC row.

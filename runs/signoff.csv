@@ -40,7 +40,7 @@ tinamou_stb,exceptions,11
 tinamou_stb,hold_slack_ns,0.008456
 tinamou_stb,max_delays_ns,0.709
 tinamou_stb,period_ns,0.709
-tinamou_stb,power_mw,609.34
+tinamou_stb,power_mw,653.193
 tinamou_stb,setup_slack_ns,0.027965
 tinamou_stb,synth_cells,5635
 tinamou_stb,timed_endpoints,16325

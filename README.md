@@ -16,22 +16,20 @@ clock.
 
 **Round L** (runs/closure.rst): the top's clocking, supply grid and nets
 between partitions were reworked after the release run, and the top's
-layout rebuilt at commit `4a14e52` (the partitions' layouts are the
+layout rebuilt (flow of commit `6dac637`; the partitions' layouts are the
 release run's, unchanged). Whole sign-off runs of this session:
 
-| level | sign-off verdict | open or failed |
+| level | sign-off verdict | open |
 |---|---|---|
-| `stb_stream` | **SIGNOFF PASS** (26 passed), this session | none |
-| `stb_bank` | SIGNOFF OPEN (25 passed), release run; its DRC item run again this session with the same result | drc: the kit's SRAM abstracts' own M4 classes (a `tool:` row) |
-| `tinamou_stb` | SIGNOFF FAIL (24 passed), this session at `4a14e52` | ir failed; routing, drc, electrical and levels open |
+| `stb_stream` | **SIGNOFF PASS** (26 passed) | none |
+| `stb_bank` | SIGNOFF OPEN (25 passed, release run); its DRC item run again this session with the same result | drc: the kit's SRAM abstracts' own M4 classes (a `tool:` row) |
+| `tinamou_stb` | SIGNOFF OPEN (24 passed), at commit `7b32af4` | routing, ir, drc, electrical, levels |
 
 The top's setup, hold (both modes), clocks and port skew now pass, where
-the release run failed them. Its IR item failed by 0.09% in that run, with
-the stream unit's current taken from Liberty alone (its own run had not yet
-judged the rebuilt GDS); see the IR row below. **Only the stream unit is
-signed off.** Everything that stays open is in
+the release run failed them; every item that still fails stands in
 [signoff/pending](signoff/pending) with its figure, cause and attempts.
-The RTL and the die of 577.530 x 385.020 um are frozen.
+**Only the stream unit is signed off.** The RTL and the die of
+577.530 x 385.020 um are frozen.
 
 | target | limit | measured (whole runs of this session unless said) | state |
 |---|---|---|---|
@@ -51,11 +49,11 @@ The RTL and the die of 577.530 x 385.020 um are frozen.
 | SLVT share | at most 28% | bank 15.2%, stream 10.7%, top 11.8% | met |
 | scan chains | at most 5,000 flops, 10% balance | 4,412 / 4,225 / 1,764, 0%; every chain shifts (own run) | met |
 | equivalence, final layout netlists against RTL | proved | all three levels (own runs and sign-off's equiv) | met |
-| static IR drop | 2% in a partition, 1% at the top | bank 1.03%, stream 0.58%; top 1.65% VDD at the stream unit's node with its own run counted (`--only ir` on the same layout; the whole run, with its current from Liberty alone, read 1.09% VSS at `u_bank1`) | open (top) |
+| static IR drop | 2% in a partition, 1% at the top | bank 1.03%, stream 0.58%; top 1.65% VDD at the stream unit's node | open (top) |
 | slew at the top | 320 ps | 359 ps at 4 partition pins (SS only) | open (top) |
 | DRC (kit deck) | none beyond a stock block's | stream 0; bank and top only the SRAM abstracts' M4 classes | open (`tool:`) |
 | port buffers at every top port | sign-off electrical | 2,054 stream ports wired straight to the unit | open (top) |
-| whole sign-off at every level | SIGNOFF PASS | stream PASS, bank OPEN, top FAIL | open |
+| whole sign-off at every level | SIGNOFF PASS | stream PASS, bank OPEN, top OPEN | open |
 
 ## Layout
 
