@@ -504,3 +504,43 @@ After the IR row went into the pending list, the top's whole run at
 (1.65% VDD and 1.53% VSS at the stream unit's node, now with its own run
 counted), drc, electrical and levels open, each on its pending row; levels
 passes for the stream unit and stays open on the bank's DRC row.
+
+Excerpt of that run (``signoff run signoff/tinamou_stb.toml -j 12 --record``), one line a check:
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 34 s
+   PASS  structure    7 of 7 items passed, 34 s
+   PASS  design       14 of 14 items passed, 41 s
+   PASS  equiv        6 of 6 items passed, 43 s
+   PASS  rtl          6 of 6 items passed, 44 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  bench        15 of 15 items passed, 135 s
+   PASS  coverage     3 of 3 items passed, 179 s
+   PASS  gatesim      24 of 24 items passed, 182 s
+   PASS  crossings    6 of 6 items passed, 195 s
+   PASS  placement    4 of 4 items passed, 199 s
+   PASS  parasitics   3 of 3 items passed, 365 s
+   OPEN  electrical   10 of 13 items passed, 369 s
+   PASS  slack        36 of 36 items passed, 369 s
+   PASS  corners      11 of 11 items passed, 379 s
+   PASS  power        3 of 3 items passed, 386 s
+   PASS  grid         7 of 7 items passed, 402 s
+   PASS  clocks       13 of 13 items passed, 673 s
+   PASS  exceptions   3 of 3 items passed, 676 s
+   PASS  constrained  19 of 19 items passed, 681 s
+   PASS  sdc          20 of 20 items passed, 692 s
+   PASS  macros       11 of 11 items passed, 753 s
+   OPEN  ir           0 of 2 items passed, 824 s
+   OPEN  routing      5 of 6 items passed, 864 s
+   PASS  mutants      2 of 2 items passed, 1002 s
+   PASS  lvs          7 of 7 items passed, 1072 s
+   OPEN  drc          3 of 5 items passed, 1957 s
+   OPEN  levels       1 of 2 items passed, 0 s
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       17 figures were written to runs/signoff.c
+   SIGNOFF OPEN tinamou_stb (not signed off): 24 passed; open: routing, ir, drc, electrical, levels; not applicable: frozen, antenna, rebuilt, faults, record
