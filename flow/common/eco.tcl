@@ -80,6 +80,9 @@ proc pass_unchanged {reason before input_violations} {
     puts "ECO skipped: $reason, database copied unchanged"
     file copy -force $out_dir/5_2_route.odb $out_dir/5_3_eco.odb
     file copy -force $out_dir/5_2_route.drc.rpt $out_dir/5_3_eco.drc.rpt
+    # A copy keeps its source's date, older than this stage's stamp, and
+    # make would run the stage again at every call
+    file mtime $out_dir/5_3_eco.odb [clock seconds]
     write_report $out_dir/5_3_eco.rpt $before $before [dict create \
         eco_applied 0 input_router_violations $input_violations cells_changed 0 \
         router_violations $input_violations]
