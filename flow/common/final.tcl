@@ -4,6 +4,62 @@ source flow/common/session.tcl
 source flow/common/corners.tcl
 read_db $out_dir/5_3_eco.odb
 
+# SUPPLY PINS
+# At a level that sets drop_bare_supply_pins, a supply pin shape with no
+# supply wire of its net under it is dropped: the top's floorplan cuts back
+# the M6 pair at the stream unit's middle height, and pdngen had drawn pins
+# at its ends. (Dropped in the floorplan instead, the placement moved and the
+# route left 166 violations.)
+if {[info exists drop_bare_supply_pins]} {
+    set block [ord::get_db_block]
+    set die [$block getDieArea]
+    set dropped_pins 0
+    foreach net_name {VDD VSS} {
+        set net [$block findNet $net_name]
+        # The straps by layer (the rails' pins on M1 and M2 follow the rows)
+        set strap_wires [dict create]
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia] || [[$box getTechLayer] getName] in {M1 M2}} { continue }
+                dict lappend strap_wires [[$box getTechLayer] getName] \
+                    [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+        foreach bterm [$net getBTerms] {
+            foreach bpin [$bterm getBPins] {
+                set kept {}
+                set bare 0
+                foreach box [$bpin getBoxes] {
+                    set layer [$box getTechLayer]
+                    set covered [expr {[$layer getName] in {M1 M2}}]
+                    if {!$covered && [dict exists $strap_wires [$layer getName]]} {
+                        foreach wire [dict get $strap_wires [$layer getName]] {
+                            lassign $wire x1 y1 x2 y2
+                            if {$x1 <= [$box xMin] && $x2 >= [$box xMax] && $y1 <= [$box yMin] && $y2 >= [$box yMax]} {
+                                set covered 1
+                                break
+                            }
+                        }
+                    }
+                    if {$covered} {
+                        lappend kept [list $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                    } else {
+                        incr bare
+                    }
+                }
+                if {!$bare} { continue }
+                set status [$bpin getPlacementStatus]
+                odb::dbBPin_destroy $bpin
+                set bpin [odb::dbBPin_create $bterm]
+                foreach shape $kept { odb::dbBox_create $bpin {*}$shape }
+                $bpin setPlacementStatus $status
+                incr dropped_pins $bare
+            }
+        }
+    }
+    puts "final: $dropped_pins supply pin shapes without a wire under them dropped"
+}
+
 # FILL
 # Plain fillers only: decap cells placed after routing can break spacing to
 # the wires above them.

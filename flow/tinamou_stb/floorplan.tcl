@@ -131,6 +131,14 @@ set_voltage_domain -power VDD -ground VSS
 
 # V6 vias need the wider cut pitch, or their spacing breaks the deck.
 set via6_pitch {0.34 0.08}
+# Over the banks, where the top routes nothing below M7, the V6 arrays onto
+# the banks' M6 supply pins take 80 nm both ways (45 nm between 32 nm cuts,
+# the deck's least). At 0.34 um across the M7 strap a crossing had 6 cuts
+# (1.4 ohm at 8.2 ohm a cut), and a bank's current, drawn at its pins'
+# middle, dropped 7.65 mV there; 80 nm gives 21 cuts. (The same pitch on the
+# top's own M6 straps left 485 router violations in the hub, where the
+# larger arrays took the signal vias' room.)
+set bank_via6_pitch {0.08 0.08}
 define_pdn_grid -name top -pins M7
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
@@ -155,6 +163,17 @@ foreach middle $bank_middles {
         -offset [format %.3f [expr {$middle - 0.336}]] -number_of_straps 1
 }
 
+# Analysis draws the stream unit's current at the middle of each of its
+# 0.12 um M5 supply pins, half-way up the unit, which lay 1.05 and 1.44 um
+# from the nearest M6 straps (5.4 ohm of pin for 1.8 mA: 11.5 mV). A pair
+# of M6 straps is added at that height (VDD over it, VSS 0.19 um below), and
+# cut back to the unit's width below. (Straps of the unit's macro grid would
+# replace the top's M6 straps over the unit.)
+set core_y [expr {[[$block getCoreArea] yMin] / double($units)}]
+set stream_middle [expr {$stream_y - $stream_drop + $stream_height / 2.0}]
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch [expr {$strap_pitch / 2}] \
+    -offset [format %.3f [expr {$stream_middle - 0.336 - $core_y}]] -number_of_straps 1
+
 # The hub's rails ended 7 to 9 um past the last M5 strap, at the keep-out
 # and at the east banks' edge, and its drop reached 14.9 mV (2.1%) there.
 # M5 straps at half the pitch are added; they are cut away again after the
@@ -171,7 +190,7 @@ add_pdn_connect -grid top -layers {M5 M6}
 add_pdn_connect -grid top -layers {M6 M7} -cut_pitch $via6_pitch
 
 define_pdn_grid -name banks -macro -cells stb_bank
-add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch $via6_pitch
+add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch $bank_via6_pitch
 define_pdn_grid -name stream -macro -cells stb_stream
 add_pdn_connect -grid stream -layers {M5 M6}
 pdngen
@@ -201,6 +220,44 @@ foreach net_name {VDD VSS} {
     }
 }
 puts "power: [llength $bank_middles] bank columns, $removed shapes of the added M5 straps cut"
+
+# The added M6 pair at the stream unit's middle height is cut back to the
+# unit's width, with the vias outside it, so that the top's rows beside the
+# unit keep their M6 tracks (across the die, the pair moved the placement
+# and the route left 191 violations in the hub and over the lower banks).
+# The supply pins that pdngen drew at the pair's ends go in the final stage
+# (drop_bare_supply_pins).
+set pair_low [expr {round(($stream_middle - 0.6) * $units)}]
+set pair_high [expr {round(($stream_middle + 0.6) * $units)}]
+set unit_box [$stream_inst getBBox]
+set clipped 0
+foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box yMin] < $pair_low || [$box yMax] > $pair_high} { continue }
+            if {[$box isVia]} {
+                set via [$box getBlockVia]
+                if {$via eq "NULL"} { set via [$box getTechVia] }
+                if {"M6" ni [list [[$via getTopLayer] getName] [[$via getBottomLayer] getName]]} { continue }
+                if {[$box xMax] <= [$unit_box xMin] || [$box xMin] >= [$unit_box xMax]} {
+                    odb::dbSBox_destroy $box
+                    incr clipped
+                }
+                continue
+            }
+            if {[[$box getTechLayer] getName] ne "M6"} { continue }
+            if {[$box xMin] >= [$unit_box xMin] && [$box xMax] <= [$unit_box xMax]} { continue }
+            set layer [$box getTechLayer]
+            set y1 [$box yMin]
+            set y2 [$box yMax]
+            odb::dbSBox_destroy $box
+            odb::dbSBox_create $swire $layer [$unit_box xMin] $y1 [$unit_box xMax] $y2 STRIPE
+            incr clipped
+        }
+    }
+}
+puts "power: M6 pair at the stream unit's middle cut back to its width ($clipped shapes)"
 
 # PINS
 # Each stream pin stands on the south edge right under the stream unit's

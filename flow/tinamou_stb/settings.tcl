@@ -50,6 +50,8 @@ set eco_setup_margin 15.0
 set eco_slew_margin 30
 # Final figures one corner to a session (see final_timing.tcl)
 set final_corner_sessions 1
+# Supply pins left bare by the floorplan's cut straps go (see final.tcl)
+set drop_bare_supply_pins 1
 
 # PLACEMENT
 # The AXI4-Stream ports drop straight onto the stream unit's pins.
