@@ -111,11 +111,15 @@ early_input = $(if $(wildcard $(call placed_def,$(1))),$(call placed_def,$(1)),$
 check: check-designs $(addprefix check-,$(LEVELS)) check-broken check-route
 
 # Router violations and negative slack of the final layouts must stand in
-# signoff/pending. The second run, on a report with a violation and a miss
-# that an empty list does not name, must fail.
-check-route:
-	@mkdir -p build/check
-	python3 scripts/check_route.py $(foreach level,$(LEVELS),$(level)=build/layout/$(level)/final.rpt)
+# signoff/pending. The top is timed on its partitions' views, so a negative
+# figure of its own that the list does not name must be met in flat timing
+# over the hierarchy at the same corner. The second run, on a report with a
+# violation and a miss that an empty list does not name, and the third, on
+# a top miss that flat timing misses too, must fail.
+check-route: $(foreach corner,$(FLAT_CORNERS),build/flat/func.$(corner).ports.tsv)
+	@mkdir -p build/check/flat.bad
+	python3 scripts/check_route.py --flat tinamou_stb=build/flat \
+	  $(foreach level,$(LEVELS),$(level)=build/layout/$(level)/final.rpt)
 	@: > build/check/pending.empty
 	@printf '%s\n' 'slow_wns_ps -3.0' 'slow_tns_ps -3.0' 'slow_hold_wns_ps 1.0' 'slow_hold_tns_ps 0.0' \
 	  'fast_wns_ps 50.0' 'fast_tns_ps 0.0' 'fast_hold_wns_ps 1.0' 'fast_hold_tns_ps 0.0' 'router_violations 2' \
@@ -123,6 +127,11 @@ check-route:
 	! python3 scripts/check_route.py --pending build/check/pending.empty broken=build/check/route.bad.rpt \
 	  > build/check/route.broken.out
 	grep '^FAIL' build/check/route.broken.out
+	@printf '%s\n' 'mode func' 'corner slow' 'stage final' 'parasitics spef' 'clocks propagated' \
+	  'setup_wns_ps -2.0' 'setup_tns_ps -2.0' 'hold_wns_ps 5.0' 'hold_tns_ps 0.0' > build/check/flat.bad/func.slow.rpt
+	! python3 scripts/check_route.py --pending build/check/pending.empty --flat broken=build/check/flat.bad \
+	  broken=build/check/route.bad.rpt > build/check/route.flat.broken.out
+	grep '^FAIL route broken: slow_wns_ps' build/check/route.flat.broken.out
 
 check-designs:
 	python3 scripts/design_lists.py --check

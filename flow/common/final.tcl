@@ -67,6 +67,17 @@ filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL F
 global_connect
 check_placement -verbose
 
+# ROUTE CHECK
+# With supply pins dropped, the router's check runs afresh on the final
+# database (before extraction, which would drop the router's patches), and
+# its report stands for the ECO's.
+set drc_source $out_dir/5_3_eco.drc.rpt
+if {[info exists dropped_pins] && $dropped_pins > 0} {
+    set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+    set drc_source $out_dir/final.drc.rpt
+    detailed_route -bottom_routing_layer M2 -top_routing_layer $top_layer -output_drc $drc_source -check_only
+}
+
 # SAVE
 # The database and DEF are written before extraction, which would drop the
 # router's patches.
@@ -102,7 +113,7 @@ if {![info exists final_corner_sessions]} {
 
 # ROUTE
 set drc_count 0
-set drc_file [open $out_dir/5_3_eco.drc.rpt]
+set drc_file [open $drc_source]
 while {[gets $drc_file line] >= 0} {
     if {[string match "violation type:*" $line]} { incr drc_count }
 }
