@@ -195,7 +195,11 @@ south over the whole die. They are the engine's supply pins.
 
 Below the pins, the M7 straps drop onto the banks' M6 supply straps and, by
 M6 straps where no bank is, onto the stream unit's M5 straps and the top's
-own M5 straps and rails. The chip grid joins the engine from above: its M8
+own M5 straps and rails. The V6 arrays onto the banks' M6 pins take a cut
+pitch of 80 nm both ways (21 cuts a crossing), and an M6 pair crosses the
+stream unit at half its height (VSS at y 20.580 um, VDD at y 20.964 um,
+0.288 um wide, from x 101.520 to 475.200 um), where analysis draws each
+block's current. The chip grid joins the engine from above: its M8
 straps run east and west across the M7 straps and take V7 vias at the
 crossings, and M9 feeds M8. The engine draws nothing on M8 or M9 and needs
 no opening in the chip grid. A strap of M7 that the chip grid does not reach
@@ -210,13 +214,13 @@ engine. Because the drops of the levels add, it is shared out:
 
    * - level
      - share
-     - measured (first whole sign-off runs)
+     - measured (latest whole sign-off runs)
    * - each partition
      - 2.0% (12.6 mV)
-     - bank 0.95%, stream unit 0.57%
+     - bank 1.03% (release run), stream unit 0.58% (round L)
    * - top
      - 1.0% (6.3 mV)
-     - not read, because the top's extraction stops the power checks
+     - 0.85% on VSS, 5.94 mV at the stream unit's node (round M)
    * - chip grid above M7
      - not part of the engine's 3%
      - 
@@ -446,7 +450,7 @@ view and a cut-off GDS, and must fail on both.
 Sign-off state
 --------------
 
-Each level's latest whole sign-off (runs/closure.rst, round L; the
+Each level's latest whole sign-off (runs/closure.rst, rounds L and M; the
 partitions' layouts are those of the release 1.0 run):
 
 .. list-table::
@@ -455,22 +459,22 @@ partitions' layouts are those of the release 1.0 run):
    * - level
      - verdict and open items
    * - ``stb_stream``
-     - SIGNOFF PASS. Setup +3.3 ps, hold +4.5 ps, 43.9 mW.
+     - SIGNOFF PASS (round L). Setup +3.3 ps, hold +4.5 ps, 43.9 mW.
    * - ``stb_bank``
      - SIGNOFF OPEN (release run): the deck finds 302 M4.S.2 and 16 M4.W.5
        markers on the kit's SRAM abstracts' own shapes, which sign-off does
        not count as a stock block's class (a pending row marked ``tool:``).
        Every other item passes: setup +4.2 ps, hold +7.6 ps, 150.1 mW.
    * - ``tinamou_stb``
-     - SIGNOFF OPEN (24 passed), everything that fails is pending. Setup +28.0 ps, hold +8.5 ps, both modes, and port
-       skew 25.5 ps pass. Open: port buffers on the 2,054 AXI4-Stream
-       ports, which are wired straight to the stream unit; slew up to 359 ps
-       on 4 nets between partitions; static IR drop of 1.65% against the
-       top's 1.0%, at the stream unit's node; the SRAM classes inside the
+     - SIGNOFF OPEN (25 passed, round M), everything that fails is pending.
+       Setup +18.7 ps, hold +9.8 ps, both modes, port skew 30.2 ps and
+       static IR 0.85% pass. Open: port buffers on the 2,054 AXI4-Stream
+       ports, which are wired straight to the stream unit; slew up to
+       346 ps on 9 nets between partitions; the SRAM classes inside the
        banks; 4 M5 shorts at stream-unit pins. Each stands in the pending
        list with its cause.
 
 Flat timing of the whole engine (``make check-flat`` on the same build)
-passes in shift mode and at the fast corner, and misses by 0.9 ps at the
-slow corner in the functional mode, on the output ``m_axis_tvalid``. A
-chip team that takes these views takes them with those misses open.
+passes in both modes at both corners; its least margin is 0.9 ps of setup
+at the slow corner, on the stream unit's input clock gate's enable. A chip
+team that takes these views takes them with the open items above.

@@ -168,7 +168,7 @@ Closure and release
 Later runs, each with its record: the top's route with its cut tables and
 trials (`top route <top_route.rst>`_), the rebudget of every partition port
 from flat timing (`rebudget <rebudget.rst>`_), the closure pass on the new
-machine with rounds D to L and trials T1 to T14 (`closure <closure.rst>`_),
+machine with rounds D to M and trials T1 to T14 (`closure <closure.rst>`_),
 and the release run of ``make signoff`` from a clean checkout
 (`release 1.0 <release.rst>`_). Flow figures (slow-corner setup and
 fast-corner hold on the extracted route, router violations):
@@ -231,6 +231,26 @@ fast-corner hold on the extracted route, router violations):
      - as H
      - as H
      - -2.7 / +9.9 / 178
+   * - round M1 (15 fF on two stream outputs, not taken)
+     - not committed
+     - as H
+     - +4.3 / +4.5 / 0
+     - -3.8 / +9.9 / 4 (flat -9.8 on ``m_axis_tdata[29]``)
+   * - round M1b (and 385 ps on the stream outputs, not taken)
+     - not committed
+     - as H
+     - -2.6 / +4.2 / 44
+     - -43.1 / +6.0 / 140
+   * - round M2 to M2e (supply grid trials, not taken)
+     - not committed
+     - as H
+     - as H
+     - 276, 191, 8, 166 and 4 violations (records in the closure run)
+   * - round M2f (supply grid)
+     - ``195189b``, ``0ff8280``
+     - as H
+     - as H
+     - -15.4 / +10.1 / 4 on the views (sign-off +18.7 / +9.8; flat +0.9 / +5.2)
 
 Sign-off and flat timing
 ------------------------

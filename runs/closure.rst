@@ -544,3 +544,184 @@ Excerpt of that run (``signoff run signoff/tinamou_stb.toml -j 12 --record``), o
    N/A   faults       no [[fault]] is listed for this run
    N/A   record       17 figures were written to runs/signoff.c
    SIGNOFF OPEN tinamou_stb (not signed off): 24 passed; open: routing, ir, drc, electrical, levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+Round M: the top's supply grid and the flat miss
+------------------------------------------------
+
+Two faults were left after round L besides those with three attempts: the
+top's static IR (1.65% at the stream unit's node, 1.09% at ``u_bank1``)
+and flat timing's -0.9 ps on ``m_axis_tvalid``. Each run below rebuilt
+the layouts from the flow of its worktree; the partitions' layouts are the
+release run's unless a run says otherwise.
+
+IR, the causes read from the report of the whole run at ``7b32af4``:
+
+- The stream unit's current is drawn at the middle of each of its 0.12 um
+  M5 supply pins, half-way up the unit (y = 21.06 um). The nearest M6
+  straps crossed them 1.05 um (VDD) and 1.44 um (VSS) away: 5.4 ohm of pin
+  for 1.8 mA a pin, 10 to 11.5 mV.
+- A bank's current is drawn at the middle of each of its 0.288 um M6 supply
+  pins, under the M7 pair added in round L. The V6 array of that crossing
+  had 6 cuts (cut pitch 0.34 um across the strap, 0.08 um along it): 1.4 ohm
+  at 8.2 ohm a cut, 7.65 mV at 5.8 mA.
+
+Runs (router violations after the ECO stage; the flow's setup and hold at
+the slow and fast corner, one session per corner):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - router violations
+     - flow setup / hold (ps)
+     - verdict
+   * - M2
+     - V6 arrays at 80 nm both ways everywhere (21 cuts), an M6 pair across
+       the die at the unit's middle height
+     - 485, 276 after the ECO (hub: the larger arrays under the top's own
+       straps took the signal vias' room)
+     - +2.0 / +5.8
+     - not taken
+   * - M2b
+     - 80 nm only onto the banks' pins (the banks' macro grid)
+     - 191 (95 M7 shorts over the lower banks, 67 in the hub's mouth)
+     - +4.9 / +10.0
+     - not taken
+   * - M2c
+     - the M6 pair cut back to the unit's width, with its vias
+     - 8: the 4 M5 shorts of round E, and 4 supply pins that pdngen had drawn
+       at the pair's ends, now bare
+     - -15.4 / +10.1 (stream ports, on the views)
+     - sign-off ``--only slack,ir``: slack passes (+18.7 / +9.8 ps); IR
+       stops, VDD and VSS "not in one piece" (the bare pins)
+   * - M2d
+     - those pins dropped in the floorplan
+     - 450, 166 after the ECO (the hub's mouth, 282 to 286 um, 190 to
+       195 um: "more nets than tracks")
+     - +11.1 / +8.8
+     - not taken
+   * - M2e
+     - the pair's ends kept 3 um long, to the first strap of each net
+     - 4
+     - -40.1 / -3.9: the tree came out otherwise (stream flops 14 ps after
+       the top's mean), stream outputs and hold missed
+     - not taken
+   * - M2f
+     - M2c, and the bare supply pins dropped in the final stage
+       (``drop_bare_supply_pins``), where the router's check runs again
+     - 4 (the M5 shorts)
+     - -15.4 / +10.1 (on the views)
+     - taken (``195189b``)
+
+The layout is deterministic: M2c built twice from the same files gave the
+same route and figures. Its route is still sensitive to small changes of
+the floorplan's supply shapes (M2c, M2d and M2e differ only there).
+
+Sign-off ``--only slack,ir,grid,routing,electrical`` on M2f: slack 36 of
+36 (setup +18.7 ps, hold +9.8 ps), IR 0.73% (VDD) and 0.85% (VSS), worst at
+the stream unit's node (5.94 mV, was 10.7); ``u_bank1`` 4.75 mV (was
+7.65), grid passes, routing the 4 M5 shorts, electrical the port buffers
+and slew at 9 pins up to 346 ps (round L8: 4 pins, 359 ps). The IR row
+left the pending list.
+
+Flat timing on M2f (``make check-flat``) passes in both modes at both
+corners: func slow +0.9 / +21.3 ps, func fast +152.2 / +5.2 ps, shift slow
++104.2 / +21.3 ps, shift fast +375.4 / +5.2 ps. The worst setup endpoint
+is the stream unit's input clock gate's enable (+0.9 ps);
+``s_axis_tready`` reads +2.9 ps and ``m_axis_tvalid`` +10.0 ps. The margin
+is thin and moves with the top's tree (see the known weaknesses in the
+README).
+
+The flat miss of round L, before M2f, had three attempts that changed the
+stream unit, none taken:
+
+1. Round J: 30 fF on ``m_axis_tvalid`` and ``s_axis_tready`` in the unit's
+   constraints (above).
+2. M1: 15 fF on those two outputs (13.7 fF in the top's extraction: the
+   port and a 40 um branch over the unit to the top's buffer for the
+   control block's loads), in the unit's SDC and its sign-off port entry.
+   The unit closed (+4.3 / +4.5 ps, no violation) and flat timing read
+   ``m_axis_tvalid`` at +62.5 ps, but synthesis reads the constraints, and
+   the unit's new netlist placed ``m_axis_tdata[29]``'s register far from
+   its output buffer: -9.8 ps flat (func slow), +4.9 ps in the unit alone.
+   The top's flow read -3.8 ps with 4 violations.
+3. M1b: M1 with the AXI4-Stream outputs' maximum at 385 ps, 20 ps more,
+   for the top's lag buffer on the unit's clock. The unit missed (-2.6 ps,
+   TNS -166.7 ps, 44 router violations); the top left 140 violations and
+   -43.1 ps; flat -31.8 / -13.2 ps.
+
+The flow's own reading of the top on the partitions' views (-15.4 ps on
+``s_axis_tready``) is 18 ps under flat timing's +2.9 ps and 53 ps under
+sign-off's +37.7 ps for that output on the same layout. Flat timing reads
+the arrival within 3 ps of the flow (895.5 against 898.7 ps) and the
+required time 15 ps later, since its mean clock arrival and port reference
+count the partitions' flops. Sign-off reads the arrival 18.5 ps later and
+the required time about 72 ps later: its extraction (OpenROAD) gives the
+top's clock tree more delay than the flow's, and the port reference lies
+deeper in the tree than the unit's clock pin. So ``make check-route`` now takes a negative figure of the top that the pending list
+does not name to flat timing over the hierarchy at the same corner, and
+fails unless flat timing meets it there (a third bad-input run shows it
+failing).
+
+The bank's DRC item was run again with sign-off 1.6d (``--only drc``): 302
+M4.S.2 and 16 M4.W.5 markers, as before.
+
+Whole run of round M
+--------------------
+
+At ``0ff8280`` (the M2f layout; the partitions' layouts are the release
+run's), ``signoff run signoff/tinamou_stb.toml -j 12 --record``: SIGNOFF
+OPEN with 25 passed. IR now passes (0.85% on VSS, 5.94 mV at the stream
+unit's node); setup +18.7 ps and hold +9.8 ps in both modes at every
+corner, port skew 30.2 ps (limit 35.45 ps; 25.5 ps in round L), power
+653.1 mW. Open, each on its pending row: routing (the 4 M5 shorts), drc
+(990 M4.S.2 and 504 M4.W.5 markers on the SRAM abstracts' shapes in the
+sampled windows, ``tool:``), electrical (the port buffers, and slew at
+9 pins up to 346 ps at SS) and levels (the bank's DRC row).
+
+Own checks on the same build: ``make check`` and ``make own`` pass (scan
+shift through every chain, four-state reset, layout equivalence of all
+three levels; the route check reads the top's -15.4 ps on the views
+against flat timing's +0.9 ps), and ``make check-flat`` passes in both
+modes at both corners (figures above). The top's SLVT share is 5.9%.
+
+Excerpt of that run, one line a check:
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  size         2 of 2 items passed, 44 s
+   PASS  structure    7 of 7 items passed, 44 s
+   PASS  design       14 of 14 items passed, 46 s
+   PASS  equiv        6 of 6 items passed, 54 s
+   PASS  rtl          6 of 6 items passed, 56 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  bench        15 of 15 items passed, 179 s
+   PASS  coverage     3 of 3 items passed, 191 s
+   PASS  crossings    6 of 6 items passed, 196 s
+   PASS  gatesim      24 of 24 items passed, 205 s
+   PASS  placement    4 of 4 items passed, 413 s
+   PASS  parasitics   3 of 3 items passed, 414 s
+   OPEN  electrical   10 of 13 items passed, 417 s
+   PASS  slack        36 of 36 items passed, 421 s
+   PASS  corners      11 of 11 items passed, 429 s
+   PASS  power        3 of 3 items passed, 441 s
+   PASS  grid         7 of 7 items passed, 454 s
+   PASS  clocks       13 of 13 items passed, 815 s
+   PASS  exceptions   3 of 3 items passed, 822 s
+   PASS  constrained  19 of 19 items passed, 826 s
+   PASS  sdc          20 of 20 items passed, 839 s
+   PASS  macros       11 of 11 items passed, 842 s
+   PASS  ir           2 of 2 items passed, 992 s
+   OPEN  routing      5 of 6 items passed, 1030 s
+   PASS  mutants      2 of 2 items passed, 1087 s
+   PASS  lvs          7 of 7 items passed, 1276 s
+   OPEN  drc          3 of 5 items passed, 2280 s
+   OPEN  levels       1 of 2 items passed, 0 s
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN tinamou_stb (not signed off): 25 passed; open: routing, drc, electrical, levels; not applicable: frozen, antenna, rebuilt, faults, record

@@ -32,17 +32,17 @@ stb_stream,wire_length_um,444424
 tinamou_stb,bench_cycles,6264
 tinamou_stb,bench_deriv_ops,9
 tinamou_stb,bench_updates_per_cycle,2
-tinamou_stb,cell_area_um2,1333.95
+tinamou_stb,cell_area_um2,1288.48
 tinamou_stb,core_area_um2,222361
 tinamou_stb,die_area_um2,222361
 tinamou_stb,excepted_endpoints,6793
 tinamou_stb,exceptions,11
-tinamou_stb,hold_slack_ns,0.008456
+tinamou_stb,hold_slack_ns,0.009835
 tinamou_stb,max_delays_ns,0.709
 tinamou_stb,period_ns,0.709
-tinamou_stb,power_mw,653.193
-tinamou_stb,setup_slack_ns,0.027965
+tinamou_stb,power_mw,653.116
+tinamou_stb,setup_slack_ns,0.018683
 tinamou_stb,synth_cells,5635
 tinamou_stb,timed_endpoints,16325
 tinamou_stb,updates_per_cycle_at_nine_operators,2
-tinamou_stb,wire_length_um,449377
+tinamou_stb,wire_length_um,450562
