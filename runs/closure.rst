@@ -670,8 +670,9 @@ M4.S.2 and 16 M4.W.5 markers, as before.
 Whole run of round M
 --------------------
 
-At ``0ff8280`` (the M2f layout; the partitions' layouts are the release
-run's), ``signoff run signoff/tinamou_stb.toml -j 12 --record``: SIGNOFF
+At ``ec726a8`` (the M2f layout, the same DEF and GDS as the build of
+``0ff8280``; the partitions' layouts are the release run's),
+``signoff run signoff/tinamou_stb.toml -j 12 --record``: SIGNOFF
 OPEN with 25 passed. IR now passes (0.85% on VSS, 5.94 mV at the stream
 unit's node); setup +18.7 ps and hold +9.8 ps in both modes at every
 corner, port skew 30.2 ps (limit 35.45 ps; 25.5 ps in round L), power

@@ -24,7 +24,7 @@ unchanged). Latest whole sign-off run of each level:
 |---|---|---|
 | `stb_stream` | **SIGNOFF PASS** (26 passed, round L) | none |
 | `stb_bank` | SIGNOFF OPEN (25 passed, release run); its DRC item run again in rounds L and M with the same result | drc: the kit's SRAM abstracts' own M4 classes (a `tool:` row) |
-| `tinamou_stb` | SIGNOFF OPEN (25 passed), at commit `0ff8280` | routing, drc, electrical, levels |
+| `tinamou_stb` | SIGNOFF OPEN (25 passed), at commit `ec726a8` (the same DEF and GDS as the build of `0ff8280`) | routing, drc, electrical, levels |
 
 The top's setup, hold (both modes), clocks, port skew and static IR pass;
 every item that still fails stands in [signoff/pending](signoff/pending)
