@@ -667,6 +667,13 @@ failing).
 The bank's DRC item was run again with sign-off 1.6d (``--only drc``): 302
 M4.S.2 and 16 M4.W.5 markers, as before.
 
+The machine's corrected closing notes ask that a partition's timing views
+be written one corner to a session, and from constraints without the clock
+port's driving cell. The flow already does both: the views rule of
+flow/layout.mk runs flow/common/abstract.tcl once for each corner with one
+corner's libraries loaded, and that script reads the constraints with
+``VIEW_SDC`` set, which leaves the clock's driving cell out.
+
 Whole run of round M
 --------------------
 
