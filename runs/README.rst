@@ -170,7 +170,8 @@ trials (`top route <top_route.rst>`_), the rebudget of every partition port
 from flat timing (`rebudget <rebudget.rst>`_), the closure pass on the new
 machine with rounds D to M and trials T1 to T14 (`closure <closure.rst>`_),
 and the release run of ``make signoff`` from a clean checkout
-(`release 1.0 <release.rst>`_). Flow figures (slow-corner setup and
+(`release 1.0 <release.rst>`_; its clean rerun at ``a581b65`` is recorded at
+the end of the closure run). Flow figures (slow-corner setup and
 fast-corner hold on the extracted route, router violations):
 
 .. list-table::

@@ -733,3 +733,43 @@ Excerpt of that run, one line a check:
    N/A   faults       no [[fault]] is listed for this run
    N/A   record       17 figures were written to runs/signoff.csv, not compared
    SIGNOFF OPEN tinamou_stb (not signed off): 25 passed; open: routing, drc, electrical, levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+Clean rerun of make signoff at a581b65
+--------------------------------------
+
+``make -j 2 THREADS=6 SIGNOFF_CORES=8 signoff`` ran once, start to finish,
+from a fresh clone of commit ``a581b65`` with an empty build folder and an
+empty HOME folder of its own, on the same 15-core machine, from 12:55 to
+14:29 UTC: synthesis and layout of every level, the layout and route
+checks, the project's own runs, flat timing, and the whole sign-off of each
+level, one after the other (the bank's run ended at 13:23, the stream
+unit's at 13:48, the top's at 14:28). The command ended with status 0: every
+own check passed, and each level's verdict was PASS or OPEN.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - verdict
+     - figures and open items
+   * - ``stb_bank``
+     - SIGNOFF OPEN: 25 passed, 1 open
+     - setup +4.2 ps, hold +7.6 ps, IR 1.03%, 150.1 mW; drc: 302 M4.S.2
+       and 16 M4.W.5 markers on the SRAM abstracts' shapes (``tool:``)
+   * - ``stb_stream``
+     - **SIGNOFF PASS**: 25 passed
+     - setup +3.3 ps, hold +4.5 ps, IR 0.58%, 43.9 mW
+   * - ``tinamou_stb``
+     - SIGNOFF OPEN: 24 passed, 4 open
+     - setup +18.7 ps, hold +9.8 ps, port skew 30.2 ps, IR 0.85%,
+       653.1 mW; open: routing (4 M5 shorts), drc (990 M4.S.2 and 504
+       M4.W.5 in the sampled windows, ``tool:``), electrical (port buffers,
+       slew 346 ps at 9 pins), levels (the bank's run)
+
+The clone stood in a folder of its own, where the sign-off command found no
+locked limits to compare, so ``lock`` is not applicable there (it passed in
+the working copy's top run above, same limits files); the stream unit's and
+bank's counts are one lower than in the working copy for that reason. The
+layouts' DEF files came out the same as the working copy's build, and flat
+timing read the same figures (func slow +0.9 / +21.3 ps, func fast +152.2 /
++5.2 ps, shift slow +104.2 / +21.3 ps, shift fast +375.4 / +5.2 ps).

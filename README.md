@@ -26,6 +26,10 @@ unchanged). Latest whole sign-off run of each level:
 | `stb_bank` | SIGNOFF OPEN (25 passed, release run); its DRC item run again in rounds L and M with the same result | drc: the kit's SRAM abstracts' own M4 classes (a `tool:` row) |
 | `tinamou_stb` | SIGNOFF OPEN (25 passed), at commit `ec726a8` (the same DEF and GDS as the build of `0ff8280`) | routing, drc, electrical, levels |
 
+A clean rerun of `make signoff` from a fresh clone of commit `a581b65`
+(empty build folder, 93 minutes) gave the same three verdicts and figures
+(runs/closure.rst).
+
 The top's setup, hold (both modes), clocks, port skew and static IR pass;
 every item that still fails stands in [signoff/pending](signoff/pending)
 with its figure, cause and attempts. **Only the stream unit is signed
