@@ -447,6 +447,21 @@ placements of ``stb_bank`` and one of ``stb_stream``, each holding its own
 layout. The read-back is run once more on a copy with a cut-off bank timing
 view and a cut-off GDS, and must fail on both.
 
+SRAM cells in the GDS
+---------------------
+
+The kit has no layout for the 52 SRAMs (``fakeram_256x128`` and
+``fakeram_256x64``), so the GDS holds each of them as an empty cell of its
+own name, placed where the DEF places it. The wires and vias that reach its
+pins stand in the parent cell. Chip assembly must replace these cells with
+the memories' own layout before the chip's DRC and LVS.
+
+The block's DRC took each SRAM as a black box drawn from its LEF pins. It
+checked the routed metal onto and around those pins, and nothing inside the
+memory's outline, so the memory's own shapes and its supply bars against
+the routed pins are not covered. LVS traced the metal and vias to every
+SRAM pin and compared no device inside.
+
 Sign-off state
 --------------
 

@@ -13,7 +13,9 @@ SRAM_LEFS = ["lef/fakeram_256x64.lef", "lef/fakeram_256x128.lef"]
 CELL_GDS = ["gds/asap7sc7p5t_28_L_220121a.gds", "gds/asap7sc7p5t_28_SL_220121a.gds"]
 LAYER_FILE = "KLayout/asap7.lyt"
 
-# The kit ships these SRAMs without a layout, so their LEF pins stand in
+# The kit ships these SRAMs without a layout. They are streamed as empty
+# cells, which sign-off takes as black boxes drawn from their LEF pins, and
+# chip assembly replaces them with the memories' own layout.
 ABSTRACT_ONLY = r"fakeram_\d+x\d+"
 
 
@@ -24,7 +26,7 @@ def parse_arguments():
     parser.add_argument("--partition", nargs=2, action="append", default=[], metavar=("LEF", "GDS"),
                         help="a hardened block placed in the DEF, by its abstract and its own GDS")
     parser.add_argument("--abstract-only", default=ABSTRACT_ONLY, metavar="REGEX",
-                        help="masters that may keep their LEF geometry (default: %(default)s)")
+                        help="masters without a layout, streamed as empty cells (default: %(default)s)")
     return parser.parse_args()
 
 
@@ -77,8 +79,8 @@ def main():
     partition_lefs = [os.path.abspath(lef) for lef, _ in args.partition]
     config.lef_files = [os.path.join(PLATFORM, lef) for lef in [TECH_LEF] + CELL_LEFS + SRAM_LEFS] + partition_lefs
 
-    # Every master gets its LEF geometry first, so that a macro with no GDS
-    # keeps its pins. A GDS then overwrites the cells that it holds.
+    # Every master gets its LEF geometry first, and a GDS then overwrites the
+    # cells that it holds. The SRAMs are emptied below.
     config.macro_resolution_mode = 1
 
     # Via cells carry the level's name, so that the partitions' vias and the
@@ -132,6 +134,14 @@ def main():
         print(f"FAIL {top_name}: no layout for {len(unlaid)} masters: {' '.join(unlaid)}", file=sys.stderr)
         sys.exit(1)
 
+    # EMPTY SRAM CELLS
+    # The LEF's pins and supply bars are an abstract, not the macro's layout,
+    # so they must not reach the GDS. The routed wires onto the pins stay in
+    # the parent cells.
+    for cell in layout.each_cell():
+        if allowed.fullmatch(cell.name):
+            cell.clear()
+
     # UNUSED KIT CELLS
     for cell in list(layout.top_cells()):
         if cell.cell_index() != top.cell_index():
@@ -142,7 +152,9 @@ def main():
     for index in sorted(counts, key=lambda i: layout.cell(i).name):
         name = layout.cell(index).name
         if allowed.fullmatch(name):
-            print(f"abstract only {name}: {counts[index]} placements keep their LEF pins, no GDS in the kit")
+            if not layout.cell(index).is_empty():
+                sys.exit(f"{name}: SRAM cell is not empty after streaming")
+            print(f"empty reference {name}: {counts[index]} placements, no layout in the kit")
     print(f"cells {len(counts) - 1} under {top_name}, {len(masters)} masters in the DEF, "
           f"{len(args.partition)} partitions merged")
 
