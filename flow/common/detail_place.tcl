@@ -93,6 +93,64 @@ if {[info exists direct_partition_ports] && $direct_partition_ports} {
     puts "ports: [llength $direct_nets] ports wired straight to partition pins, [llength $gone] port buffers taken off, [llength $kept] kept at their ports for the other loads"
 }
 
+# PORT BUFFERS HELD AT THE SOUTH EDGE
+# The buffers of the ports on the south edge stand in the rows between the
+# edge and the partition above them, each over its own port and the rows
+# taken in turn, so that both of its wires are short drops. The legaliser
+# then only steps them off the taps, and the nets on both sides are kept
+# from repair.
+if {[info exists held_port_buffers] && $held_port_buffers} {
+    set block [ord::get_db_block]
+    set partition_bottom [[$block getDieArea] yMax]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set partition_bottom [expr {min($partition_bottom, [[$inst getBBox] yMin])}]
+        }
+    }
+    set site [expr {round($site_width * [$block getDbUnitsPerMicron])}]
+    set held {}
+    foreach inst [$block getInsts] {
+        if {![regexp {^(input|output)\d+$} [$inst getName] -> kind]} { continue }
+        set port_net [[$inst findITerm [expr {$kind eq "input" ? "A" : "Y"}]] getNet]
+        set bterms [$port_net getBTerms]
+        if {![llength $bterms]} { continue }
+        set box [[lindex [[lindex $bterms 0] getBPins] 0] getBBox]
+        if {[$box yMin] > 0} { continue }
+        lappend held [list [expr {([$box xMin] + [$box xMax]) / 2}] $inst]
+    }
+    # Rows that run under every held port
+    set held [lsort -integer -index 0 $held]
+    set west [lindex $held 0 0]
+    set east [lindex $held end 0]
+    set rows {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMax] <= $partition_bottom && [$box xMin] <= $west && [$box xMax] >= $east} { lappend rows [$box yMin] }
+    }
+    set rows [lsort -integer -unique $rows]
+    if {![llength $rows]} { error "ports: no row runs under every port on the south edge" }
+    set index 0
+    foreach entry $held {
+        lassign $entry x inst
+        set width [[$inst getMaster] getWidth]
+        set x [expr {(($x - $width / 2) / $site) * $site}]
+        $inst setLocation $x [lindex $rows [expr {$index % [llength $rows]}]]
+        $inst setPlacementStatus PLACED
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] || [$iterm isOutputSignal]} { set_dont_touch [get_nets [[$iterm getNet] getName]] }
+        }
+        incr index
+    }
+    detailed_placement
+    set furthest 0
+    foreach entry $held {
+        lassign $entry x inst
+        set furthest [expr {max($furthest, abs([[$inst getBBox] xCenter] - $x))}]
+    }
+    puts [format "ports: %d buffers held over their ports in %d rows under the partitions, %.2f um off at most" \
+        [llength $held] [llength $rows] [expr {$furthest / double([$block getDbUnitsPerMicron])}]]
+}
+
 # ELECTRICAL REPAIR
 # The fanout bound gives scan_en and the other wide nets a buffer tree. A
 # level may bound the wire length too, so that a far load gets a second

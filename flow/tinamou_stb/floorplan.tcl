@@ -118,6 +118,42 @@ tapcell -distance 25 \
     -halo_width_x $partition_halo -halo_width_y $partition_halo \
     -row_min_width 3.0
 
+# PORT BUFFER ROWS
+# The tap placer cuts every row under the stream unit, so the two rows
+# between the south edge and the unit's halo are drawn again after it, with
+# taps at the pitch that it uses (every row at 24.948 um, every other row
+# at twice that), for the AXI4-Stream ports' buffers.
+if {[info exists held_port_buffers] && $held_port_buffers} {
+    set tap_master [[ord::get_db] findMaster TAPCELL_ASAP7_75t_L]
+    set site [[lindex [$block getRows] 0] getSite]
+    set step [$site getWidth]
+    set tap_pitch [expr {462 * $step}]
+    set unit_box [$stream_inst getBBox]
+    set from 0
+    set to [[$block getDieArea] xMax]
+    set heights {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMax] > [$unit_box yMin] - round($partition_halo * $units)} { continue }
+        lappend heights [$box yMin]
+        if {[$box xMax] <= [$unit_box xMin]} { set from [expr {max($from, [$box xMax])}] }
+        if {[$box xMin] >= [$unit_box xMax]} { set to [expr {min($to, [$box xMin])}] }
+    }
+    foreach y [lsort -integer -unique $heights] {
+        set orient [expr {($y / [$site getHeight]) % 2 ? "MX" : "R0"}]
+        odb::dbRow_create $block PORT_ROW_$y $site $from $y $orient HORIZONTAL [expr {($to - $from) / $step}] $step
+        set pitch [expr {$orient eq "R0" ? $tap_pitch : 2 * $tap_pitch}]
+        for {set x [expr {(($from + $pitch - 1) / $pitch) * $pitch}]} {$x + [$tap_master getWidth] <= $to} {incr x $pitch} {
+            set tap [odb::dbInst_create $block $tap_master PORT_ROW_TAP_${y}_$x]
+            $tap setOrient $orient
+            $tap setLocation $x $y
+            $tap setPlacementStatus FIRM
+        }
+    }
+    puts [format "rows: %d rows drawn again from %.3f to %.3f um under the stream unit" \
+        [llength [lsort -unique $heights]] [expr {$from / double($units)}] [expr {$to / double($units)}]]
+}
+
 # POWER GRID
 # M7 straps cross the whole die and drop onto the banks' M6 supply pins.
 # M6 straps run where no bank is, over the stream unit too, and drop onto

@@ -54,13 +54,17 @@ set final_corner_sessions 1
 set drop_bare_supply_pins 1
 
 # PLACEMENT
-# The AXI4-Stream ports drop straight onto the stream unit's pins.
-set direct_partition_ports 1
-# With no port buffers in the margin under it, the stream unit stands low
-# in that margin, and the gap to the lower banks (1.92 um before) gains what
-# it gives up: the 1,720 stream-to-bank nets climb from M5 to M7 in that
-# gap. With 1.92 um the router left 57 M7 shorts over the lower banks after
-# the ECO's routes, with 4.08 um none (trials at global route and ECO).
+# Each AXI4-Stream port has its own buffer, held over the port in the two
+# rows under the stream unit (see detail_place.tcl and the floorplan's port
+# buffer rows). The unit's registered boundary leaves room for the buffer's
+# delay on those ports.
+set direct_partition_ports 0
+set held_port_buffers 1
+# The stream unit stands low in the margin under it, and the gap to the
+# lower banks (1.92 um before) gains what it gives up: the 1,720
+# stream-to-bank nets climb from M5 to M7 in that gap. With 1.92 um the
+# router left 57 M7 shorts over the lower banks after the ECO's routes, with
+# 4.08 um none (trials at global route and ECO).
 set stream_drop 2.16
 set placement_density 0.60
 set partition_halo 0.54
