@@ -43,17 +43,14 @@ set_load 45 $outputs
 # to 32 ps once the top's clock wires are routed, so the top padded those
 # outputs for hold with 250 ps of delay cells and missed setup by 38 ps.
 # Kept inside the unit, the margin costs a few small cells. The same
-# outputs' maximum of 365 ps is set by hand too: once the top's gated
-# crossbar registers were balanced against the partitions' flops, its
-# global route left these outputs 30 ps short where the unit alone was
-# 10 ps short, since the top's port reference and the unit's clock pin
-# share only the top's first levels (5% derate on 600 ps of tree, with no
-# credit at a port reference); 25 ps more inside the unit covers that.
-# The AXI4-Stream inputs' minimum of -40 ps is set by hand as well: with
-# the ports wired straight to the unit's pins, the top read hold on them
-# at -30.6 ps (slow) and -18.5 ps (fast) after routing, and its own hold
-# buffers did not fit in the strip under the unit; the unit keeps 40 ps of
-# hold margin on those inputs inside instead.
+# outputs' maximum is the AXI4-Stream budget again, since each of them now
+# leaves a register of the unit's boundary (it was 365 ps, set by hand,
+# while they came through the output store's logic).
+# The AXI4-Stream inputs' minimum of -40 ps is set by hand as well: the
+# top read hold on them at -30.6 ps (slow) and -18.5 ps (fast) after
+# routing, and the strip under the unit holds the port buffers and no room
+# for hold buffers; the unit keeps 40 ps of hold margin on those inputs
+# inside instead.
 # Flat timing's worst figure over every copy, plus 35 ps for -max and less 10 ps for -min.
 # Ports that flat timing leaves untimed keep their first budgets.
 source /opt/signoff/sdc.tcl
@@ -128,13 +125,13 @@ set_output_delay {*}$outside -max 286 [get_ports {cw3_data*}]
 set_output_delay {*}$outside -min 53 [get_ports {cw3_data*}]
 set_output_delay {*}$outside -max 250 [get_ports {cw3_valid}]
 set_output_delay {*}$outside -min 75 [get_ports {cw3_valid}]
-set_output_delay {*}$outside -max 365 [get_ports {m_axis_tdata*}]
+set_output_delay {*}$outside -max $stream_delay [get_ports {m_axis_tdata*}]
 set_output_delay {*}$outside -min -30 [get_ports {m_axis_tdata*}]
-set_output_delay {*}$outside -max 365 [get_ports {m_axis_tlast}]
+set_output_delay {*}$outside -max $stream_delay [get_ports {m_axis_tlast}]
 set_output_delay {*}$outside -min -30 [get_ports {m_axis_tlast}]
-set_output_delay {*}$outside -max 365 [get_ports {m_axis_tvalid}]
+set_output_delay {*}$outside -max $stream_delay [get_ports {m_axis_tvalid}]
 set_output_delay {*}$outside -min -30 [get_ports {m_axis_tvalid}]
-set_output_delay {*}$outside -max 365 [get_ports {s_axis_tready}]
+set_output_delay {*}$outside -max $stream_delay [get_ports {s_axis_tready}]
 set_output_delay {*}$outside -min -30 [get_ports {s_axis_tready}]
 set_output_delay {*}$outside -max 496.3 [get_ports {scan_out*}]
 set_output_delay {*}$outside -min 219 [get_ports {scan_out*}]
