@@ -1,3 +1,15 @@
+# The notch blockages of an earlier pass come off first, since the pin
+# placer takes them for used tracks.
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set m5 [[ord::get_db_tech] findLayer M5]
+set top_edge [[$block getDieArea] yMax]
+set notch_low [expr {$top_edge - round($north_notch_depth * $units)}]
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box getTechLayer] eq $m5 && [$box yMin] >= $notch_low} { odb::dbObstruction_destroy $obstruction }
+}
+
 # Each cell-word and result pin stands right under its pin on the lower
 # bank (banks 0 and 1), and the upper bank's pin two tracks nearer the
 # middle, so that the wires between them are single M7 tracks. The clock
@@ -24,17 +36,8 @@ place_pins -hor_layers M4 -ver_layers M5 -exclude left:* -exclude right:* -exclu
 # stage), so the unit's own M5 wires of other nets keep out of that cut.
 # Blockages flank each pin one spacing away, short of the next pin or
 # strap, and close the cut under a pin that ends at the edge.
-set block [ord::get_db_block]
-set units [$block getDbUnitsPerMicron]
-set m5 [[ord::get_db_tech] findLayer M5]
-set top_edge [[$block getDieArea] yMax]
-set notch_low [expr {$top_edge - round($north_notch_depth * $units)}]
 set side [expr {round(0.072 * $units)}]
 set gap [$m5 getSpacing]
-foreach obstruction [$block getObstructions] {
-    set box [$obstruction getBBox]
-    if {[$box getTechLayer] eq $m5 && [$box yMin] >= $notch_low} { odb::dbObstruction_destroy $obstruction }
-}
 
 set shapes {}
 foreach bterm [$block getBTerms] {
