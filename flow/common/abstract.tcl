@@ -86,12 +86,6 @@ proc notch_edge_pins {lef_file} {
                 if {$y2 <= $top} { continue }
                 set core_high $top
                 set band [list $top $y2]
-                # A level that names a notch depth has its north pins cut
-                # out of the core's obstruction to that depth as well.
-                if {[info exists ::north_notch_depth]} {
-                    set core_high [format %.3f [expr {$top - $::north_notch_depth}]]
-                    set band [list $core_high $y2]
-                }
             } else {
                 if {$y1 >= $bottom} { continue }
                 set core_low $bottom

@@ -10,12 +10,10 @@ set sync_first_pattern {*_sync.first_stage*}
 
 # PINS
 # The top reaches the north pins from M6, and the M5 enclosure of that via
-# stands 27 nm past the cut. A pin of 0.192 um holds a whole via on at least
-# one M6 track (0.080 um pitch), and the abstract's obstruction is cut away
-# round it to the pin's length plus one enclosure, so that no via of the
-# top meets it. The word pins keep their size, centred on the edge.
+# stands 27 nm past the cut. A control pin of 0.192 um holds a whole via on
+# at least one M6 track (0.080 um pitch). The word pins keep their size,
+# centred on the edge.
 set north_pin_length 0.192
-set north_notch_depth 0.246
 set word_pin_width 0.024
 set word_pin_length 0.084
 
