@@ -252,6 +252,16 @@ fast-corner hold on the extracted route, router violations):
      - as H
      - as H
      - -15.4 / +10.1 / 4 on the views (sign-off +18.7 / +9.8; flat +0.9 / +5.2)
+   * - `S1 <slew.rst>`_ (M7 three times as wide on partition nets, not taken)
+     - not committed
+     - as H
+     - as H
+     - -79.5 at global route / 530 at detailed route
+   * - `S2 <slew.rst>`_ (M7 spaced on partition nets, not taken)
+     - ``a67849f``
+     - as H
+     - as H
+     - -10.2 / +10.0 / 63 (sign-off +30.2 / +5.7, slew 30 pins at 547 ps)
 
 Sign-off and flat timing
 ------------------------

@@ -279,65 +279,6 @@ foreach bterm [$block getBTerms] {
 set_io_pin_constraint -region left:$band_y-[expr {$band_y + $band_height}] -pin_names $west_names
 place_pins -hor_layers {M4 M6} -ver_layers M5 -exclude top:* -exclude right:* -exclude bottom:*
 
-# WIDE M7 OVER THE BANKS
-# A net between partitions that runs over a bank climbs to M7 for 150 to
-# 200 um, and at the minimum width that wire's own resistance (12.5 ohm/um)
-# and its coupling to the neighbouring M7 wires take its far end past the
-# slew limit, whatever drives it. Such a net gets the wider M7 of
-# partition_rule, with the default widths and spacings below M7, so that
-# the vias and pin access stay as they were. The nets are found by where
-# their pins lie, after the partitions are placed.
-set rule_widths {}
-set rule_spacings {}
-lassign $partition_rule wide_layer wide_width wide_spacing
-foreach layer [[ord::get_db_tech] getLayers] {
-    if {[$layer getRoutingLevel] == 0} { continue }
-    set name [$layer getName]
-    if {$name eq $wide_layer} {
-        lappend rule_widths $name $wide_width
-        lappend rule_spacings $name $wide_spacing
-    } else {
-        lappend rule_widths $name [expr {[$layer getWidth] / double($units)}]
-        lappend rule_spacings $name [expr {[$layer getSpacing] / double($units)}]
-    }
-}
-create_ndr -name partition_wide -width $rule_widths -spacing $rule_spacings
-
-set bank_boxes {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "stb_bank"} { lappend bank_boxes [$inst getBBox] }
-}
-set widened 0
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [llength [$net getBTerms]]} { continue }
-    set iterms [$net getITerms]
-    if {[llength $iterms] < 2} { continue }
-    set xs {}
-    set ys {}
-    foreach iterm $iterms {
-        if {![[[$iterm getInst] getMaster] isBlock]} { set xs {}; break }
-        lassign [$iterm getAvgXY] found x y
-        lappend xs $x
-        lappend ys $y
-    }
-    if {![llength $xs]} { continue }
-    set x1 [tcl::mathfunc::min {*}$xs]
-    set x2 [tcl::mathfunc::max {*}$xs]
-    set y1 [tcl::mathfunc::min {*}$ys]
-    set y2 [tcl::mathfunc::max {*}$ys]
-    # Over a bank means across half its height or width at least
-    foreach box $bank_boxes {
-        set over_x [expr {min($x2, [$box xMax]) - max($x1, [$box xMin])}]
-        set over_y [expr {min($y2, [$box yMax]) - max($y1, [$box yMin])}]
-        if {$over_x >= 0 && $over_y >= 0 && ($over_y > [$box getDY] / 2 || $over_x > [$box getDX] / 2)} {
-            assign_ndr -ndr partition_wide -net [$net getName]
-            incr widened
-            break
-        }
-    }
-}
-puts "partition nets over a bank on the wide rule: $widened"
-
 # SCAN FLOPS
 swap_scan_flops scan_en
 

@@ -38,6 +38,10 @@ set partition_clock_lags {u_stream 1}
 # capacitance than the global route's estimate (56 fF on a 196 um net).
 set shift_hold_margin 10.0
 set slew_margin 30
+# Nets between partitions with more slew (ps) than this at global route get
+# a buffer at their driver, and one at each load over 170 um away (see
+# buffer_partition_nets)
+set partition_net_slew {200 170}
 # The ECO repairs setup to 15 ps, since sign-off's extraction and port
 # references read the top's input paths about 20 ps worse than the flow's.
 # Sign-off read the slew on the nets between partitions 25% over the
@@ -65,12 +69,6 @@ set partition_halo 0.54
 set strap_pitch 10.8
 
 # ROUTING
-# Nets between partitions that cross a bank keep one free M7 track on each
-# side (layer, width and spacing in um), which takes most of their coupling
-# to the neighbouring wires. The router keeps M7 at its least width on such
-# nets, since 0.096 um is not in the layer's table of widths (see the
-# floorplan and runs/slew.rst).
-set partition_rule {M7 0.032 0.096}
 # The top's wiring runs in channels with few cells, where little pin access
 # needs tracks held back.
 set layer_adjustment 0.10
