@@ -69,13 +69,6 @@ set partition_halo 0.54
 set strap_pitch 10.8
 
 # ROUTING
-# Nets between partitions whose far pin still reads over partition_rule_slew
-# (ps) at global route, after their buffers, are routed again with one free
-# M7 track on each side (layer, width and spacing in um). The estimate has
-# no coupling and reads these nets 100 to 150 ps under sign-off, so the bound
-# lies far below the limit (see global_route.tcl and runs/slew.rst).
-set partition_rule {M7 0.032 0.096}
-set partition_rule_slew 185
 # The top's wiring runs in channels with few cells, where little pin access
 # needs tracks held back.
 set layer_adjustment 0.10
