@@ -262,6 +262,11 @@ fast-corner hold on the extracted route, router violations):
      - as H
      - as H
      - -10.2 / +10.0 / 63 (sign-off +30.2 / +5.7, slew 30 pins at 547 ps)
+   * - `S3 <slew.rst>`_ (M7 spaced on 232 slow partition nets, not taken)
+     - ``aade624``, taken back in ``b978613``
+     - as H
+     - as H
+     - -1.8 / +10.1 / 145 (sign-off +32.1 / +9.8, slew 5 pins at 335 ps)
 
 Sign-off and flat timing
 ------------------------

@@ -169,15 +169,140 @@ Sign-off (``signoff run signoff/tinamou_stb.toml --only slack,electrical
 S2 is not taken, and the flow keeps the buffers of round L8. The electrical
 row of the pending list stands as it was.
 
+Trial S3: the spaced rule on the slow nets only
+-----------------------------------------------
+
+S3 gives the rule of S2 (minimum width, 0.096 um spacing on M7, defaults
+below) only to the nets between partitions that still read slow after the
+global route has placed their buffers. The top has its own global route
+script (``flow/tinamou_stb/global_route.tcl``), which runs the common one
+and then picks every net driven by a partition output or a partition
+buffer whose far pin (a partition input or a partition buffer) reads over
+``partition_rule_slew`` in the global route's estimate, gives it the rule,
+and routes only those nets again in an incremental session. The common
+scripts are unchanged, so no bank or stream-unit stage ran again (their
+stamps and files kept their contents and dates). The top's placement and
+its first global route came out the same as round M's.
+
+The estimate has no coupling, so it reads these nets far under sign-off,
+and it ranks them poorly. On round M's global route the 88 pins that
+sign-off read over 240 ps read 109 to 331 ps, and no bound picks them out
+without picking far more. A bound of 240 ps would have taken 11 nets, 10
+of them buffered halves, and none of the 8 partition pins over the limit
+(those read 164 to 207 ps at global route). We took
+185 ps, the lowest bound at which the global route still expected the
+detailed route to close:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bound (ps)
+     - nets given the rule
+     - global route after the reroute
+   * - 220
+     - 21
+     - no warning
+   * - 200
+     - 48
+     - no warning
+   * - 190
+     - 172
+     - 10% of the die over what detailed routing can fill, up to 160%
+   * - 185
+     - 232
+     - 12%, up to 161% at (169.9, 45.6) um, "most such dies close"
+   * - 180
+     - 325
+     - 13%, up to 166%, "unlikely to close"
+
+At 185 ps the 232 nets found their tracks at global route: the overflow
+stayed at 1 track on one gcell edge in the band at (220.0, 195.5) um, as
+in round M, and none on M7 over the banks. The crowding sits on the south
+edge of ``u_bank0`` (y = 45.6 um), where the nets from the stream unit
+climb to M7. The worst far-pin estimate of the 232 nets went from 330.7
+to 332.9 ps and their median to 161.5 ps. The worst after is
+``u_bank3/cw_data[164]``, which the reroute sent 120 um along M5.
+
+The router did not keep the rule on 31 nets (6,178 um written as taper,
+``DRT-9949`` and ``DRT-9919``). Its restart stalled at 3,588 to 3,603
+markers and ended with 149 violations, and the ECO's repair was rejected
+(slow WNS -1.7 to -16.3 ps), so the final report reads 145:
+
+.. code-block:: text
+
+   router_violations 145
+       74 Short
+       28 Lef58EolKeepOut
+       21 Cut Spacing
+       14 Lef58SpacingEndOfLine
+        8 Metal Spacing
+
+53 of them are on M7 and 14 on V6. 68 lie in the mouth of the east gap near (283, 192) um and most
+of the rest along the south edges of the lower banks. Sign-off
+(``--only slack,electrical,routing``) against round M and S2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - round M (``ec726a8``)
+     - S2 (``a67849f``)
+     - S3 (``aade624``), bound 185 ps
+   * - slew, func and shift, SS
+     - 9 pins, 346.0 ps
+     - 30 pins, 547.2 ps
+     - 5 pins, 335.2 ps (``u_bank3/cw_data[293]``)
+   * - slew, func and shift, TT
+     - none over, 310.7 ps
+     - 8 pins, 492.2 ps
+     - none over, 300.9 ps (``partition_buffer5431/A``)
+   * - slew, func and shift, FF
+     - none over, 299.1 ps
+     - 5 pins, 462.8 ps
+     - none over, 290.1 ps (``partition_buffer5431/A``)
+   * - setup, func SS / TT / FF (ps)
+     - +18.7 / +110.3 / +160.9
+     - +30.2 / +127.3 / +170.8
+     - +32.1 / +118.8 / +163.5
+   * - hold, func SS / TT / FF (ps)
+     - +16.2 / +14.2 / +9.8
+     - +6.1 / +5.7 / +7.2
+     - +13.3 / +11.9 / +9.8
+   * - setup and hold, shift SS (ps)
+     - +103.5 / +31.3
+     - +114.1 / +30.7
+     - +101.5 / +31.6
+   * - router violations (final report)
+     - 4
+     - 63
+     - 145
+   * - flow's final slow setup / fast hold (ps)
+     - -15.4 / +10.1
+     - -10.2 / +10.0
+     - -1.8 / +10.1
+
+The five pins over at SS are ``u_bank3/cw_data[293]`` (335.2 ps),
+``u_stream/res0_data[8]`` (326.8), ``u_bank3/cw_data[18]`` (325.2),
+``u_bank2/cw_data[172]`` (324.3) and ``partition_buffer5431/A`` (321.6).
+None of their nets had the rule. ``u_bank3/cw_data[293]`` read 142.5 ps in
+round M, so it is a net that the spaced ones pushed aside. Sign-off's
+routing item failed 24 of its 28 rules with 263 markers (157 of them M7
+shorts), where round M left the 4 M5 shorts of the pending list.
+
+S3 is not taken: it takes the worst slew from 346 to 335 ps but does not
+close it, and it leaves 145 router violations against 4. The setting went
+back in its own commit. The top's global route script stays, and without
+``partition_rule_slew`` it runs the common script alone. The build in this
+worktree still holds S3's top layout, and DRC, LVS and the rest of
+sign-off were not run on it.
+
 What is left
 ------------
 
-- The rule fits only on the nets that need it. About 90 nets read over
-  240 ps, and all 1,720 have the same span, so the choice has to come from
-  the global route's slews (``flow/common/global_route.tcl``, where the
-  partition buffers are chosen now). That script is an input of the
-  partitions' global-route stages as well, so that was not tried in a run
-  that rebuilds the top alone.
+- The rule on the slow nets alone (S3) fails because the global route's
+  estimate, without coupling, cannot tell which nets sign-off reads slow.
+  A choice by the coupling that the global route foresees, or by
+  sign-off's own figures from a previous run, was not tried.
 - Spacing every such net needs the pins spread: the bank's 430 cell-word
   and result pins take 112 um of its 282 um edge. That rebuilds both
   partitions.
@@ -186,4 +311,4 @@ What is left
   driver suggests that it would not close the worst routes alone, and no
   figure for it was measured here.
 - The ECO stage, final figures and sign-off of S1 were not run. DRC and
-  the rest of sign-off were not run on S2.
+  the rest of sign-off were not run on S2 or S3.
