@@ -253,7 +253,7 @@ fast-corner hold on the extracted route, router violations):
      - as H
      - -15.4 / +10.1 / 4 on the views (sign-off +18.7 / +9.8; flat +0.9 / +5.2)
    * - ECO judged one corner a session at the top
-     - ``d932941``
+     - ``b88b361``
      - as H
      - as H
      - as M2f (same ECO databases at every level)
