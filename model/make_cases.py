@@ -486,6 +486,51 @@ def case_round_corner():
     expect_clean(write("round_corner", regs, bits, coefs, rng), "round_corner")
 
 
+def case_sum_limits():
+    # Two aligned terms of each velocity sum saturate, one at each end of the
+    # 22-bit range, and the third is zero, so the sum lands near zero in 20
+    # bits. A saturated term must drop its round bit, or the sum moves by one
+    # and the buoyancy of 2^14 shows it in the new velocity. Rows 0 to 15
+    # carry sxx, sxy and syy, rows 16 to 31 sxz and syz, and szz is zero.
+    rng = np.random.default_rng(1018)
+    regs = Registers(tile_depth=4, tile_count=1)
+    regs.sum_exp = [100] * 9
+    for name in VELOCITY:
+        regs.sum_exp[FIELDS.index(name)] = -7
+    regs.coef_exp = [7, 0, 0]
+    shape = (regs.planes, ROWS, COLUMNS)
+    values = {name: np.zeros(shape) for name in FIELDS}
+    top = (1 << 19) - 1
+    for name in ("sxx", "sxy", "syy"):
+        values[name][:, :16, :] = rng.integers(-top, top + 1, (regs.planes, 16, COLUMNS))
+    for name in ("sxz", "syz"):
+        values[name][:, 16:, :] = rng.integers(-top, top + 1, (regs.planes, 16, COLUMNS))
+    bits = {name: fp32_bits(values[name]) for name in FIELDS}
+    coefs = {name: np.zeros(shape, dtype=np.int64) for name in COEFFICIENTS}
+    for name in ("b_x", "b_y", "b_z"):
+        coefs[name][:] = 1 << 14
+
+    # cells per bank whose sum changes if a saturated term keeps its round bit
+    samples = {name: model.to_samples(bits[name], 0, model.Sticky()) for name in FIELDS}
+    changed = np.zeros(shape, dtype=bool)
+    for name, terms in model.VELOCITY_TERMS.items():
+        shift = regs.exp_of_sum(name) + 8
+        right = np.zeros(shape, dtype=np.int64)
+        wrong = np.zeros(shape, dtype=np.int64)
+        for source, axis in terms[0][0]:
+            deriv = model.field_derivative(samples, source, axis, regs).astype(np.int64)
+            aligned = model.shr(deriv, shift)
+            clamped = model.sat(aligned, 22)
+            right += clamped
+            wrong += clamped + np.where(clamped != aligned, (deriv >> (shift - 1)) & 1, 0)
+        changed |= model.sat(right, 20) != model.sat(wrong, 20)
+    per_bank = [int(changed[:, :, bank::4].sum()) for bank in range(4)]
+    if min(per_bank) < 16:
+        raise SystemExit(f"sum_limits: too few cells at a saturation limit with a round bit, {per_bank}")
+    print(f"sum_limits: cells whose sum needs the round bit dropped, per bank {per_bank}")
+    write("sum_limits", regs, bits, coefs, rng)
+
+
 BUILDERS = {
     "smoke": case_smoke,
     "exponents": case_exponents,
@@ -504,6 +549,7 @@ BUILDERS = {
     "coarse_sums": case_coarse_sums,
     "deep_tile": case_deep_tile,
     "round_corner": case_round_corner,
+    "sum_limits": case_sum_limits,
 }
 
 
