@@ -2056,7 +2056,10 @@ module tinamou_stb_tb;
       "soft_reset_idle_offer": test_soft_reset_idle_offer();
       "reset_ready":           test_reset_ready();
       "reset_crossing":        test_reset_crossing();
-      "round_corner":          run_case("round_corner");
+      "round_corner": begin
+        run_case("round_corner");
+        run_case("sum_limits");
+      end
       "case": begin
         string name;
         if (!$value$plusargs("case=%s", name))
