@@ -1348,6 +1348,40 @@ module tinamou_stb_tb;
                         what, in_stall_longest));
     end
 
+    // The host ends its input on a sweep end and offers the first beat of the
+    // next sweep only once s_axis_tready has fallen for the soft reset. A held
+    // output beat keeps the sequence in its quiesce step meanwhile. The beat
+    // opens that sweep, which the host finishes and the engine drops.
+    what = "soft reset, first beat of a sweep offered while quiescing";
+    start_case();
+    in_limit = 3 * SWEEP_BEATS;
+    wait_progress(in_limit, 0, what);
+    out_ready_mode = READY_HOLD;
+    wait_start = cycle;
+    while (smp_out_valid !== 1'b1) begin
+      tick();
+      if (cycle - wait_start > STALL_LIMIT)
+        fatal({what, ": no output beat on offer"});
+    end
+    soft_reset_request(CTRL_SOFT);
+    wait_write_taken();
+    wait_start = cycle;
+    while (smp_in_ready !== 1'b0) begin
+      tick();
+      if (cycle - wait_start > 64)
+        fatal({what, ": s_axis_tready still high after the soft reset was taken"});
+    end
+    in_limit = sweep_end(in_next);
+    in_offer();
+    wait_cycles(RESET_CYCLES);
+    reg_read(ADDR_STATUS, status);
+    if (status[ST_RESETTING] !== 1'b1 || in_next != 3 * SWEEP_BEATS)
+      error($sformatf("%s: STATUS 0x%08h with input taken through beat %0d, expected resetting and beat %0d on offer",
+                      what, status, in_next, 3 * SWEEP_BEATS));
+    out_ready_mode = READY_ALWAYS;
+    wait_write_done(what);
+    soft_reset_finish(1'b1, what);
+
     // registers survive, and the next run is whole
     foreach (case_writes[index])
       if (index < case_write_count)
