@@ -303,6 +303,8 @@ module tinamou_stb_tb;
   bit     in_half_rate = 1'b0;    // offer beats in two cycles of every four
   int     in_patch_beat = -1;     // case beat sent with one field made infinite
   int     in_patch_bit = 0;
+  bit     beats_generated = 1'b0; // beats come from the bench, not from a case
+  int     generated_planes = 0;
 
   // OUTPUT STREAM STATE
   typedef enum int {READY_ALWAYS, READY_HOLD, READY_RANDOM} ready_mode_t;
@@ -517,7 +519,7 @@ module tinamou_stb_tb;
     int plane;
     int shown;
 
-    expected = case_out[index];
+    expected = output_beat(index);
     sweep = index / SWEEP_BEATS;
     beat = index % SWEEP_BEATS;
     slot = beat / 2;
@@ -546,7 +548,36 @@ module tinamou_stb_tb;
     end
   endtask
 
+  // GENERATED BEATS
+  // Every field and coefficient is zero, but the first sxx of both cells is
+  // infinite in beats 0 and 511 of the last two input sweeps, whose stress
+  // the run ignores. Every output beat is then zero.
+  function automatic logic [835:0] input_beat(input int index);
+    logic [835:0] beat;
+    int position;
+    if (!beats_generated)
+      return case_in[index];
+    beat = '0;
+    position = index % SWEEP_BEATS;
+    beat[832] = position == SWEEP_BEATS - 1;
+    if (index / SWEEP_BEATS - 2 >= generated_planes - 2 && (position == 0 || position == SWEEP_BEATS - 1)) begin
+      beat[32 * 3 +: 32] = 32'h7F80_0000;
+      beat[416 + 32 * 3 +: 32] = 32'h7F80_0000;
+    end
+    return beat;
+  endfunction
+
+  function automatic logic [579:0] output_beat(input int index);
+    logic [579:0] beat;
+    if (!beats_generated)
+      return case_out[index];
+    beat = '0;
+    beat[576] = index % SWEEP_BEATS == SWEEP_BEATS - 1;
+    return beat;
+  endfunction
+
   task automatic out_beat(input logic [1023:0] data, input logic last);
+    logic [579:0] expected;
     int sweep;
 
     if (data[1023] === 1'b1) begin
@@ -575,12 +606,13 @@ module tinamou_stb_tb;
       error($sformatf("output beat beyond the %0d that the run gives", out_expected));
       return;
     end
-    if (data[575:0] !== case_out[out_next][575:0] || last !== case_out[out_next][576] || data[1023:576] !== '0)
+    expected = output_beat(out_next);
+    if (data[575:0] !== expected[575:0] || last !== expected[576] || data[1023:576] !== '0)
       report_mismatch(out_next, data, last);
     sweep = out_next / SWEEP_BEATS;
-    if (out_next % SWEEP_BEATS == 0)
+    if (out_next % SWEEP_BEATS == 0 && sweep < MAX_SWEEPS)
       sweep_first_cycle[sweep] = cycle;
-    if (out_next % SWEEP_BEATS == SWEEP_BEATS - 1)
+    if (out_next % SWEEP_BEATS == SWEEP_BEATS - 1 && sweep < MAX_SWEEPS)
       sweep_last_cycle[sweep] = cycle;
     out_next++;
   endtask
@@ -596,10 +628,10 @@ module tinamou_stb_tb;
       s_axis_tlast = random32() % 2 == 1;
       return;
     end
-    s_axis_tdata = {random192(), case_in[in_next][831:0]};
+    s_axis_tdata = {random192(), input_beat(in_next)[831:0]};
     if (in_next == in_patch_beat)
       s_axis_tdata[in_patch_bit +: 32] = 32'h7F80_0000;
-    s_axis_tlast = case_in[in_next][832] ^ (in_next == in_flip_tlast);
+    s_axis_tlast = input_beat(in_next)[832] ^ (in_next == in_flip_tlast);
     s_axis_tvalid = 1'b1;
   endtask
 
@@ -942,7 +974,7 @@ module tinamou_stb_tb;
   function automatic int sweep_end(input int index);
     int beat;
     beat = index;
-    while (beat < case_in_count - 1 && case_in[beat][832] !== 1'b1)
+    while (beat < case_in_count - 1 && input_beat(beat)[832] !== 1'b1)
       beat++;
     return beat + 1;
   endfunction
@@ -1226,6 +1258,30 @@ module tinamou_stb_tb;
       error($sformatf("workload: %0.4f updates per cycle, the model gives %0.4f", updates_per_cycle, model_rate));
     if (total > bound)
       error($sformatf("workload: %0d cycles from START to the last beat, more than %0d", total, bound));
+  endtask
+
+  // A TILE OF 513 PLANES
+  // Only a tile deeper than 512 planes sets bit 9 of the plane counters.
+  // The infinite stress that the run ignores must not set input_saturated.
+  localparam int LONG_DEPTH = 513;
+
+  task automatic test_long_tile();
+    int errors_before;
+
+    errors_before = errors;
+    soft_reset_idle("before the tile of 513 planes");
+    reg_write(ADDR_TILE_DEPTH, LONG_DEPTH);
+    reg_write(ADDR_TILE_COUNT, 32'd1);
+    beats_generated = 1'b1;
+    generated_planes = LONG_DEPTH;
+    case_name = "long_tile";
+    case_in_count = (LONG_DEPTH + 2) * SWEEP_BEATS;
+    case_out_count = case_in_count;
+    case_status[0] = '0;
+    start_case();
+    wait_progress(case_in_count, case_out_count, "long_tile");
+    finish_case(32'h0, 1'b1, errors_before);
+    beats_generated = 1'b0;
   endtask
 
   // BACKPRESSURE
@@ -2073,6 +2129,7 @@ module tinamou_stb_tb;
         soft_reset_idle("before convert_overflow");
         run_case("convert_overflow");
         test_converter_flags();
+        test_long_tile();
       end
       "stagger": begin
         run_case("stagger_forward");
