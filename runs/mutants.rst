@@ -1,0 +1,169 @@
+Mutation survivors
+==================
+
+The function sign-off of the release run (``signoff run signoff/LEVEL.toml``,
+mutants check) left seven survivors over the three levels. Every level passed
+its bars, but survivors are answered with better tests, so we wrote one
+test for each survivor that a test can reach, from the interface, stream
+unit, control and arithmetic notes. The new tests go into existing runs,
+because each level's bench already has the twelve runs that it may have.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - survivor
+     - what it changes
+     - test (run)
+     - result
+   * - stb_bank
+     - ``stb_bank_position.sv:32``, ``countdown == '0`` stuck at 1 in
+       ``u_assembly.valid``
+     - the assembly position reads as valid during its start countdown
+     - none
+     - survives, no test can reach it (below)
+   * - stb_bank
+     - ``stb_sram_256x64.sv:41``, ``~test_mode`` stuck at 1 in ``read_last``
+     - in test mode a read selects the disabled macro's output instead of the
+       held word
+     - none
+     - survives, no test can reach it (below)
+   * - stb_stream
+     - ``stb_sweep_count.sv:32``, bit 9 of ``plane + 1`` stuck at 0 in
+       ``u_dealer.u_position.tail``
+     - in a tile of more than 512 planes the second-last input sweep no
+       longer counts as ignored stress
+     - ``long_tile`` (``test=saturation``): a run of one tile of 513 planes,
+       all zero but for infinite stress in the last two input sweeps; it must
+       end with ``done`` alone and zero output
+     - killed
+   * - stb_stream
+     - ``stb_stream_input.sv:62``, ``quiesce & s_axis_tvalid & run_open``
+       stuck at 0 in ``input_open``
+     - a beat on offer during the quiesce step at a sweep end does not open
+       the sweep, so it is not dropped after the reset
+     - ``soft reset, first beat of a sweep offered while quiescing``
+       (``test=soft_reset``)
+     - killed
+   * - tinamou_stb
+     - ``stb_align_shift.sv:70``, ``to_max | to_min`` stuck at 0 in
+       ``u_bank2.u_math.g_align[0]``
+     - a saturated aligned term keeps its round bit
+     - case ``sum_limits`` (``test=round_corner``)
+     - killed
+   * - tinamou_stb
+     - ``stb_ctrl.sv:505``, ``ctl_high`` inverted for ``status_soft_ack``
+     - the soft-reset answer is handed over on the ``clk`` edges at which
+       ``clk_ctl`` rises
+     - none
+     - survives, no test can reach it in RTL simulation (below)
+   * - tinamou_stb
+     - ``stb_bank_fifo.sv:48``, reset and clear value of ``count`` inverted
+       in ``u_bank2.u_stress_taps``
+     - the one-entry stress tap store starts each run full, so the run's
+       first tap set is not stored and the first pop returns the old entry
+     - none
+     - survives, no test can reach it (below)
+
+How the kills were checked
+--------------------------
+
+Each mutant was applied by hand to a scratch copy of the worktree at
+``42b2296``, outside the repository, and the bench was built there with
+``tests/bench/run.sh -m verilator``. The copy carries all seven mutants at
+once, each switched on by its own plusarg and, where the survivor names one
+instance, only in that instance (``u_bank2.u_math.g_align[0]``,
+``u_stream.u_dealer.u_position``, ``u_bank2.u_stress_taps``). With no
+mutant switched on, all twelve runs of the sign-off bench passed. The
+unchanged RTL passed the three changed runs in the worktree itself
+(``tests/bench/run.sh -m verilator +test=round_corner +test=soft_reset
++test=saturation``, at ``42b2296``). The lines below are from the failing
+runs.
+
+::
+
+    test=saturation, bit 9 stuck:
+    ERROR cycle 301210: case long_tile: STATUS 0x00001100 at the end, expected 0x00000100
+    test=soft_reset, quiesce term stuck:
+    ERROR cycle 20203: soft reset, first beat of a sweep offered while quiescing: the engine
+    took input beats only up to 1536 of the sweep ending at 2048
+    test=round_corner, round bit kept in u_bank2.u_math.g_align[0] alone:
+    ERROR cycle 5747: case sum_limits output beat 1 (sweep 0, beat 1 of the sweep, row 0) differs from the model
+
+The other four mutants, each switched on alone, passed all twelve runs with
+the new tests.
+
+Survivors that no test reaches
+------------------------------
+
+- ``stb_bank_position.sv:32``. ``assembly_valid`` is read only by
+  ``assembly_keep``, together with ``assembly_in_run`` or the tile after the
+  run. During the countdown the counter stands at tile 0, and
+  ``assembly_in_run`` is 0 because the update counter is in tile 0 as well,
+  and after a reset or a whole run the flag was last loaded as 0. A position
+  that is valid too early is therefore never kept, and no output can change.
+- ``stb_sram_256x64.sv:41``. The change acts only while ``test_mode`` is 1.
+  The specification holds ``test_mode`` at 0 in the functional mode and
+  defines no result for the functional ports in test mode, and the bench
+  may not reach inside the design.
+- ``stb_ctrl.sv:505``. The soft-reset answer then changes on the ``clk``
+  edges at which ``clk_ctl`` rises. As the control note says (control
+  clock), a ``clk_ctl`` register in simulation triggers after the ``clk``
+  registers of the same edge have updated, so it sees the answer on the same
+  ``clk_ctl`` edge as before and every AXI4-Lite output keeps its cycle.
+  Only a simulation with the flops' real sampling order would show it.
+- ``stb_bank_fifo.sv:48``. With nine operators the store has one entry.
+  Starting full after reset or ``seq_start`` blocks only the first push of a
+  run, and the first pop then returns the entry left from before. That pop
+  serves positions of input sweep -2, whose taps are masked because their
+  centre plane is not in the run, and whose sets are not kept (plane store
+  note, zeros, results and order). A soft reset in the middle of a run, which
+  leaves a real tap in the entry, is followed by a whole run in
+  ``test=soft_reset``, and the mutant passes it.
+
+Cost
+----
+
+The tile of 513 planes takes 264,824 cycles from START to the last output
+beat, so the saturation run grew from about 37,000 to 301,246 cycles and
+from 2.2 s to 17.6 s in the simulator. The twelve runs together take about
+28 s, under the bench's 40 s. The bench's watchdog stops a run at 400,000
+cycles. That holds at nine operators, the built size, but a build with fewer
+than eight operators would need a longer watchdog for this run.
+
+Sign-off command
+----------------
+
+At ``42b2296`` we ran
+``signoff run signoff/stb_stream.toml --only bench,mutants -j 4``. It drew
+the same mutants as the release run and caught both former survivors:
+
+::
+
+    6,all,caught,test=saturation,"rtl/stream/stb_sweep_count.sv:32: bit 9 of 'plane + 1'b1' stuck at 0, ..."
+    96,control,caught,test=soft_reset,"rtl/stream/stb_stream_input.sv:62: 'quiesce & s_axis_tvalid & run_open' stuck at 0, ..."
+    all pass 100 % (at least 85), 30 of 30 caught (1 others proved equivalent)
+    control pass 100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - all, before
+     - all, after
+     - control, before
+     - control, after
+     - bench simulation (s), before
+     - after
+   * - stb_stream
+     - 29 of 30
+     - 30 of 30
+     - 19 of 20
+     - 20 of 20
+     - 11.1
+     - 25.7
+
+Not run
+-------
+
+The four-state simulator was not run on the changed runs.
