@@ -135,15 +135,22 @@ Sign-off command
 ----------------
 
 At ``42b2296`` we ran
-``signoff run signoff/stb_stream.toml --only bench,mutants -j 4``. It drew
-the same mutants as the release run and caught both former survivors:
+``signoff run signoff/LEVEL.toml --only bench,mutants -j 4`` for each level.
+The runs drew the same mutants as the release run. The three former
+survivors that the new tests reach were caught, and the four others
+survived as expected:
 
 ::
 
-    6,all,caught,test=saturation,"rtl/stream/stb_sweep_count.sv:32: bit 9 of 'plane + 1'b1' stuck at 0, ..."
-    96,control,caught,test=soft_reset,"rtl/stream/stb_stream_input.sv:62: 'quiesce & s_axis_tvalid & run_open' stuck at 0, ..."
-    all pass 100 % (at least 85), 30 of 30 caught (1 others proved equivalent)
-    control pass 100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
+    stb_stream  6,all,caught,test=saturation,"rtl/stream/stb_sweep_count.sv:32: bit 9 of 'plane + 1'b1' stuck at 0, ..."
+    stb_stream  96,control,caught,test=soft_reset,"rtl/stream/stb_stream_input.sv:62: 'quiesce & s_axis_tvalid & run_open' stuck at 0, ..."
+    tinamou_stb 5,all,caught,test=round_corner,"rtl/bank/stb_align_shift.sv:70: 'to_max | to_min' stuck at 0, ..."
+    tinamou_stb 7,all,survived,,"rtl/top/stb_ctrl.sv:505: u_clock_div.ctl_high inverted ..."
+    tinamou_stb 102,control,survived,,"rtl/bank/stb_bank_fifo.sv:48: bit 0 of a constant inverted in 'if (!rst_n || clear) begin', ..."
+    stb_bank    11,all,survived,,"rtl/bank/stb_bank_position.sv:32: 'countdown == '0' stuck at 1, ..."
+    stb_bank    90,control,survived,,"rtl/common/stb_sram_256x64.sv:41: '~test_mode' stuck at 1 ..."
+
+Every bench run passed at every level.
 
 .. list-table::
    :header-rows: 1
@@ -155,6 +162,13 @@ the same mutants as the release run and caught both former survivors:
      - control, after
      - bench simulation (s), before
      - after
+   * - stb_bank
+     - 29 of 30
+     - 29 of 30
+     - 19 of 20
+     - 19 of 20
+     - 11.6
+     - 24.6
    * - stb_stream
      - 29 of 30
      - 30 of 30
@@ -162,6 +176,13 @@ the same mutants as the release run and caught both former survivors:
      - 20 of 20
      - 11.1
      - 25.7
+   * - tinamou_stb
+     - 28 of 30
+     - 29 of 30
+     - 19 of 20
+     - 19 of 20
+     - 12.0
+     - 25.8
 
 Not run
 -------
