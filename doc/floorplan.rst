@@ -349,7 +349,8 @@ its inputs changes.
        buffering, with the changed nets routed again. A route with
        violations or no negative slack goes on unchanged, and so does the
        routed database when the repair leaves violations or makes any slack
-       worse (the report names the faults)
+       worse (the report names the faults). Slack is judged as the final
+       report reads it, one corner a session at the top
    * - ``final``
      - fill, DEF, netlist, extraction, SPEF, timing report
    * - GDS

@@ -33,7 +33,8 @@ route_common = $(call layout_common,$(1)) flow/common/corners.tcl flow/common/sh
 cts_inputs = build/layout/$(1)/3_place.odb $(call route_common,$(1)) flow/common/clock_sinks.tcl flow/common/shift_mode.tcl flow/common/cts.tcl
 global_route_inputs = build/layout/$(1)/4_cts.odb $(call route_common,$(1)) flow/common/clock_sinks.tcl flow/common/shift_mode.tcl flow/common/partition_nets.tcl flow/common/global_route.tcl
 detail_route_inputs = build/layout/$(1)/5_1_grt.odb $(call route_common,$(1)) tools/route_steps.tcl flow/common/detail_route.tcl
-eco_inputs = build/layout/$(1)/5_2_route.odb $(call route_common,$(1)) tools/route_steps.tcl flow/common/shift_mode.tcl flow/common/eco.tcl
+eco_inputs = build/layout/$(1)/5_2_route.odb $(call route_common,$(1)) tools/route_steps.tcl flow/common/shift_mode.tcl flow/common/eco.tcl \
+  flow/common/eco_figures.tcl flow/common/eco_timing.tcl flow/common/eco_judge.tcl
 final_inputs = build/layout/$(1)/5_3_eco.odb $(call route_common,$(1)) flow/common/final.tcl flow/common/final_timing.tcl
 views_inputs = build/layout/$(1)/final.odb build/layout/$(1)/final.spef $(call layout_common,$(1)) constraints/scan_lockup.func.sdc flow/common/abstract.tcl
 gds_inputs = build/layout/$(1)/final.def flow/common/gds.py \
@@ -106,8 +107,16 @@ build/layout/$(1)/5_1_grt.odb: build/layout/$(1)/5_1_grt.inputs.sha256
 build/layout/$(1)/5_2_route.odb: build/layout/$(1)/5_2_route.inputs.sha256
 	LEVEL=$(1) $$(call pnr_run,flow/common/detail_route.tcl,build/layout/$(1)/5_2_route.log) > /dev/null
 
+# The ECO repairs with both corners loaded and is judged on the figures
+# that the level's final report gives, one corner a session at the top.
 build/layout/$(1)/5_3_eco.odb: build/layout/$(1)/5_3_eco.inputs.sha256
-	LEVEL=$(1) $$(call pnr_run,flow/common/eco.tcl,build/layout/$(1)/5_3_eco.log) > /dev/null
+	LEVEL=$(1) ECO_STEP=extract $$(call pnr_run,flow/common/eco.tcl,build/layout/$(1)/5_3_eco.extract.log) > /dev/null
+	$(foreach corner,slow fast,LEVEL=$(1) CORNER=$(corner) ECO_STATE=before \
+	  $$(call pnr_run,flow/common/eco_timing.tcl,build/layout/$(1)/5_3_eco.before.$(corner).log) > /dev/null &&) true
+	LEVEL=$(1) ECO_STEP=repair $$(call pnr_run,flow/common/eco.tcl,build/layout/$(1)/5_3_eco.log) > /dev/null
+	$(foreach corner,slow fast,LEVEL=$(1) CORNER=$(corner) ECO_STATE=after \
+	  $$(call pnr_run,flow/common/eco_timing.tcl,build/layout/$(1)/5_3_eco.after.$(corner).log) > /dev/null &&) true
+	LEVEL=$(1) $$(call pnr_run,flow/common/eco_judge.tcl,build/layout/$(1)/5_3_eco.judge.log) > /dev/null
 	@cat build/layout/$(1)/5_3_eco.rpt
 
 build/layout/$(1)/final.odb build/layout/$(1)/final.def build/layout/$(1)/final.v build/layout/$(1)/final.spef &: build/layout/$(1)/final.inputs.sha256

@@ -1,9 +1,21 @@
 source flow/common/session.tcl
 source tools/route_steps.tcl
+source flow/common/eco_figures.tcl
 
 # DESIGN
+# The repair runs with both corners loaded, and eco_judge.tcl decides on
+# it. At a level whose final figures come from one corner a session, so do
+# the figures that it judges (eco_timing.tcl), before and after the repair.
 source flow/common/corners.tcl
-file delete -force $out_dir/5_3_eco.odb $out_dir/5_3_eco.unchecked.odb
+set step $::env(ECO_STEP)
+if {$step eq "extract"} {
+    if {![info exists final_corner_sessions]} { exit }
+    file delete -force $out_dir/5_3_eco.before.spef
+} else {
+    foreach name {5_3_eco.odb 5_3_eco.unchecked.odb 5_3_eco.spef 5_3_eco.repair.rpt} {
+        file delete -force $out_dir/$name
+    }
+}
 read_db $out_dir/5_2_route.odb
 set ::clock_tree_built 1
 source flow/common/constraints.tcl
@@ -66,32 +78,6 @@ proc slack_figures {} {
     return $figures
 }
 
-proc write_report {file before after counts} {
-    set report [open $file w]
-    dict for {key value} $before { puts $report [format "before_%s %.1f" $key $value] }
-    dict for {key value} $after { puts $report [format "%s %.1f" $key $value] }
-    dict for {key value} $counts { puts $report "$key $value" }
-    close $report
-}
-
-# The routed database goes on unchanged, and the report says why
-proc pass_unchanged {reason before input_violations} {
-    global out_dir
-    puts "ECO skipped: $reason, database copied unchanged"
-    file copy -force $out_dir/5_2_route.odb $out_dir/5_3_eco.odb
-    file copy -force $out_dir/5_2_route.drc.rpt $out_dir/5_3_eco.drc.rpt
-    # A copy keeps its source's date, older than this stage's stamp, and
-    # make would run the stage again at every call
-    file mtime $out_dir/5_3_eco.odb [clock seconds]
-    write_report $out_dir/5_3_eco.rpt $before $before [dict create \
-        eco_applied 0 input_router_violations $input_violations cells_changed 0 \
-        router_violations $input_violations]
-    set report [open $out_dir/5_3_eco.rpt a]
-    puts $report "eco_skipped \"$reason\""
-    close $report
-    exit
-}
-
 proc extract_and_read {spef} {
     extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules -allow_connection_faults
     write_spef $spef
@@ -101,11 +87,20 @@ proc extract_and_read {spef} {
 
 # EXTRACTION
 # The repair works on the routed design's extracted parasitics, as final and
-# sign-off see them, not on estimates.
+# sign-off see them, not on estimates. Extraction with one corner loaded
+# differs in the last digits, so the sessions of one corner read this
+# session's SPEF, as final_timing.tcl reads final.tcl's. Their first call
+# (ECO_STEP extract) stops here, and the repair's call extracts again, to
+# the same SPEF.
 define_process_corner -ext_model_index 0 X
 extract_and_read $out_dir/5_3_eco.before.spef
-set before [slack_figures]
+if {$step eq "extract"} { exit }
+
+# BEFORE
 set input_violations [count_violations $out_dir/5_2_route.drc.rpt]
+set counts [dict create input_router_violations $input_violations]
+dict for {key value} [slack_figures] { dict set counts both_before_$key [format %.3f $value] }
+set before [judged_figures $out_dir before $counts]
 # Setup and hold are repaired to a margin of 3 ps, since sign-off's
 # extraction read the bank's hold on an SRAM address pin at -1.0 ps where
 # the flow read +0.8 ps.
@@ -121,10 +116,12 @@ dict for {key value} $before {
 # UNCHANGED DATABASE
 # With setup and hold over their margins and a clean route the routed
 # database goes on as it is. A route with violations left is repaired too: the ECO's routes work
-# on those violations again, and the judgement below rejects a result with
-# more of them.
+# on those violations again, and the judgement rejects a result with more
+# of them.
+set repair_report $out_dir/5_3_eco.repair.rpt
 if {$misses == 0 && $input_violations == 0} {
-    pass_unchanged "setup and hold over their margins and a clean route" $before 0
+    write_figures $repair_report [dict merge [dict create eco_repaired 0] $counts]
+    exit
 }
 
 # REPAIR
@@ -175,12 +172,13 @@ set violations [count_violations $drc_report]
 
 # SAVE
 # The database is written before extraction, which would drop the router's
-# patches, and takes its final name only once route and timing are judged.
+# patches, and takes its final name only once route and timing are judged
+# (eco_judge.tcl).
 write_db $out_dir/5_3_eco.unchecked.odb
 
 # TIMING
 extract_and_read $out_dir/5_3_eco.spef
-set after [slack_figures]
+dict for {key value} [slack_figures] { dict set counts both_after_$key [format %.3f $value] }
 set slvt 0
 set logic_cells 0
 foreach inst [$block getInsts] {
@@ -190,30 +188,7 @@ foreach inst [$block getInsts] {
     incr logic_cells
     if {[string match *_ASAP7_75t_SL [$master getName]]} { incr slvt }
 }
-write_report $out_dir/5_3_eco.rpt $before $after [dict create \
-    eco_applied 1 input_router_violations $input_violations cells_changed $changed cells_added $added \
-    cells_removed $removed cells_resized $resized cells_vt_swapped $vt_swapped cells_moved $moved \
-    slvt_percent [format %.1f [expr {100.0 * $slvt / $logic_cells}]] \
-    router_violations $violations]
-report_checks -path_delay max -corner slow -group_path_count 5 > $out_dir/5_3_eco.timing.rpt
-report_checks -path_delay min -corner fast -group_path_count 5 >> $out_dir/5_3_eco.timing.rpt
-
-# JUDGEMENT
-# The route must be clean, a met slack must stay met and a missed one must
-# not grow, at both corners. Otherwise the repair is rejected: the routed
-# database goes on unchanged, and the report gives the faults.
-set faults {}
-if {$violations > $input_violations} {
-    lappend faults "the route left $violations violations, against $input_violations before"
-}
-dict for {key value} $after {
-    set old [dict get $before $key]
-    if {$value < min($old, 0.0)} { lappend faults [format "%s went from %.1f to %.1f" $key $old $value] }
-}
-if {[llength $faults]} {
-    file delete -force $out_dir/5_3_eco.unchecked.odb
-    file rename -force $drc_report $out_dir/5_3_eco.rejected.drc.rpt
-    file rename -force $out_dir/5_3_eco.rpt $out_dir/5_3_eco.rejected.rpt
-    pass_unchanged "the repair was rejected: [join $faults {, }]" $before $input_violations
-}
-file rename -force $out_dir/5_3_eco.unchecked.odb $out_dir/5_3_eco.odb
+write_figures $repair_report [dict merge [dict create eco_repaired 1 cells_changed $changed \
+    cells_added $added cells_removed $removed cells_resized $resized cells_vt_swapped $vt_swapped \
+    cells_moved $moved slvt_percent [format %.1f [expr {100.0 * $slvt / $logic_cells}]] \
+    router_violations $violations] $counts]
