@@ -43,9 +43,13 @@ if {![dict get $repair eco_repaired]} {
 }
 set after [judged_figures $out_dir after $repair]
 set violations [dict get $repair router_violations]
-set counts [dict merge [dict create eco_applied 1] [dict remove $repair eco_repaired]]
-if {![info exists final_corner_sessions]} {
-    set counts [dict filter $counts script {key value} {expr {![string match both_* $key]}}]
+set counts [dict create eco_applied 1 input_router_violations $input_violations]
+dict for {key value} [dict remove $repair eco_repaired] {
+    if {![string match both_* $key]} {
+        dict set counts $key $value
+    } elseif {[info exists final_corner_sessions]} {
+        dict set counts $key [format %.1f $value]
+    }
 }
 
 # JUDGEMENT
