@@ -185,3 +185,19 @@ build/flat/budgets.rst: $(flat_ports) $(budget_sdcs) scripts/budget_table.py
 
 .PHONY: flat
 flat: build/flat/budgets.rst $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),build/flat/$(mode).$(corner).ports.tsv))
+
+# CUT TABLE
+# Track use per routing layer at the top's cross-sections, from its global
+# route (runs/top_route.rst). The first run, on a guide file with a broken
+# line, must fail.
+top_dir = build/layout/tinamou_stb
+cut_table_run = python3 scripts/cut_table.py $(1) $(top_dir)/4_cts.def \
+  $(foreach block,$(PARTITIONS),build/layout/$(block)/$(block).lef) --csv $(2)
+
+.PHONY: cut-table
+cut-table: $(top_dir)/5_1_grt.odb $(foreach block,$(PARTITIONS),build/layout/$(block)/$(block).lef)
+	@mkdir -p build/check
+	@printf '%s\n' net_a '(' '0 0 570 570 M2' '570 0 1140' ')' > build/check/cut_table.bad.guide
+	! $(call cut_table_run,build/check/cut_table.bad.guide,build/check/cut_table.bad.csv) > /dev/null
+	$(call cut_table_run,$(top_dir)/5_1_grt.guide,$(top_dir)/cut_table.csv) > $(top_dir)/cut_table.txt
+	@cat $(top_dir)/cut_table.txt
