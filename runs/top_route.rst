@@ -242,8 +242,8 @@ inner end. The RTL gained an eight-word write port into each bank
 (``cfg_write``, ``cfg_address``, ``cfg_data``), written after START before
 the sequencer starts, with this route report as its reason (commit
 ``ba868f7``; the bench and the unit benches pass in both simulators, and
-eqcheck proves the netlists). In t5 the mouth fell to 215 nets (29%) and the
-router's violations to 2,598. The column channel south rose to 603 nets,
+the equivalence checker proves the netlists). In t5 the mouth fell to 215
+nets (29%) and the router's violations to 2,598. The column channel south rose to 603 nets,
 282 of them between crossbar cells that the placer put in the channel next
 to the east-edge pins of ``u_bank0`` and ``u_bank1``.
 
