@@ -351,3 +351,140 @@ After t7, at the same cuts:
      - 565 / 764
      - 74%
 
+
+Route margin
+------------
+
+The top's router violations moved between 4, 8, 166 and 191 with small
+changes of the supply shapes (the closure record, rounds L and M), so we
+measured the room left in each cross-section of the cut table, and in the
+gap above the stream unit and the strip under it. ``make cut-table`` runs
+``scripts/cut_table.py`` on the top's global-route guides
+(``5_1_grt.guide``), its DEF after the clock tree and the partitions'
+abstracts, and writes ``build/layout/tinamou_stb/cut_table.csv``.
+
+- A vertical cut counts M2, M4 and M6, a horizontal one M3, M5 and M7.
+- Usable tracks are those that no supply shape, routing blockage or
+  partition obstruction covers where they cross the cut.
+- Used tracks are the nets whose guides cross the cut from one GCell to the
+  next.
+- A channel is cut at every GCell edge along its length, and the fullest
+  cut is kept.
+- The peak is the fullest single GCell along the cut, which is what the
+  global router weighs. The router keeps 10% of each layer back
+  (``layer_adjustment``), so a peak of 90% fills its capacity.
+
+Before, from the global route of the build at ``060d390`` (every layout
+stamp matches that commit). Each cell is used over usable tracks, with the
+load and the peak GCell's load:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cross-section
+     - cut (um)
+     - M2 or M3
+     - M4 or M5
+     - M6 or M7
+     - all
+   * - band beside the keep-out
+     - x = 220.59, 191.46 to 237.492
+     - 77 / 359 (21%, 87%)
+     - 91 / 332 (27%, 75%)
+     - 76 / 224 (34%, 89%)
+     - 244 / 915 (27%)
+   * - hub, east-west
+     - x = 282.15, 191.46 to 237.492
+     - 149 / 1026 (15%, 85%)
+     - 276 / 957 (29%, 83%)
+     - 144 / 631 (23%, 89%)
+     - 563 / 2614 (22%)
+   * - hub, north-south
+     - y = 202.35, 246.012 to 282.672
+     - 256 / 1018 (25%, 56%)
+     - 160 / 729 (22%, 58%)
+     - 107 / 506 (21%, 56%)
+     - 511 / 2253 (23%)
+   * - mouth of the east gap
+     - x = 295.83, 191.46 to 203.46
+     - 101 / 269 (38%, 80%)
+     - 152 / 248 (61%, 75%)
+     - 94 / 155 (61%, 89%)
+     - 347 / 672 (52%)
+   * - east gap
+     - x = 300.39, 191.46 to 203.46
+     - 53 / 269 (20%, 69%)
+     - 105 / 248 (42%, 67%)
+     - 62 / 155 (40%, 78%)
+     - 220 / 672 (33%)
+   * - column channel north
+     - y = 238.83, 282.672 to 294.648
+     - 84 / 333 (25%, 75%)
+     - 55 / 240 (23%, 67%)
+     - 46 / 169 (27%, 67%)
+     - 185 / 742 (25%)
+   * - column channel south
+     - y = 190.95, 282.672 to 294.648
+     - 240 / 333 (72%, 88%)
+     - 162 / 240 (68%, 83%)
+     - 116 / 169 (69%, 89%)
+     - 518 / 742 (70%)
+   * - gap above the stream unit, east-west
+     - x = 282.15, 41.04 to 45.12
+     - 38 / 93 (41%, 64%)
+     - 41 / 84 (49%, 58%)
+     - 28 / 54 (52%, 78%)
+     - 107 / 231 (46%)
+   * - gap above the stream unit, north-south under u_bank0
+     - y = 43.32, 101.52 to 282.672
+     - 166 / 5032 (3%, 31%)
+     - 281 / 3672 (8%, 27%)
+     - 452 / 2543 (18%, 44%)
+     - 899 / 11247 (8%)
+   * - gap above the stream unit, north-south in the column
+     - y = 43.32, 282.672 to 294.648
+     - 54 / 333 (16%, 31%)
+     - 38 / 240 (16%, 42%)
+     - 31 / 169 (18%, 38%)
+     - 123 / 742 (17%)
+   * - gap above the stream unit, north-south under u_bank1
+     - y = 43.32, 294.648 to 475.2
+     - 77 / 5015 (2%, 12%)
+     - 304 / 3659 (8%, 27%)
+     - 452 / 2532 (18%, 44%)
+     - 833 / 11206 (7%)
+   * - strip under the stream unit
+     - x = 270.18, 0 to 1.08
+     - 0 / 27 (0%)
+     - 1 / 22 (5%, 8%)
+     - 1 / 7 (14%, 17%)
+     - 2 / 56 (4%)
+
+No cross-section as a whole is over 90%. The fullest is the south column
+channel where it meets the hub (70%, M3 at 72%), then the mouth of the east
+gap (52%, M4 and M6 at 61%).
+
+At the GCell level four cross-sections are at about 90% of their usable
+tracks, which is 97 to 99% of the router's capacity:
+
+- the band beside the keep-out, M6 89% and M2 87%, along the north edge of
+  ``u_bank0`` (y = 191.5 to 192.1 um);
+- the hub, east-west, M6 89% at y = 192.09 um;
+- the mouth of the east gap, M6 89% at y = 201.78 um, under the south edge
+  of ``u_bank3``;
+- the south column channel at the hub, M7 89% and M3 88%, at x = 283.29 um
+  beside the east edge of ``u_bank0``.
+
+These GCells lie along the banks' inner ends, where one or two tracks
+decide, which fits the swings of the violation count, though we have not
+traced those violations to them. The global route's only
+overflow lies there too, in the band (x = 220.02 to 220.59 um, y = 193.80
+to 194.37 um, capacity 16 against 17 nets, first pass). The gap above the
+stream unit is at 46% across (M6 peak 78%), and the strip under the unit
+carries two nets. The 4 M5 shorts of the final layout lie at y = 40.95 to
+41.04 um on the stream unit's north edge, so they come from pin access at
+that edge, which the table does not weigh. The table counts guides, not
+detailed wires, and takes no via or spacing rules into account.
+
+After a change to the top's floorplan or grid, ``make cut-table`` gives
+the new table from the new global route.
