@@ -252,6 +252,11 @@ fast-corner hold on the extracted route, router violations):
      - as H
      - as H
      - -15.4 / +10.1 / 4 on the views (sign-off +18.7 / +9.8; flat +0.9 / +5.2)
+   * - ECO judged one corner a session at the top
+     - ``d932941``
+     - as H
+     - as H
+     - as M2f (same ECO databases at every level)
 
 Sign-off and flat timing
 ------------------------

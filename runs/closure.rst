@@ -773,3 +773,67 @@ bank's counts are one lower than in the working copy for that reason. The
 layouts' DEF files came out the same as the working copy's build, and flat
 timing read the same figures (func slow +0.9 / +21.3 ps, func fast +152.2 /
 +5.2 ps, shift slow +104.2 / +21.3 ps, shift fast +375.4 / +5.2 ps).
+
+ECO judged one corner a session
+-------------------------------
+
+The ECO stage judged its repair on a session with both corners loaded,
+while the top's final figures come from one session per corner, as
+sign-off's do. With both corners loaded, a divided or generated clock takes
+the slow latency at the fast corner too, so the two readings part. Round L
+gives that as the reason why the stage rejected the repairs of L9 and
+T14c.
+
+The stage now judges on the figures that the level's final report gives.
+At the top (``final_corner_sessions``) a session per corner reads the
+routed design before the repair and the repaired one after it, slow and
+fast each loaded alone with the SPEF of the repair's session, as the final
+timing reads final.tcl's SPEF. Those four figure files decide whether a
+repair is needed and whether it is taken, and the two-corner figures stay in
+the report (``both_``) for comparison. The partitions keep the two-corner
+figures of their final reports. The repair itself still runs with both
+corners loaded.
+
+``make -j 2 THREADS=6 layout`` on the build of ``060d390`` reran the ECO
+stage of every level and nothing else. Each ``5_3_eco.odb`` came out byte
+for byte as before, so no final stage ran, and every ``final.def`` keeps its
+sha256. ``make check`` passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - judged on
+     - decision
+     - setup / hold before and after the repair (ps)
+     - final.rpt, before and after
+   * - ``stb_bank``
+     - both corners
+     - taken, as before (479 cells)
+     - +8.3 / +0.8 to +3.5 / +7.3
+     - unchanged: +3.5 / +7.3, 0 violations
+   * - ``stb_stream``
+     - both corners
+     - taken, as before (1,064 cells)
+     - -2.5 / +3.3 to +3.7 / +5.2, violations 1 to 0
+     - unchanged: +3.7 / +5.2, 0 violations
+   * - ``tinamou_stb``
+     - one corner a session
+     - taken, as before (8 cells)
+     - -17.0 / +10.1 to -15.4 / +10.1 (both corners: -16.9 to -14.6),
+       violations 8 to 8
+     - unchanged: -15.4 / +10.1, 4 violations
+
+The top's judged figures after the repair now equal its final report
+(slow TNS -24.1 ps, fast setup +149.9 ps, slow hold +14.2 ps).
+
+A trial with one corner a session at every level, on copies of the scripts
+in a folder of its own, took the bank's repair with the same database (the
+bank read -1.7 ps of fast hold before the repair there, +0.8 ps with both
+corners). It rejected the stream unit's: setup at the slow corner went from
+-3.2 to -4.8 ps on ``s_axis_tlast`` to ``u_input.input_tlast``, while the two
+corners together read +3.7 ps and sign-off +3.3 ps on that layout. The
+stream unit would have gone back to its unrepaired route with one M4
+spacing violation, so the partitions keep the figures that their final
+reports give. Sign-off and flat timing were not run again, since no layout
+changed.
