@@ -39,18 +39,19 @@ module stb_stream_dealer
   stb_sweep_count #(
     .ITEM_BITS (8)
   ) u_position (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .scan_en    (scan_en),
-    .last_plane (last_plane),
-    .last_tile  (last_tile),
-    .advance    (pop),
-    .item       (),
-    .at_start   (at_start),
-    .lead       (lead),
-    .tail       (tail),
-    .sweep_end  (),
-    .run_end    (run_end)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .last_plane   (last_plane),
+    .last_tile    (last_tile),
+    .advance      (pop),
+    .item         (),
+    .at_start     (at_start),
+    .lead         (lead),
+    .tail         (tail),
+    .sweep_end    (),
+    .run_end      (run_end),
+    .next_run_end ()
   );
 
   always_ff @(posedge clk) begin

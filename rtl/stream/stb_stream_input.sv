@@ -40,6 +40,36 @@ module stb_stream_input
   localparam logic [COUNT_BITS-1:0] FULL = COUNT_BITS'(BEATS);
   localparam int BEAT_WORD_BITS = 2 * CELL_WORD_BITS + 2;
 
+  // BOUNDARY REGISTER
+  // The input register captures s_axis_tdata and tlast in every cycle in
+  // which s_axis_tready is high, and tvalid and tready land beside it, so no
+  // stream input reaches logic before a flop. The handshake is judged one
+  // cycle later from these copies.
+  logic                      boundary_valid;
+  logic                      boundary_ready;
+  logic                      input_tlast;
+  logic [1:0][CELL_BITS-1:0] input_cells;
+  logic                      input_clk;
+
+  stb_clock_gate u_input_gate (
+    .clk         (clk),
+    .enable      (s_axis_tready),
+    .test_enable (scan_en),
+    .gated_clk   (input_clk)
+  );
+
+  always_ff @(posedge input_clk) begin
+    input_cells <= s_axis_tdata[2*CELL_BITS-1:0];
+    input_tlast <= s_axis_tlast;
+  end
+
+  // No reset on either copy: a beat taken at the edge on which rst_n falls
+  // must still reach the packet state, and tready is low from that edge on.
+  always_ff @(posedge clk) begin
+    boundary_valid <= s_axis_tvalid;
+    boundary_ready <= s_axis_tready;
+  end
+
   // PACKET STATE
   // Kept through a soft reset: an input sweep is open when a beat of it was
   // accepted without tlast, or when a beat sits on offer while quiescing and
@@ -52,14 +82,14 @@ module stb_stream_input
   logic take;
   logic run_open;
 
-  assign accept = s_axis_tvalid & s_axis_tready;
+  assign accept = boundary_valid & boundary_ready;
 
   always_ff @(posedge clk) begin
     if (!hard_rst_n) begin
       input_open <= 1'b0;
     end else if (accept) begin
-      input_open <= ~s_axis_tlast;
-    end else if (quiesce & s_axis_tvalid & run_open) begin
+      input_open <= ~input_tlast;
+    end else if (quiesce & boundary_valid & run_open) begin
       input_open <= 1'b1;
     end
   end
@@ -83,22 +113,24 @@ module stb_stream_input
   logic [8:0] beat;
   logic       sweep_end;
   logic       run_end;
+  logic       next_run_end;
 
   stb_sweep_count #(
     .ITEM_BITS (9)
   ) u_position (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .scan_en    (scan_en),
-    .last_plane (last_plane),
-    .last_tile  (last_tile),
-    .advance    (take),
-    .item       (beat),
-    .at_start   (),
-    .lead       (),
-    .tail       (),
-    .sweep_end  (sweep_end),
-    .run_end    (run_end)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .last_plane   (last_plane),
+    .last_tile    (last_tile),
+    .advance      (take),
+    .item         (beat),
+    .at_start     (),
+    .lead         (),
+    .tail         (),
+    .sweep_end    (sweep_end),
+    .run_end      (run_end),
+    .next_run_end (next_run_end)
   );
 
   assign run_open_next = run_open ? ~(take & run_end) : opening;
@@ -111,41 +143,11 @@ module stb_stream_input
     end
   end
 
-  // INPUT REGISTER
-  logic                                  input_valid;
-  logic                                  input_odd;
-  logic                                  input_tlast;
-  logic                                  input_sweep_end;
-  logic [1:0][CELL_BITS-1:0]             input_cells;
-  logic                                  input_clk;
-
-  stb_clock_gate u_input_gate (
-    .clk         (clk),
-    .enable      (take),
-    .test_enable (scan_en),
-    .gated_clk   (input_clk)
-  );
-
-  always_ff @(posedge input_clk) begin
-    input_cells <= s_axis_tdata[2*CELL_BITS-1:0];
-    input_odd <= beat[0];
-    input_tlast <= s_axis_tlast;
-    input_sweep_end <= sweep_end;
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      input_valid <= 1'b0;
-    end else begin
-      input_valid <= take;
-    end
-  end
-
   // FRAMING
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       framing_error <= 1'b0;
-    end else if (input_valid && input_tlast != input_sweep_end) begin
+    end else if (take && input_tlast != sweep_end) begin
       framing_error <= 1'b1;
     end
   end
@@ -167,7 +169,7 @@ module stb_stream_input
   for (genvar stage = 0; stage < 3; stage++) begin : g_stage
     stb_clock_gate u_stage_gate (
       .clk         (clk),
-      .enable      (stage == 0 ? input_valid : stage_valid[stage - 1]),
+      .enable      (stage == 0 ? take : stage_valid[stage - 1]),
       .test_enable (scan_en),
       .gated_clk   (stage_clk[stage])
     );
@@ -193,7 +195,7 @@ module stb_stream_input
     for (int position = 0; position < 2; position++) begin
       first_coefs[position] <= input_cells[position][CELL_BITS-1:FIELDS*32];
     end
-    first_odd <= input_odd;
+    first_odd <= beat[0];
   end
 
   always_ff @(posedge stage_clk[1]) begin
@@ -210,7 +212,7 @@ module stb_stream_input
     if (!rst_n) begin
       stage_valid <= '0;
     end else begin
-      stage_valid <= {stage_valid[1:0], input_valid};
+      stage_valid <= {stage_valid[1:0], take};
     end
   end
 
@@ -288,22 +290,23 @@ module stb_stream_input
   end
 
   // READY
-  // Every accepted beat holds a place in the buffer from the handshake on,
-  // and tready, a register, falls while one more beat still fits.
+  // Every accepted beat holds a place in the buffer from the handshake on.
+  // tready is latched on an edge whose own beat is judged only one cycle
+  // later. That beat is counted as if taken, and tready stays low wherever
+  // it could be the last beat of the run or end the drop of a sweep between
+  // runs.
   logic [COUNT_BITS-1:0] reserved;
   logic [COUNT_BITS-1:0] reserved_kept;
   logic [COUNT_BITS-1:0] reserved_next;
   logic                  space;
+  logic                  end_ahead;
+  logic                  dropping_next;
 
   assign reserved_kept = reserved - (pop ? COUNT_BITS'(2) : '0);
   assign reserved_next = reserved_kept + COUNT_BITS'(take);
-
-  // Both outcomes are ready before the late handshake picks one.
-  assign space = take ? (reserved_kept < FULL - 1'b1) : (reserved_kept < FULL);
-
-  logic dropping_next;
-
-  assign dropping_next = dropping & ~(accept & s_axis_tlast);
+  assign space = reserved_next + COUNT_BITS'(s_axis_tready) < FULL;
+  assign end_ahead = s_axis_tready & (take ? next_run_end : run_end);
+  assign dropping_next = dropping & ~(accept & input_tlast);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -317,7 +320,7 @@ module stb_stream_input
     if (!port_rst_n) begin
       s_axis_tready <= 1'b0;
     end else begin
-      s_axis_tready <= ~quiesce & (dropping_next | (run_open_next & space));
+      s_axis_tready <= ~quiesce & ((dropping_next & ~s_axis_tready) | (run_open_next & space & ~end_ahead));
     end
   end
 
@@ -352,6 +355,7 @@ module stb_stream_input
       assert (!pop || filled != '0) else $error("slot taken before it was written");
       assert (!pop || reserved >= COUNT_BITS'(2)) else $error("slot taken from an empty input buffer");
       assert (reserved <= FULL) else $error("input buffer overrun");
+      assert (!take || run_open) else $error("input beat taken outside the run window");
     end
   end
 `endif

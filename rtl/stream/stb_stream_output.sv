@@ -41,22 +41,25 @@ module stb_stream_output
   localparam logic [COUNT_BITS-1:0] ROOM_LIMIT = COUNT_BITS'(CAPACITY - LATENCY);
   localparam logic [COUNT_BITS-1:0] FULL = COUNT_BITS'(ENTRIES);
 
+  // m_axis_tready selects between two next states of every register that
+  // the handshake moves, both computed from registers, and this mux is the
+  // last gate before the flop, resets included. Arrays indexed by a ready
+  // value hold the two states: [0] for tready low, [1] for tready high.
+
   // PACKET STATE
   // Kept through a soft reset, so that the open output sweep is closed by
   // the abort beat after it.
-  logic handshake;
-  logic output_open;
-  logic output_synced;
-  logic abort_pending;
+  logic       output_open;
+  logic       output_synced;
+  logic       abort_pending;
+  logic [1:0] output_open_next;
 
-  assign handshake = m_axis_tvalid & m_axis_tready;
+  for (genvar ready = 0; ready < 2; ready++) begin : g_open
+    assign output_open_next[ready] = hard_rst_n & ((m_axis_tvalid && ready == 1) ? ~m_axis_tlast : output_open);
+  end
 
   always_ff @(posedge clk) begin
-    if (!hard_rst_n) begin
-      output_open <= 1'b0;
-    end else if (handshake) begin
-      output_open <= ~m_axis_tlast;
-    end
+    output_open <= output_open_next[m_axis_tready];
   end
 
   always_ff @(posedge clk) begin
@@ -79,46 +82,53 @@ module stb_stream_output
   stb_sweep_count #(
     .ITEM_BITS (9)
   ) u_position (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .scan_en    (scan_en),
-    .last_plane (last_plane),
-    .last_tile  (last_tile),
-    .advance    (beat_valid),
-    .item       (),
-    .at_start   (),
-    .lead       (),
-    .tail       (),
-    .sweep_end  (sweep_end),
-    .run_end    (run_end)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .last_plane   (last_plane),
+    .last_tile    (last_tile),
+    .advance      (beat_valid),
+    .item         (),
+    .at_start     (),
+    .lead         (),
+    .tail         (),
+    .sweep_end    (sweep_end),
+    .run_end      (run_end),
+    .next_run_end ()
   );
 
   assign incoming = {run_end, sweep_end, beat_data};
 
-  // STORE
-  logic [ENTRY_BITS-1:0]        write_entry;
-  logic [ENTRY_BITS-1:0]        read_entry;
-  logic [COUNT_BITS-1:0]        stored;
-  logic [ENTRIES-1:0][ENTRY_WIDTH-1:0] entries;
-  logic free;
-  logic offer;
-  logic load_stored;
-  logic load_direct;
-  logic load_abort;
-  logic store_write;
-  logic [COUNT_BITS-1:0] stored_kept;
-  logic [COUNT_BITS-1:0] stored_taken;
+  // LOADS
+  logic [COUNT_BITS-1:0] stored;
+  logic [1:0]            offer;
+  logic [1:0]            load_stored;
+  logic [1:0]            load_direct;
+  logic [1:0]            load_beat;
+  logic [1:0]            store_write;
+  logic                  load_abort;
 
-  assign free = ~m_axis_tvalid | m_axis_tready;
-  assign offer = free & ~quiesce & ~abort_pending;
-  assign load_stored = offer & (stored != '0);
-  assign load_direct = offer & (stored == '0) & beat_valid;
+  for (genvar ready = 0; ready < 2; ready++) begin : g_load
+    assign offer[ready] = (~m_axis_tvalid || ready == 1) & ~quiesce & ~abort_pending;
+    assign load_stored[ready] = offer[ready] & (stored != '0);
+    assign load_direct[ready] = offer[ready] & (stored == '0) & beat_valid;
+    assign load_beat[ready] = load_stored[ready] | load_direct[ready];
+    assign store_write[ready] = beat_valid & ~load_direct[ready];
+  end
+
   assign load_abort = ~m_axis_tvalid & ~quiesce & abort_pending;
-  assign store_write = beat_valid & ~load_direct;
 
-  // Both counts are ready before m_axis_tready picks one.
-  assign stored_kept = stored + COUNT_BITS'(beat_valid);
-  assign stored_taken = stored_kept - 1'b1;
+  // STORE
+  logic [ENTRY_BITS-1:0]               write_entry;
+  logic [ENTRY_BITS-1:0]               read_entry;
+  logic [ENTRY_BITS-1:0]               write_entry_step;
+  logic [ENTRY_BITS-1:0]               read_entry_step;
+  logic [COUNT_BITS-1:0]               stored_kept;
+  logic [COUNT_BITS-1:0]               stored_taken;
+  logic [1:0][ENTRY_BITS-1:0]          write_entry_next;
+  logic [1:0][ENTRY_BITS-1:0]          read_entry_next;
+  logic [1:0][COUNT_BITS-1:0]          stored_next;
+  logic [ENTRIES-1:0][ENTRY_WIDTH-1:0] entries;
 
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
     logic entry_clk;
@@ -141,20 +151,29 @@ module stb_stream_output
     assign entries[entry] = content;
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      write_entry <= '0;
-      read_entry <= '0;
-      stored <= '0;
-    end else begin
-      if (store_write) begin
-        write_entry <= (write_entry == LAST_ENTRY) ? '0 : write_entry + 1'b1;
+  assign write_entry_step = (write_entry == LAST_ENTRY) ? '0 : write_entry + 1'b1;
+  assign read_entry_step = (read_entry == LAST_ENTRY) ? '0 : read_entry + 1'b1;
+  assign stored_kept = stored + COUNT_BITS'(beat_valid);
+  assign stored_taken = stored_kept - 1'b1;
+
+  always_comb begin
+    for (int ready = 0; ready < 2; ready++) begin
+      if (!rst_n) begin
+        write_entry_next[ready] = '0;
+        read_entry_next[ready] = '0;
+        stored_next[ready] = '0;
+      end else begin
+        write_entry_next[ready] = store_write[ready] ? write_entry_step : write_entry;
+        read_entry_next[ready] = load_stored[ready] ? read_entry_step : read_entry;
+        stored_next[ready] = load_beat[ready] ? stored_taken : stored_kept;
       end
-      if (load_stored) begin
-        read_entry <= (read_entry == LAST_ENTRY) ? '0 : read_entry + 1'b1;
-      end
-      stored <= (load_stored | load_direct) ? stored_taken : stored_kept;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    write_entry <= write_entry_next[m_axis_tready];
+    read_entry <= read_entry_next[m_axis_tready];
+    stored <= stored_next[m_axis_tready];
   end
 
   // The store may hold a number of entries other than a power of two.
@@ -171,19 +190,27 @@ module stb_stream_output
 
   // OUTPUT REGISTER
   // Reset clears the data, which the abort beat then carries as zeros.
-  logic                   load_beat;
+  // m_axis_tready picks the data register's gate enable rather than a hold
+  // mux on each of its bits, which the partition has no area for.
   logic [ENTRY_WIDTH-1:0] next_beat;
   logic [BEAT_BITS-1:0]   data;
   logic                   abort;
   logic                   final_beat;
+  logic [1:0]             data_enable;
   logic                   data_clk;
+  logic [1:0]             valid_next;
+  logic [1:0][2:0]        flags_next;   // tlast, abort, end of the run
 
-  assign load_beat = load_stored | load_direct;
   assign next_beat = (stored != '0) ? head : incoming;
+
+  for (genvar ready = 0; ready < 2; ready++) begin : g_output
+    assign data_enable[ready] = load_beat[ready] | ~rst_n;
+    assign valid_next[ready] = port_rst_n & (load_beat[ready] | load_abort | (m_axis_tvalid && ready == 0));
+  end
 
   stb_clock_gate u_data_gate (
     .clk         (clk),
-    .enable      (load_beat | ~rst_n),
+    .enable      (data_enable[m_axis_tready]),
     .test_enable (scan_en),
     .gated_clk   (data_clk)
   );
@@ -196,30 +223,23 @@ module stb_stream_output
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!port_rst_n) begin
-      m_axis_tvalid <= 1'b0;
-    end else if (load_beat || load_abort) begin
-      m_axis_tvalid <= 1'b1;
-    end else if (m_axis_tready) begin
-      m_axis_tvalid <= 1'b0;
+  always_comb begin
+    for (int ready = 0; ready < 2; ready++) begin
+      if (!rst_n) begin
+        flags_next[ready] = 3'b000;
+      end else if (load_beat[ready]) begin
+        flags_next[ready] = {next_beat[BEAT_BITS], 1'b0, next_beat[BEAT_BITS+1]};
+      end else if (load_abort) begin
+        flags_next[ready] = 3'b110;
+      end else begin
+        flags_next[ready] = {m_axis_tlast, abort, final_beat};
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      m_axis_tlast <= 1'b0;
-      abort <= 1'b0;
-      final_beat <= 1'b0;
-    end else if (load_beat) begin
-      m_axis_tlast <= next_beat[BEAT_BITS];
-      abort <= 1'b0;
-      final_beat <= next_beat[BEAT_BITS+1];
-    end else if (load_abort) begin
-      m_axis_tlast <= 1'b1;
-      abort <= 1'b1;
-      final_beat <= 1'b0;
-    end
+    m_axis_tvalid <= valid_next[m_axis_tready];
+    {m_axis_tlast, abort, final_beat} <= flags_next[m_axis_tready];
   end
 
   // Reserved bits come from one register rather than tie cells, so that every
@@ -228,8 +248,6 @@ module stb_stream_output
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      reserved <= 1'b0;
-    end else if (load_beat || load_abort) begin
       reserved <= 1'b0;
     end
   end
@@ -240,18 +258,25 @@ module stb_stream_output
   // The flag promises space for every beat that the results pipeline can
   // still deliver before run falls. The beat leaving in this cycle is not
   // counted off, which keeps tready out of the path.
-  logic [COUNT_BITS-1:0]         held_next;
+  logic [COUNT_BITS-1:0] held_next;
+  logic [1:0]            run_done_next;
 
   assign held_next = stored + COUNT_BITS'(m_axis_tvalid) + COUNT_BITS'(beat_valid) + COUNT_BITS'(load_abort);
+
+  for (genvar ready = 0; ready < 2; ready++) begin : g_done
+    assign run_done_next[ready] = rst_n & m_axis_tvalid & final_beat & (ready == 1);
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       room <= 1'b0;
-      run_done <= 1'b0;
     end else begin
       room <= held_next <= ROOM_LIMIT;
-      run_done <= handshake & final_beat;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    run_done <= run_done_next[m_axis_tready];
   end
 
   // ASSERTIONS
@@ -262,7 +287,8 @@ module stb_stream_output
   always @(posedge clk) if (!rst_n) checked <= 1'b1;
   always_ff @(posedge clk) begin
     if (rst_n && checked) begin
-      assert (!store_write || stored < FULL || load_stored) else $error("output store overrun");
+      assert (!store_write[m_axis_tready] || stored < FULL || load_stored[m_axis_tready])
+        else $error("output store overrun");
     end
   end
 `endif

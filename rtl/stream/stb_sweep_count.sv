@@ -15,7 +15,8 @@ module stb_sweep_count
   output logic                  lead,         // in one of the two sweeps before plane 0
   output logic                  tail,         // in one of the last two planes of the run
   output logic                  sweep_end,    // the current item ends its sweep
-  output logic                  run_end       // the current item ends the run
+  output logic                  run_end,      // the current item ends the run
+  output logic                  next_run_end  // the item after the current one ends the run
 );
 
   // POSITION
@@ -32,6 +33,7 @@ module stb_sweep_count
   assign tail = ~lead & last_tile_now & (last_plane_now | plane + 1'b1 == last_plane);
   assign sweep_end = &item;
   assign run_end = sweep_end & ~lead & last_tile_now & last_plane_now;
+  assign next_run_end = (item == {{(ITEM_BITS - 1){1'b1}}, 1'b0}) & ~lead & last_tile_now & last_plane_now;
   assign at_start = item == '0 && lead_count == 2'd0;
 
   // Two gates keep the late advance and the sweep end off the next-state
