@@ -45,6 +45,8 @@ module stb_stream_output
   // the handshake moves, both computed from registers, and this mux is the
   // last gate before the flop, resets included. Arrays indexed by a ready
   // value hold the two states: [0] for tready low, [1] for tready high.
+  // They are kept wires, because synthesis otherwise folds the select back
+  // into the logic that computes them (seven cells deep in one trial).
 
   // PACKET STATE
   // Kept through a soft reset, so that the open output sweep is closed by
@@ -52,6 +54,7 @@ module stb_stream_output
   logic       output_open;
   logic       output_synced;
   logic       abort_pending;
+  (* keep *)
   logic [1:0] output_open_next;
 
   for (genvar ready = 0; ready < 2; ready++) begin : g_open
@@ -125,8 +128,11 @@ module stb_stream_output
   logic [ENTRY_BITS-1:0]               read_entry_step;
   logic [COUNT_BITS-1:0]               stored_kept;
   logic [COUNT_BITS-1:0]               stored_taken;
+  (* keep *)
   logic [1:0][ENTRY_BITS-1:0]          write_entry_next;
+  (* keep *)
   logic [1:0][ENTRY_BITS-1:0]          read_entry_next;
+  (* keep *)
   logic [1:0][COUNT_BITS-1:0]          stored_next;
   logic [ENTRIES-1:0][ENTRY_WIDTH-1:0] entries;
 
@@ -196,9 +202,12 @@ module stb_stream_output
   logic [BEAT_BITS-1:0]   data;
   logic                   abort;
   logic                   final_beat;
+  (* keep *)
   logic [1:0]             data_enable;
   logic                   data_clk;
+  (* keep *)
   logic [1:0]             valid_next;
+  (* keep *)
   logic [1:0][2:0]        flags_next;   // tlast, abort, end of the run
 
   assign next_beat = (stored != '0) ? head : incoming;
@@ -259,6 +268,7 @@ module stb_stream_output
   // still deliver before run falls. The beat leaving in this cycle is not
   // counted off, which keeps tready out of the path.
   logic [COUNT_BITS-1:0] held_next;
+  (* keep *)
   logic [1:0]            run_done_next;
 
   assign held_next = stored + COUNT_BITS'(m_axis_tvalid) + COUNT_BITS'(beat_valid) + COUNT_BITS'(load_abort);
