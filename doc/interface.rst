@@ -182,6 +182,29 @@ and planes of another tile or outside the run.
 
 The FP32 conversions are given in the arithmetic note.
 
+Stream handshakes
+~~~~~~~~~~~~~~~~~
+
+A beat moves on a ``clk`` edge at which ``tvalid`` and ``tready`` are both
+high. The engine registers its side of both streams: ``s_axis_tdata``,
+``s_axis_tvalid`` and ``s_axis_tlast`` land in flip-flops, ``m_axis_tready``
+is the select of the last multiplexer in front of flip-flops, and
+``s_axis_tready``, ``m_axis_tvalid``, ``m_axis_tlast`` and ``m_axis_tdata``
+come straight from flip-flops. No input port reaches an output port without
+a register.
+
+The engine acts on an accepted input beat in the cycle after its handshake.
+It sets ``s_axis_tready`` one edge ahead, on an edge whose own beat it judges
+only in the next cycle, so ``s_axis_tready`` is low on the edge after any beat
+that can be the last of the run. While an input sweep is dropped after a soft
+reset and no run is open for input, ``s_axis_tready`` is high in at most every
+other cycle, so that the beat after the ``tlast`` that ends the drop waits
+for its run.
+
+On the output side the next beat is on offer from the edge on which the
+previous one is taken, so output runs at one beat per cycle while
+``m_axis_tready`` is high.
+
 Registers
 ---------
 
@@ -468,7 +491,8 @@ Partition ports
 ---------------
 
 Every partition output is driven by a flip-flop and every partition input
-lands on a flip-flop. Partitions see ``clk`` only. The sequencer's signals
+lands on a flip-flop, ``m_axis_tready`` through one multiplexer (see stream
+handshakes). Partitions see ``clk`` only. The sequencer's signals
 reach every bank, the crossbar and the stream unit through the same number of
 register stages, so every unit sees them in the same cycle.
 
@@ -554,7 +578,8 @@ register stages, so every unit sees them in the same cycle.
    * - ``seq_slots_ready``
      - out
      - 1
-     - one-cycle credit for each slot of input (two beats) taken into the input buffer
+     - one-cycle credit for each slot of input (two beats) taken into the input buffer,
+       two cycles after the handshake of its second beat
    * - ``seq_room``
      - out
      - 1

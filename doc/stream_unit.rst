@@ -16,7 +16,9 @@ Input path
 ----------
 
 A beat is accepted when ``s_axis_tvalid`` and the registered ``s_axis_tready``
-are both high. The 832 used bits land in the input register, the reserved bits
+are both high. Every stream input lands in a flip-flop first (see the stream
+boundary below), and the unit acts on an accepted beat in the cycle after its
+handshake. The 832 used bits land in the input register, the reserved bits
 are dropped. Eighteen converters (two cells of nine fields) turn the FP32
 fields into samples in three further register stages, while the coefficients
 travel beside them in a three-register delay. The first stage compares the
@@ -32,9 +34,11 @@ that record whether any of its velocity or any of its stress fields
 saturated.
 
 Each accepted beat reserves a place in the buffer from its handshake on.
-``s_axis_tready`` is a register, so it is computed from the count after the
-current cycle and falls while one more beat still fits. The late handshake
-only selects between two counts that are ready beforehand.
+``s_axis_tready`` is a register computed from the registered copies of the
+stream, so it is latched on an edge whose own beat the unit judges only in
+the next cycle. That beat is counted as if it were taken whenever
+``s_axis_tready`` is high, and ``s_axis_tready`` falls while one more beat
+still fits beside it.
 
 Input is taken only inside a run. The input side opens when it sees the run
 start (see the sequencer command below) and closes after the last beat of the
@@ -119,23 +123,29 @@ when the command register holds a V cycle.
      - the store and the output register can take every beat that the
        results path can still deliver before ``run`` falls
 
-The credit is given at the handshake, not when the slot reaches the buffer.
-The earliest use of a credit is the cell-word load at the end of step 5, five
-cycles after the handshake of the second beat. The slot is written into the
-buffer four cycles after that handshake, so it is there in the cycle of its
-use. An assertion checks that no slot is taken before it is written.
+The credit is given in the cycle after the handshake, from the boundary
+register, and not when the slot reaches the buffer. The earliest use of a
+credit is the cell-word load at the end of step 5, six cycles after the
+handshake of the second beat. The slot is written into the buffer four cycles
+after that handshake, so it is there two cycles before its use. An assertion
+checks that no slot is taken before it is written.
 
 Input buffer size
 ~~~~~~~~~~~~~~~~~
 
-At one beat per cycle the second beat of a slot is accepted in cycle ``c``, its
-credit reaches the sequencer input register in ``c + 2``, and the slot leaves
-the buffer at the end of ``c + 5``, or ``c + 6`` when the sequencer is in the
-middle of a slot. The first beat of the slot came one cycle earlier, so a beat
-holds its place for at most seven cycles and seven places are in use at any
-time. Because ``s_axis_tready`` is registered it must still be high with seven
-places taken, so the buffer needs eight beats, which is four slots. We saw
-three slots lose about 12% of the input rate in the unit testbench.
+At one beat per cycle the second beat of a slot is accepted on the edge that
+ends cycle ``c``, its credit reaches the sequencer input register in
+``c + 3``, and the slot leaves the buffer at the end of ``c + 6``, or ``c + 7``
+when the sequencer is in the middle of a slot. When the sequencer's slots are
+in step with the credits, the count from which ``s_axis_tready`` is computed
+(the places held after the current edge, with the beat of that edge) reaches
+seven, and ``s_axis_tready`` stays high because one more place is free. The
+buffer of eight beats, which is four slots, is therefore just enough. When
+the credits arrive in the middle of a slot the count reaches eight, and
+``s_axis_tready`` is low for one cycle, which moves the following credits back
+into step. The full-rate run of the unit testbench has three input stall
+cycles in 6144 beats. We saw three slots lose about 12% of the input rate in
+the unit testbench.
 
 Output store size
 ~~~~~~~~~~~~~~~~~
@@ -245,6 +255,154 @@ After a reset the output register starts with zero data. If the output sweep
 was open, the abort beat (bit 1023 and ``tlast``) is offered before any other
 beat. If the input sweep was open, beats are accepted and dropped up to and
 including the next beat with ``tlast``, also before the next START.
+
+Stream boundary
+---------------
+
+Every AXI4-Stream input of the unit lands in a flip-flop, and every
+AXI4-Stream output comes straight from one, so that the unit's ports see no
+logic beyond one multiplexer and no input reaches an output without a
+register. The wide registers are those the unit had already: the input
+register and the output data register. The boundary adds two one-bit
+registers.
+
+.. list-table:: Boundary registers
+   :header-rows: 1
+
+   * - register
+     - width
+     - D
+     - enable
+   * - input register
+     - 832
+     - ``s_axis_tdata[831:0]``
+     - clock gate on ``s_axis_tready``
+   * - ``input_tlast``
+     - 1
+     - ``s_axis_tlast``
+     - clock gate on ``s_axis_tready``
+   * - ``boundary_valid``
+     - 1
+     - ``s_axis_tvalid``
+     - every cycle
+   * - ``boundary_ready``
+     - 1
+     - ``s_axis_tready``
+     - every cycle
+   * - ``s_axis_tready``
+     - 1
+     - from the registers above and the buffer count
+     - every cycle, port reset
+   * - output data register
+     - 576
+     - store head or incoming beat
+     - clock gate, enable picked by ``m_axis_tready``
+   * - ``m_axis_tvalid``, ``m_axis_tlast``, abort and end-of-run bits
+     - 4
+     - picked by ``m_axis_tready``
+     - every cycle
+
+On the input side the input register and ``input_tlast`` capture on every
+edge at which ``s_axis_tready`` is high, whether a beat is offered or not.
+In the next cycle ``boundary_valid`` and ``boundary_ready`` together tell
+whether that edge carried a handshake, and the packet state, the drop, the
+run window, the beat count, the framing check, the buffer count and the first
+converter stage act on it then. The conversion starts on the edge after the
+handshake, a beat reaches the slot buffer four cycles after its handshake,
+and the slot credit follows two cycles after the handshake of the slot's
+second beat.
+
+``s_axis_tready`` for an edge is latched on the edge before, whose own beat
+is not known yet. It is therefore high only if every outcome of that beat
+leaves the next one acceptable:
+
+- the buffer count includes the unknown beat;
+- it is low after any edge whose beat could be the last of the run, so that a
+  beat of the next run is never accepted;
+- while a sweep is dropped and no run is open for input, it is high at most
+  in every other cycle, because the unknown beat could carry the ``tlast``
+  that ends the drop, after which the next beat must wait for its run.
+
+On the output side the boundary adds no cycle. A beat is taken on the edge
+at which ``m_axis_tvalid`` and ``m_axis_tready`` are both high, and the next
+beat is on offer from that edge on. Every register that the handshake moves has
+two next states computed from registers, one for a taken beat and one for a
+held beat, and ``m_axis_tready`` picks one in the last multiplexer before the
+flip-flop, with the resets folded into both. These are ``m_axis_tvalid``,
+``m_axis_tlast``, the abort and end-of-run bits, the store's read and write
+pointers and count, the output packet state and ``sts_done``. The data
+register keeps its clock gate, and ``m_axis_tready`` picks the gate's enable
+between two precomputed values in the same way. A hold multiplexer on each of
+its 576 bits would add about 75 um2 of cells (one AO22 each) and a buffer
+tree for the select, where the unit's rows (14,932 um2) have about 60 um2
+left below the utilization limit of 0.68. The two next states are kept wires
+in the RTL, because synthesis otherwise moves the select back into the logic
+that computes them.
+
+Boundary cases
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - ``s_axis_tready`` falls with a beat in the boundary register
+     - The beat was accepted on the last edge with ``s_axis_tready`` high and
+       is counted and converted in the next cycle. It was counted in the
+       buffer before ``s_axis_tready`` was raised for its edge, so it has a
+       place. The host holds its next beat, and no beat is lost or repeated.
+   * - a beat on offer while ``s_axis_tready`` is low
+     - ``boundary_valid`` is high and ``boundary_ready`` low, so no handshake
+       is counted. While quiescing it marks the input sweep open as a beat
+       on offer does in the interface note.
+   * - ``tlast`` in the boundary register
+     - In the cycle after its handshake it closes the input sweep, ends a
+       drop if one is running, and is checked against the beat count.
+   * - the last beat of a run in the boundary register
+     - ``s_axis_tready`` is already low on the edge after it, so the first
+       beat of the next run stays on the stream until the next START.
+   * - back-to-back sweeps
+     - Beat 511 with ``tlast`` and beat 0 of the next sweep follow on
+       consecutive edges with ``s_axis_tready`` high throughout. The beat
+       count wraps, and the drop, if one is running, ends with the first of
+       them.
+   * - soft reset with a beat in the boundary register
+     - Cannot occur in the sequence: ``s_axis_tready`` is low from the second
+       cycle after ``seq_quiesce`` reaches the unit, ``sts_quiet`` follows
+       one cycle later, and the unit's logic enters reset at least two
+       cycles after that, when the boundary register has been empty for
+       two cycles. If a beat were there, ``boundary_valid`` and
+       ``boundary_ready`` have no reset, so the packet state (kept through
+       the soft reset) still takes it and its ``tlast``, and the datapath
+       reset discards its data.
+   * - soft reset with a beat in the input register only
+     - The input register captured without a handshake. It carries no valid
+       state, so nothing follows.
+   * - soft reset with a beat in the output register
+     - Cannot occur in the sequence: the beat stays on offer while
+       quiescing, and ``sts_quiet`` waits until it is taken. The output
+       packet state records whether it closed its sweep, and the abort beat
+       follows after the reset if it did not.
+   * - hard reset with a beat in the boundary register
+     - ``hard_rst_n`` clears the packet state, and the registered ``rst_n``
+       clears the rest one cycle later, so the beat is discarded. The host
+       resets its side of the stream with ``rst_n`` and does not expect it.
+   * - hard reset with a beat in the output register
+     - ``m_axis_tvalid`` falls on the first edge of the reset and the beat is
+       discarded with the output packet state.
+   * - a handshake on the edge at which ``rst_n`` falls
+     - ``s_axis_tready`` falls on that edge. The beat sits in the boundary
+       register in the first cycle of the reset and is handled as in the
+       two reset cases above.
+   * - the first cycles after a reset
+     - ``s_axis_tready`` rises at the earliest on the second edge after
+       ``rst_n`` rises, when the logic behind the boundary register is out of
+       reset, so a beat accepted then is judged by logic out of reset.
+   * - ``m_axis_tready`` falls with a beat on offer
+     - The held next state is picked: ``m_axis_tvalid``, the data and the
+       store stay as they are, and the beat is taken on a later edge exactly
+       once.
 
 Status
 ------

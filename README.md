@@ -72,9 +72,12 @@ Pictures of the partitions from the release run's layout (commit `ab1ca36`, unch
 ## Known weaknesses
 
 - The top's interface to the stream unit is the narrowest part of the
-  design: its AXI4-Stream inputs reach clock-gate enables inside the unit
-  with about 41 ps of logic left, and the top's slack there moves by
-  15 ps and more with small layout changes (runs/closure.rst).
+  design: in the round M build its AXI4-Stream inputs reached clock-gate
+  enables inside the unit with about 41 ps of logic left, and the top's
+  slack there moves by 15 ps and more with small layout changes
+  (runs/closure.rst). The RTL now registers the unit's stream boundary
+  (stream unit note, stream boundary), and the layouts have not been built
+  again since, so the figures of this README are still those of round M.
 - The M7 shorts over the lower banks come and go with small changes; the
   ECO stage's routes removed them where it had changes to make.
 - The flow reads the top's stream ports on the partitions' views 20 to
