@@ -23,10 +23,6 @@ layout_common = flow/common/session.tcl flow/common/sizes.tcl flow/common/librar
 partition_views = $(foreach block,$(PARTITIONS),build/layout/$(block)/$(block).lef \
   $(foreach corner,$(CORNERS),build/layout/$(block)/$(block).$(corner).lib))
 
-# A level's own global route script, where it has one, runs the common one
-# first and then its own steps.
-global_route_script = $(firstword $(wildcard flow/$(1)/global_route.tcl) flow/common/global_route.tcl)
-
 # Inputs of each stage, by level
 floorplan_inputs = $(call synth_netlist,$(1)) $(call layout_common,$(1)) flow/common/lefs.tcl $(wildcard flow/$(1)/*.tcl) \
   flow/common/pins.tcl flow/common/scan.tcl flow/$(1)/floorplan.tcl $(if $(filter tinamou_stb,$(1)),$(partition_views))
@@ -35,8 +31,7 @@ global_place_inputs = build/layout/$(1)/1_floorplan.odb $(call layout_common,$(1
 place_inputs = build/layout/$(1)/2_global_place.odb $(call layout_common,$(1)) flow/common/detail_place.tcl
 route_common = $(call layout_common,$(1)) flow/common/corners.tcl flow/common/shift_paths.tcl
 cts_inputs = build/layout/$(1)/3_place.odb $(call route_common,$(1)) flow/common/clock_sinks.tcl flow/common/shift_mode.tcl flow/common/cts.tcl
-global_route_inputs = build/layout/$(1)/4_cts.odb $(call route_common,$(1)) flow/common/clock_sinks.tcl flow/common/shift_mode.tcl flow/common/partition_nets.tcl flow/common/global_route.tcl \
-  $(wildcard flow/$(1)/global_route.tcl)
+global_route_inputs = build/layout/$(1)/4_cts.odb $(call route_common,$(1)) flow/common/clock_sinks.tcl flow/common/shift_mode.tcl flow/common/partition_nets.tcl flow/common/global_route.tcl
 detail_route_inputs = build/layout/$(1)/5_1_grt.odb $(call route_common,$(1)) tools/route_steps.tcl flow/common/detail_route.tcl
 eco_inputs = build/layout/$(1)/5_2_route.odb $(call route_common,$(1)) tools/route_steps.tcl flow/common/shift_mode.tcl flow/common/eco.tcl \
   flow/common/eco_figures.tcl flow/common/eco_timing.tcl flow/common/eco_judge.tcl
@@ -106,7 +101,7 @@ build/layout/$(1)/4_cts.odb &: build/layout/$(1)/4_cts.inputs.sha256
 	@cat build/layout/$(1)/4_cts.rpt
 
 build/layout/$(1)/5_1_grt.odb: build/layout/$(1)/5_1_grt.inputs.sha256
-	LEVEL=$(1) $$(call pnr_run,$(call global_route_script,$(1)),build/layout/$(1)/5_1_grt.log) > /dev/null
+	LEVEL=$(1) $$(call pnr_run,flow/common/global_route.tcl,build/layout/$(1)/5_1_grt.log) > /dev/null
 	@cat build/layout/$(1)/5_1_grt.rpt
 
 build/layout/$(1)/5_2_route.odb: build/layout/$(1)/5_2_route.inputs.sha256
