@@ -6,8 +6,8 @@ DERIV_OPS ?= 9
 
 include $(ROOT)/tools/tools.mk
 
-.PHONY: all vectors convert stream lint
-all: convert stream
+.PHONY: all vectors convert stream stream-verilator lint
+all: convert stream stream-verilator
 
 $(OUT)/vectors/to_sample.hex: make_vectors.py golden.py
 	python3 make_vectors.py $(OUT)/vectors --seed $(SEED)
@@ -22,6 +22,13 @@ convert: $(OUT)/vectors/to_sample.hex
 
 stream: $(OUT)/runs/in.hex
 	cd $(ROOT) && $(call sim_run,tests/unit/stream/stream.f,tb_stream,$(SEED),+define+STB_DERIV_OPS=$(DERIV_OPS) +runs=$(OUT)/runs)
+
+# The same bench in two states, built under the output folder
+stream-verilator: $(OUT)/runs/in.hex
+	cd $(ROOT) && $(VERILATE) --binary --timing -Wno-fatal -Wno-lint -Wno-style -f tests/unit/stream/stream.f \
+	  --top-module tb_stream +define+STB_DERIV_OPS=$(DERIV_OPS) -Mdir $(OUT)/verilator -o tb_stream > $(OUT)/verilator.log 2>&1 \
+	  || { tail -20 $(OUT)/verilator.log; exit 1; }
+	$(OUT)/verilator/tb_stream +runs=$(OUT)/runs
 
 lint:
 	cd $(ROOT) && verilator --lint-only -Wall -Wno-fatal --timing -Wno-PINCONNECTEMPTY rtl/common/stb_pkg.sv \

@@ -220,12 +220,37 @@ module tb_stream;
   int input_end;
   logic input_hold = 1'b0;       // no new beat is offered
 
+  int input_jump_from = -1;     // the host goes on at input_jump_to after this beat
+  int input_jump_to;
+  bit ready_before = 1'b0;
+  bit run_input_open = 1'b0;     // from START to the run's last input beat
+  bit drop_window = 1'b0;        // a sweep is dropped after a soft reset
+
   always @(posedge clk) begin
-    if (s_axis_tvalid && s_axis_tready) begin
+    if (!hard_rst_n) begin
+      s_axis_tvalid <= 1'b0;
+    end else if (s_axis_tvalid && s_axis_tready) begin
+      if (!run_input_open && !drop_window) begin
+        errors++;
+        $error("input beat %0d taken outside a run and outside a drop", input_next);
+      end
+      if (drop_window && s_axis_tlast) drop_window = 1'b0;
+      if (run_input_open && input_next == run_first_beat[current_run] + run_beats[current_run] - 1) begin
+        run_input_open = 1'b0;
+      end
       input_next++;
+      if (input_next == input_jump_from) begin
+        input_next = input_jump_to;
+        input_jump_from = -1;
+      end
       s_axis_tvalid <= 1'b0;
     end
-    if ((!s_axis_tvalid || s_axis_tready) && !input_hold && input_next < input_end
+    if (drop_window && !run_input_open && s_axis_tready && ready_before) begin
+      errors++;
+      $error("s_axis_tready high in consecutive cycles while a sweep is dropped between runs");
+    end
+    ready_before = s_axis_tready;
+    if (hard_rst_n && (!s_axis_tvalid || s_axis_tready) && !input_hold && input_next < input_end
         && $urandom_range(99) >= input_gap_percent) begin
       s_axis_tvalid <= 1'b1;
       s_axis_tdata <= beats_in[input_next][1023:0];
@@ -234,6 +259,8 @@ module tb_stream;
   end
 
   // OUTPUT HOST
+  typedef enum {READY_RANDOM, READY_TOGGLE, READY_HOLD, READY_UNKNOWN} ready_mode_t;
+  ready_mode_t ready_mode = READY_RANDOM;
   int output_stall_percent = 30;
   int output_next;
   int output_in_sweep = 0;
@@ -260,15 +287,55 @@ module tb_stream;
         output_in_sweep = (output_in_sweep + 1) % 512;
       end
     end
-    m_axis_tready <= $urandom_range(99) >= output_stall_percent;
+    case (ready_mode)
+      READY_TOGGLE:  m_axis_tready <= ~m_axis_tready;
+      READY_HOLD:    m_axis_tready <= 1'b0;
+      READY_UNKNOWN: m_axis_tready <= 1'bx;
+      default:       m_axis_tready <= $urandom_range(99) >= output_stall_percent;
+    endcase
   end
 
-  // RESET RULE
+  // STREAM RULES
+  // The handshake outputs must be 0, not unknown, in reset and until the
+  // second edge after it, since the unit registers its reset once.
+  bit            reset_seen = 1'b0;      // the unit's own reset register has been loaded
+  int            reset_edges = 0;
+  int            released_edges = 0;
+  bit            held = 1'b0;
+  logic [1023:0] held_data;
+  logic          held_last;
+  int            reset_edge_handshakes = 0;
+
   always @(posedge clk) begin
-    if (!part_rst_n && (s_axis_tready || m_axis_tvalid)) begin
+    if (reset_seen && released_edges < 2 && (s_axis_tready !== 1'b0 || m_axis_tvalid !== 1'b0)) begin
       errors++;
-      $error("a stream port is ready or valid in reset");
+      $error("a stream port is ready or valid (%b %b) in reset or in the cycle after it", s_axis_tready, m_axis_tvalid);
     end
+    if (reset_seen && ($isunknown(s_axis_tready) || $isunknown(m_axis_tvalid) || $isunknown(m_axis_tlast))) begin
+      errors++;
+      if (errors < 10) $error("a stream control output is unknown");
+    end
+
+    // an output beat not taken stays on offer unchanged
+    if (held && part_rst_n && (m_axis_tvalid !== 1'b1 || m_axis_tdata !== held_data || m_axis_tlast !== held_last)) begin
+      errors++;
+      if (errors < 10) $error("output beat withdrawn or changed before it was taken");
+    end
+    held = part_rst_n && m_axis_tvalid === 1'b1 && m_axis_tready === 1'b0;
+    held_data = m_axis_tdata;
+    held_last = m_axis_tlast;
+
+    // input beats only inside a run or a drop, and every other cycle in a
+    // drop between runs
+    if (!part_rst_n && s_axis_tvalid === 1'b1 && s_axis_tready === 1'b1) reset_edge_handshakes++;
+
+    if (!part_rst_n) begin
+      reset_edges++;
+      released_edges = 0;
+    end else begin
+      released_edges++;
+    end
+    reset_seen = reset_edges >= 2;
   end
 
   // THROUGHPUT
@@ -287,12 +354,17 @@ module tb_stream;
     current_run = run;
   endtask
 
-  task automatic run_to_end(int run);
-    configure(run);
+  task automatic pulse_start();
     @(posedge clk);
     start <= 1'b1;
+    run_input_open = 1'b1;
     @(posedge clk);
     start <= 1'b0;
+  endtask
+
+  task automatic run_to_end(int run);
+    configure(run);
+    pulse_start();
     wait (done);
     @(posedge clk);
     if (output_next != run_first_beat[run] + run_beats[run]) begin
@@ -309,7 +381,7 @@ module tb_stream;
 
   // With offer_new set, the host starts a new input sweep while the engine
   // quiesces, and that whole sweep must then be dropped.
-  task automatic soft_reset(bit offer_new);
+  task automatic soft_reset(bit offer_new, bit then_next = 1'b0);
     logic offered;
     int sweep_open;
     input_hold = 1'b1;
@@ -331,14 +403,53 @@ module tb_stream;
     repeat (16) @(posedge clk);
     soft_hold <= 1'b0;
     seq_quiesce <= 1'b0;
+    run_input_open = 1'b0;
     expect_abort = output_in_sweep != 0;
     output_in_sweep = 0;
     // the host finishes the sweep that it had started or offered
     offered = s_axis_tvalid;
     sweep_open = (input_next % 512) != 0 || offered;
-    if (sweep_open) input_end = (input_next / 512 + 1) * 512;
+    if (sweep_open) begin
+      input_end = (input_next / 512 + 1) * 512;
+      drop_window = 1'b1;
+    end
     input_hold = 1'b0;
-    wait (input_next == input_end);
+    if (!then_next) wait (input_next == input_end);
+  endtask
+
+  // A hard reset whose first edge carries an input handshake while an
+  // output beat waits in the output register. The host resets its side too.
+  task automatic hard_reset_in_traffic(ready_mode_t ready_in_reset);
+    int tries = 0;
+    input_gap_percent = 0;
+    ready_mode = READY_HOLD;
+    while (!(m_axis_tvalid && !m_axis_tready && s_axis_tvalid && s_axis_tready)) begin
+      @(negedge clk);
+      tries++;
+      if (tries > 5000) begin
+        errors++;
+        $error("bench fault: no input handshake beside a held output beat");
+        break;
+      end
+    end
+    reset_edge_handshakes = 0;
+    input_hold = 1'b1;
+    hard_rst_n = 1'b0;
+    ready_mode = ready_in_reset;
+    repeat (16) @(posedge clk);
+    if (reset_edge_handshakes != 1) begin
+      errors++;
+      $error("bench fault: %0d input handshakes on the edges of the hard reset", reset_edge_handshakes);
+    end
+    @(negedge clk);
+    hard_rst_n = 1'b1;
+    ready_mode = READY_RANDOM;
+    run_input_open = 1'b0;
+    drop_window = 1'b0;
+    expect_abort = 0;
+    output_in_sweep = 0;
+    input_jump_from = -1;
+    repeat (4) @(posedge clk);
   endtask
 
   initial begin
@@ -367,10 +478,7 @@ module tb_stream;
     output_stall_percent = 40;
     input_end = run_first_beat[2] + run_beats[2];
     configure(2);
-    @(posedge clk);
-    start <= 1'b1;
-    @(posedge clk);
-    start <= 1'b0;
+    pulse_start();
     reset_after = run_first_beat[2] + 700 + $urandom_range(300);
     wait (output_next >= reset_after);
     soft_reset(1'b0);
@@ -392,10 +500,7 @@ module tb_stream;
     output_next = 0;
     input_end = 2048;
     configure(0);
-    @(posedge clk);
-    start <= 1'b1;
-    @(posedge clk);
-    start <= 1'b0;
+    pulse_start();
     wait (input_next == 2048);
     soft_reset(1'b1);
     if (input_next != 2560) begin
@@ -408,6 +513,69 @@ module tb_stream;
     input_end = run_beats[0];
     run_to_end(0);
 
+    // the drop after a soft reset ends with tlast while the host already
+    // offers the first beat of the next run behind it, and the first beat of
+    // run 1 follows the last of that run at full rate
+    input_gap_percent = 0;
+    output_stall_percent = 10;
+    input_next = 0;
+    output_next = 0;
+    input_end = run_beats[0];
+    configure(0);
+    pulse_start();
+    wait (input_next == 1300);
+    soft_reset(1'b0, 1'b1);
+    input_jump_from = input_end;
+    input_jump_to = 0;
+    input_end = run_first_beat[2];
+    wait (input_jump_from == -1);
+    repeat (60) @(posedge clk);
+    if (input_next != 0 || !s_axis_tvalid) begin
+      errors++;
+      $error("the first beat of the next run was taken before its START");
+    end
+    wait (!expect_abort);
+    output_next = 0;
+    run_to_end(0);
+
+    // m_axis_tready low for 3000 cycles with a full store, then toggling
+    // in every cycle to the end of the run
+    input_next = run_first_beat[1];
+    output_next = run_first_beat[1];
+    input_end = run_first_beat[1] + run_beats[1];
+    fork
+      run_to_end(1);
+      begin
+        wait (output_next >= run_first_beat[1] + 1000);
+        ready_mode = READY_HOLD;
+        repeat (3000) @(posedge clk);
+        if (output_next >= run_first_beat[1] + 1010 || m_axis_tvalid !== 1'b1) begin
+          errors++;
+          $error("long output stall: %0d beats taken, tvalid %b", output_next - run_first_beat[1], m_axis_tvalid);
+        end
+        ready_mode = READY_TOGGLE;
+      end
+    join
+    ready_mode = READY_RANDOM;
+
+    // a hard reset in mid-traffic, then the run again
+    input_next = run_first_beat[2];
+    output_next = run_first_beat[2];
+    input_end = run_first_beat[2] + run_beats[2];
+    configure(2);
+    pulse_start();
+    wait (output_next >= run_first_beat[2] + 300);
+    hard_reset_in_traffic(READY_HOLD);
+    if (sts_input_saturated !== 1'b0 || sts_framing_error !== 1'b0 || busy !== 1'b0) begin
+      errors++;
+      $error("state kept through the hard reset");
+    end
+    input_gap_percent = 20;
+    input_next = run_first_beat[2];
+    output_next = run_first_beat[2];
+    input_hold = 1'b0;
+    run_to_end(2);
+
     // framing: tlast on the third beat of a sweep
     if (sts_framing_error !== 1'b0) begin
       errors++;
@@ -417,14 +585,30 @@ module tb_stream;
     input_next = 0;
     input_end = 3;
     configure(0);
-    @(posedge clk);
-    start <= 1'b1;
-    @(posedge clk);
-    start <= 1'b0;
+    pulse_start();
     repeat (40) @(posedge clk);
     if (sts_framing_error !== 1'b1) begin
       errors++;
       $error("misplaced tlast not reported");
+    end
+
+    // m_axis_tready unknown through a hard reset, which AXI4-Stream allows,
+    // then a run
+    hard_rst_n = 1'b0;
+    ready_mode = READY_UNKNOWN;
+    repeat (16) @(posedge clk);
+    @(negedge clk);
+    hard_rst_n = 1'b1;
+    ready_mode = READY_RANDOM;
+    run_input_open = 1'b0;
+    beats_in[2][1024] = 1'b0;
+    repeat (50) @(posedge clk);
+    if (errors == 0) begin
+      input_gap_percent = 20;
+      input_next = 0;
+      output_next = 0;
+      input_end = run_beats[0];
+      run_to_end(0);
     end
 
     if (errors == 0) begin
@@ -436,7 +620,7 @@ module tb_stream;
   end
 
   initial begin
-    #4000000;
+    #8000000;
     $error("FAIL stream: timeout");
     $finish;
   end
