@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed before design work by reviewers who worked concrete
 cases through it. Each row below is one fault with its failing case. R1 to
-R15 come from that review. S1 to S6 are faults in the plan that were found
+R15 come from that review, and B1 to B3 from the review of the registered
+stream boundary. S1 to S6 are faults in the plan that were found
 later, while the interface and arithmetic notes were written. Fourteen R
 findings and all S findings changed the design, and the specification states
 the corrected rules. Bench runs are named by their ``+test`` argument. Rows
@@ -437,3 +438,37 @@ touch the plan, so they are listed here with the run that showed each.
      - medium
      - open after three attempts (signoff/pending)
      - top detailed route, runs/closure.rst
+   * - B1: the output side picks each next state as ``x[m_axis_tready]``.
+       A host may drive ``m_axis_tready`` to any value in reset, and with it
+       unknown through a hard reset the four-state simulation gives an
+       unknown ``m_axis_tvalid`` in the reset and ever after, because
+       ``output_open`` is loaded unknown even though both choices are 0
+     - medium
+     - write each select as ``m_axis_tready ? x[1] : x[0]``, the same
+       multiplexer, which the simulator resolves where both choices agree
+       (open, for the RTL)
+     - last case of the ``tb_stream`` unit bench, which fails on the
+       current RTL in the four-state simulator and passes on a copy with
+       that fix
+   * - B2: ``m_axis_tready`` reaches the 576 data flops only through the
+       enable of their clock gate (an inverter and one AO221 into the
+       gate's latch). The input lands in a latch timed by a clock-gating
+       check at the gate's clock pin, which is earlier in the tree than
+       the leaf flops, so the port's budget depends on the clock tree. The
+       interface note calls it the select of a multiplexer in front of
+       flip-flops
+     - low
+     - open: either a hold multiplexer per bit (about 75 um2) or the gate
+       stated as an exception to the boundary rule, with its clock-gating
+       setup checked against the stream budget after the clock tree
+     - netlist trace of the synthesized unit (17 endpoints, at most an
+       inverter and one gate); no post-tree check yet
+   * - B3: the boundary's own hazards were not reached by any bench: the
+       beat after the ``tlast`` that ends a drop, the first beat of the
+       next run right behind the last beat of a run, a beat withdrawn or
+       changed while ``m_axis_tready`` is low, and ``s_axis_tready`` in
+       the cycle after a reset
+     - low
+     - no RTL change: the RTL meets each of them
+     - ``tb_stream`` stream rules and directed cases, each shown failing
+       on a copy of the RTL broken for it
