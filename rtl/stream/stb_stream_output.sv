@@ -46,7 +46,9 @@ module stb_stream_output
   // last gate before the flop, resets included. Arrays indexed by a ready
   // value hold the two states: [0] for tready low, [1] for tready high.
   // They are kept wires, because synthesis otherwise folds the select back
-  // into the logic that computes them (seven cells deep in one trial).
+  // into the logic that computes them (seven cells deep in one trial). The
+  // select is a conditional rather than an index, so that an unknown tready
+  // in a four-state simulation gives a known state where both agree.
 
   // PACKET STATE
   // Kept through a soft reset, so that the open output sweep is closed by
@@ -62,7 +64,7 @@ module stb_stream_output
   end
 
   always_ff @(posedge clk) begin
-    output_open <= output_open_next[m_axis_tready];
+    output_open <= m_axis_tready ? output_open_next[1] : output_open_next[0];
   end
 
   always_ff @(posedge clk) begin
@@ -177,9 +179,9 @@ module stb_stream_output
   end
 
   always_ff @(posedge clk) begin
-    write_entry <= write_entry_next[m_axis_tready];
-    read_entry <= read_entry_next[m_axis_tready];
-    stored <= stored_next[m_axis_tready];
+    write_entry <= m_axis_tready ? write_entry_next[1] : write_entry_next[0];
+    read_entry <= m_axis_tready ? read_entry_next[1] : read_entry_next[0];
+    stored <= m_axis_tready ? stored_next[1] : stored_next[0];
   end
 
   // The store may hold a number of entries other than a power of two.
@@ -219,7 +221,7 @@ module stb_stream_output
 
   stb_clock_gate u_data_gate (
     .clk         (clk),
-    .enable      (data_enable[m_axis_tready]),
+    .enable      (m_axis_tready ? data_enable[1] : data_enable[0]),
     .test_enable (scan_en),
     .gated_clk   (data_clk)
   );
@@ -247,8 +249,8 @@ module stb_stream_output
   end
 
   always_ff @(posedge clk) begin
-    m_axis_tvalid <= valid_next[m_axis_tready];
-    {m_axis_tlast, abort, final_beat} <= flags_next[m_axis_tready];
+    m_axis_tvalid <= m_axis_tready ? valid_next[1] : valid_next[0];
+    {m_axis_tlast, abort, final_beat} <= m_axis_tready ? flags_next[1] : flags_next[0];
   end
 
   // Reserved bits come from one register rather than tie cells, so that every
@@ -286,7 +288,7 @@ module stb_stream_output
   end
 
   always_ff @(posedge clk) begin
-    run_done <= run_done_next[m_axis_tready];
+    run_done <= m_axis_tready ? run_done_next[1] : run_done_next[0];
   end
 
   // ASSERTIONS
@@ -297,7 +299,7 @@ module stb_stream_output
   always @(posedge clk) if (!rst_n) checked <= 1'b1;
   always_ff @(posedge clk) begin
     if (rst_n && checked) begin
-      assert (!store_write[m_axis_tready] || stored < FULL || load_stored[m_axis_tready])
+      assert (!(m_axis_tready ? store_write[1] : store_write[0]) || stored < FULL || (m_axis_tready ? load_stored[1] : load_stored[0]))
         else $error("output store overrun");
     end
   end
