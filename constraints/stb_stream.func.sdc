@@ -46,11 +46,13 @@ set_load 45 $outputs
 # outputs' maximum is the AXI4-Stream budget again, since each of them now
 # leaves a register of the unit's boundary (it was 365 ps, set by hand,
 # while they came through the output store's logic).
-# The AXI4-Stream inputs' minimum of -40 ps is set by hand as well: the
-# top read hold on them at -30.6 ps (slow) and -18.5 ps (fast) after
-# routing, and the strip under the unit holds the port buffers and no room
-# for hold buffers; the unit keeps 40 ps of hold margin on those inputs
-# inside instead.
+# The AXI4-Stream inputs' minimum of -20 ps is set by hand as well: with
+# the ports wired straight to the unit's pins the top read hold on them at
+# -30.6 ps (slow) and -18.5 ps (fast) after routing, and the strip under
+# the unit has no room for hold buffers besides the port buffers. The port
+# buffer now adds its own delay, so the unit keeps 20 ps of hold margin on
+# those inputs inside (40 ps before), which takes about half of its 2,437
+# hold cells on s_axis_tdata.
 # Flat timing's worst figure over every copy, plus 35 ps for -max and less 10 ps for -min.
 # Ports that flat timing leaves untimed keep their first budgets.
 source /opt/signoff/sdc.tcl
@@ -66,7 +68,7 @@ set_input_delay {*}$outside -min 26 [get_ports {cfg_tiles*}]
 set_input_delay {*}$outside -max 361 [get_ports {hard_rst_n}]
 set_input_delay {*}$outside -min 95 [get_ports {hard_rst_n}]
 set_input_delay {*}$outside -max 340 [get_ports {m_axis_tready}]
-set_input_delay {*}$outside -min -40 [get_ports {m_axis_tready}]
+set_input_delay {*}$outside -min -20 [get_ports {m_axis_tready}]
 set_input_delay {*}$outside -max 217 [get_ports {res0_data*}]
 set_input_delay {*}$outside -min -11 [get_ports {res0_data*}]
 set_input_delay {*}$outside -max 190 [get_ports {res0_valid}]
@@ -86,11 +88,11 @@ set_input_delay {*}$outside -min 17 [get_ports {res3_valid}]
 set_input_delay {*}$outside -max 364 [get_ports {rst_n}]
 set_input_delay {*}$outside -min 88 [get_ports {rst_n}]
 set_input_delay {*}$outside -max 340 [get_ports {s_axis_tdata*}]
-set_input_delay {*}$outside -min -40 [get_ports {s_axis_tdata*}]
+set_input_delay {*}$outside -min -20 [get_ports {s_axis_tdata*}]
 set_input_delay {*}$outside -max 340 [get_ports {s_axis_tlast}]
-set_input_delay {*}$outside -min -40 [get_ports {s_axis_tlast}]
+set_input_delay {*}$outside -min -20 [get_ports {s_axis_tlast}]
 set_input_delay {*}$outside -max 340 [get_ports {s_axis_tvalid}]
-set_input_delay {*}$outside -min -40 [get_ports {s_axis_tvalid}]
+set_input_delay {*}$outside -min -20 [get_ports {s_axis_tvalid}]
 set_input_delay {*}$outside -max 496.3 [get_ports {scan_en}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_en}]
 set_input_delay {*}$outside -max 496.3 [get_ports {scan_in*}]
