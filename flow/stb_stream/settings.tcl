@@ -18,7 +18,11 @@ set word_pin_width 0.024
 set word_pin_length 0.084
 
 # PLACEMENT
-set placement_density 0.75
+# With a target density of 0.75 the placer packed the unit's west third
+# (x 100 to 160 um) to where the global route left 2,000 congested edges
+# there and the detailed route 38 violations at the strap stacks; 0.70
+# spreads it.
+set placement_density 0.70
 set max_wire_length 80                ;# um, input flops stand up to 125 um from their pins
 
 # POWER
