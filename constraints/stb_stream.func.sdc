@@ -38,22 +38,22 @@ set_load 45 $outputs
 # PORT BUDGETS
 # Written by scripts/apply_budgets.py from the flat timing of the layout at
 # commit ee84883 (runs/rebudget.rst), except the AXI4-Stream outputs'
-# minimum, set by hand afterwards: the top's tree clocks the
+# minimum of -30 ps, set by hand afterwards: the top's tree clocks the
 # stream unit early to cover its own insertion, and that lead shrinks by up
 # to 32 ps once the top's clock wires are routed, so the top padded those
 # outputs for hold with 250 ps of delay cells and missed setup by 38 ps.
-# Kept inside the unit, the margin costs a few small cells. The top's port
-# buffers now add their own delay, so half of it stays inside (-15 ps). The
-# same outputs' maximum is the AXI4-Stream budget again, since each of them now
-# leaves a register of the unit's boundary (it was 365 ps, set by hand,
-# while they came through the output store's logic).
-# The AXI4-Stream inputs' minimum of -5 ps is set by hand as well: with
-# the ports wired straight to the unit's pins the top read hold on them at
-# -30.6 ps (slow) and -18.5 ps (fast) after routing, and the strip under
-# the unit has no room for hold buffers besides the port buffers. The port
-# buffer now adds its own delay, so the unit keeps 5 ps of hold margin on
-# those inputs inside (40 ps before, which took 2,437 hold cells on
-# s_axis_tdata and the unit over its utilization limit).
+# Kept inside the unit, the margin costs a few small cells. The same
+# outputs' maximum of 365 ps is set by hand too: once the top's gated
+# crossbar registers were balanced against the partitions' flops, its
+# global route left these outputs 30 ps short where the unit alone was
+# 10 ps short, since the top's port reference and the unit's clock pin
+# share only the top's first levels (5% derate on 600 ps of tree, with no
+# credit at a port reference); 25 ps more inside the unit covers that.
+# The AXI4-Stream inputs' minimum of -40 ps is set by hand as well: with
+# the ports wired straight to the unit's pins, the top read hold on them
+# at -30.6 ps (slow) and -18.5 ps (fast) after routing, and its own hold
+# buffers did not fit in the strip under the unit; the unit keeps 40 ps of
+# hold margin on those inputs inside instead.
 # Flat timing's worst figure over every copy, plus 35 ps for -max and less 10 ps for -min.
 # Ports that flat timing leaves untimed keep their first budgets.
 source /opt/signoff/sdc.tcl
@@ -69,7 +69,7 @@ set_input_delay {*}$outside -min 26 [get_ports {cfg_tiles*}]
 set_input_delay {*}$outside -max 361 [get_ports {hard_rst_n}]
 set_input_delay {*}$outside -min 95 [get_ports {hard_rst_n}]
 set_input_delay {*}$outside -max 340 [get_ports {m_axis_tready}]
-set_input_delay {*}$outside -min -5 [get_ports {m_axis_tready}]
+set_input_delay {*}$outside -min -40 [get_ports {m_axis_tready}]
 set_input_delay {*}$outside -max 217 [get_ports {res0_data*}]
 set_input_delay {*}$outside -min -11 [get_ports {res0_data*}]
 set_input_delay {*}$outside -max 190 [get_ports {res0_valid}]
@@ -89,11 +89,11 @@ set_input_delay {*}$outside -min 17 [get_ports {res3_valid}]
 set_input_delay {*}$outside -max 364 [get_ports {rst_n}]
 set_input_delay {*}$outside -min 88 [get_ports {rst_n}]
 set_input_delay {*}$outside -max 340 [get_ports {s_axis_tdata*}]
-set_input_delay {*}$outside -min -5 [get_ports {s_axis_tdata*}]
+set_input_delay {*}$outside -min -40 [get_ports {s_axis_tdata*}]
 set_input_delay {*}$outside -max 340 [get_ports {s_axis_tlast}]
-set_input_delay {*}$outside -min -5 [get_ports {s_axis_tlast}]
+set_input_delay {*}$outside -min -40 [get_ports {s_axis_tlast}]
 set_input_delay {*}$outside -max 340 [get_ports {s_axis_tvalid}]
-set_input_delay {*}$outside -min -5 [get_ports {s_axis_tvalid}]
+set_input_delay {*}$outside -min -40 [get_ports {s_axis_tvalid}]
 set_input_delay {*}$outside -max 496.3 [get_ports {scan_en}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_en}]
 set_input_delay {*}$outside -max 496.3 [get_ports {scan_in*}]
@@ -128,14 +128,14 @@ set_output_delay {*}$outside -max 286 [get_ports {cw3_data*}]
 set_output_delay {*}$outside -min 53 [get_ports {cw3_data*}]
 set_output_delay {*}$outside -max 250 [get_ports {cw3_valid}]
 set_output_delay {*}$outside -min 75 [get_ports {cw3_valid}]
-set_output_delay {*}$outside -max $stream_delay [get_ports {m_axis_tdata*}]
-set_output_delay {*}$outside -min -15 [get_ports {m_axis_tdata*}]
-set_output_delay {*}$outside -max $stream_delay [get_ports {m_axis_tlast}]
-set_output_delay {*}$outside -min -15 [get_ports {m_axis_tlast}]
-set_output_delay {*}$outside -max $stream_delay [get_ports {m_axis_tvalid}]
-set_output_delay {*}$outside -min -15 [get_ports {m_axis_tvalid}]
-set_output_delay {*}$outside -max $stream_delay [get_ports {s_axis_tready}]
-set_output_delay {*}$outside -min -15 [get_ports {s_axis_tready}]
+set_output_delay {*}$outside -max 365 [get_ports {m_axis_tdata*}]
+set_output_delay {*}$outside -min -30 [get_ports {m_axis_tdata*}]
+set_output_delay {*}$outside -max 365 [get_ports {m_axis_tlast}]
+set_output_delay {*}$outside -min -30 [get_ports {m_axis_tlast}]
+set_output_delay {*}$outside -max 365 [get_ports {m_axis_tvalid}]
+set_output_delay {*}$outside -min -30 [get_ports {m_axis_tvalid}]
+set_output_delay {*}$outside -max 365 [get_ports {s_axis_tready}]
+set_output_delay {*}$outside -min -30 [get_ports {s_axis_tready}]
 set_output_delay {*}$outside -max 496.3 [get_ports {scan_out*}]
 set_output_delay {*}$outside -min 219 [get_ports {scan_out*}]
 set_output_delay {*}$outside -max 337 [get_ports {seq_room}]
