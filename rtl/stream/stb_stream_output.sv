@@ -199,14 +199,19 @@ module stb_stream_output
   // OUTPUT REGISTER
   // Reset clears the data, which the abort beat then carries as zeros.
   // m_axis_tready picks the data register's gate enable rather than a hold
-  // mux on each of its bits, which the partition has no area for.
+  // mux on each of its bits, which the partition has no area for. The
+  // register has a gate for each 64 bits, so that each gate stands low in
+  // the clock tree: a single gate for all 576 bits was clocked 240 ps ahead
+  // of the unit's mean, and its enable missed setup by 10.8 ps.
+  localparam int DATA_GROUP_BITS = 64;
+  localparam int DATA_GROUPS = BEAT_BITS / DATA_GROUP_BITS;
+
   logic [ENTRY_WIDTH-1:0] next_beat;
   logic [BEAT_BITS-1:0]   data;
   logic                   abort;
   logic                   final_beat;
   (* keep *)
   logic [1:0]             data_enable;
-  logic                   data_clk;
   (* keep *)
   logic [1:0]             valid_next;
   (* keep *)
@@ -219,18 +224,22 @@ module stb_stream_output
     assign valid_next[ready] = port_rst_n & (load_beat[ready] | load_abort | (m_axis_tvalid && ready == 0));
   end
 
-  stb_clock_gate u_data_gate (
-    .clk         (clk),
-    .enable      (m_axis_tready ? data_enable[1] : data_enable[0]),
-    .test_enable (scan_en),
-    .gated_clk   (data_clk)
-  );
+  for (genvar group = 0; group < DATA_GROUPS; group++) begin : g_data
+    logic data_clk;
 
-  always_ff @(posedge data_clk) begin
-    if (!rst_n) begin
-      data <= '0;
-    end else begin
-      data <= next_beat[BEAT_BITS-1:0];
+    stb_clock_gate u_data_gate (
+      .clk         (clk),
+      .enable      (m_axis_tready ? data_enable[1] : data_enable[0]),
+      .test_enable (scan_en),
+      .gated_clk   (data_clk)
+    );
+
+    always_ff @(posedge data_clk) begin
+      if (!rst_n) begin
+        data[group*DATA_GROUP_BITS +: DATA_GROUP_BITS] <= '0;
+      end else begin
+        data[group*DATA_GROUP_BITS +: DATA_GROUP_BITS] <= next_beat[group*DATA_GROUP_BITS +: DATA_GROUP_BITS];
+      end
     end
   end
 
