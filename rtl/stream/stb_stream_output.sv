@@ -197,15 +197,12 @@ module stb_stream_output
   end
 
   // OUTPUT REGISTER
-  // Reset clears the data, which the abort beat then carries as zeros.
-  // m_axis_tready picks the data register's gate enable rather than a hold
-  // mux on each of its bits, which the partition has no area for. The
-  // register has a gate for each 64 bits, so that each gate stands low in
-  // the clock tree: a single gate for all 576 bits was clocked 240 ps ahead
-  // of the unit's mean, and its enable missed setup by 10.8 ps.
-  localparam int DATA_GROUP_BITS = 64;
-  localparam int DATA_GROUPS = BEAT_BITS / DATA_GROUP_BITS;
-
+  // Reset clears the data, which the abort beat then carries as zeros. The
+  // data register has no clock gate: m_axis_tready picks its load enable,
+  // which selects between the new beat and the held one in front of each
+  // flop. A gate's enable is timed at the gate's own clock pin, which the
+  // tree puts about 250 ps ahead of the unit's mean, and the enable from
+  // m_axis_tready missed setup there by 10.8 ps.
   logic [ENTRY_WIDTH-1:0] next_beat;
   logic [BEAT_BITS-1:0]   data;
   logic                   abort;
@@ -224,22 +221,9 @@ module stb_stream_output
     assign valid_next[ready] = port_rst_n & (load_beat[ready] | load_abort | (m_axis_tvalid && ready == 0));
   end
 
-  for (genvar group = 0; group < DATA_GROUPS; group++) begin : g_data
-    logic data_clk;
-
-    stb_clock_gate u_data_gate (
-      .clk         (clk),
-      .enable      (m_axis_tready ? data_enable[1] : data_enable[0]),
-      .test_enable (scan_en),
-      .gated_clk   (data_clk)
-    );
-
-    always_ff @(posedge data_clk) begin
-      if (!rst_n) begin
-        data[group*DATA_GROUP_BITS +: DATA_GROUP_BITS] <= '0;
-      end else begin
-        data[group*DATA_GROUP_BITS +: DATA_GROUP_BITS] <= next_beat[group*DATA_GROUP_BITS +: DATA_GROUP_BITS];
-      end
+  always_ff @(posedge clk) begin
+    if (m_axis_tready ? data_enable[1] : data_enable[0]) begin
+      data <= rst_n ? next_beat[BEAT_BITS-1:0] : '0;
     end
   end
 
