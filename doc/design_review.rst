@@ -457,14 +457,14 @@ touch the plan, so they are listed here with the run that showed each.
        interface note calls it the select of a multiplexer in front of
        flip-flops
      - low
-     - kept as the one exception to the boundary rule, because a hold
-       multiplexer per bit (about 75 um2) does not fit under the unit's
-       utilization limit (68.3% before it). The gate's clock-gating setup
-       is timed against the stream budget in the unit's own sign-off and in
-       flat timing over the hierarchy, and the interface note names the
-       gate
-     - netlist trace of the synthesized unit (17 endpoints, at most an
-       inverter and one gate); no post-tree check yet
+     - the data register lost its clock gate: ``m_axis_tready`` picks its
+       load enable, which selects between the new and the held beat in
+       front of each flop and is timed against the flops' own clock. Kept
+       at first for area, the gate's enable missed setup by 10.8 ps in the
+       unit's layout (the gate clocked 240 ps ahead of the unit's mean), and
+       by 38.9 ps with a gate for each 64 bits
+     - the unit's final timing and sign-off; netlist trace of the
+       synthesized unit (17 endpoints, at most an inverter and one gate)
    * - B3: the boundary's own hazards were not reached by any bench: the
        beat after the ``tlast`` that ends a drop, the first beat of the
        next run right behind the last beat of a run, a beat withdrawn or

@@ -188,8 +188,7 @@ Stream handshakes
 A beat moves on a ``clk`` edge at which ``tvalid`` and ``tready`` are both
 high. The engine registers its side of both streams: ``s_axis_tdata``,
 ``s_axis_tvalid`` and ``s_axis_tlast`` land in flip-flops, ``m_axis_tready``
-is the select of the last multiplexer in front of flip-flops and of the
-output data register's clock-gate enable, and
+is the select of the last multiplexer in front of flip-flops, and
 ``s_axis_tready``, ``m_axis_tvalid``, ``m_axis_tlast`` and ``m_axis_tdata``
 come straight from flip-flops. No input port reaches an output port without
 a register.

@@ -296,7 +296,7 @@ registers.
    * - output data register
      - 576
      - store head or incoming beat
-     - clock gate, enable picked by ``m_axis_tready``
+     - every cycle, load enable picked by ``m_axis_tready``
    * - ``m_axis_tvalid``, ``m_axis_tlast``, abort and end-of-run bits
      - 4
      - picked by ``m_axis_tready``
@@ -331,13 +331,13 @@ held beat, and ``m_axis_tready`` picks one in the last multiplexer before the
 flip-flop, with the resets folded into both. These are ``m_axis_tvalid``,
 ``m_axis_tlast``, the abort and end-of-run bits, the store's read and write
 pointers and count, the output packet state and ``sts_done``. The data
-register keeps its clock gate, and ``m_axis_tready`` picks the gate's enable
-between two precomputed values in the same way. A hold multiplexer on each of
-its 576 bits would add about 75 um2 of cells (one AO22 each) and a buffer
-tree for the select, where the unit's rows (14,932 um2) have about 60 um2
-left below the utilization limit of 0.68. The two next states are kept wires
-in the RTL, because synthesis otherwise moves the select back into the logic
-that computes them.
+register has no clock gate, and ``m_axis_tready`` picks its load enable in
+the same way, so that each of its 576 flops has a hold multiplexer in front
+of it. A clock gate's enable is timed at the gate's own clock pin, which the
+tree puts about 250 ps ahead of the unit's mean, and there the enable from
+``m_axis_tready`` missed setup. The two next states are kept wires in the
+RTL, because synthesis otherwise moves the select back into the logic that
+computes them.
 
 Boundary cases
 ~~~~~~~~~~~~~~
