@@ -837,3 +837,187 @@ stream unit would have gone back to its unrepaired route with one M4
 spacing violation, so the partitions keep the figures that their final
 reports give. Sign-off and flat timing were not run again, since no layout
 changed.
+
+Round N: SRAMs in the GDS, the registered stream boundary and port buffers
+--------------------------------------------------------------------------
+
+**SRAMs in the GDS.** The GDS merge wrote each SRAM with its LEF geometry,
+so the deck checked the abstract's own 24 nm pins against its own supply
+bars. The SRAM masters are now streamed as empty cells at every level, with
+the routed wires onto their pins kept in the parent cells, and sign-off
+takes them as black boxes drawn from their LEF pins. On the unchanged
+layouts (``signoff run ... --only drc,lvs``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - drc before
+     - drc after
+     - lvs after
+   * - ``stb_bank``
+     - 302 M4.S.2, 16 M4.W.5
+     - 3 of 3 passed (753 s)
+     - 7 of 7 passed
+   * - ``tinamou_stb`` (round M layout)
+     - 990 M4.S.2, 504 M4.W.5
+     - 3 of 3 passed (2,680 s; 185,371 markers in stock-block rules not judged)
+     - 7 of 7 passed
+
+Both ``drc`` rows left the pending list.
+
+**The stream unit's boundary.** The AXI4-Stream inputs now land in
+registers (the input register captures whenever the registered
+``s_axis_tready`` is high), every AXI4-Stream output leaves a register, and
+``m_axis_tready`` picks between two next states precomputed from registers
+(doc/stream_unit.rst, Stream boundary). A review of the change worked the
+boundary through its cases (doc/design_review.rst, B1 to B3): B1, an unknown
+``m_axis_tready`` through a hard reset left ``m_axis_tvalid`` unknown in a
+four-state simulation, was fixed in the RTL; B2 and B3 below. The bench
+(12 runs), the directed runs (6) and the unit bench pass in both
+simulators, and the workload still measures 2.000 cell-updates per cycle.
+
+**The stream unit's north pins.** The control pins on the unit's north edge
+are drawn 0.192 um long, so that the top's V5 via and its 27 nm M5
+enclosure lie on the pin at one M6 track at least. A cut of the abstract's
+obstruction round each pin to 0.246 um, with M5 blockages in the unit round
+the cut, broke the unit's own M5 rules at its pins (829 router violations:
+the router takes a blockage as a wide shape, 0.072 um spacing, and the
+end-of-line keep-out at the pin's end) and was taken back. With the long
+pins alone, no top layout of this round shows the 4 M5 shorts.
+
+Layouts of the stream unit (router violations, utilization, the flow's final
+setup and hold):
+
+.. list-table::
+   :header-rows: 1
+
+   * - build
+     - change
+     - violations
+     - utilization
+     - setup / hold (ps)
+   * - N1
+     - registered boundary, north pins cut into the obstruction
+     - 829
+     - 
+     - -5.0 / +4.6
+   * - N2
+     - cut taken back, long pins only
+     - 0
+     - 68.3%
+     - 
+   * - N3
+     - B1 fix, inputs' minimum -20 ps, outputs' maximum 340 ps
+     - 0
+     - 68.3%
+     - 
+   * - N4
+     - minimums -5 (inputs) and -15 ps (outputs)
+     - 38 (M4 at the strap stacks, x 100 to 160 um)
+     - 67.7%
+     - +5.1 / +4.2
+   * - N5
+     - placement density 0.70 (the congestion map had 2,000 of 3,900
+       congested edges in x 100 to 160 um)
+     - 0
+     - 66.8%
+     - +4.9 / +3.8
+   * - N6
+     - hand-set budgets back (-40, -30, 365 ps)
+     - 0
+     - 68.0%
+     - -10.8 (``m_axis_tready`` to the data register's clock-gate enable)
+       / +5.0
+   * - N7
+     - a clock gate for each 64 data bits
+     - 1
+     - 
+     - -38.9 at the gates' enables / +4.6
+   * - N8
+     - no clock gate on the data register (hold multiplexers)
+     - 0
+     - 68.2%
+     - +3.6 / +3.1
+
+N5's budgets were taken back because flat timing of its top missed hold by
+43.6 ps (slow) and 33.7 ps (fast) on ``s_axis_tdata`` into the input
+register, where the port buffer adds only 10 ps at the fast corner, and
+setup by 30.7 ps on ``m_axis_tdata``, whose 365 ps budget covers the top's
+clock tree and not the output store's logic. The gate's enable (B2) is
+timed at the gate's own clock pin, which the tree put 240 to 285 ps ahead
+of the unit's mean, so it could not meet the 340 ps input budget; the data
+register has no gate since N8. N8 is the unit of this round: 0 violations,
+but 68.2% utilization against 68% (pending, with its attempts).
+
+**Port buffers and the top's route.** Every AXI4-Stream port has its buffer
+again, held over its port in two rows that the floorplan draws under the
+stream unit after the tap placer (2,054 buffers, at most 0.47 um from their
+ports). The top's router count followed the stream unit's views rather
+than the buffers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - top layout
+     - stream unit
+     - ports
+     - router violations
+     - setup / hold on the views (ps)
+   * - rows only
+     - N2
+     - straight to the unit, rows drawn
+     - 0
+     - +0.3 / 
+   * - N2
+     - N2
+     - buffers held in the rows
+     - 141 (74 M7 shorts over the lower banks)
+     - -14.8 / +8.3
+   * - late
+     - N2
+     - buffers placed after the clock tree
+     - 114 (77 M7 shorts)
+     - 
+   * - N3, N4, N5
+     - N3, N4, N5
+     - buffers held in the rows
+     - 0, 0, 0
+     - -7.6, +1.8, -11.8 / -22.7 (N5)
+   * - N7
+     - N7
+     - buffers held in the rows
+     - 101
+     - 
+   * - N8
+     - N8
+     - buffers held in the rows
+     - 118 (83 M7 shorts, 14 V6, 9 M6)
+     - -39.9 / +8.9
+   * - N8, direct
+     - N8
+     - straight to the unit, with and without the rows
+     - 104, 116
+     - -34.9, -19.1
+
+The M7 shorts are two nets on one M7 track over a lower bank's full height.
+Where the top reads the unit's outputs 35 to 40 ps short on its views, its
+repair adds hold and timing buffers in the band and the gap (1,347 hold
+cells against 906 in the rows-only layout), and the nets that climb to M7
+there lose their tracks. With the ports straight to the unit and N8, the
+count stays over 100, so the buffers are not its cause.
+
+**Flat timing of N8** (``make check-flat``): func slow setup -50.1 ps
+(``u_output.reserved`` through its 447-port buffer tree to
+``m_axis_tdata[804]``), hold +14.0; func fast +95.6 / +3.1; shift slow
++135.6 / +15.0; shift fast +371.6 / +3.1. Flat timing derives AXI4-Stream
+budgets again (runs/rebudget_round_n.rst): inputs 370 to 378 ps late and
+-48 to -52 ps early, outputs 449 to 531 ps late and +16 to +54 ps early,
+against the unit's 340/-40 and 365/-30 ps. The unit was not rebuilt to them
+in this round.
+
+**Route margin after** (``make cut-table`` on N8's global route): the
+strip under the stream unit went from 4% to 70% of its usable tracks (M4
+68%, peak 75%) with the port buffers; the other cross-sections stay within
+a few points of the before table (runs/top_route.rst), the fullest GCells
+of the band, hub, mouth and column channel south again at 87 to 89%.
