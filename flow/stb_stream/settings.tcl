@@ -27,3 +27,9 @@ set max_wire_length 80                ;# um, input flops stand up to 125 um from
 
 # POWER
 set strap_pitch 5.4
+
+# ECO
+# Sign-off read the m_axis_tready select tree 6.4 ps worse than the flow
+# (-2.8 against +3.6 ps at the slow corner), so the ECO repairs setup to
+# 10 ps in the flow's reading.
+set eco_setup_margin 10.0
