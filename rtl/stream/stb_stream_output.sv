@@ -246,17 +246,28 @@ module stb_stream_output
     {m_axis_tlast, abort, final_beat} <= m_axis_tready ? flags_next[1] : flags_next[0];
   end
 
-  // Reserved bits come from one register rather than tie cells, so that every
+  // Reserved bits come from registers rather than tie cells, so that every
   // partition output has a clocked source and a timing arc in the abstract.
-  logic reserved;
+  // Each register serves 32 neighbouring bits: one register for all 447 bits
+  // reached its ports through a buffer tree 46.6 ps late in flat timing.
+  localparam int RESERVED_BITS = 1023 - BEAT_BITS;
+  localparam int RESERVED_GROUP = 32;
+  localparam int RESERVED_COPIES = (RESERVED_BITS + RESERVED_GROUP - 1) / RESERVED_GROUP;
+
+  logic [RESERVED_COPIES-1:0] reserved;
+  logic [RESERVED_BITS-1:0]   reserved_bits;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      reserved <= 1'b0;
+      reserved <= '0;
     end
   end
 
-  assign m_axis_tdata = {abort, {(1023 - BEAT_BITS){reserved}}, data};
+  for (genvar bit_index = 0; bit_index < RESERVED_BITS; bit_index++) begin : g_reserved
+    assign reserved_bits[bit_index] = reserved[bit_index / RESERVED_GROUP];
+  end
+
+  assign m_axis_tdata = {abort, reserved_bits, data};
 
   // ROOM
   // The flag promises space for every beat that the results pipeline can
