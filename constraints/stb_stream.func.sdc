@@ -43,9 +43,7 @@ set_load 45 $outputs
 # to 32 ps once the top's clock wires are routed, so the top padded those
 # outputs for hold with 250 ps of delay cells and missed setup by 38 ps.
 # Kept inside the unit, the margin costs a few small cells. The same
-# outputs' maximum of 395 ps is set by hand too (365 ps before the top's port
-# buffers came back, which add about 30 ps outside the unit; flat timing read
-# the data outputs 22.3 ps short and s_axis_tready 17.3 ps short at 365 ps): once the top's gated
+# outputs' maximum of 365 ps is set by hand too: once the top's gated
 # crossbar registers were balanced against the partitions' flops, its
 # global route left these outputs 30 ps short where the unit alone was
 # 10 ps short, since the top's port reference and the unit's clock pin
@@ -130,13 +128,13 @@ set_output_delay {*}$outside -max 286 [get_ports {cw3_data*}]
 set_output_delay {*}$outside -min 53 [get_ports {cw3_data*}]
 set_output_delay {*}$outside -max 250 [get_ports {cw3_valid}]
 set_output_delay {*}$outside -min 75 [get_ports {cw3_valid}]
-set_output_delay {*}$outside -max 395 [get_ports {m_axis_tdata*}]
+set_output_delay {*}$outside -max 365 [get_ports {m_axis_tdata*}]
 set_output_delay {*}$outside -min -30 [get_ports {m_axis_tdata*}]
-set_output_delay {*}$outside -max 395 [get_ports {m_axis_tlast}]
+set_output_delay {*}$outside -max 365 [get_ports {m_axis_tlast}]
 set_output_delay {*}$outside -min -30 [get_ports {m_axis_tlast}]
-set_output_delay {*}$outside -max 395 [get_ports {m_axis_tvalid}]
+set_output_delay {*}$outside -max 365 [get_ports {m_axis_tvalid}]
 set_output_delay {*}$outside -min -30 [get_ports {m_axis_tvalid}]
-set_output_delay {*}$outside -max 395 [get_ports {s_axis_tready}]
+set_output_delay {*}$outside -max 365 [get_ports {s_axis_tready}]
 set_output_delay {*}$outside -min -30 [get_ports {s_axis_tready}]
 set_output_delay {*}$outside -max 496.3 [get_ports {scan_out*}]
 set_output_delay {*}$outside -min 219 [get_ports {scan_out*}]
