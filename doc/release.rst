@@ -1,6 +1,13 @@
 Release 1.0
 ===========
 
+Release 1.1 was planned to follow round N (runs/closure.rst) once the
+layout closed: SRAMs in the GDS as black boxes, the registered stream
+boundary, port buffers at every AXI4-Stream port, and the stream unit's
+long north pins. Round N left the top's route and its flat setup open, so
+its clean ``make signoff`` run was not started, and release 1.1 is not
+made. Release 1.0 below stays the last release.
+
 Release 1.0 is commit ``ab1ca36``: the frozen RTL, the constraints, the
 floorplan and flow of the closure pass, and the records up to it. Its
 release run, ``make signoff`` from a clean clone with an empty build

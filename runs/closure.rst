@@ -1021,3 +1021,10 @@ strip under the stream unit went from 4% to 70% of its usable tracks (M4
 68%, peak 75%) with the port buffers; the other cross-sections stay within
 a few points of the before table (runs/top_route.rst), the fullest GCells
 of the band, hub, mouth and column channel south again at 87 to 89%.
+
+**One small change** (section of the route margin): on the N8 partitions,
+the M6 pair across the stream unit moved down by one M6 track (64 nm), and
+nothing else. The top's route went from 118 to 45 violations, so the count
+does not hold under a change of one track; the layout stays deterministic
+(the same inputs give the same DEF).
+

@@ -14,50 +14,44 @@ clock.
 
 ## Status
 
-**Round M** (runs/closure.rst): the top's supply grid was reworked (V6
-arrays of 21 cuts onto the banks' supply pins, an M6 pair across the
-stream unit where analysis draws its current) and the top's layout rebuilt
-(flow of commit `0ff8280`; the partitions' layouts are the release run's,
-unchanged). Latest whole sign-off run of each level:
+**Round N** (runs/closure.rst): the SRAMs are streamed into the GDS as
+empty cells, which sign-off takes as black boxes, so the bank's and the
+top's DRC items pass; the stream unit's AXI4-Stream boundary is registered
+and every AXI4-Stream port of the top has its buffer again; the stream
+unit's north control pins are long enough for the top's vias. The layouts
+of this README are those built from commit `62d2560` (build N8; the bank's
+layout is unchanged since the release run of commit `ab1ca36`).
 
 | level | sign-off verdict | open |
 |---|---|---|
-| `stb_stream` | **SIGNOFF PASS** (26 passed, round L) | none |
-| `stb_bank` | SIGNOFF OPEN (25 passed, release run); its DRC item run again in rounds L and M with the same result | drc: the kit's SRAM abstracts' own M4 classes (a `tool:` row) |
-| `tinamou_stb` | SIGNOFF OPEN (25 passed), at commit `ec726a8` (the same DEF and GDS as the build of `0ff8280`) | routing, drc, electrical, levels |
+| `stb_stream` | STREAM_VERDICT | STREAM_OPEN |
+| `stb_bank` | its DRC and LVS items pass on the new GDS (`--only drc,lvs`); its last whole run (release run) was OPEN on DRC alone | whole run not repeated |
+| `tinamou_stb` | TOP_VERDICT | TOP_OPEN |
 
-A clean rerun of `make signoff` from a fresh clone of commit `a581b65`
-(empty build folder, 93 minutes) gave the same three verdicts and figures
-(runs/closure.rst).
+**Nothing is signed off in this round, and release 1.1 was not made**: the
+top does not route clean and misses setup in flat timing, so the clean
+`make signoff` run that would name the release was not started. What fails
+stands in [signoff/pending](signoff/pending) with its figure, cause and
+attempts. The die of 577.530 x 385.020 um is frozen; the RTL changed only
+at the stream unit's boundary.
 
-The top's setup, hold (both modes), clocks, port skew and static IR pass;
-every item that still fails stands in [signoff/pending](signoff/pending)
-with its figure, cause and attempts. **Only the stream unit is signed
-off.** The RTL and the die of 577.530 x 385.020 um are frozen.
-
-| target | limit | measured (latest whole runs unless said) | state |
+| target | limit | measured (build N8 unless said) | state |
 |---|---|---|---|
 | cell-updates per cycle (workload run, across a tile boundary) | 2.0 at nine operators | 2.000 | met |
-| DERIV_OPS 5 and 7 against the model | 2N/9 | 1.1113 and 1.5559 (own runs) | met |
-| bench runs (sign-off bench, Verilator) | all pass | 15 of 15 at every level | met |
-| directed runs of the review findings and reset crossings | all pass | 6 of 6 in both simulators (`make directed`, earlier session) | met |
-| setup at 709 ps, slow corner, sign-off extraction | 0 ps | bank +4.2 (release), stream +3.3 (round L), top +18.7 (round M) | met |
-| hold, both modes and corners, sign-off extraction | 0 ps | bank +7.6 (release), stream +4.5 (round L), top +9.8 (round M) | met |
-| port skew at the top | 35.45 ps | 30.2 ps (divider register against the clk mean) | met |
-| flat setup / hold over the hierarchy, func and shift (`make check-flat`, round M build) | 0 ps | func slow +0.9 / +21.3, func fast +152.2 / +5.2, shift slow +104.2 / +21.3, shift fast +375.4 / +5.2 | met (thin: +0.9 ps at the stream unit's input clock gate) |
-| router violations | none | bank 0, stream 0, top 4 M5 shorts | open (top) |
+| DERIV_OPS 5 and 7 against the model | 2N/9 | 1.1113 and 1.5559 (own runs, earlier rounds) | met |
+| bench runs (12 a level, both simulators) and directed runs (6) | all pass | all pass (`make bench`, `make directed`) | met |
+| mutants | every mutant killed or listed | stream 30 of 30, top 29 of 30, bank 29 of 30 (runs/mutants.rst; four survivors listed with reasons) | met |
+| setup at 709 ps, slow corner, sign-off extraction | 0 ps | STREAM_SETUP | see levels |
+| flat setup / hold over the hierarchy, func and shift (`make check-flat`) | 0 ps | func slow -50.1 / +14.0, func fast +95.6 / +3.1, shift slow +135.6 / +15.0, shift fast +371.6 / +3.1 | open (stream unit's AXI4-Stream outputs) |
+| router violations | none | bank 0, stream 0, top 118 | open (top) |
 | bank utilization | 62% | 61.6% | met |
-| stream-unit utilization | 68% | 67.6% | met |
+| stream-unit utilization | 68% | 68.2% | open |
 | channels between partitions | 12 um | 12.00 um | met |
 | keep-out 30 x 30 um | no cells, no M1-M7 | 0 cells, 0 wires, blockages in | met |
-| SLVT share | at most 28% | bank 15.2%, stream 10.7%, top 5.9% (round M) | met |
-| scan chains | at most 5,000 flops, 10% balance | 4,412 / 4,225 / 1,764, 0%; every chain shifts (own run) | met |
-| equivalence, final layout netlists against RTL | proved | all three levels (own runs and sign-off's equiv) | met |
-| static IR drop | 2% in a partition, 1% at the top | bank 1.03% (release), stream 0.58% (round L); top 0.85% on VSS, 5.94 mV at the stream unit's node (round M) | met |
-| slew at the top | 320 ps | 346 ps at 9 partition pins (SS only, round M) | open (top) |
-| DRC (kit deck) | none beyond a stock block's | stream 0; bank and top only the SRAM abstracts' M4 classes | open (`tool:`) |
-| port buffers at every top port | sign-off electrical | 2,054 stream ports wired straight to the unit | open (top) |
-| whole sign-off at every level | SIGNOFF PASS | stream PASS, bank OPEN, top OPEN | open |
+| slew at the top | 320 ps | 346 ps at 9 partition pins (round M; S1 to S3 not taken) | open (top) |
+| port buffers at every top port | sign-off electrical | 2,054 AXI4-Stream port buffers in the rows under the stream unit | see top run |
+| DRC (kit deck) | none beyond a stock block's | bank and top pass with the SRAMs as black boxes | met |
+| whole sign-off at every level | SIGNOFF PASS | see the table above | open |
 
 ## Layout
 
@@ -71,34 +65,26 @@ Pictures of the partitions from the release run's layout (commit `ab1ca36`, unch
 
 ## Known weaknesses
 
-- The top's interface to the stream unit is the narrowest part of the
-  design: in the round M build its AXI4-Stream inputs reached clock-gate
-  enables inside the unit with about 41 ps of logic left, and the top's
-  slack there moves by 15 ps and more with small layout changes
-  (runs/closure.rst). The RTL now registers the unit's stream boundary
-  (stream unit note, stream boundary), and the layouts have not been built
-  again since, so the figures of this README are still those of round M.
-- The M7 shorts over the lower banks come and go with small changes; the
-  ECO stage's routes removed them where it had changes to make.
-- The flow reads the top's stream ports on the partitions' views 20 to
-  55 ps worse than sign-off (round M: `s_axis_tready` at -15.4 ps in the
-  flow, +2.9 ps in flat timing, +37.7 ps in sign-off): sign-off's
-  extraction gives the top's clock tree more delay, and flat timing's port
-  reference counts the partitions' flops. The route check therefore judges
-  a negative figure of the top by flat timing. The ECO stage still judges
-  on a two-corner session and rejected repairs on that account.
+- The top's route is chaotic in its inputs: top layouts that differed only
+  in the stream unit's netlist left 0 to 141 router violations, and moving
+  one M6 strap pair by one track took 118 to 45 (round N). The violations
+  are two nets on one M7 track over a lower bank, where the nets between
+  the stream unit and the banks climb to M7 in the gap above the unit. The
+  layout itself is deterministic.
+- The top reads the stream unit's AXI4-Stream outputs on the partitions'
+  views 20 to 55 ps worse than flat timing and sign-off, and where it reads
+  them short its repair crowds the gap and the band. Flat timing is the
+  judge of the top's figures (the route check uses it).
+- The stream unit sits at its utilization limit: the registered boundary,
+  a hold multiplexer on each of its 576 output data flops and the hold
+  cells of its AXI4-Stream inputs' -40 ps budget take it to about 68%.
 - The stream unit's clock pin is one clock buffer late at the top (useful
-  skew for its inputs); its inputs' hold and its handshake outputs pay for
-  it. Flat timing passes by 0.9 ps (the unit's input clock gate's enable),
-  and the flow's reading of those ports moved by 25 ps between two runs
-  that differed only in the top's supply shapes (round M: M2c and M2e).
-- The top's route depends on small changes of its floorplan's supply
-  shapes: runs that differed only there left 4, 8, 166 and 191 router
-  violations (round M). The layout itself is deterministic.
-- The kit's SRAM abstracts break two M4 rules of its own deck (bank and top).
-- Mutant survivors that no short run reaches are listed by the sign-off
-  runs' mutants notes (for example a sweep counter's bit 9 in the stream
-  unit).
+  skew for its inputs); its outputs pay for it, and their 395 ps budget is
+  set by hand.
+- Nets between partitions that cross a bank keep up to 346 ps of slew at
+  SS (round M; the spaced and widened M7 trials did not route or did not
+  help, runs/slew.rst).
+- Four mutant survivors stand with their reasons (runs/mutants.rst).
 
 ## Use
 
