@@ -437,7 +437,7 @@ proc next_links {net} {
             lappend found [list flop $inst]
         } elseif {[string match DLL* $master] && $pin eq "D"} {
             lappend found [list latch $inst]
-        } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+        } elseif {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
             lappend found [list buffer $inst]
         }
     }
