@@ -938,7 +938,22 @@ setup and hold):
      - no clock gate on the data register (hold multiplexers)
      - 0
      - 68.2%
-     - +3.6 / +3.1
+     - +3.6 / +3.1 (sign-off -2.8 ps on the ``m_axis_tready`` select tree)
+   * - N9
+     - the ECO repairs setup to 10 ps in the unit
+     - 0
+     - 
+     - +3.7 / +3.1
+   * - N10
+     - a reserved-bit register for each 32 bits, outputs' maximum 395 ps
+     - 0
+     - 
+     - -19.1 (``s_axis_tdata``) and -16.8 (``m_axis_tdata``) / +3.5
+   * - N11
+     - the reserved-bit registers, outputs' maximum back at 365 ps
+     - 0
+     - 69.0%
+     - +11.8 / +5.6
 
 N5's budgets were taken back because flat timing of its top missed hold by
 43.6 ps (slow) and 33.7 ps (fast) on ``s_axis_tdata`` into the input
@@ -947,8 +962,10 @@ setup by 30.7 ps on ``m_axis_tdata``, whose 365 ps budget covers the top's
 clock tree and not the output store's logic. The gate's enable (B2) is
 timed at the gate's own clock pin, which the tree put 240 to 285 ps ahead
 of the unit's mean, so it could not meet the 340 ps input budget; the data
-register has no gate since N8. N8 is the unit of this round: 0 violations,
-but 68.2% utilization against 68% (pending, with its attempts).
+register has no gate since N8. N11 is the unit of this round: 0
+violations, but 69.0% utilization against 68% (pending, with its attempts).
+With the outputs' maximum at 395 ps (N10) the unit missed both its outputs
+and its inputs inside, so the budget went back to 365 ps.
 
 **Port buffers and the top's route.** Every AXI4-Stream port has its buffer
 again, held over its port in two rows that the floorplan draws under the
@@ -999,6 +1016,16 @@ than the buffers:
      - straight to the unit, with and without the rows
      - 104, 116
      - -34.9, -19.1
+   * - N9, N10
+     - N9, N10
+     - buffers held in the rows
+     - 1, 221
+     - -88.4 / -8.9 (N9), -34.8 / +1.9 (N10)
+   * - N11
+     - N11
+     - buffers held in the rows
+     - 0
+     - -66.1 / -4.8
 
 The M7 shorts are two nets on one M7 track over a lower bank's full height.
 Where the top reads the unit's outputs 35 to 40 ps short on its views, its
@@ -1007,7 +1034,14 @@ cells against 906 in the rows-only layout), and the nets that climb to M7
 there lose their tracks. With the ports straight to the unit and N8, the
 count stays over 100, so the buffers are not its cause.
 
-**Flat timing of N8** (``make check-flat``): func slow setup -50.1 ps
+**Flat timing of N11** (``make check-flat``, the layout of this round):
+func slow setup -47.2 ps (``m_axis_tvalid``; ``m_axis_tdata`` -32.8,
+``s_axis_tready`` -12.5, the reserved bits -7.5 ps), hold +13.8; func fast
++94.1 / +5.6; shift slow +58.5 / +13.3; shift fast +362.5 / +5.6. The
+AXI4-Stream inputs keep 23.0 ps or more of setup (``m_axis_tready``), and
+their hold passes.
+
+**Flat timing of N8**: func slow setup -50.1 ps
 (``u_output.reserved`` through its 447-port buffer tree to
 ``m_axis_tdata[804]``), hold +14.0; func fast +95.6 / +3.1; shift slow
 +135.6 / +15.0; shift fast +371.6 / +3.1. Flat timing derives AXI4-Stream

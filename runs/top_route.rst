@@ -488,3 +488,101 @@ detailed wires, and takes no via or spacing rules into account.
 
 After a change to the top's floorplan or grid, ``make cut-table`` gives
 the new table from the new global route.
+
+After round N, from the global route of build N11 (commit ``6553dc8``'s
+layouts, with the port buffers in the strip under the stream unit; made by
+``make cut-table`` on that build):
+
+.. list-table::
+   :header-rows: 1
+
+   * - cross-section
+     - cut (um)
+     - M2 or M3
+     - M4 or M5
+     - M6 or M7
+     - all
+   * - band beside the keep-out
+     - x = 217.74, 191.46 to 237.492
+     - 82 / 359 (23%, 87%)
+     - 111 / 332 (33%, 83%)
+     - 64 / 224 (29%, 89%)
+     - 257 / 915 (28%)
+   * - hub, east-west
+     - x = 252.51, 191.46 to 237.492
+     - 88 / 1026 (9%, 47%)
+     - 225 / 957 (24%, 67%)
+     - 112 / 631 (18%, 56%)
+     - 412 / 2614 (16%)
+   * - hub, north-south
+     - y = 198.93, 246.012 to 282.672
+     - 264 / 1018 (26%, 62%)
+     - 140 / 729 (19%, 50%)
+     - 71 / 506 (14%, 56%)
+     - 466 / 2253 (21%)
+   * - mouth of the east gap
+     - x = 295.83, 191.46 to 203.46
+     - 114 / 269 (42%, 83%)
+     - 151 / 248 (61%, 75%)
+     - 92 / 155 (59%, 78%)
+     - 357 / 672 (53%)
+   * - east gap
+     - x = 302.67, 191.46 to 203.46
+     - 46 / 269 (17%, 54%)
+     - 119 / 248 (48%, 67%)
+     - 62 / 155 (40%, 78%)
+     - 226 / 672 (34%)
+   * - column channel north
+     - y = 238.26, 282.672 to 294.648
+     - 82 / 333 (25%, 80%)
+     - 56 / 240 (23%, 67%)
+     - 48 / 169 (28%, 62%)
+     - 186 / 742 (25%)
+   * - column channel south
+     - y = 190.95, 282.672 to 294.648
+     - 228 / 333 (68%, 88%)
+     - 152 / 240 (63%, 83%)
+     - 106 / 169 (63%, 89%)
+     - 486 / 742 (65%)
+   * - gap above the stream unit, east-west
+     - x = 361.95, 41.04 to 45.12
+     - 19 / 93 (20%, 38%)
+     - 36 / 84 (43%, 58%)
+     - 22 / 54 (41%, 56%)
+     - 77 / 231 (33%)
+   * - gap above the stream unit, north-south under u_bank0
+     - y = 43.32, 101.52 to 282.672
+     - 109 / 5032 (2%, 19%)
+     - 280 / 3672 (8%, 33%)
+     - 448 / 2543 (18%, 38%)
+     - 837 / 11247 (7%)
+   * - gap above the stream unit, north-south in the column
+     - y = 43.32, 282.672 to 294.648
+     - 37 / 333 (11%, 27%)
+     - 29 / 240 (12%, 33%)
+     - 21 / 169 (12%, 33%)
+     - 87 / 742 (12%)
+   * - gap above the stream unit, north-south under u_bank1
+     - y = 43.32, 294.648 to 475.2
+     - 78 / 5015 (2%, 12%)
+     - 286 / 3659 (8%, 33%)
+     - 456 / 2532 (18%, 44%)
+     - 819 / 11206 (7%)
+   * - strip under the stream unit
+     - x = 144.21, 0.0 to 1.08
+     - 12 / 25 (48%, 75%)
+     - 12 / 22 (55%, 67%)
+     - 1 / 7 (14%, 17%)
+     - 25 / 54 (46%)
+
+
+The strip under the stream unit now holds the 2,054 port buffers' wires
+(from 4% before to the figures above), and the gap above the unit and the
+cross-sections of the band, hub, mouth and channels stay within a few
+points of the table before. Every cross-section is under 90% of its usable
+tracks as a whole; the fullest GCells of the band, hub, mouth and column
+channel south stay at 87 to 89%, where no change of this round reached.
+This top routed with no violation, but the count is not stable: the same
+flow gave 0 to 221 violations with other stream-unit netlists, and 118 to
+45 when one M6 strap pair moved by one track (runs/closure.rst, round N).
+
