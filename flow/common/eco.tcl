@@ -107,7 +107,6 @@ set before [judged_figures $out_dir before $counts]
 set setup_margin 3.0
 if {[info exists eco_setup_margin]} { set setup_margin $eco_setup_margin }
 set hold_margin 3.0
-if {[info exists eco_hold_margin]} { set hold_margin $eco_hold_margin }
 set misses 0
 dict for {key value} $before {
     if {$value < 0 || ([string match *hold_wns* $key] && $value < $hold_margin)

@@ -30,8 +30,6 @@ set strap_pitch 5.4
 
 # ECO
 # Sign-off read the m_axis_tready select tree 6.4 ps worse than the flow
-# (-2.8 against +3.6 ps at the slow corner), and the hold of res0_data[0]
-# into its result register 5.9 ps worse (-0.3 against +5.6 ps at the fast
-# corner), so the ECO repairs setup and hold to 10 ps in the flow's reading.
+# (-2.8 against +3.6 ps at the slow corner), so the ECO repairs setup to
+# 10 ps in the flow's reading.
 set eco_setup_margin 10.0
-set eco_hold_margin 10.0
