@@ -272,6 +272,31 @@ fast-corner hold on the extracted route, router violations):
      - as H
      - as H
      - -1.8 / +10.1 / 145 (sign-off +32.1 / +9.8, slew 5 pins at 335 ps)
+   * - round N1 to N8 (stream boundary, north pins, port buffers; `closure <closure.rst>`_)
+     - ``49ce815`` to ``62d2560``
+     - as H
+     - N8: +3.6 / +3.1 / 0
+     - N2 141, N3 to N5 0, N7 101, N8 118 violations
+   * - round N9 (stream ECO to 10 ps)
+     - ``5f97c20``
+     - as H
+     - +3.7 / +3.1 / 0
+     - -88.4 / -8.9 / 1 (flat -46.6)
+   * - round N10 (reserved-bit registers, 395 ps, not taken)
+     - ``e1cc163``
+     - as H
+     - -19.1 / +3.5 / 0
+     - -34.8 / +1.9 / 221
+   * - round N11 (reserved-bit registers, 365 ps)
+     - ``6553dc8``
+     - as H
+     - +11.8 / +5.6 / 0
+     - -66.1 / -4.8 / 0 (flat -47.2 / +5.6)
+   * - round N12 (stream ECO hold to 10 ps, not taken)
+     - ``10aca67``
+     - as H
+     - +11.7 / +9.9 / 0
+     - -108.2 / +9.6 / 121 (flat -84.5)
 
 Sign-off and flat timing
 ------------------------

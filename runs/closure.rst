@@ -954,6 +954,11 @@ setup and hold):
      - 0
      - 69.0%
      - +11.8 / +5.6
+   * - N12
+     - N11 with the ECO's hold margin at 10 ps (not taken)
+     - 0
+     - 
+     - +11.7 / +9.9
 
 N5's budgets were taken back because flat timing of its top missed hold by
 43.6 ps (slow) and 33.7 ps (fast) on ``s_axis_tdata`` into the input
@@ -965,7 +970,11 @@ of the unit's mean, so it could not meet the 340 ps input budget; the data
 register has no gate since N8. N11 is the unit of this round: 0
 violations, but 69.0% utilization against 68% (pending, with its attempts).
 With the outputs' maximum at 395 ps (N10) the unit missed both its outputs
-and its inputs inside, so the budget went back to 365 ps.
+and its inputs inside, so the budget went back to 365 ps. Sign-off of N11's unit
+reads -0.3 ps of hold at the fast corner on ``res0_data[0]`` (the flow
++5.6 ps); N12 repaired it in the unit's ECO, but its changed views took the
+top from 0 to 121 router violations and from -47.2 to -84.5 ps of flat
+setup, so N11 stays the layout of this round and the hold miss stays open.
 
 **Port buffers and the top's route.** Every AXI4-Stream port has its buffer
 again, held over its port in two rows that the floorplan draws under the
@@ -1026,6 +1035,11 @@ than the buffers:
      - buffers held in the rows
      - 0
      - -66.1 / -4.8
+   * - N12
+     - N12
+     - buffers held in the rows
+     - 121
+     - -108.2 / +9.6 (flat -84.5 on ``m_axis_tvalid``)
 
 The M7 shorts are two nets on one M7 track over a lower bank's full height.
 Where the top reads the unit's outputs 35 to 40 ps short on its views, its
