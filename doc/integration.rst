@@ -9,10 +9,12 @@ one stream unit ``stb_stream``. The chip team takes the engine's netlist, its
 merged GDS, its constraints and its parasitics, and the partitions' abstracts
 and timing views where it wants to time or check below the engine's boundary.
 
-These notes are written from the layout and the whole sign-off runs of the
-release 1.0 run (commit ``ab1ca36``, runs/release.rst). The stream unit is
-signed off; the bank is open on its SRAM abstracts' DRC classes, and the
-engine is **not signed off** (see Sign-off state).
+These notes are written from the layout of round N (build N11, commit
+``6553dc8``'s layouts; runs/closure.rst), in which the stream unit's
+AXI4-Stream boundary is registered and every AXI4-Stream port has its own
+buffer. The bank's layout is that of the release 1.0 run (commit
+``ab1ca36``, runs/release.rst). The engine is **not signed off** (see
+Sign-off state).
 
 Outline
 -------
@@ -85,12 +87,12 @@ and east edges face other engines and carry no pins.
      - 
      - 
 
-Each south pin stands straight under the stream unit's pin of the same name,
-and is wired to it by 1.08 um of M5 with no buffer at the engine's edge:
-the load that a neighbour sees is the stream unit's own input buffer, and
-the drive is the unit's own output. Only the four handshakes that the
-engine's control block also reads or drives keep a buffer for that branch.
-The order follows the data. From west to east:
+Each south pin stands straight under the stream unit's pin of the same name.
+Its buffer (``BUFx2_ASAP7_75t_L``) stands over the pin in the two rows
+between the die edge and the stream unit, so the load that a neighbour sees
+and the drive that it gets are that buffer's. The stream unit registers its
+side of both streams (the interface note, Stream handshakes). The order
+follows the data. From west to east:
 
 - ``m_axis_tdata[576]`` to ``[799]``, bits that are always zero;
 - the first cell of each beat, with input bit ``s_axis_tdata[32f + i]`` next
@@ -366,8 +368,9 @@ neighbour's registers in step with the engine's. Minimum delays are 0.
      - 709 ps
 
 The constraints assume a ``BUFx4_ASAP7_75t_L`` driving every input and 5 fF
-on every output. The stream budgets leave 20 ps of top-level wire between
-the pins and the stream unit, whose own ports are constrained at 340 ps.
+on every output. Between the pins and the stream unit stand the port
+buffers and 1.08 um of wire; the unit's own AXI4-Stream ports are
+constrained at 340 ps (inputs) and 365 ps (outputs).
 In the functional mode ``test_mode`` and ``scan_en`` are held at 0, and the
 setup paths from ``scan_in`` and to ``scan_out`` are cut, because scan data
 moves only with ``scan_en`` high. The constraints give the reason next to
