@@ -1076,3 +1076,48 @@ nothing else. The top's route went from 118 to 45 violations, so the count
 does not hold under a change of one track; the layout stays deterministic
 (the same inputs give the same DEF).
 
+Whole runs of round N
+---------------------
+
+Stream unit, build N11 (``signoff run signoff/stb_stream.toml -j 10
+--record`` at commit ``e4a900d``, 27 minutes): SIGNOFF OPEN with 25 passed.
+Setup +16.6 ps, hold -0.3 ps (fast corner, ``res0_data[0]`` into
+``u_results.result[0]``, pending), 45.2 mW. The mutants item passed and
+named two survivors (runs/mutants.rst). One line a check::
+
+    N/A rebuilt no [[rebuilt]] view is listed
+    PASS lock 2 of 2 items passed, 0 s
+    N/A frozen the configuration freezes nothing
+    N/A macros the layout holds no macro
+    N/A antenna the kit has no antenna rules
+    PASS placement 4 of 4 items passed, 25 s
+    PASS size 2 of 2 items passed, 28 s
+    PASS structure 7 of 7 items passed, 40 s
+    PASS design 14 of 14 items passed, 42 s
+    PASS grid 7 of 7 items passed, 98 s
+    PASS crossings 2 of 2 items passed, 108 s
+    PASS lvs 7 of 7 items passed, 228 s
+    PASS parasitics 3 of 3 items passed, 288 s
+    PASS electrical 13 of 13 items passed, 288 s
+    PASS corners 11 of 11 items passed, 289 s
+    OPEN slack 28 of 30 items passed, 289 s
+    PASS equiv 5 of 5 items passed, 295 s
+    PASS coverage 3 of 3 items passed, 499 s
+    PASS rtl 5 of 5 items passed, 554 s
+    PASS bench 15 of 15 items passed, 606 s
+    PASS power 3 of 3 items passed, 672 s
+    PASS drc 3 of 3 items passed, 696 s
+    PASS gatesim 24 of 24 items passed, 712 s
+    PASS routing 6 of 6 items passed, 735 s
+    PASS ir 2 of 2 items passed, 761 s
+    PASS mutants 2 of 2 items passed, 786 s
+    PASS exceptions 3 of 3 items passed, 1628 s
+    PASS constrained 19 of 19 items passed, 1628 s
+    PASS clocks 10 of 10 items passed, 1628 s
+    PASS sdc 20 of 20 items passed, 1633 s
+    N/A levels no macro is a hardened block with a gds and no netlist
+    N/A goals no [[goal]] has a bound
+    N/A faults no [[fault]] is listed for this run
+    N/A record 15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN stb_stream (not signed off): 25 passed; open: slack; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+

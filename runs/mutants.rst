@@ -188,3 +188,28 @@ Not run
 -------
 
 The four-state simulator was not run on the changed runs.
+
+Round N
+-------
+
+The stream unit's registered boundary (runs/closure.rst, round N) moved and
+replaced the lines above. Its whole sign-off run on build N11 passed the
+mutants item and named two survivors, which have no test yet:
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - what it changes
+     - state
+   * - ``stb_stream_output.sv:169`` (constant bit in ``read_entry_next``
+       under reset)
+     - the output store's read pointer after a reset
+     - survives; no bench run reads the store's order across a soft reset
+       with entries held
+   * - ``stb_stream_input.sv:309`` (``~(accept & input_tlast)`` stuck at 1
+       in ``dropping_next``)
+     - ``s_axis_tready`` in the cycle after the ``tlast`` that ends a drop
+     - survives in the sign-off bench; the unit bench's drop-end case
+       (design review B3) covers the behaviour, but the mutant was not run
+       against it

@@ -19,12 +19,13 @@ empty cells, which sign-off takes as black boxes, so the bank's and the
 top's DRC items pass; the stream unit's AXI4-Stream boundary is registered
 and every AXI4-Stream port of the top has its buffer again; the stream
 unit's north control pins are long enough for the top's vias. The layouts
-of this README are those built from commit `62d2560` (build N8; the bank's
-layout is unchanged since the release run of commit `ab1ca36`).
+of this README are those built from commit `6553dc8` (build N11; later
+commits change records and checks only, and the bank's layout is unchanged
+since the release run of commit `ab1ca36`).
 
 | level | sign-off verdict | open |
 |---|---|---|
-| `stb_stream` | STREAM_VERDICT | STREAM_OPEN |
+| `stb_stream` | SIGNOFF OPEN (25 passed, build N11) | slack: -0.3 ps of hold at the fast corner on `res0_data[0]` (2 endpoints) |
 | `stb_bank` | its DRC and LVS items pass on the new GDS (`--only drc,lvs`); its last whole run (release run) was OPEN on DRC alone | whole run not repeated |
 | `tinamou_stb` | TOP_VERDICT | TOP_OPEN |
 
@@ -35,17 +36,17 @@ stands in [signoff/pending](signoff/pending) with its figure, cause and
 attempts. The die of 577.530 x 385.020 um is frozen; the RTL changed only
 at the stream unit's boundary.
 
-| target | limit | measured (build N8 unless said) | state |
+| target | limit | measured (build N11 unless said) | state |
 |---|---|---|---|
 | cell-updates per cycle (workload run, across a tile boundary) | 2.0 at nine operators | 2.000 | met |
 | DERIV_OPS 5 and 7 against the model | 2N/9 | 1.1113 and 1.5559 (own runs, earlier rounds) | met |
 | bench runs (12 a level, both simulators) and directed runs (6) | all pass | all pass (`make bench`, `make directed`) | met |
 | mutants | every mutant killed or listed | stream 30 of 30, top 29 of 30, bank 29 of 30 (runs/mutants.rst; four survivors listed with reasons) | met |
-| setup at 709 ps, slow corner, sign-off extraction | 0 ps | STREAM_SETUP | see levels |
-| flat setup / hold over the hierarchy, func and shift (`make check-flat`) | 0 ps | func slow -50.1 / +14.0, func fast +95.6 / +3.1, shift slow +135.6 / +15.0, shift fast +371.6 / +3.1 | open (stream unit's AXI4-Stream outputs) |
-| router violations | none | bank 0, stream 0, top 118 | open (top) |
+| setup and hold at 709 ps, sign-off extraction | 0 ps | stream +16.6 / -0.3 (build N11); bank +4.2 / +7.6 (release run); top TOP_TIMING | open |
+| flat setup / hold over the hierarchy, func and shift (`make check-flat`) | 0 ps | func slow -47.2 / +13.8, func fast +94.1 / +5.6, shift slow +58.5 / +13.3, shift fast +362.5 / +5.6 | open (stream unit's AXI4-Stream outputs) |
+| router violations | none | bank 0, stream 0, top 0 (the count moves with small changes, runs/closure.rst) | met |
 | bank utilization | 62% | 61.6% | met |
-| stream-unit utilization | 68% | 68.2% | open |
+| stream-unit utilization | 68% | 69.0% | open |
 | channels between partitions | 12 um | 12.00 um | met |
 | keep-out 30 x 30 um | no cells, no M1-M7 | 0 cells, 0 wires, blockages in | met |
 | slew at the top | 320 ps | 346 ps at 9 partition pins (round M; S1 to S3 not taken) | open (top) |
