@@ -219,10 +219,10 @@ engine. Because the drops of the levels add, it is shared out:
      - measured (latest whole sign-off runs)
    * - each partition
      - 2.0% (12.6 mV)
-     - bank 1.03% (release run), stream unit 0.58% (round L)
+     - bank 1.03% (release run), stream unit 0.60% (round N, build N11)
    * - top
      - 1.0% (6.3 mV)
-     - 0.85% on VSS, 5.94 mV at the stream unit's node (round M)
+     - 0.87% on VSS, 6.12 mV at the stream unit's node (round N, build N11)
    * - chip grid above M7
      - not part of the engine's 3%
      - 
@@ -230,8 +230,8 @@ engine. Because the drops of the levels add, it is shared out:
 Sign-off feeds each level over every strap of its supply pins, so each
 figure assumes that the level above holds all of them at the rail.
 
-In the same runs the bank drew 149.1 mW, of which 70.8 mW in its SRAMs, and
-the stream unit 45.1 mW. The top's power was not read. The SRAM figures count
+In the release run the bank drew 149.1 mW, of which 70.8 mW in its SRAMs,
+and in round N the stream unit 45.2 mW. The top's power was not read. The SRAM figures count
 4 mW per 256x64 and 6 mW per 256x128 macro at full rate, as the
 specification sets for analysis, and are estimates.
 
@@ -468,8 +468,8 @@ SRAM pin and compared no device inside.
 Sign-off state
 --------------
 
-Each level's latest whole sign-off (runs/closure.rst, rounds L and M; the
-partitions' layouts are those of the release 1.0 run):
+Each level's latest whole sign-off (runs/closure.rst, round N; the bank's
+layout is that of the release 1.0 run):
 
 .. list-table::
    :header-rows: 1
@@ -477,22 +477,24 @@ partitions' layouts are those of the release 1.0 run):
    * - level
      - verdict and open items
    * - ``stb_stream``
-     - SIGNOFF PASS (round L). Setup +3.3 ps, hold +4.5 ps, 43.9 mW.
+     - SIGNOFF OPEN (25 passed, build N11). Setup +16.6 ps, 45.2 mW. Open:
+       hold -0.3 ps at the fast corner on ``res0_data[0]`` (2 endpoints).
    * - ``stb_bank``
-     - SIGNOFF OPEN (release run): the deck finds 302 M4.S.2 and 16 M4.W.5
-       markers on the kit's SRAM abstracts' own shapes, which sign-off does
-       not count as a stock block's class (a pending row marked ``tool:``).
-       Every other item passes: setup +4.2 ps, hold +7.6 ps, 150.1 mW.
+     - its DRC and LVS items pass on the GDS with the SRAMs as black boxes
+       (``--only drc,lvs``). Its last whole run (release run) was OPEN on
+       DRC alone: setup +4.2 ps, hold +7.6 ps, 150.1 mW. The whole run was
+       not repeated on the new GDS.
    * - ``tinamou_stb``
-     - SIGNOFF OPEN (25 passed, round M), everything that fails is pending.
-       Setup +18.7 ps, hold +9.8 ps, both modes, port skew 30.2 ps and
-       static IR 0.85% pass. Open: port buffers on the 2,054 AXI4-Stream
-       ports, which are wired straight to the stream unit; slew up to
-       346 ps on 9 nets between partitions; the SRAM classes inside the
-       banks; 4 M5 shorts at stream-unit pins. Each stands in the pending
-       list with its cause.
+     - SIGNOFF OPEN (26 passed, build N11). Routing, DRC, LVS, static IR
+       (0.87%), the clocks (port skew 29.9 ps) and the port buffers pass.
+       Open: output setup -11.7 ps on ``m_axis_tvalid`` and hold -6.3 to
+       -7.1 ps at the stream unit's AXI4-Stream input pins, slew up to
+       376.5 ps on 10 nets between partitions, and the levels item. Each
+       stands in the pending list with its cause.
 
 Flat timing of the whole engine (``make check-flat`` on the same build)
-passes in both modes at both corners; its least margin is 0.9 ps of setup
-at the slow corner, on the stream unit's input clock gate's enable. A chip
-team that takes these views takes them with the open items above.
+misses setup by 47.2 ps at the slow corner in the functional mode, on the
+stream unit's AXI4-Stream outputs (``m_axis_tvalid``, ``m_axis_tdata``,
+``s_axis_tready``), and passes hold there and both in the other mode and
+corners. A chip team that takes these views takes them with the open items
+above.

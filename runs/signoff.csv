@@ -14,35 +14,35 @@ stb_bank,setup_slack_ns,0.004248
 stb_bank,synth_cells,79138
 stb_bank,timed_endpoints,109090
 stb_bank,wire_length_um,647312
-stb_stream,bench_cycles,6264
+stb_stream,bench_cycles,6265
 stb_stream,bench_deriv_ops,9
 stb_stream,bench_updates_per_cycle,2
-stb_stream,cell_area_um2,10054.1
+stb_stream,cell_area_um2,10266
 stb_stream,core_area_um2,14932.3
 stb_stream,die_area_um2,14932.3
 stb_stream,excepted_endpoints,35
 stb_stream,exceptions,5
-stb_stream,hold_slack_ns,0.004495
+stb_stream,hold_slack_ns,-0.000332
 stb_stream,period_ns,0.709
-stb_stream,power_mw,43.8532
-stb_stream,setup_slack_ns,0.003286
-stb_stream,synth_cells,42500
-stb_stream,timed_endpoints,72241
-stb_stream,wire_length_um,444424
-tinamou_stb,bench_cycles,6264
+stb_stream,power_mw,45.154
+stb_stream,setup_slack_ns,0.016631
+stb_stream,synth_cells,43471
+stb_stream,timed_endpoints,72287
+stb_stream,wire_length_um,462419
+tinamou_stb,bench_cycles,6265
 tinamou_stb,bench_deriv_ops,9
 tinamou_stb,bench_updates_per_cycle,2
-tinamou_stb,cell_area_um2,1288.48
+tinamou_stb,cell_area_um2,1450.16
 tinamou_stb,core_area_um2,222361
 tinamou_stb,die_area_um2,222361
 tinamou_stb,excepted_endpoints,6793
 tinamou_stb,exceptions,11
-tinamou_stb,hold_slack_ns,0.009835
+tinamou_stb,hold_slack_ns,-0.007059
 tinamou_stb,max_delays_ns,0.709
 tinamou_stb,period_ns,0.709
-tinamou_stb,power_mw,653.116
-tinamou_stb,setup_slack_ns,0.018683
-tinamou_stb,synth_cells,5635
+tinamou_stb,power_mw,54.2543
+tinamou_stb,setup_slack_ns,-0.011713
+tinamou_stb,synth_cells,5574
 tinamou_stb,timed_endpoints,16325
 tinamou_stb,updates_per_cycle_at_nine_operators,2
-tinamou_stb,wire_length_um,450562
+tinamou_stb,wire_length_um,441522

@@ -27,11 +27,13 @@ since the release run of commit `ab1ca36`).
 |---|---|---|
 | `stb_stream` | SIGNOFF OPEN (25 passed, build N11) | slack: -0.3 ps of hold at the fast corner on `res0_data[0]` (2 endpoints) |
 | `stb_bank` | its DRC and LVS items pass on the new GDS (`--only drc,lvs`); its last whole run (release run) was OPEN on DRC alone | whole run not repeated |
-| `tinamou_stb` | TOP_VERDICT | TOP_OPEN |
+| `tinamou_stb` | SIGNOFF OPEN (26 passed, build N11): routing, DRC, LVS, IR, clocks, port buffers pass | slack (output setup -11.7 ps on `m_axis_tvalid`, hold -7.1 ps at the stream unit's input pins), electrical (slew 376.5 ps at 10 pins), levels |
 
 **Nothing is signed off in this round, and release 1.1 was not made**: the
-top does not route clean and misses setup in flat timing, so the clean
-`make signoff` run that would name the release was not started. What fails
+top misses setup in flat timing and in sign-off on the stream unit's
+AXI4-Stream outputs, and its router count does not hold under small
+changes, so the clean `make signoff` run that would name the release was
+not started. What fails
 stands in [signoff/pending](signoff/pending) with its figure, cause and
 attempts. The die of 577.530 x 385.020 um is frozen; the RTL changed only
 at the stream unit's boundary.
@@ -41,28 +43,30 @@ at the stream unit's boundary.
 | cell-updates per cycle (workload run, across a tile boundary) | 2.0 at nine operators | 2.000 | met |
 | DERIV_OPS 5 and 7 against the model | 2N/9 | 1.1113 and 1.5559 (own runs, earlier rounds) | met |
 | bench runs (12 a level, both simulators) and directed runs (6) | all pass | all pass (`make bench`, `make directed`) | met |
-| mutants | every mutant killed or listed | stream 30 of 30, top 29 of 30, bank 29 of 30 (runs/mutants.rst; four survivors listed with reasons) | met |
-| setup and hold at 709 ps, sign-off extraction | 0 ps | stream +16.6 / -0.3 (build N11); bank +4.2 / +7.6 (release run); top TOP_TIMING | open |
+| mutants | every mutant killed or listed | stream 29 of 30 and top 29 of 30 (build N11 whole runs), bank 29 of 30 (runs/mutants.rst); survivors listed with reasons, two of the new stream RTL without a test yet | met (two survivors open) |
+| setup and hold at 709 ps, sign-off extraction | 0 ps | stream +16.6 / -0.3 (build N11); bank +4.2 / +7.6 (release run); top -11.7 / -7.1 (build N11) | open |
 | flat setup / hold over the hierarchy, func and shift (`make check-flat`) | 0 ps | func slow -47.2 / +13.8, func fast +94.1 / +5.6, shift slow +58.5 / +13.3, shift fast +362.5 / +5.6 | open (stream unit's AXI4-Stream outputs) |
 | router violations | none | bank 0, stream 0, top 0 (the count moves with small changes, runs/closure.rst) | met |
 | bank utilization | 62% | 61.6% | met |
 | stream-unit utilization | 68% | 69.0% | open |
 | channels between partitions | 12 um | 12.00 um | met |
 | keep-out 30 x 30 um | no cells, no M1-M7 | 0 cells, 0 wires, blockages in | met |
-| slew at the top | 320 ps | 346 ps at 9 partition pins (round M; S1 to S3 not taken) | open (top) |
-| port buffers at every top port | sign-off electrical | 2,054 AXI4-Stream port buffers in the rows under the stream unit | see top run |
-| DRC (kit deck) | none beyond a stock block's | bank and top pass with the SRAMs as black boxes | met |
+| slew at the top | 320 ps | 376.5 ps at 10 partition pins at SS, 332.5 ps at 2 at TT (S1 to S3 not taken) | open (top) |
+| port buffers at every top port | sign-off electrical | 2,054 AXI4-Stream port buffers in the rows under the stream unit | met |
+| DRC (kit deck) | none beyond a stock block's | bank, stream and top pass, the SRAMs as black boxes | met |
+| static IR drop | 2% in a partition, 1% at the top | stream 0.60% on VDD; top 0.87% on VSS, 6.12 mV at the stream unit's node | met |
+| port skew at the top | 35.45 ps | 29.9 ps (SS) | met |
 | whole sign-off at every level | SIGNOFF PASS | see the table above | open |
 
 ## Layout
 
-Pictures of the partitions from the release run's layout (commit `ab1ca36`, unchanged since), of the top from commit `0ff8280` (round M).
+Pictures of the bank from the release run's layout (commit `ab1ca36`, unchanged since), of the stream unit and the top from build N11 (round N).
 
-| level | size | cells after placement (release run) | placed | routed |
+| level | size | cells after placement | placed | routed |
 |---|---|---|---|---|
-| `stb_bank` | 281.664 x 146.340 um | 90,067 | [placed](doc/images/stb_bank_placed.png) | [routed](doc/images/stb_bank_routed.png) |
-| `stb_stream` | 373.680 x 39.960 um | 51,019 | [placed](doc/images/stb_stream_placed.png) | [routed](doc/images/stb_stream_routed.png) |
-| `tinamou_stb` | 577.530 x 385.020 um | 12,574 of its own | [placed](doc/images/tinamou_stb_placed.png) | above |
+| `stb_bank` | 281.664 x 146.340 um | 90,067 (release run) | [placed](doc/images/stb_bank_placed.png) | [routed](doc/images/stb_bank_routed.png) |
+| `stb_stream` | 373.680 x 39.960 um | 52,931 (build N11) | [placed](doc/images/stb_stream_placed.png) | [routed](doc/images/stb_stream_routed.png) |
+| `tinamou_stb` | 577.530 x 385.020 um | 14,504 of its own (build N11) | [placed](doc/images/tinamou_stb_placed.png) | above |
 
 ## Known weaknesses
 
