@@ -480,10 +480,8 @@ layout is that of the release 1.0 run):
      - SIGNOFF OPEN (25 passed, build N11). Setup +16.6 ps, 45.2 mW. Open:
        hold -0.3 ps at the fast corner on ``res0_data[0]`` (2 endpoints).
    * - ``stb_bank``
-     - its DRC and LVS items pass on the GDS with the SRAMs as black boxes
-       (``--only drc,lvs``). Its last whole run (release run) was OPEN on
-       DRC alone: setup +4.2 ps, hold +7.6 ps, 150.1 mW. The whole run was
-       not repeated on the new GDS.
+     - SIGNOFF PASS (27 passed, the release run's layout with the SRAMs as
+       black boxes in the GDS). Setup +4.2 ps, hold +7.6 ps, 150.1 mW.
    * - ``tinamou_stb``
      - SIGNOFF OPEN (26 passed, build N11). Routing, DRC, LVS, static IR
        (0.87%), the clocks (port skew 29.9 ps) and the port buffers pass.

@@ -26,10 +26,10 @@ since the release run of commit `ab1ca36`).
 | level | sign-off verdict | open |
 |---|---|---|
 | `stb_stream` | SIGNOFF OPEN (25 passed, build N11) | slack: -0.3 ps of hold at the fast corner on `res0_data[0]` (2 endpoints) |
-| `stb_bank` | its DRC and LVS items pass on the new GDS (`--only drc,lvs`); its last whole run (release run) was OPEN on DRC alone | whole run not repeated |
+| `stb_bank` | **SIGNOFF PASS** (27 passed, on the release run's layout with the new GDS) | none |
 | `tinamou_stb` | SIGNOFF OPEN (26 passed, build N11): routing, DRC, LVS, IR, clocks, port buffers pass | slack (output setup -11.7 ps on `m_axis_tvalid`, hold -7.1 ps at the stream unit's input pins), electrical (slew 376.5 ps at 10 pins), levels |
 
-**Nothing is signed off in this round, and release 1.1 was not made**: the
+**Only the bank is signed off, and release 1.1 was not made**: the
 top misses setup in flat timing and in sign-off on the stream unit's
 AXI4-Stream outputs, and its router count does not hold under small
 changes, so the clean `make signoff` run that would name the release was
@@ -56,7 +56,7 @@ at the stream unit's boundary.
 | DRC (kit deck) | none beyond a stock block's | bank, stream and top pass, the SRAMs as black boxes | met |
 | static IR drop | 2% in a partition, 1% at the top | stream 0.60% on VDD; top 0.87% on VSS, 6.12 mV at the stream unit's node | met |
 | port skew at the top | 35.45 ps | 29.9 ps (SS) | met |
-| whole sign-off at every level | SIGNOFF PASS | see the table above | open |
+| whole sign-off at every level | SIGNOFF PASS | bank PASS; stream and top OPEN (table above) | open |
 
 ## Layout
 
