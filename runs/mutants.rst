@@ -194,7 +194,7 @@ Round N
 
 The stream unit's registered boundary (runs/closure.rst, round N) moved and
 replaced the lines above. Its whole sign-off run on build N11 passed the
-mutants item and named two survivors, which have no test yet:
+mutants item and named two survivors:
 
 .. list-table::
    :header-rows: 1
@@ -205,11 +205,69 @@ mutants item and named two survivors, which have no test yet:
    * - ``stb_stream_output.sv:169`` (constant bit in ``read_entry_next``
        under reset)
      - the output store's read pointer after a reset
-     - survives; no bench run reads the store's order across a soft reset
-       with entries held
+     - survived the sign-off run, killed by the test below
    * - ``stb_stream_input.sv:309`` (``~(accept & input_tlast)`` stuck at 1
        in ``dropping_next``)
      - ``s_axis_tready`` in the cycle after the ``tlast`` that ends a drop
-     - survives in the sign-off bench; the unit bench's drop-end case
-       (design review B3) covers the behaviour, but the mutant was not run
-       against it
+     - survived the sign-off run, killed by the test below
+
+Both survivors are answered by one more soft reset in ``test=soft_reset``,
+ahead of the run's final case. The run's output is held until the output
+store is full, with an input sweep open, and the soft reset is written. The
+output then drains until the quiesce step stops it, and ``m_axis_tready`` is
+held low from four idle cycles on until after the release, so the store's
+pointers leave reset on the next state for a held beat. After the release
+the host finishes the dropped sweep and offers the first beat of the next
+run in the cycle after the ``tlast`` that ends the drop. That beat must wait
+for the START (interface, stream handshakes). The final case then starts
+with that beat on offer and runs with the output stalled 40% of the time, so
+that its beats pass through the store and are compared with the model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - test (run)
+     - result
+     - command
+   * - ``stb_stream_output.sv:169``, reset value of ``read_entry_next`` for
+       a held beat
+     - ``soft reset with the output store full and an input sweep open``,
+       then the final case with output stalls (``test=soft_reset``)
+     - killed: the store reads from entry 1 while it wrote entry 0, and the
+       final case's beats differ from the model from beat 5 on
+     - ``tests/bench/run.sh -m verilator -o OUT +test=soft_reset`` in a
+       mutated copy
+   * - ``stb_stream_input.sv:309``, ``~(accept & input_tlast)`` stuck at 1
+       in ``dropping_next``
+     - same soft reset, with the next run's first beat offered right behind
+       the drop's ``tlast`` (``test=soft_reset``)
+     - killed: ``s_axis_tready`` rises in the cycle after that ``tlast``, and
+       the beat is taken with no run open
+     - as above
+
+Each mutant was applied by hand to its own scratch copy of the worktree
+outside the repository, one copy per mutant. The mutant of the output store
+changes only the reset value taken while ``m_axis_tready`` is low (the
+``$mux`` that the mutants list names is the held-beat branch of the loop),
+so the copy sets ``read_entry_next[0]`` to 1 under reset and leaves
+``read_entry_next[1]`` at 0. The lines below are from the failing runs.
+
+::
+
+    output store, read_entry_next[0] reset to 1:
+    ERROR cycle 25169: case smoke output beat 5 (sweep 0, beat 5 of the sweep, row 0) differs from the model
+    input drop, dropping_next stuck:
+    ERROR cycle 23795: s_axis_tready is 1 while no run is open for input (input beats taken 0)
+    %Error: stb_stream_input.sv:358: Assertion failed in tinamou_stb_tb.dut.u_stream.u_input: input beat taken outside the run window
+
+The unchanged RTL passes the changed run in both simulators, with
+``make bench``'s environment (``tests/bench/run.sh -m verilator
++test=soft_reset``, then ``-m fourstate``). The run now takes 32,372 cycles,
+1.2 s in Verilator and 1.0 s in the four-state simulator. All twelve runs of
+the sign-off bench pass in Verilator on the same build, about 25 s together,
+with the saturation run at 16 s of it.
+
+Not run: the whole sign-off of the stream unit and of the top with the new
+bench, the two mutants against the old bench, and the other eleven runs in
+the four-state simulator.

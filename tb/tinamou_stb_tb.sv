@@ -1008,7 +1008,9 @@ module tinamou_stb_tb;
       error($sformatf("%s: write answered %b, expected OKAY", what, write_resp));
   endtask
 
-  task automatic soft_reset_finish(input bit run_was_busy, input string what);
+  // With offer_next the host offers the next run's first beat in the cycle
+  // after the tlast that ends the drop, and that beat must wait for a START.
+  task automatic soft_reset_finish(input bit run_was_busy, input string what, input bit offer_next = 1'b0);
     logic [31:0] status;
     int polls;
     longint wait_start;
@@ -1032,6 +1034,13 @@ module tinamou_stb_tb;
       if (cycle - wait_start > STALL_LIMIT)
         fatal($sformatf("%s: the engine took input beats only up to %0d of the sweep ending at %0d",
                         what, in_next, in_limit));
+    end
+    if (offer_next) begin
+      in_next = 0;
+      in_taken = 0;
+      in_limit = case_in_count;
+      in_closed = 1'b1;
+      in_offer();
     end
     wait_cycles(64);
     if (out_sweep_open)
@@ -1348,6 +1357,7 @@ module tinamou_stb_tb;
   // SOFT RESET IN TRAFFIC
   task automatic test_soft_reset();
     int errors_before;
+    int idle_edges;
     int release_delays [7] = '{0, 1, 2, 3, 4, 6, 40};
     int offer_delays [6] = '{0, 1, 2, 3, 4, 6};
     logic [31:0] status;
@@ -1438,12 +1448,53 @@ module tinamou_stb_tb;
     wait_write_done(what);
     soft_reset_finish(1'b1, what);
 
-    // registers survive, and the next run is whole
+    // The output store holds beats and an input sweep is open when the soft
+    // reset comes. The output drains until the quiesce step stops it, and
+    // m_axis_tready is then low from four idle cycles on until after the
+    // release, so the store's pointers leave reset on the held branch of
+    // their next state.
+    what = "soft reset with the output store full and an input sweep open";
+    start_case();
+    wait_progress(0, 40, what);
+    out_ready_mode = READY_HOLD;
+    wait_start = cycle;
+    while (smp_out_valid !== 1'b1) begin
+      tick();
+      if (cycle - wait_start > STALL_LIMIT)
+        fatal({what, ": no output beat on offer"});
+    end
+    wait_cycles(64);
+    soft_reset_request(CTRL_SOFT);
+    wait_write_taken();
+    out_ready_mode = READY_ALWAYS;
+    wait_start = cycle;
+    idle_edges = 0;
+    while (idle_edges < 4) begin
+      tick();
+      idle_edges = smp_out_valid === 1'b1 ? 0 : idle_edges + 1;
+      if (cycle - wait_start > STALL_LIMIT)
+        fatal({what, ": the output does not stop for the soft reset"});
+    end
+    out_ready_mode = READY_HOLD;
+    m_axis_tready = 1'b0;
+    wait_not_resetting(what);
+    wait_cycles(8);
+    wait_write_done(what);
+    soft_reset_finish(1'b1, what, 1'b1);
+    if (in_taken != 0 || s_axis_tvalid !== 1'b1)
+      error($sformatf("%s: the engine took %0d input beats after the drop and before the next START", what, in_taken));
+
+    // registers survive, and the next run, whose first beat is on offer, is
+    // whole through a stalled output
     foreach (case_writes[index])
       if (index < case_write_count)
         reg_expect(case_writes[index][43:32], case_writes[index][31:0], "register after soft resets");
-    start_case();
+    out_ready_mode = READY_RANDOM;
+    out_stall_percent = 40;
+    start_case(1'b1);
     wait_progress(case_in_count, case_out_count, "soft_reset final case");
+    out_ready_mode = READY_ALWAYS;
+    out_stall_percent = 0;
     finish_case(32'h0, 1'b1, errors_before);
   endtask
 
