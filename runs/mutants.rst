@@ -266,8 +266,10 @@ The unchanged RTL passes the changed run in both simulators, with
 +test=soft_reset``, then ``-m fourstate``). The run now takes 32,372 cycles,
 1.2 s in Verilator and 1.0 s in the four-state simulator. All twelve runs of
 the sign-off bench pass in Verilator on the same build, about 25 s together,
-with the saturation run at 16 s of it.
+with the saturation run at 16 s of it, and all twelve pass in the
+four-state simulator as well. On the same mutated copies with the bench of
+the previous commit, ``test=soft_reset`` passes with either mutant, so the
+new soft reset is what kills them.
 
 Not run: the whole sign-off of the stream unit and of the top with the new
-bench, the two mutants against the old bench, and the other eleven runs in
-the four-state simulator.
+bench, and the mutants against the other eleven runs.
