@@ -273,3 +273,9 @@ new soft reset is what kills them.
 
 Not run: the whole sign-off of the stream unit and of the top with the new
 bench, and the mutants against the other eleven runs.
+
+With the new soft reset in the bench, the stream unit's mutation run
+(``signoff run signoff/stb_stream.toml --only bench,mutants`` at
+``5b4a2c7``) caught 30 of 30 mutants and 20 of 20 control mutants, and the
+top's the same 29 of 30 and 19 of 20 as before, whose survivors
+(``stb_ctrl.sv:505`` and ``stb_bank_fifo.sv:48``) are those listed above.
