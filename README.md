@@ -20,7 +20,7 @@ top's DRC items pass; the stream unit's AXI4-Stream boundary is registered
 and every AXI4-Stream port of the top has its buffer again; the stream
 unit's north control pins are long enough for the top's vias. The layouts
 of this README are those built from commit `6553dc8` (build N11; later
-commits change records and checks only, and the bank's layout is unchanged
+commits change records, checks and the bench only, and the bank's layout is unchanged
 since the release run of commit `ab1ca36`).
 
 | level | sign-off verdict | open |
