@@ -88,9 +88,11 @@ and east edges face other engines and carry no pins.
      - 
 
 Each south pin stands straight under the stream unit's pin of the same name.
-Its buffer (``BUFx2_ASAP7_75t_L``) stands over the pin in the two rows
-between the die edge and the stream unit, so the load that a neighbour sees
-and the drive that it gets are that buffer's. The stream unit registers its
+Its buffer stands over the pin in the two rows between the die edge and
+the stream unit, so the load that a neighbour sees and the drive that it
+gets are that buffer's. Repair sized them: in build N11 they are
+``BUFx2`` to ``BUFx6f`` cells, and 635 are delay cells (``HB1xp67``,
+``HB2xp67``) that hold repair put in place of a buffer. The stream unit registers its
 side of both streams (the interface note, Stream handshakes). The order
 follows the data. From west to east:
 
