@@ -37,23 +37,25 @@ set_load 45 $outputs
 
 # PORT BUDGETS
 # Written by scripts/apply_budgets.py from the flat timing of the layout at
-# commit ee84883 (runs/rebudget.rst), except the AXI4-Stream outputs'
-# minimum of -30 ps, set by hand afterwards: the top's tree clocks the
-# stream unit early to cover its own insertion, and that lead shrinks by up
-# to 32 ps once the top's clock wires are routed, so the top padded those
-# outputs for hold with 250 ps of delay cells and missed setup by 38 ps.
-# Kept inside the unit, the margin costs a few small cells. The same
-# outputs' maximum of 365 ps is set by hand too: once the top's gated
-# crossbar registers were balanced against the partitions' flops, its
-# global route left these outputs 30 ps short where the unit alone was
-# 10 ps short, since the top's port reference and the unit's clock pin
-# share only the top's first levels (5% derate on 600 ps of tree, with no
-# credit at a port reference); 25 ps more inside the unit covers that.
-# The AXI4-Stream inputs' minimum of -40 ps is set by hand as well: with
-# the ports wired straight to the unit's pins, the top read hold on them
-# at -30.6 ps (slow) and -18.5 ps (fast) after routing, and its own hold
-# buffers did not fit in the strip under the unit; the unit keeps 40 ps of
-# hold margin on those inputs inside instead.
+# commit ee84883 (runs/rebudget.rst), except the AXI4-Stream ports.
+# The AXI4-Stream outputs' late budgets come from the flat timing of build
+# N11 (layouts from commit 6553dc8) by the same rule, written in by hand
+# (runs/rebudget_round_o.rst): the unit's registered boundary makes each
+# of them a register's path to its pin, now held next to that pin. Their
+# early budget is 0 ps, the specification's AXI4-Stream minimum, which the
+# unit's constraints may not exceed; the rule would give 21 to 29 ps. The
+# earlier hand-set budgets (365 ps late, -30 ps early) held hold buffers on
+# the unit's output paths (518 delay cells on m_axis_tdata, 108 ps on
+# m_axis_tvalid) while flat timing read 31 to 38 ps of early margin
+# outside the unit and 416 to 433 ps of late delay there.
+# The AXI4-Stream inputs' minimum of -40 ps is set by hand: with the ports
+# wired straight to the unit's pins, the top read hold on them at -30.6 ps
+# (slow) and -18.5 ps (fast) after routing, and its own hold buffers did
+# not fit in the strip under the unit; the unit keeps 40 ps of hold margin
+# on those inputs inside instead. Their maximum of 340 ps stays as well:
+# flat timing of build N11 passes on them by 23 ps, and the flat-derived
+# input budgets of round N (375 to 378 ps late, -48 to -52 ps early) left
+# the unit 96.4 ps short on its inputs.
 # Flat timing's worst figure over every copy, plus 35 ps for -max and less 10 ps for -min.
 # Ports that flat timing leaves untimed keep their first budgets.
 source /opt/signoff/sdc.tcl
@@ -128,14 +130,14 @@ set_output_delay {*}$outside -max 286 [get_ports {cw3_data*}]
 set_output_delay {*}$outside -min 53 [get_ports {cw3_data*}]
 set_output_delay {*}$outside -max 250 [get_ports {cw3_valid}]
 set_output_delay {*}$outside -min 75 [get_ports {cw3_valid}]
-set_output_delay {*}$outside -max 365 [get_ports {m_axis_tdata*}]
-set_output_delay {*}$outside -min -30 [get_ports {m_axis_tdata*}]
-set_output_delay {*}$outside -max 365 [get_ports {m_axis_tlast}]
-set_output_delay {*}$outside -min -30 [get_ports {m_axis_tlast}]
-set_output_delay {*}$outside -max 365 [get_ports {m_axis_tvalid}]
-set_output_delay {*}$outside -min -30 [get_ports {m_axis_tvalid}]
-set_output_delay {*}$outside -max 365 [get_ports {s_axis_tready}]
-set_output_delay {*}$outside -min -30 [get_ports {s_axis_tready}]
+set_output_delay {*}$outside -max 468 [get_ports {m_axis_tdata*}]
+set_output_delay {*}$outside -min 0 [get_ports {m_axis_tdata*}]
+set_output_delay {*}$outside -max 451 [get_ports {m_axis_tlast}]
+set_output_delay {*}$outside -min 0 [get_ports {m_axis_tlast}]
+set_output_delay {*}$outside -max 466 [get_ports {m_axis_tvalid}]
+set_output_delay {*}$outside -min 0 [get_ports {m_axis_tvalid}]
+set_output_delay {*}$outside -max 468 [get_ports {s_axis_tready}]
+set_output_delay {*}$outside -min 0 [get_ports {s_axis_tready}]
 set_output_delay {*}$outside -max 496.3 [get_ports {scan_out*}]
 set_output_delay {*}$outside -min 219 [get_ports {scan_out*}]
 set_output_delay {*}$outside -max 337 [get_ports {seq_room}]

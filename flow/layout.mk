@@ -27,7 +27,7 @@ partition_views = $(foreach block,$(PARTITIONS),build/layout/$(block)/$(block).l
 floorplan_inputs = $(call synth_netlist,$(1)) $(call layout_common,$(1)) flow/common/lefs.tcl $(wildcard flow/$(1)/*.tcl) \
   flow/common/pins.tcl flow/common/scan.tcl flow/$(1)/floorplan.tcl $(if $(filter tinamou_stb,$(1)),$(partition_views))
 global_place_inputs = build/layout/$(1)/1_floorplan.odb $(call layout_common,$(1)) \
-  flow/common/scan.tcl flow/common/global_place.tcl
+  flow/common/scan.tcl flow/common/global_place.tcl flow/common/port_registers.tcl
 place_inputs = build/layout/$(1)/2_global_place.odb $(call layout_common,$(1)) flow/common/detail_place.tcl
 route_common = $(call layout_common,$(1)) flow/common/corners.tcl flow/common/shift_paths.tcl
 cts_inputs = build/layout/$(1)/3_place.odb $(call route_common,$(1)) flow/common/clock_sinks.tcl flow/common/shift_mode.tcl flow/common/cts.tcl

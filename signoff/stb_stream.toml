@@ -360,15 +360,33 @@ output_ns = [0.121, 0.411]
 # PORT BUDGETS
 # First budgets before the flat rebudget: 30% of the period inside the unit
 # for the bank and sequencer ports, 340 ps outside for the streams; the
-# stream outputs later took 365 ps, so that the top's clock derate fits
-# between its port reference and the unit's clock pin, and the stream
-# inputs a minimum of -40 ps, so that the unit keeps their hold margin
-# inside (see the SDC)
+# stream inputs later took a minimum of -40 ps, so that the unit keeps
+# their hold margin inside (see the SDC). The stream outputs' budgets come
+# from the flat timing of build N11 by the rebudget's rule (see the SDC).
 [[timing.port]]
-name = ["s_axis_*", "m_axis_*"]
+name = ["s_axis_tdata*", "s_axis_tvalid", "s_axis_tlast", "m_axis_tready"]
 modes = ["func"]
 input_ns = [-0.040, 0.340]
-output_ns = [-0.030, 0.365]
+
+[[timing.port]]
+name = ["m_axis_tdata*"]
+modes = ["func"]
+output_ns = [0.0, 0.468]
+
+[[timing.port]]
+name = ["m_axis_tlast"]
+modes = ["func"]
+output_ns = [0.0, 0.451]
+
+[[timing.port]]
+name = ["m_axis_tvalid"]
+modes = ["func"]
+output_ns = [0.0, 0.466]
+
+[[timing.port]]
+name = ["s_axis_tready"]
+modes = ["func"]
+output_ns = [0.0, 0.468]
 
 [[timing.port]]
 name = ["*"]

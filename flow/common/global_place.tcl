@@ -42,6 +42,24 @@ if {[file exists flow/$level/north_pins.tcl]} {
     global_placement -timing_driven -routability_driven -density $placement_density
 }
 
+# PORT REGISTERS AT THEIR PINS
+# A level may hold the registers of its registered ports next to their pins
+# on the south edge. Global placement put them where their logic is: in the
+# stream unit of build N11 half of the AXI4-Stream input registers stood
+# over 29 um from their pins and a tenth over 98 um, and output data
+# registers up to 162 um, so that the wire to the pin took 100 to 170 ps of
+# the port's budget. Each register (and the inverters between it and an
+# output pin) is set in the band of rows over the pins, at its pin's x,
+# rows taken in turn; the placer then places the other cells again around
+# them, and the register's other side (a whole cycle inside) takes the
+# long wire.
+if {[info exists held_port_registers]} {
+    source flow/common/port_registers.tcl
+    hold_port_registers $held_port_registers $held_register_rows
+    global_placement -timing_driven -routability_driven -density $placement_density -incremental
+    release_port_registers
+}
+
 # SCAN CHAINS
 stitch_scan_chains $scan_ports $sync_first_pattern
 

@@ -33,3 +33,10 @@ set strap_pitch 5.4
 # (-2.8 against +3.6 ps at the slow corner), so the ECO repairs setup to
 # 10 ps in the flow's reading.
 set eco_setup_margin 10.0
+
+# PORT REGISTERS
+# The AXI4-Stream registers stand over their pins on the south edge, in
+# rows 4 to 27 (see port_registers.tcl); the port buffers keep the rows
+# below.
+set held_port_registers {m_axis_tdata* m_axis_tvalid m_axis_tlast s_axis_tready}
+set held_register_rows {4 24}
