@@ -34,13 +34,6 @@ set_load 5 $stream_outputs
 # Cell words run up to about 300 um of top wire on M7 (0.15 fF/um) to the
 # banks, and the rest as far to the control block and sequencer.
 set_load 45 $outputs
-# The cell words to the upper banks (cw2, cw3) cross a lower bank on about
-# 196 um of M7, whose own resistance (2.6 to 3.1 kohm) and capacitance
-# (47 fF) the lumped load above leaves out. Sign-off of build O1 read up to
-# 349 ps of slew at the far end, against 320 ps, behind the BUFx3 drivers
-# that a 320 ps limit at the pin allows. With 120 ps at the pin the driver's
-# share of the far end's slew falls by half (runs/slew.rst, round O).
-set_max_transition 120 [get_ports {cw2_data* cw3_data*}]
 
 # PORT BUDGETS
 # Written by scripts/apply_budgets.py from the flat timing of the layout at

@@ -134,6 +134,13 @@ if {$misses == 0 && $input_violations == 0} {
 # again by hand, left 97 opens at the stream unit's port buffers.)
 set cells_before [cell_states $block]
 unset_dont_use {HB*_ASAP7*}
+# A level may bound the slew at some of its ports tighter for the repair
+# than its SDC does (see the level's settings).
+if {[info exists eco_port_max_transition]} {
+    foreach {patterns limit} $eco_port_max_transition {
+        set_max_transition $limit [get_ports $patterns]
+    }
+}
 if {![info exists eco_slew_margin]} { set eco_slew_margin 0 }
 repair_on_route 3 $top_layer $setup_margin $hold_margin $eco_slew_margin
 
