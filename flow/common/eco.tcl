@@ -119,7 +119,7 @@ dict for {key value} $before {
 # on those violations again, and the judgement rejects a result with more
 # of them.
 set repair_report $out_dir/5_3_eco.repair.rpt
-if {$misses == 0 && $input_violations == 0} {
+if {$misses == 0 && $input_violations == 0 && ![info exists eco_port_drivers]} {
     write_figures $repair_report [dict merge [dict create eco_repaired 0] $counts]
     exit
 }
@@ -134,12 +134,50 @@ if {$misses == 0 && $input_violations == 0} {
 # again by hand, left 97 opens at the stream unit's port buffers.)
 set cells_before [cell_states $block]
 unset_dont_use {HB*_ASAP7*}
-# A level may bound the slew at some of its ports tighter for the repair
-# than its SDC does (see the level's settings).
-if {[info exists eco_port_max_transition]} {
-    foreach {patterns limit} $eco_port_max_transition {
-        set_max_transition $limit [get_ports $patterns]
+# PORT DRIVERS
+# A level may name output ports whose drivers take at least a given cell
+# (see the level's settings). The drivers are swapped, the rows legalised,
+# and every net on a swapped or moved cell is routed again before the
+# repair starts from that route.
+if {[info exists eco_port_drivers]} {
+    lassign $eco_port_drivers patterns master_name
+    set master [[ord::get_db] findMaster $master_name]
+    if {$master eq "NULL"} { error "ECO: no cell $master_name" }
+    set places [dict create]
+    foreach inst [$block getInsts] { dict set places [$inst getName] [$inst getLocation] }
+    set swapped {}
+    foreach bterm [$block getBTerms] {
+        if {![llength [lmap pattern $patterns { expr {[string match $pattern [$bterm getName]] ? 1 : [continue]} }]]} { continue }
+        foreach iterm [[$bterm getNet] getITerms] {
+            if {![$iterm isOutputSignal]} { continue }
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] getWidth] < [$master getWidth]} {
+                $inst swapMaster $master
+                lappend swapped $inst
+            }
+        }
     }
+    if {![llength $swapped]} { error "ECO: no driver of $patterns to swap" }
+    global_route -start_incremental
+    detailed_placement
+    set touched [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {$inst in $swapped || ([dict exists $places $name] && [dict get $places $name] ne [$inst getLocation])} {
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+            }
+        }
+    }
+    dict for {name net} $touched {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer M2 -top_routing_layer $top_layer -output_drc $out_dir/5_3_eco.drivers.drc.rpt \
+        -droute_end_iter 64 -verbose 1
+    puts "ECO: [llength $swapped] port drivers now $master_name; [dict size $touched] nets routed again"
 }
 if {![info exists eco_slew_margin]} { set eco_slew_margin 0 }
 repair_on_route 3 $top_layer $setup_margin $hold_margin $eco_slew_margin

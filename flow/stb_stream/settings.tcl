@@ -33,12 +33,12 @@ set strap_pitch 5.4
 # 196 um of M7, whose own resistance (2.6 to 3.1 kohm) and capacitance
 # (47 fF) the lumped port load leaves out. Sign-off of build O1 read up to
 # 349 ps of slew at their far ends, against 320 ps, behind the BUFx3 port
-# drivers that a 320 ps limit at the pin allows. The ECO repairs those
-# ports' slew to 120 ps at the pin, which halves the driver's share of the
-# far end's slew (runs/slew.rst, round P). The same limit in the unit's SDC
-# (build P1) made placement size them, and the unit's route then kept 12
-# violations.
-set eco_port_max_transition {{cw2_data* cw3_data*} 120}
+# drivers that a 320 ps limit at the pin allows. The ECO gives those ports
+# BUFx6f drivers, which halves the driver's share of the far end's slew
+# (runs/slew.rst, round P). A 120 ps limit in the unit's SDC (build P1) made
+# placement size them, and the unit's route then kept 12 violations; the
+# same limit in the ECO's repair alone (P2) sized 119 of 616.
+set eco_port_drivers {{cw2_data* cw3_data*} BUFx6f_ASAP7_75t_L}
 # Sign-off read the m_axis_tready select tree 6.4 ps worse than the flow
 # (-2.8 against +3.6 ps at the slow corner), so the ECO repairs setup to
 # 10 ps in the flow's reading.
