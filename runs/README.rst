@@ -297,6 +297,26 @@ fast-corner hold on the extracted route, router violations):
      - as H
      - +11.7 / +9.9 / 0
      - -108.2 / +9.6 / 121 (flat -84.5)
+   * - round O1b (output registers at their pins, flat output budgets)
+     - ``998a6fe``
+     - as H
+     - +10.4 / +4.2 / 0
+     - +19.6 / +4.6 / 0 (flat +8.3 / +4.2)
+   * - round O2 (no clock lag on the stream unit, not taken)
+     - ``998a6fe`` and one setting
+     - as H
+     - as O1b
+     - +16.3 / +7.3 / 0
+   * - round P1 (120 ps at the ports crossing a bank, not taken)
+     - ``3f4c3a5``
+     - +12.7 / +5.9 / 0
+     - +5.9 / +3.9 / 12
+     - +8.6 / +6.9 / 0 (flat +4.1)
+   * - round P3 (BUFx6f drivers by ECO, not taken)
+     - ``3d2328e``
+     - as P1
+     - +10.3 / +3.3 / 0
+     - +9.0 / +8.8 / 0 (flat -8.6)
 
 Sign-off and flat timing
 ------------------------

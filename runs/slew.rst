@@ -312,3 +312,33 @@ What is left
   figure for it was measured here.
 - The ECO stage, final figures and sign-off of S1 were not run. DRC and
   the rest of sign-off were not run on S2 or S3.
+
+Round O and P: the partitions' drivers of the crossing nets
+-----------------------------------------------------------
+
+The last item above was measured in round O (runs/closure.rst, round O;
+sign-off ``--only slack,electrical`` of the top on each build):
+
+- Build O1b (the round's layout) reads 7 pins over at SS: 390.1 ps at
+  ``partition_buffer4814/A``, whose net from a BUFx6f next to the stream
+  unit is routed on 278 um for a span of 193 um, and 321.4 to 349.3 ps at
+  six pins of unbuffered nets whose drivers are the partitions' BUFx3 port
+  buffers (``u_stream/res2_data[59]``, ``res0_data[107]``,
+  ``res2_data[30]``, ``u_bank2/cw_data[171]``, ``cw_data[195]``,
+  ``cw_data[96]``).
+- P1: 120 ps of slew at the crossing ports (the stream unit's
+  ``cw2_data``, ``cw3_data`` and the bank's ``res_data``) in the
+  partitions' SDCs. The top's slew passes, worst 317.7 ps at
+  ``u_bank2/cw_data[43]``, and its slack too (+9.9 / +9.4 ps); but the
+  stream unit's route kept 12 violations after its ECO.
+- P2: the same limit for the stream unit's ECO repair alone sized 119 of
+  the 616 drivers.
+- P3: the ECO swaps all 616 to BUFx6f, legalises and routes again (0
+  violations in the unit). The top, with P1's bank, reads 2 pins over
+  (332.7 ps at ``u_bank2/cw_data[224]``) and -9.9 ps of setup.
+
+So the drivers set most of the slew, as the arithmetic above said, but a
+change to either partition moves the top's route, and no build of the
+round closed slew, the top's slack and the unit's route at once. Not
+done: the drivers' change with a top whose route holds still, for example
+with the crossing nets' wiring kept from the previous route.
