@@ -235,14 +235,13 @@ The rows through it are cut, so that no tap lands in it, and the grid's
 straps stop at its edge.
 
 Each top-level stream pin stands on the south edge straight under the
-stream unit's pin of the same name, on M5, and is wired straight to it: a
-port that reaches a partition pin takes that pin on its own net, and its
-port buffer stays, at the port, only where the top's own logic also reads
-or drives the signal (the handshakes). Those port nets are kept from
-repair. The stream unit keeps the hold margin of its AXI4-Stream inputs
-(40 ps) and outputs (30 ps) inside, and takes 365 ps outside on its outputs,
-since the top's port reference and the unit's clock pin share only the
-first levels of the top's tree. The AXI4-Lite, ``clk``, ``rst_n``,
+stream unit's pin of the same name, on M5. Every AXI4-Stream port has its
+own buffer, held over the port in the two port-buffer rows drawn under the
+stream unit (round N), so that both of its wires are short drops; the nets
+on both sides are kept from repair. The stream unit keeps the hold margin of its AXI4-Stream inputs
+(40 ps) inside. Its AXI4-Stream outputs leave registers that stand over
+their pins, in rows 4 to 27 of the unit (round O), and take 451 to 468 ps
+outside, from flat timing, with an early budget of 0 ps. The AXI4-Lite, ``clk``, ``rst_n``,
 ``ctl_phase`` and test pins take the west edge on M4 and M6 at the height of
 the band. North and east have no pins.
 

@@ -372,7 +372,8 @@ neighbour's registers in step with the engine's. Minimum delays are 0.
 The constraints assume a ``BUFx4_ASAP7_75t_L`` driving every input and 5 fF
 on every output. Between the pins and the stream unit stand the port
 buffers and 1.08 um of wire; the unit's own AXI4-Stream ports are
-constrained at 340 ps (inputs) and 365 ps (outputs).
+constrained at 340 ps late and -40 ps early (inputs), and at 451 to 468 ps
+late and 0 ps early (outputs, derived from flat timing in round O).
 In the functional mode ``test_mode`` and ``scan_en`` are held at 0, and the
 setup paths from ``scan_in`` and to ``scan_out`` are cut, because scan data
 moves only with ``scan_en`` high. The constraints give the reason next to
