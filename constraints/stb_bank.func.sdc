@@ -33,6 +33,14 @@ if {![info exists ::env(VIEW_SDC)]} {
 # of top wire on M7 (0.15 fF/um). The x-tap outputs end at the hub.
 set_load 45 [get_ports {scan_out* res_* sts_*}]
 set_load 12 [get_ports xo_*]
+# The upper banks' results cross a lower bank on about 196 um of M7 to the
+# stream unit, whose own resistance (2.6 to 3.1 kohm) and capacitance
+# (47 fF) the lumped load above leaves out. Sign-off of build O1b read up to
+# 349 ps of slew at the far end, against 320 ps, behind the BUFx3 drivers
+# that a 320 ps limit at the pin allows. With 120 ps at the pin the driver's
+# share of the far end's slew falls by half (runs/slew.rst, round O). One
+# bank serves all four places, so every copy's results take it.
+set_max_transition 120 [get_ports res_data*]
 
 # PORT BUDGETS
 # Written by scripts/apply_budgets.py from the flat timing of the layout at

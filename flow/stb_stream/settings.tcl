@@ -34,9 +34,23 @@ set strap_pitch 5.4
 # 10 ps in the flow's reading.
 set eco_setup_margin 10.0
 
+# PORT BUFFERS
+# The cell words to the upper banks (cw2, cw3) cross a lower bank on about
+# 196 um of M7, whose own resistance (2.6 to 3.1 kohm) and capacitance
+# (47 fF) the lumped port load leaves out. Sign-off of build O1b read up to
+# 349 ps of slew at their far ends, against 320 ps, behind the BUFx3 port
+# buffers that a 320 ps limit at the pin allows. Their buffers are BUFx12f
+# from placement on, a quarter of the BUFx3's drive resistance
+# (runs/slew.rst, round P). Sized by a 120 ps limit in the SDC (P1), the
+# unit's route kept 12 violations; swapped by the ECO (P3, P6), they moved
+# up to 5,245 cells.
+set port_buffer_masters {{cw2_data* cw3_data*} BUFx12f_ASAP7_75t_L}
+
 # PORT REGISTERS
 # The AXI4-Stream registers stand over their pins on the south edge, in
-# rows 4 to 27 (see port_registers.tcl); the port buffers keep the rows
-# below.
+# rows 6 to 29 (see port_registers.tcl); the port buffers and the input
+# hold cells keep the rows below. With the band from row 4, the routes of
+# builds P1 and P8 kept violations, among them shorts and spacing faults in
+# rows 4 to 6.
 set held_port_registers {m_axis_tdata* m_axis_tvalid m_axis_tlast s_axis_tready}
-set held_register_rows {4 24}
+set held_register_rows {6 24}
