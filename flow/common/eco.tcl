@@ -170,6 +170,29 @@ set drc_report $out_dir/5_3_eco.drc.rpt
 detailed_route -bottom_routing_layer M2 -top_routing_layer $top_layer -output_drc $drc_report -check_only
 set violations [count_violations $drc_report]
 
+# ROUTE MENDING
+# Violations that the repair's routes left are taken up net by net: each
+# net that a violation names (supply nets aside) loses its wires and is
+# routed again in detail along its global route, in up to two rounds. In
+# build P1 the stream unit's route kept 12 violations (corner spacing to
+# VSS on M4, end-of-line keep-out on M2, two shorts) on nine nets after the
+# repair's own routes.
+set mend_rounds 0
+while {$violations > 0 && $mend_rounds < 2} {
+    incr mend_rounds
+    set names [violating_nets $drc_report $block]
+    if {![llength $names]} { break }
+    foreach name $names {
+        set wire [[$block findNet $name] getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    detailed_route -bottom_routing_layer M2 -top_routing_layer $top_layer -output_drc $drc_report \
+        -droute_end_iter 64 -verbose 1
+    set violations [count_violations $drc_report]
+    puts "ECO: route mending round $mend_rounds on [llength $names] nets leaves $violations violations"
+}
+dict set counts route_mending_rounds $mend_rounds
+
 # SAVE
 # The database is written before extraction, which would drop the router's
 # patches, and takes its final name only once route and timing are judged
