@@ -11,6 +11,29 @@ set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 # the wire outside sees one known driver or load.
 buffer_ports -inputs -outputs
 
+# A level may give the buffers of some output ports a stronger cell, held
+# from later sizing (see the level's settings).
+if {[info exists port_buffer_masters]} {
+    set block [ord::get_db_block]
+    foreach {patterns master_name} $port_buffer_masters {
+        set master [[ord::get_db] findMaster $master_name]
+        if {$master eq "NULL"} { error "ports: no cell $master_name" }
+        set swapped 0
+        foreach bterm [$block getBTerms] {
+            if {![llength [lmap pattern $patterns { expr {[string match $pattern [$bterm getName]] ? 1 : [continue]} }]]} { continue }
+            foreach iterm [[$bterm getNet] getITerms] {
+                if {![$iterm isOutputSignal]} { continue }
+                set inst [$iterm getInst]
+                $inst swapMaster $master
+                set_dont_touch [get_cells [$inst getName]]
+                incr swapped
+            }
+        }
+        if {!$swapped} { error "ports: no buffer of $patterns" }
+        puts "ports: $swapped buffers of $patterns are $master_name"
+    }
+}
+
 # A port that reaches a partition's pin takes that pin on its own net, so
 # that the wire between them is a short drop under the partition; its
 # buffer, placed at the port, serves only the rest of its loads, and goes

@@ -29,20 +29,22 @@ set max_wire_length 80                ;# um, input flops stand up to 125 um from
 set strap_pitch 5.4
 
 # ECO
-# The cell words to the upper banks (cw2, cw3) cross a lower bank on about
-# 196 um of M7, whose own resistance (2.6 to 3.1 kohm) and capacitance
-# (47 fF) the lumped port load leaves out. Sign-off of build O1 read up to
-# 349 ps of slew at their far ends, against 320 ps, behind the BUFx3 port
-# drivers that a 320 ps limit at the pin allows. The ECO gives those ports
-# BUFx6f drivers, which halves the driver's share of the far end's slew
-# (runs/slew.rst, round P). A 120 ps limit in the unit's SDC (build P1) made
-# placement size them, and the unit's route then kept 12 violations; the
-# same limit in the ECO's repair alone (P2) sized 119 of 616.
-set eco_port_drivers {{cw2_data* cw3_data*} BUFx6f_ASAP7_75t_L}
 # Sign-off read the m_axis_tready select tree 6.4 ps worse than the flow
 # (-2.8 against +3.6 ps at the slow corner), so the ECO repairs setup to
 # 10 ps in the flow's reading.
 set eco_setup_margin 10.0
+
+# PORT BUFFERS
+# The cell words to the upper banks (cw2, cw3) cross a lower bank on about
+# 196 um of M7, whose own resistance (2.6 to 3.1 kohm) and capacitance
+# (47 fF) the lumped port load leaves out. Sign-off of build O1b read up to
+# 349 ps of slew at their far ends, against 320 ps, behind the BUFx3 port
+# buffers that a 320 ps limit at the pin allows. Their buffers are BUFx12f
+# from placement on, a quarter of the BUFx3's drive resistance
+# (runs/slew.rst, round P). Sized by a 120 ps limit in the SDC (P1), the
+# unit's route kept 12 violations; swapped by the ECO (P3, P6), they moved
+# up to 5,245 cells.
+set port_buffer_masters {{cw2_data* cw3_data*} BUFx12f_ASAP7_75t_L}
 
 # PORT REGISTERS
 # The AXI4-Stream registers stand over their pins on the south edge, in

@@ -42,11 +42,12 @@ set slew_margin 30
 # a buffer at their driver, and one at each load over 170 um away (see
 # buffer_partition_nets)
 set partition_net_slew {200 170}
-# The ECO repairs setup to 15 ps, since sign-off's extraction and port
-# references read the top's input paths about 20 ps worse than the flow's.
+# The ECO repairs setup to 30 ps, since sign-off's extraction and port
+# references read the top's paths up to 19 ps worse than the flow's (build
+# P3: +9.0 ps in the flow, -9.9 ps at sign-off on a bank-to-stream path).
 # Sign-off read the slew on the nets between partitions 25% over the
 # flow's extraction (428 against 344 ps), so its slew repair aims 30% low.
-set eco_setup_margin 15.0
+set eco_setup_margin 30.0
 set eco_slew_margin 30
 # Final figures one corner to a session (see final_timing.tcl)
 set final_corner_sessions 1
