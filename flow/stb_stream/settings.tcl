@@ -48,7 +48,8 @@ set port_buffer_masters {{cw2_data* cw3_data*} BUFx12f_ASAP7_75t_L}
 
 # PORT REGISTERS
 # The AXI4-Stream registers stand over their pins on the south edge, in
-# rows 4 to 27 (see port_registers.tcl); the port buffers keep the rows
-# below.
+# rows 6 to 29 (see port_registers.tcl); the port buffers and the input
+# hold cells keep the rows below. With the band from row 4, the routes of
+# builds P1 and P8 kept shorts and spacing faults in rows 4 to 6.
 set held_port_registers {m_axis_tdata* m_axis_tvalid m_axis_tlast s_axis_tready}
-set held_register_rows {4 24}
+set held_register_rows {6 24}
