@@ -8,7 +8,9 @@
 # left 364 ps on a 194 um wire to an upper bank, whose own resistance sets
 # the slew, so each of its loads farther than split_length (um) gets a
 # second buffer next to it, outside its own partition's edge. Buffering
-# every net with such a load (604 nets) left 239 router violations.
+# every net with such a load (604 nets) left 239 router violations. The
+# buffer at the driver is a BUFx12f: with a BUFx6f there, sign-off of build
+# P8 read 330.2 ps at the far buffer of a 206 um wire.
 
 # Outside the edge of an instance that a pin lies on, 1.5 um away
 proc outside_pin {inst iterm} {
@@ -66,7 +68,7 @@ proc buffer_partition_nets {bound split_length} {
                 [$iterm getNet] setDoNotTouch 0
                 incr split
             }
-            set buffer [insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -net [get_nets [[$iterm getNet] getName]] \
+            set buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net [get_nets [[$iterm getNet] getName]] \
                 -location [outside_pin $inst $iterm] -buffer_name partition_buffer -net_name partition_net]
             hold_buffer_nets $buffer
             incr buffered

@@ -21,8 +21,10 @@ set word_pin_length 0.084
 # With a target density of 0.75 the placer packed the unit's west third
 # (x 100 to 160 um) to where the global route left 2,000 congested edges
 # there and the detailed route 38 violations at the strap stacks; 0.70
-# spreads it.
-set placement_density 0.70
+# spreads it. With the port registers held at the south edge and the
+# crossing cell words' BUFx12f buffers, 0.70 left 1 to 12 violations
+# (builds P1 and P8); 0.66 spreads the rest further.
+set placement_density 0.66
 set max_wire_length 80                ;# um, input flops stand up to 125 um from their pins
 
 # POWER
