@@ -317,6 +317,21 @@ fast-corner hold on the extracted route, router violations):
      - as P1
      - +10.3 / +3.3 / 0
      - +9.0 / +8.8 / 0 (flat -8.6)
+   * - round P8 (BUFx12f port buffers from placement, not taken)
+     - ``ee2fd8e``
+     - as P1
+     - +10.4 / +4.0 / 1
+     - +9.1 / +3.4 / 0
+   * - round P10a (BUFx12f at the top's partition-net drivers, registers from row 6)
+     - ``61986af``; in main ``6913473``
+     - as P1
+     - +11.2 / +3.3 / 0
+     - +6.5 / +10.2 / 0 (flat +4.8 / +3.3)
+   * - round P10b (as P10a with density 0.66 in the unit, not taken)
+     - ``2c2401b``
+     - as P1
+     - +11.1 / +4.0 / 0
+     - +10.4 / +3.2 / 0 (flat -7.7)
 
 Sign-off and flat timing
 ------------------------
