@@ -50,6 +50,23 @@ if {[info exists divided_clock]} {
     puts [format "clock: %s/A2 at %.0f ps on the routed clock" [lindex $divided_clock 1] [pin_arrival [lindex $divided_clock 1] A2]]
 }
 
+# PORT REGISTERS ON ROUTED WIRES
+# The gated clocks' balance on the routed wires moves the mean arrival that
+# the port budgets count from, and the routed leaves are slower than the
+# tree builder's estimate, so each port register is brought back within
+# the bound of the mean once more. In the release run of build P10a
+# sign-off read u_clock_div.ctl_high 52.3 ps after the mean at SS, against
+# 35.45 ps, where the tree's own balance had left it inside 15 ps.
+if {[info exists port_skew_bound]} {
+    global_route -start_incremental
+    balance_port_registers $port_skew_bound $untimed_inputs [lindex $divided_clock 0]
+    global_route -end_incremental -allow_congestion \
+        -congestion_report_file $out_dir/5_1_grt.port_congestion.rpt
+    source flow/common/constraints.tcl
+    source flow/common/shift_paths.tcl
+    estimate_parasitics -global_routing
+}
+
 # REPAIR ON ROUTED WIRES
 # Placement estimates read long low-layer wires far too fast, so setup and
 # slew are repaired again with the global routes' parasitics, and only the
