@@ -1,12 +1,18 @@
 Release 1.0
 ===========
 
-Release 1.1 was planned to follow round N (runs/closure.rst) once the
-layout closed: SRAMs in the GDS as black boxes, the registered stream
-boundary, port buffers at every AXI4-Stream port, and the stream unit's
-long north pins. Round N left the top's route and its flat setup open, so
-its clean ``make signoff`` run was not started, and release 1.1 is not
-made. Release 1.0 below stays the last release.
+Release 1.1 was planned to follow rounds N to P (runs/closure.rst): SRAMs
+in the GDS as black boxes, the registered stream boundary with its output
+registers at their pins, port buffers at every AXI4-Stream port, the stream
+unit's long north pins, and stronger drivers on the nets between
+partitions. Its release run, ``make signoff`` from a clean clone of commit
+``4a172bd`` (runs/release.rst), signed off the bank and the stream unit,
+but the top failed its ``clocks`` item on the skew of one port register
+(52.3 ps against 35.45 ps). Commit ``0e5150a`` fixes that in the top's
+flow; its layouts of the bank and the stream unit are the release run's,
+and the top's whole run on it is recorded in runs/closure.rst (round P).
+No clean release run of ``0e5150a`` was made, so release 1.1 is not made,
+and release 1.0 below stays the last release.
 
 Release 1.0 is commit ``ab1ca36``: the frozen RTL, the constraints, the
 floorplan and flow of the closure pass, and the records up to it. Its

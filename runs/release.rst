@@ -1,5 +1,96 @@
+Release runs
+============
+
+Release run of commit ``4a172bd`` (planned release 1.1)
+--------------------------------------------------------
+
+``make -j 2 THREADS=6 SIGNOFF_CORES=8 signoff`` ran once, start to finish,
+from a fresh clone of commit ``4a172bd`` (build P10a's flow and
+constraints) with an empty build folder, on the 15-core machine. It
+started at 02:45:52 and ended at 04:22:02 (UTC, 2026-12-26), 96 minutes.
+Its layouts came out identical to build P10a's in the working copy (same
+DEF of every level). The own checks, the layout and route checks and flat
+timing passed; the clone stood in a folder of its own, so the ``lock`` item
+is not applicable there (the three configurations pass ``lock`` in the
+working copy, ``signoff run ... --only lock``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - verdict
+     - setup / hold (ps)
+     - cell area (um2)
+     - power (mW)
+     - static IR drop
+   * - ``stb_bank``
+     - **SIGNOFF PASS** (26 passed)
+     - +14.3 / +7.0
+     - 15,380
+     - 150.0
+     - 1.16% (VSS)
+   * - ``stb_stream``
+     - **SIGNOFF PASS** (25 passed)
+     - +10.6 / +3.7
+     - 10,342
+     - 45.5
+     - 0.43% (VSS)
+   * - ``tinamou_stb``
+     - SIGNOFF FAIL (27 passed; failed: clocks)
+     - +36.7 / +6.7
+     - 1,394 of its own
+     - 654 with the partitions
+     - 0.88% (VSS)
+
+The top's ``clocks`` item failed on port skew alone: the port register
+``u_clock_div.ctl_high`` (behind the ``ctl_phase`` input) stood 52.3 ps
+after the mean arrival at SS (42.5 at TT, 36.8 at FF) against 35.45 ps.
+The tree's balance had left it within 15 ps; the balance of the gated
+clocks on the routed wires moved the mean and the routed leaves slowed it.
+Commit ``0e5150a`` balances the port registers once more on the routed
+clock (runs/closure.rst, round P, build P11). Release 1.1 was therefore not
+made from this run.
+
+The top's run, one line a check::
+
+    N/A lock there is no ../shared/lock, so nothing was compared
+    N/A frozen the configuration freezes nothing
+    N/A rebuilt no [[rebuilt]] view is listed
+    PASS size 2 of 2 items passed, 36 s
+    PASS structure 7 of 7 items passed, 37 s
+    PASS design 14 of 14 items passed, 39 s
+    PASS equiv 6 of 6 items passed, 52 s
+    N/A antenna the kit has no antenna rules
+    PASS rtl 6 of 6 items passed, 111 s
+    PASS bench 15 of 15 items passed, 271 s
+    PASS gatesim 24 of 24 items passed, 364 s
+    PASS parasitics 3 of 3 items passed, 652 s
+    PASS placement 4 of 4 items passed, 652 s
+    PASS crossings 6 of 6 items passed, 652 s
+    PASS electrical 13 of 13 items passed, 653 s
+    PASS slack 36 of 36 items passed, 653 s
+    PASS coverage 3 of 3 items passed, 653 s
+    PASS corners 11 of 11 items passed, 657 s
+    PASS power 3 of 3 items passed, 660 s
+    PASS grid 7 of 7 items passed, 687 s
+    PASS macros 11 of 11 items passed, 884 s
+    PASS lvs 7 of 7 items passed, 1013 s
+    PASS ir 2 of 2 items passed, 1027 s
+    PASS routing 6 of 6 items passed, 1097 s
+    FAIL clocks 10 of 13 items passed, 1100 s
+    PASS constrained 19 of 19 items passed, 1101 s
+    PASS exceptions 3 of 3 items passed, 1101 s
+    PASS sdc 20 of 20 items passed, 1102 s
+    PASS mutants 2 of 2 items passed, 1412 s
+    PASS drc 3 of 3 items passed, 2392 s
+    PASS levels 2 of 2 items passed, 0 s
+    PASS goals 4 of 4 items passed, 0 s
+    N/A faults no [[fault]] is listed for this run
+    N/A record 17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL tinamou_stb (not signed off): 27 passed; failed: clocks; not applicable: lock, frozen, antenna, rebuilt, fa
+
 Release 1.0 run
-===============
+---------------
 
 ``make -j 2 THREADS=6 SIGNOFF_CORES=8 signoff`` ran once, start to finish,
 from a fresh clone of commit ``ab1ca36`` with an empty build folder, on the

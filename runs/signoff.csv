@@ -32,17 +32,17 @@ stb_stream,wire_length_um,474842
 tinamou_stb,bench_cycles,6265
 tinamou_stb,bench_deriv_ops,9
 tinamou_stb,bench_updates_per_cycle,2
-tinamou_stb,cell_area_um2,1437.34
+tinamou_stb,cell_area_um2,1381.78
 tinamou_stb,core_area_um2,222361
 tinamou_stb,die_area_um2,222361
 tinamou_stb,excepted_endpoints,6793
 tinamou_stb,exceptions,11
-tinamou_stb,hold_slack_ns,0.008268
+tinamou_stb,hold_slack_ns,0.009706
 tinamou_stb,max_delays_ns,0.709
 tinamou_stb,period_ns,0.709
-tinamou_stb,power_mw,655.948
-tinamou_stb,setup_slack_ns,0.026285
-tinamou_stb,synth_cells,5555
+tinamou_stb,power_mw,608.501
+tinamou_stb,setup_slack_ns,0.020732
+tinamou_stb,synth_cells,5543
 tinamou_stb,timed_endpoints,16325
 tinamou_stb,updates_per_cycle_at_nine_operators,2
-tinamou_stb,wire_length_um,444896
+tinamou_stb,wire_length_um,446069

@@ -14,81 +14,75 @@ clock.
 
 ## Status
 
-**Round N** (runs/closure.rst): the SRAMs are streamed into the GDS as
-empty cells, which sign-off takes as black boxes, so the bank's and the
-top's DRC items pass; the stream unit's AXI4-Stream boundary is registered
-and every AXI4-Stream port of the top has its buffer again; the stream
-unit's north control pins are long enough for the top's vias. The layouts
-of this README are those built from commit `6553dc8` (build N11; later
-commits change records, checks and the bench only, and the bank's layout is unchanged
-since the release run of commit `ab1ca36`).
+**Rounds O and P** (runs/closure.rst): the stream unit's AXI4-Stream output
+registers stand at their pins and its output budgets come from flat timing;
+the nets between partitions that cross a lower bank have stronger drivers
+(the bank's results at 120 ps at the pin, the stream unit's crossing cell
+words on BUFx12f port buffers, BUFx12f at the driver of each net that the
+top buffers), and the top balances its port registers again on the routed
+clock. The layouts of this README are those built from commit `0e5150a`
+(build P11; later commits change records and documents only). The bank's
+and the stream unit's layouts are those of the release run of commit
+`4a172bd`, which a clean clone rebuilt exactly (runs/release.rst).
 
 | level | sign-off verdict | open |
 |---|---|---|
-| `stb_stream` | SIGNOFF OPEN (25 passed, build N11) | slack: -0.3 ps of hold at the fast corner on `res0_data[0]` (2 endpoints) |
-| `stb_bank` | **SIGNOFF PASS** (27 passed, on the release run's layout with the new GDS) | none |
-| `tinamou_stb` | SIGNOFF OPEN (26 passed, build N11): routing, DRC, LVS, IR, clocks, port buffers pass | slack (output setup -11.7 ps on `m_axis_tvalid`, hold -7.1 ps at the stream unit's input pins), electrical (slew 376.5 ps at 10 pins), levels |
+| `stb_bank` | **SIGNOFF PASS** (26 passed, release run of `4a172bd`; 27 with `lock` in the working copy) | none |
+| `stb_stream` | **SIGNOFF PASS** (25 passed, release run of `4a172bd`) | own check: utilization 69.5% against 68% |
+| `tinamou_stb` | SIGNOFF FAIL (28 passed; failed: levels) in its whole run of `0e5150a`: every other item passes, slack, electrical, clocks, routing, DRC, LVS and IR included | levels: the stream unit's whole run in the working copy had been stopped, so no run had judged its GDS there (see below) |
 
-**Only the bank is signed off, and release 1.1 was not made**: the
-top misses setup in flat timing and in sign-off on the stream unit's
-AXI4-Stream outputs, and its router count does not hold under small
-changes, so the clean `make signoff` run that would name the release was
-not started. What fails
-stands in [signoff/pending](signoff/pending) with its figure, cause and
-attempts. The die of 577.530 x 385.020 um is frozen; the RTL changed only
-at the stream unit's boundary.
+**Release 1.1 was not made**: its clean release run of `4a172bd` failed the top's port skew (fixed in `0e5150a`), and no clean run of the fix fitted in the session (doc/release.rst). LEVELS_SENTENCE What is open stands in [signoff/pending](signoff/pending)
+with its figure, cause and attempts. The die of 577.530 x 385.020 um is
+frozen; the RTL changed only at the stream unit's boundary (round N).
 
-| target | limit | measured (build N11 unless said) | state |
+| target | limit | measured (build P11 unless said) | state |
 |---|---|---|---|
 | cell-updates per cycle (workload run, across a tile boundary) | 2.0 at nine operators | 2.000 | met |
 | DERIV_OPS 5 and 7 against the model | 2N/9 | 1.1113 and 1.5559 (own runs, earlier rounds) | met |
 | bench runs (12 a level, both simulators) and directed runs (6) | all pass | all pass (`make bench`, `make directed`) | met |
-| mutants | every mutant killed or listed | stream 30 of 30 (with the new soft-reset test), top 29 of 30, bank 29 of 30; the survivors listed with reasons (runs/mutants.rst) | met |
-| setup and hold at 709 ps, sign-off extraction | 0 ps | stream +16.6 / -0.3 (build N11); bank +4.2 / +7.6 (release run); top -11.7 / -7.1 (build N11) | open |
-| flat setup / hold over the hierarchy, func and shift (`make check-flat`) | 0 ps | func slow -47.2 / +13.8, func fast +94.1 / +5.6, shift slow +58.5 / +13.3, shift fast +362.5 / +5.6 | open (stream unit's AXI4-Stream outputs) |
+| mutants | every mutant killed or listed | stream 30 of 30, top 29 of 30, bank 29 of 30; the survivors listed with reasons (runs/mutants.rst) | met |
+| setup and hold at 709 ps, sign-off extraction | 0 ps | bank +14.3 / +7.0; stream +10.6 / +3.7; top +20.7 / +9.7 | met |
+| flat setup / hold over the hierarchy, func and shift (`make check-flat`) | 0 ps | func slow +5.9 / +19.4, func fast +131.9 / +3.3, shift slow +75.5 / +19.4, shift fast +342.5 / +3.3 | met |
+| flat slack on the AXI4-Stream ports | 10 ps aimed for | setup +5.9 (`m_axis_tready`, func slow), hold +22.3 | setup under the aim |
 | router violations | none | bank 0, stream 0, top 0 (the count moves with small changes, runs/closure.rst) | met |
-| bank utilization | 62% | 61.6% | met |
-| stream-unit utilization | 68% | 69.0% | open |
+| bank utilization | 62% | 61.5% | met |
+| stream-unit utilization | 68% | 69.5% | open |
 | channels between partitions | 12 um | 12.00 um | met |
 | keep-out 30 x 30 um | no cells, no M1-M7 | 0 cells, 0 wires, blockages in | met |
-| slew at the top | 320 ps | 376.5 ps at 10 partition pins at SS, 332.5 ps at 2 at TT (S1 to S3 not taken) | open (top) |
+| slew at the top | 320 ps | 296.7 ps worst (`u_bank2/cw_data[90]`, SS) | met |
 | port buffers at every top port | sign-off electrical | 2,054 AXI4-Stream port buffers in the rows under the stream unit | met |
+| port skew at the top | 35.45 ps | 26.0 ps (SS; 52.3 ps in the release run of `4a172bd`, before the fix) | met |
 | DRC (kit deck) | none beyond a stock block's | bank, stream and top pass, the SRAMs as black boxes | met |
-| static IR drop | 2% in a partition, 1% at the top | stream 0.60% on VDD; top 0.87% on VSS, 6.12 mV at the stream unit's node | met |
-| port skew at the top | 35.45 ps | 29.9 ps (SS) | met |
-| whole sign-off at every level | SIGNOFF PASS | bank PASS; stream and top OPEN (table above) | open |
+| static IR drop | 2% in a partition, 1% at the top | bank 1.16% on VSS; stream 0.43% on VSS; top 0.68% on VSS | met |
+| whole sign-off at every level | SIGNOFF PASS | bank and stream PASS (release run); top 28 passed, levels failed (table above) | open (top) |
 
 ## Layout
 
-Pictures of the bank from the release run's layout (commit `ab1ca36`, unchanged since), of the stream unit and the top from build N11 (round N).
+Pictures of build P11 (commit `0e5150a`).
 
 | level | size | cells after placement | placed | routed |
 |---|---|---|---|---|
-| `stb_bank` | 281.664 x 146.340 um | 90,067 (release run) | [placed](doc/images/stb_bank_placed.png) | [routed](doc/images/stb_bank_routed.png) |
-| `stb_stream` | 373.680 x 39.960 um | 52,931 (build N11) | [placed](doc/images/stb_stream_placed.png) | [routed](doc/images/stb_stream_routed.png) |
-| `tinamou_stb` | 577.530 x 385.020 um | 14,504 of its own (build N11) | [placed](doc/images/tinamou_stb_placed.png) | above |
+| `stb_bank` | 281.664 x 146.340 um | 90,127 | [placed](doc/images/stb_bank_placed.png) | [routed](doc/images/stb_bank_routed.png) |
+| `stb_stream` | 373.680 x 39.960 um | 52,319 | [placed](doc/images/stb_stream_placed.png) | [routed](doc/images/stb_stream_routed.png) |
+| `tinamou_stb` | 577.530 x 385.020 um | 14,634 of its own | [placed](doc/images/tinamou_stb_placed.png) | above |
 
 ## Known weaknesses
 
-- The top's route is chaotic in its inputs: top layouts that differed only
-  in the stream unit's netlist left 0 to 141 router violations, and moving
-  one M6 strap pair by one track took 118 to 45 (round N). The violations
-  are two nets on one M7 track over a lower bank, where the nets between
-  the stream unit and the banks climb to M7 in the gap above the unit. The
-  layout itself is deterministic.
-- The top reads the stream unit's AXI4-Stream outputs on the partitions'
-  views 20 to 55 ps worse than flat timing and sign-off, and where it reads
-  them short its repair crowds the gap and the band. Flat timing is the
-  judge of the top's figures (the route check uses it).
-- The stream unit sits at its utilization limit: the registered boundary,
-  a hold multiplexer on each of its 576 output data flops and the hold
-  cells of its AXI4-Stream inputs' -40 ps budget take it to about 68%.
+- The top's route and timing are chaotic in their inputs: a change of one
+  partition moves the top's route, its sign-off slack by up to 45 ps and
+  the slew at the partition pins (builds P1 to P10b, runs/closure.rst).
+  The layout itself is deterministic.
+- Sign-off reads the top's paths up to 19 ps worse than the flow's
+  extraction does; the top's ECO repairs setup to 30 ps for it.
+- The stream unit stands over its utilization limit (69.5% against 68%):
+  the hold cells of its AXI4-Stream inputs' -40 ps budget, a hold
+  multiplexer on each of its 576 output data flops, and the BUFx12f port
+  buffers of its 616 crossing cell words.
 - The stream unit's clock pin is one clock buffer late at the top (useful
-  skew for its inputs); its outputs pay for it, and their 395 ps budget is
-  set by hand.
-- Nets between partitions that cross a bank keep up to 346 ps of slew at
-  SS (round M; the spaced and widened M7 trials did not route or did not
-  help, runs/slew.rst).
+  skew for its inputs); without it the inputs keep 0.3 ps of flat setup
+  (build O2).
+- The flat setup slack on `m_axis_tready` is 5.9 ps, under the 10 ps
+  aimed for on the AXI4-Stream paths.
 - Four mutant survivors of the bank and the top stand with their reasons (runs/mutants.rst).
 
 ## Use
