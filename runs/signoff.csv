@@ -17,18 +17,18 @@ stb_bank,wire_length_um,647312
 stb_stream,bench_cycles,6265
 stb_stream,bench_deriv_ops,9
 stb_stream,bench_updates_per_cycle,2
-stb_stream,cell_area_um2,10280.6
+stb_stream,cell_area_um2,10342.3
 stb_stream,core_area_um2,14932.3
 stb_stream,die_area_um2,14932.3
 stb_stream,excepted_endpoints,35
 stb_stream,exceptions,5
-stb_stream,hold_slack_ns,0.003372
+stb_stream,hold_slack_ns,0.003692
 stb_stream,period_ns,0.709
-stb_stream,power_mw,46.1871
-stb_stream,setup_slack_ns,0.003962
+stb_stream,power_mw,45.4816
+stb_stream,setup_slack_ns,0.0106
 stb_stream,synth_cells,43220
 stb_stream,timed_endpoints,72287
-stb_stream,wire_length_um,474842
+stb_stream,wire_length_um,487889
 tinamou_stb,bench_cycles,6265
 tinamou_stb,bench_deriv_ops,9
 tinamou_stb,bench_updates_per_cycle,2

@@ -28,10 +28,10 @@ and the stream unit's layouts are those of the release run of commit
 | level | sign-off verdict | open |
 |---|---|---|
 | `stb_bank` | **SIGNOFF PASS** (26 passed, release run of `4a172bd`; 27 with `lock` in the working copy) | none |
-| `stb_stream` | **SIGNOFF PASS** (25 passed, release run of `4a172bd`) | own check: utilization 69.5% against 68% |
+| `stb_stream` | **SIGNOFF PASS** (25 passed, release run of `4a172bd`; 26 with `lock` in the working copy at `0e5150a`) | own check: utilization 69.5% against 68% |
 | `tinamou_stb` | SIGNOFF FAIL (28 passed; failed: levels) in its whole run of `0e5150a`: every other item passes, slack, electrical, clocks, routing, DRC, LVS and IR included | levels: the stream unit's whole run in the working copy had been stopped, so no run had judged its GDS there (see below) |
 
-**Release 1.1 was not made**: its clean release run of `4a172bd` failed the top's port skew (fixed in `0e5150a`), and no clean run of the fix fitted in the session (doc/release.rst). LEVELS_SENTENCE What is open stands in [signoff/pending](signoff/pending)
+**Release 1.1 was not made**: its clean release run of `4a172bd` failed the top's port skew (fixed in `0e5150a`), and no clean run of the fix fitted in the session (doc/release.rst). The top's only failed item, levels, passes in a run of its own (`--only levels`) once the stream unit's whole run in the working copy had passed (26 passed, build P11); a whole top run after it did not fit in the session. What is open stands in [signoff/pending](signoff/pending)
 with its figure, cause and attempts. The die of 577.530 x 385.020 um is
 frozen; the RTL changed only at the stream unit's boundary (round N).
 
