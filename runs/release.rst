@@ -53,7 +53,7 @@ made from this run.
 
 The top's run, one line a check::
 
-    N/A lock there is no ../shared/lock, so nothing was compared
+    N/A lock (the clone's folder holds no locked limits to compare)
     N/A frozen the configuration freezes nothing
     N/A rebuilt no [[rebuilt]] view is listed
     PASS size 2 of 2 items passed, 36 s
