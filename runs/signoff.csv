@@ -40,7 +40,7 @@ tinamou_stb,exceptions,11
 tinamou_stb,hold_slack_ns,0.009706
 tinamou_stb,max_delays_ns,0.709
 tinamou_stb,period_ns,0.709
-tinamou_stb,power_mw,608.501
+tinamou_stb,power_mw,653.983
 tinamou_stb,setup_slack_ns,0.020732
 tinamou_stb,synth_cells,5543
 tinamou_stb,timed_endpoints,16325
