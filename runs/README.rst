@@ -332,6 +332,16 @@ fast-corner hold on the extracted route, router violations):
      - as P1
      - +11.1 / +4.0 / 0
      - +10.4 / +3.2 / 0 (flat -7.7)
+   * - round P11 (port registers balanced again on the routed clock)
+     - ``0e5150a``
+     - as P1
+     - +11.2 / +3.3 / 0
+     - +6.8 / +10.0 / 0 (flat +5.9 / +3.3; sign-off PASS at ``ae388c8``)
+   * - round Q1 (stream unit refit to 10,450 um2, 384.912 um wide, not taken)
+     - ``312d9e4``
+     - as P1 (same DEF)
+     - -6.5 / +3.7 / 0 (utilization 67.4%)
+     - -7.0 / +5.2 / 107 (4,568 hold cells against 1,535)
 
 Sign-off and flat timing
 ------------------------
