@@ -22,7 +22,7 @@ set bank_orients [dict create u_bank0 R0 u_bank1 MY u_bank2 MX u_bank3 R180]
 set frozen_outline [dict create \
     tinamou_stb {577.530 385.020} \
     stb_bank {281.664 146.340} \
-    stb_stream {373.680 39.960}]
+    stb_stream {384.912 39.960}]
 
 # Misses that stand in signoff/pending under check_layout/LEVEL/CHECK are
 # reported as open, and a listed check that passes fails, so that its row

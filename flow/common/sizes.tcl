@@ -7,7 +7,8 @@ proc snap_up {value grid} { format %.3f [expr {ceil($value / $grid - 1e-6) * $gr
 # run of each partition plus about 0.7% so that the final figure lands
 # under its target.
 set bank_cell_area 15700.0            ;# 15,583 routed
-set stream_cell_area 10150.0          ;# 10,090 routed with 45 fF port loads
+set stream_cell_area 10450.0          ;# 10,378 routed with the registered AXI4-Stream boundary
+set stream_first_area 10150.0         ;# the first refit's figure, which placed the word pins
 
 # TARGETS
 set bank_utilization 0.62
@@ -86,8 +87,17 @@ set keepout_y [format %.3f [expr {$keepout_y_fraction * $die_height - $keepout_s
 set keepout [list $keepout_x $keepout_y [expr {$keepout_x + $keepout_size}] [expr {$keepout_y + $keepout_size}]]
 
 # STREAM UNIT
-set stream_width [snap_up [expr {$stream_cell_area / $stream_utilization / $stream_height}] $partition_x_grid]
-set stream_x [snap_down [expr {($die_width - $stream_width) / 2}] $partition_x_grid]
+# The unit takes its width from its area at 0.68. When its area was refit
+# a second time (10,150 to 10,450 um2), it grew east only: its west end
+# stays where the first refit centred it, and the word pins keep the places
+# that the first refit's width gave them, so that the bank's abstract keeps
+# its pins.
+proc stream_width_for {area} {
+    snap_up [expr {$area / $::stream_utilization / $::stream_height}] $::partition_x_grid
+}
+set stream_width [stream_width_for $stream_cell_area]
+set word_pin_span [stream_width_for $stream_first_area]
+set stream_x [snap_down [expr {($die_width - $word_pin_span) / 2}] $partition_x_grid]
 set stream_y $south_margin
 
 # PARTITION ORIGINS
@@ -157,7 +167,7 @@ proc edge_tap_names {} {
 # 1.9 um gap over the stream unit (556 router violations); 24 um each side
 # spreads them about eight tracks apart, and the top reaches those under a
 # bank on M7.
-set stream_middle [clear_of_straps [expr {$stream_width / 2}]]
+set stream_middle [clear_of_straps [expr {$die_width / 2 - $stream_x}]]
 set stream_middle_half 24.0
 set stream_west_range [list $pin_clearance [expr {$stream_middle - $stream_middle_half}]]
 set stream_middle_range [list [expr {$stream_middle - $stream_middle_half}] [expr {$stream_middle + $stream_middle_half}]]
@@ -187,7 +197,7 @@ proc word_pin_names {} {
 # Bank-frame x of every word pin, cell-word and result bits spread side by
 # side in the order of their fields.
 proc word_pin_places {} {
-    global bank_word_range west_x east_x bank_width stream_x stream_width track_x track_offset pin_clearance
+    global bank_word_range west_x east_x bank_width stream_x word_pin_span track_x track_offset pin_clearance
     set usable {}
     set first [expr {int(ceil(([lindex $bank_word_range 0] - $track_offset) / $track_x))}]
     set last [expr {int(floor(([lindex $bank_word_range 1] - $track_offset) / $track_x))}]
@@ -197,7 +207,7 @@ proc word_pin_places {} {
         set lower_east [expr {$east_x + $bank_width - $x - $stream_x}]
         set ok [clear_of_strap_pairs $x]
         foreach stream_pin [list $lower_west [expr {$lower_west + 2 * $track_x}] $lower_east [expr {$lower_east - 2 * $track_x}]] {
-            if {![clear_of_strap_pairs $stream_pin] || $stream_pin < $pin_clearance || $stream_pin > $stream_width - $pin_clearance} {
+            if {![clear_of_strap_pairs $stream_pin] || $stream_pin < $pin_clearance || $stream_pin > $word_pin_span - $pin_clearance} {
                 set ok 0
             }
         }
