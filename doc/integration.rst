@@ -9,12 +9,11 @@ one stream unit ``stb_stream``. The chip team takes the engine's netlist, its
 merged GDS, its constraints and its parasitics, and the partitions' abstracts
 and timing views where it wants to time or check below the engine's boundary.
 
-These notes are written from the layout of round N (build N11, commit
-``6553dc8``'s layouts; runs/closure.rst), in which the stream unit's
+These notes are written from the layouts of release 1.1 (build P11, made
+by the flow at commit ``0e5150a`` and again, identical, by the release run
+of commit ``ae388c8``; runs/release.rst), in which the stream unit's
 AXI4-Stream boundary is registered and every AXI4-Stream port has its own
-buffer. The bank's layout is that of the release 1.0 run (commit
-``ab1ca36``, runs/release.rst). The engine is **not signed off** (see
-Sign-off state).
+buffer. Every level signed off in that run (see Sign-off state).
 
 Outline
 -------
@@ -90,9 +89,9 @@ and east edges face other engines and carry no pins.
 Each south pin stands straight under the stream unit's pin of the same name.
 Its buffer stands over the pin in the two rows between the die edge and
 the stream unit, so the load that a neighbour sees and the drive that it
-gets are that buffer's. Repair sized them: in build N11 they are
-``BUFx2`` to ``BUFx6f`` cells, and 635 are delay cells (``HB1xp67``,
-``HB2xp67``) that hold repair put in place of a buffer. The stream unit registers its
+gets are that buffer's. Repair sized them: in build P11 they are 2,003
+``BUFx2``, 48 ``BUFx3``, 2 ``BUFx6f`` and one ``BUFx12f`` (on
+``m_axis_tready``), and none is a delay cell. The stream unit registers its
 side of both streams (the interface note, Stream handshakes). The order
 follows the data. From west to east:
 
@@ -218,13 +217,13 @@ engine. Because the drops of the levels add, it is shared out:
 
    * - level
      - share
-     - measured (latest whole sign-off runs)
+     - measured (whole sign-off runs of build P11)
    * - each partition
      - 2.0% (12.6 mV)
-     - bank 1.03% (release run), stream unit 0.60% (round N, build N11)
+     - bank 1.16% on VSS, stream unit 0.43% on VSS
    * - top
      - 1.0% (6.3 mV)
-     - 0.87% on VSS, 6.12 mV at the stream unit's node (round N, build N11)
+     - 0.88% on VSS, 6.16 mV at the stream unit's node
    * - chip grid above M7
      - not part of the engine's 3%
      - 
@@ -232,8 +231,9 @@ engine. Because the drops of the levels add, it is shared out:
 Sign-off feeds each level over every strap of its supply pins, so each
 figure assumes that the level above holds all of them at the rail.
 
-In the release run the bank drew 149.1 mW, of which 70.8 mW in its SRAMs,
-and in round N the stream unit 45.2 mW. The top's power was not read. The SRAM figures count
+In the whole sign-off runs of build P11 (workload run, TT) the bank drew
+150.0 mW, of which 70.9 mW in its SRAMs, the stream unit 45.5 mW, and the
+engine 654.0 mW with its partitions. The SRAM figures count
 4 mW per 256x64 and 6 mW per 256x128 macro at full rate, as the
 specification sets for analysis, and are estimates.
 
@@ -471,31 +471,30 @@ SRAM pin and compared no device inside.
 Sign-off state
 --------------
 
-Each level's latest whole sign-off (runs/closure.rst, round N; the bank's
-layout is that of the release 1.0 run):
+The release 1.1 run (commit ``ae388c8``, runs/release.rst), from a clean
+clone:
 
 .. list-table::
    :header-rows: 1
 
    * - level
-     - verdict and open items
-   * - ``stb_stream``
-     - SIGNOFF OPEN (25 passed, build N11). Setup +16.6 ps, 45.2 mW. Open:
-       hold -0.3 ps at the fast corner on ``res0_data[0]`` (2 endpoints).
+     - verdict and figures
    * - ``stb_bank``
-     - SIGNOFF PASS (27 passed, the release run's layout with the SRAMs as
-       black boxes in the GDS). Setup +4.2 ps, hold +7.6 ps, 150.1 mW.
+     - SIGNOFF PASS (26 passed). Setup +14.3 ps, hold +7.0 ps, static IR
+       1.16%, 150.0 mW.
+   * - ``stb_stream``
+     - SIGNOFF PASS (25 passed). Setup +10.6 ps, hold +3.7 ps, static IR
+       0.43%, 45.5 mW.
    * - ``tinamou_stb``
-     - SIGNOFF OPEN (26 passed, build N11). Routing, DRC, LVS, static IR
-       (0.87%), the clocks (port skew 29.9 ps) and the port buffers pass.
-       Open: output setup -11.7 ps on ``m_axis_tvalid`` and hold -6.3 to
-       -7.1 ps at the stream unit's AXI4-Stream input pins, slew up to
-       376.5 ps on 10 nets between partitions, and the levels item. Each
-       stands in the pending list with its cause.
+     - SIGNOFF PASS (28 passed). Setup +20.7 ps, hold +9.7 ps, worst slew
+       304.7 ps, port skew 26.0 ps, static IR 0.88%, 654.0 mW with the
+       partitions; routing, DRC and LVS pass.
 
-Flat timing of the whole engine (``make check-flat`` on the same build)
-misses setup by 47.2 ps at the slow corner in the functional mode, on the
-stream unit's AXI4-Stream outputs (``m_axis_tvalid``, ``m_axis_tdata``,
-``s_axis_tready``), and passes hold there and both in the other mode and
-corners. A chip team that takes these views takes them with the open items
-above.
+Flat timing of the whole engine (``make check-flat`` on the same layouts)
+passes in both modes at both corners: functional setup +5.9 ps at the slow
+corner, on ``m_axis_tready`` into the stream unit, and hold +3.3 ps at the
+fast corner. The AXI4-Stream ports keep +5.9 ps of setup and more than
+20 ps of hold in flat timing, under the 10 ps aimed for on those paths, so
+the chip's stream adapter should take no more than the specification's
+320 ps outside. The stream unit stands at 69.5% utilization against the
+specification's 68% (open; the pending list names its attempts).

@@ -1,18 +1,68 @@
-Release 1.0
-===========
+Releases
+========
 
-Release 1.1 was planned to follow rounds N to P (runs/closure.rst): SRAMs
-in the GDS as black boxes, the registered stream boundary with its output
-registers at their pins, port buffers at every AXI4-Stream port, the stream
-unit's long north pins, and stronger drivers on the nets between
-partitions. Its release run, ``make signoff`` from a clean clone of commit
-``4a172bd`` (runs/release.rst), signed off the bank and the stream unit,
-but the top failed its ``clocks`` item on the skew of one port register
-(52.3 ps against 35.45 ps). Commit ``0e5150a`` fixes that in the top's
-flow; its layouts of the bank and the stream unit are the release run's,
-and the top's whole run on it is recorded in runs/closure.rst (round P).
-No clean release run of ``0e5150a`` was made, so release 1.1 is not made,
-and release 1.0 below stays the last release.
+Release 1.1
+-----------
+
+Release 1.1 is commit ``ae388c8``: the flow and constraints of build P11
+(commit ``0e5150a``) with the records up to the top's whole run in the
+working copy. Its release run, ``make signoff`` from a clean clone with an
+empty build folder (``-j 2 THREADS=6 SIGNOFF_CORES=8``, 2026-12-26, 06:27
+to 08:07 UTC), is recorded in runs/release.rst. It signed off every level:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - verdict
+     - setup / hold (ps)
+     - cell area (um2)
+     - power (mW)
+   * - ``stb_bank``
+     - **SIGNOFF PASS** (26 passed)
+     - +14.3 / +7.0
+     - 15,380
+     - 150.0
+   * - ``stb_stream``
+     - **SIGNOFF PASS** (25 passed)
+     - +10.6 / +3.7
+     - 10,342
+     - 45.5
+   * - ``tinamou_stb``
+     - **SIGNOFF PASS** (28 passed)
+     - +20.7 / +9.7
+     - 1,382 of its own
+     - 654.0 with the partitions
+
+Flat timing passed in both modes at both corners (func slow +5.9 ps
+setup, func fast +3.3 ps hold), and the project's own checks passed except
+the one that the pending list names.
+
+What changed since release 1.0 (runs/closure.rst, rounds N to P):
+
+- SRAMs are streamed into every GDS as empty cells, which sign-off takes
+  as black boxes drawn from their LEF pins; the routed wires onto their
+  pins are kept.
+- The stream unit's AXI4-Stream boundary is registered (RTL change, with
+  its review findings and tests in the design review), its output
+  registers stand over their pins, and its output budgets come from flat
+  timing.
+- Every AXI4-Stream port has its own buffer at the top, in two rows under
+  the stream unit; the stream unit's north control pins are long enough
+  for the top's via.
+- The nets between partitions that cross a lower bank have stronger
+  drivers (the bank's results at 120 ps at the pin, BUFx12f port buffers
+  on the stream unit's crossing cell words, BUFx12f at the top's
+  partition-net drivers).
+- The top balances its port registers once more on the routed clock.
+
+What is open: the stream unit's utilization, 69.5% against the
+specification's 68% (signoff/pending, with its attempts), and the flat
+setup of ``m_axis_tready`` at +5.9 ps, under the 10 ps aimed for on the
+AXI4-Stream paths (README, Known weaknesses).
+
+Release 1.0
+-----------
 
 Release 1.0 is commit ``ab1ca36``: the frozen RTL, the constraints, the
 floorplan and flow of the closure pass, and the records up to it. Its
@@ -20,7 +70,7 @@ release run, ``make signoff`` from a clean clone with an empty build
 folder, is recorded in runs/release.rst (2026-12-25, 01:23 to 03:13 UTC).
 
 What it contains
-----------------
+~~~~~~~~~~~~~~~~
 
 - RTL of the bank ``stb_bank``, the stream unit ``stb_stream`` and the top
   ``tinamou_stb`` (crossbar, control block, sequencer, clock divider, reset
@@ -37,7 +87,7 @@ What it contains
   and the model.
 
 Figures of the release run
---------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -68,7 +118,7 @@ hold -57.9 ps (slow) and -42.7 ps (fast). The project's layout checks and
 own runs passed at every level.
 
 What is open
-------------
+~~~~~~~~~~~~
 
 Everything in signoff/pending: the SRAM abstracts' DRC classes in the bank
 and the top (``tool:``), and at the top the 4 M5 shorts, the port buffers

@@ -170,8 +170,10 @@ trials (`top route <top_route.rst>`_), the rebudget of every partition port
 from flat timing (`rebudget <rebudget.rst>`_), the closure pass on the new
 machine with rounds D to M and trials T1 to T14 (`closure <closure.rst>`_),
 and the release run of ``make signoff`` from a clean checkout
-(`release 1.0 <release.rst>`_; its clean rerun at ``a581b65`` is recorded at
-the end of the closure run). Flow figures (slow-corner setup and
+(`release runs <release.rst>`_: release 1.0, the run of ``4a172bd``
+from which no release was made, and release 1.1 at ``ae388c8``; the clean
+rerun of release 1.0 at ``a581b65`` is recorded at the end of the closure
+run). Flow figures (slow-corner setup and
 fast-corner hold on the extracted route, router violations):
 
 .. list-table::
@@ -332,7 +334,7 @@ fast-corner hold on the extracted route, router violations):
      - as P1
      - +11.1 / +4.0 / 0
      - +10.4 / +3.2 / 0 (flat -7.7)
-   * - round P11 (port registers balanced again on the routed clock)
+   * - round P11 (port registers balanced again on the routed clock), release 1.1
      - ``0e5150a``
      - as P1
      - +11.2 / +3.3 / 0

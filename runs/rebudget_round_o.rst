@@ -1,5 +1,5 @@
 Rebudget, round O: the stream unit's AXI4-Stream outputs
-=======================================================
+========================================================
 
 Written by hand from the flat timing of build N11 (layouts from commit
 ``6553dc8``, ``make check-flat``, build/flat/budgets.rst) and of build O1b

@@ -1,8 +1,103 @@
 Release runs
 ============
 
-Release run of commit ``4a172bd`` (planned release 1.1)
---------------------------------------------------------
+Release run of commit ``ae388c8`` (release 1.1)
+------------------------------------------------
+
+``make -j 2 THREADS=6 SIGNOFF_CORES=8 signoff`` ran once, start to finish,
+from a fresh clone of commit ``ae388c8`` (build P11's flow and
+constraints; the commits after ``0e5150a`` change records only) with an
+empty build folder, on the 15-core machine. It started at 06:27:33 and
+ended at 08:06:57 (UTC, 2026-12-26), 99 minutes. Its layouts came out
+identical to build P11's in the working copy (same DEF of every level).
+The project's own checks (``make check``, ``make own``) and flat timing
+(``make check-flat``) passed, and every level signed off. The clone stood
+in a folder of its own, so the ``lock`` item is not applicable there; the
+three configurations pass ``lock`` in the working copy (whole runs of
+build P11, runs/closure.rst).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - verdict
+     - setup / hold (ps)
+     - cell area (um2)
+     - power (mW)
+     - static IR drop
+   * - ``stb_bank``
+     - **SIGNOFF PASS** (26 passed)
+     - +14.3 / +7.0
+     - 15,380
+     - 150.0
+     - 1.16% (VSS)
+   * - ``stb_stream``
+     - **SIGNOFF PASS** (25 passed)
+     - +10.6 / +3.7
+     - 10,342
+     - 45.5
+     - 0.43% (VSS)
+   * - ``tinamou_stb``
+     - **SIGNOFF PASS** (28 passed)
+     - +20.7 / +9.7
+     - 1,382 of its own
+     - 654.0 with the partitions
+     - 0.88% (VSS)
+
+Other figures of the run: worst slew at SS 283 ps in the bank, 271.4 ps
+in the stream unit and 304.7 ps at the top (``u_bank1/cw_data[12]``),
+against 320 ps; worst port skew at SS 11.7 ps (bank), 25.8 ps (stream
+unit) and 26.0 ps (top), against 35.45 ps. Flat timing: func slow
++5.9 / +19.4 ps, func fast +131.9 / +3.3 ps, shift slow +75.5 / +19.4 ps,
+shift fast +342.5 / +3.3 ps (setup / hold). The own layout check reports
+the stream unit's utilization open (69.5% against 68%), as the pending
+list names it; every other own check passed.
+
+The top's run, one line a check::
+
+    N/A rebuilt no [[rebuilt]] view is listed
+    N/A lock (the clone's folder holds no locked limits to compare)
+    N/A frozen the configuration freezes nothing
+    PASS size 2 of 2 items passed, 35 s
+    PASS structure 7 of 7 items passed, 36 s
+    PASS design 14 of 14 items passed, 37 s
+    PASS equiv 6 of 6 items passed, 51 s
+    N/A antenna the kit has no antenna rules
+    PASS rtl 6 of 6 items passed, 114 s
+    PASS bench 15 of 15 items passed, 308 s
+    PASS placement 4 of 4 items passed, 326 s
+    PASS crossings 6 of 6 items passed, 327 s
+    PASS gatesim 24 of 24 items passed, 395 s
+    PASS coverage 3 of 3 items passed, 399 s
+    PASS grid 7 of 7 items passed, 620 s
+    PASS parasitics 3 of 3 items passed, 623 s
+    PASS electrical 13 of 13 items passed, 624 s
+    PASS slack 36 of 36 items passed, 624 s
+    PASS corners 11 of 11 items passed, 628 s
+    PASS power 3 of 3 items passed, 630 s
+    PASS routing 6 of 6 items passed, 865 s
+    PASS clocks 13 of 13 items passed, 890 s
+    PASS constrained 19 of 19 items passed, 890 s
+    PASS exceptions 3 of 3 items passed, 890 s
+    PASS sdc 20 of 20 items passed, 891 s
+    PASS macros 11 of 11 items passed, 984 s
+    PASS lvs 7 of 7 items passed, 1008 s
+    PASS ir 2 of 2 items passed, 1148 s
+    PASS mutants 2 of 2 items passed, 1438 s
+    PASS drc 3 of 3 items passed, 2470 s
+    PASS levels 2 of 2 items passed, 0 s
+    PASS goals 4 of 4 items passed, 0 s
+    N/A faults no [[fault]] is listed for this run
+    N/A record 17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS tinamou_stb: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+What the run did not check: the SRAMs' insides (black boxes in the GDS,
+drawn from their LEF pins), antennas (the kit has no rules), and the
+figures that rest on the SRAMs' abstract and typical-only power (the
+specification's 4 and 6 mW a macro), which are estimates.
+
+Release run of commit ``4a172bd`` (no release made from it)
+------------------------------------------------------------
 
 ``make -j 2 THREADS=6 SIGNOFF_CORES=8 signoff`` ran once, start to finish,
 from a fresh clone of commit ``4a172bd`` (build P10a's flow and

@@ -2,18 +2,18 @@ name,figure,value
 stb_bank,bench_cycles,6265
 stb_bank,bench_deriv_ops,9
 stb_bank,bench_updates_per_cycle,2
-stb_bank,cell_area_um2,15393.1
+stb_bank,cell_area_um2,15379.6
 stb_bank,core_area_um2,41218.7
 stb_bank,die_area_um2,41218.7
 stb_bank,excepted_endpoints,36
 stb_bank,exceptions,5
-stb_bank,hold_slack_ns,0.007574
+stb_bank,hold_slack_ns,0.006956
 stb_bank,period_ns,0.709
-stb_bank,power_mw,150.094
-stb_bank,setup_slack_ns,0.004248
+stb_bank,power_mw,149.957
+stb_bank,setup_slack_ns,0.014254
 stb_bank,synth_cells,79138
 stb_bank,timed_endpoints,109090
-stb_bank,wire_length_um,647312
+stb_bank,wire_length_um,648626
 stb_stream,bench_cycles,6265
 stb_stream,bench_deriv_ops,9
 stb_stream,bench_updates_per_cycle,2

@@ -14,28 +14,27 @@ clock.
 
 ## Status
 
-**Rounds O and P** (runs/closure.rst): the stream unit's AXI4-Stream output
-registers stand at their pins and its output budgets come from flat timing;
-the nets between partitions that cross a lower bank have stronger drivers
-(the bank's results at 120 ps at the pin, the stream unit's crossing cell
-words on BUFx12f port buffers, BUFx12f at the driver of each net that the
-top buffers), and the top balances its port registers again on the routed
-clock. The layouts of this README are those built from commit `0e5150a`
-(build P11; later commits change records and documents only). The bank's
-and the stream unit's layouts are those of the release run of commit
-`4a172bd`, which a clean clone rebuilt exactly (runs/release.rst).
+**Release 1.1** is commit `ae388c8` (doc/release.rst). Its release run,
+`make signoff` from a clean clone with an empty build folder, signed off
+every level (runs/release.rst, 2026-12-26, 99 minutes), and rebuilt the
+layouts of build P11 (flow of commit `0e5150a`) exactly. The figures below
+are from that run and from build P11 in the working copy, whose layouts are
+the same.
 
 | level | sign-off verdict | open |
 |---|---|---|
-| `stb_bank` | **SIGNOFF PASS** (26 passed, release run of `4a172bd`; 27 with `lock` in the working copy) | none |
-| `stb_stream` | **SIGNOFF PASS** (25 passed, release run of `4a172bd`; 26 with `lock` in the working copy at `0e5150a`) | own check: utilization 69.5% against 68% |
-| `tinamou_stb` | SIGNOFF FAIL (28 passed; failed: levels) in its whole run of `0e5150a`: every other item passes, slack, electrical, clocks, routing, DRC, LVS and IR included | levels: the stream unit's whole run in the working copy had been stopped, so no run had judged its GDS there (see below) |
+| `stb_bank` | **SIGNOFF PASS** (26 passed in the release run; 27 with `lock` in the working copy) | none |
+| `stb_stream` | **SIGNOFF PASS** (25 passed in the release run; 26 with `lock` in the working copy) | own check: utilization 69.5% against 68% |
+| `tinamou_stb` | **SIGNOFF PASS** (28 passed in the release run; 29 with `lock` in the working copy at `ae388c8`) | none |
 
-**Release 1.1 was not made**: its clean release run of `4a172bd` failed the top's port skew (fixed in `0e5150a`), and no clean run of the fix fitted in the session (doc/release.rst). The top's only failed item, levels, passes in a run of its own (`--only levels`) once the stream unit's whole run in the working copy had passed (26 passed, build P11); a whole top run after it did not fit in the session. What is open stands in [signoff/pending](signoff/pending)
-with its figure, cause and attempts. The die of 577.530 x 385.020 um is
-frozen; the RTL changed only at the stream unit's boundary (round N).
+What is open stands in [signoff/pending](signoff/pending) with its figure,
+cause and attempts: the stream unit's utilization, 69.5% against 68%. A
+refit of the unit's area (round Q, runs/closure.rst) brought it to 67.4%,
+but cost the unit's own `m_axis_tready` path and the top's route, and was
+not taken. The die of 577.530 x 385.020
+um is frozen; the RTL changed only at the stream unit's boundary (round N).
 
-| target | limit | measured (build P11 unless said) | state |
+| target | limit | measured (release 1.1 run and build P11) | state |
 |---|---|---|---|
 | cell-updates per cycle (workload run, across a tile boundary) | 2.0 at nine operators | 2.000 | met |
 | DERIV_OPS 5 and 7 against the model | 2N/9 | 1.1113 and 1.5559 (own runs, earlier rounds) | met |
@@ -49,12 +48,12 @@ frozen; the RTL changed only at the stream unit's boundary (round N).
 | stream-unit utilization | 68% | 69.5% | open |
 | channels between partitions | 12 um | 12.00 um | met |
 | keep-out 30 x 30 um | no cells, no M1-M7 | 0 cells, 0 wires, blockages in | met |
-| slew at the top | 320 ps | 296.7 ps worst (`u_bank2/cw_data[90]`, SS) | met |
+| slew at the top | 320 ps | 304.7 ps worst (`u_bank1/cw_data[12]`, SS) | met |
 | port buffers at every top port | sign-off electrical | 2,054 AXI4-Stream port buffers in the rows under the stream unit | met |
-| port skew at the top | 35.45 ps | 26.0 ps (SS; 52.3 ps in the release run of `4a172bd`, before the fix) | met |
+| port skew at the top | 35.45 ps | 26.0 ps (SS) | met |
 | DRC (kit deck) | none beyond a stock block's | bank, stream and top pass, the SRAMs as black boxes | met |
-| static IR drop | 2% in a partition, 1% at the top | bank 1.16% on VSS; stream 0.43% on VSS; top 0.68% on VSS | met |
-| whole sign-off at every level | SIGNOFF PASS | bank and stream PASS (release run); top 28 passed, levels failed (table above) | open (top) |
+| static IR drop | 2% in a partition, 1% at the top | bank 1.16% on VSS; stream 0.43% on VSS; top 0.88% on VSS | met |
+| whole sign-off at every level | SIGNOFF PASS | bank, stream unit and top PASS (release 1.1 run) | met |
 
 ## Layout
 
@@ -72,6 +71,9 @@ Pictures of build P11 (commit `0e5150a`).
   partition moves the top's route, its sign-off slack by up to 45 ps and
   the slew at the partition pins (builds P1 to P10b, runs/closure.rst).
   The layout itself is deterministic.
+- The global route's clock estimate at the top puts the top's mean
+  arrival 49 ps (build P11) to 82 ps (trial Q1) later than extraction
+  does, and the hold repair there acts on it (round Q, runs/closure.rst).
 - Sign-off reads the top's paths up to 19 ps worse than the flow's
   extraction does; the top's ECO repairs setup to 30 ps for it.
 - The stream unit stands over its utilization limit (69.5% against 68%):
