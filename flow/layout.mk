@@ -140,6 +140,17 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call layout_level,$(level))))
 
+# HOLD CELLS BY SOURCE
+# The stream unit's hold and delay cells by source, its cell area by kind
+# and its area over the plan, from the final layout
+hold_dir = build/layout/stb_stream
+.PHONY: hold-sources
+hold-sources: $(hold_dir)/final.odb $(hold_dir)/final.spef $(hold_dir)/final.def
+	LEVEL=stb_stream DATABASE=$(hold_dir)/final.odb SPEF=$(hold_dir)/final.spef OUT=$(hold_dir)/hold_sources.tsv \
+	  $(call pnr_run,scripts/hold_sources.tcl,$(hold_dir)/hold_sources.log) > /dev/null
+	python3 scripts/hold_table.py $(hold_dir)/hold_sources.tsv --flops $(hold_dir)/hold_sources.flops.tsv \
+	  --def $(hold_dir)/final.def --utilization 0.68 > $(hold_dir)/hold_table.rst
+
 # PARTITION VIEWS
 # One session per corner, so that no view takes another corner's delays.
 # The slow session also writes the abstract.
