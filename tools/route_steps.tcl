@@ -17,3 +17,12 @@ proc repair_on_route {rounds top_layer setup_margin hold_margin {slew_margin 0}}
         -design_args [list -slew_margin $slew_margin] \
         -route_args [list -bottom_routing_layer M2 -top_routing_layer $top_layer]
 }
+
+# Repairs hold to a margin. By default the repair also pads ends that meet
+# the margin, to keep slack in hand; with missed_only set it pads only the
+# ends that miss it.
+proc repair_hold {margin {missed_only 0}} {
+    set options [list -hold_margin $margin -max_buffer_percent 40]
+    if {$missed_only} { lappend options -hold_missed_only }
+    repair_timing -hold {*}$options
+}
