@@ -30,8 +30,8 @@ global_place_inputs = build/layout/$(1)/1_floorplan.odb $(call layout_common,$(1
   flow/common/scan.tcl flow/common/global_place.tcl flow/common/port_registers.tcl
 place_inputs = build/layout/$(1)/2_global_place.odb $(call layout_common,$(1)) flow/common/detail_place.tcl
 route_common = $(call layout_common,$(1)) flow/common/corners.tcl flow/common/shift_paths.tcl
-cts_inputs = build/layout/$(1)/3_place.odb $(call route_common,$(1)) flow/common/clock_sinks.tcl flow/common/shift_mode.tcl flow/common/cts.tcl
-global_route_inputs = build/layout/$(1)/4_cts.odb $(call route_common,$(1)) flow/common/clock_sinks.tcl flow/common/shift_mode.tcl flow/common/partition_nets.tcl flow/common/global_route.tcl
+cts_inputs = build/layout/$(1)/3_place.odb $(call route_common,$(1)) flow/common/clock_sinks.tcl flow/common/shift_mode.tcl tools/route_steps.tcl flow/common/cts.tcl
+global_route_inputs = build/layout/$(1)/4_cts.odb $(call route_common,$(1)) flow/common/clock_sinks.tcl flow/common/shift_mode.tcl flow/common/partition_nets.tcl tools/route_steps.tcl flow/common/global_route.tcl
 detail_route_inputs = build/layout/$(1)/5_1_grt.odb $(call route_common,$(1)) tools/route_steps.tcl flow/common/detail_route.tcl
 eco_inputs = build/layout/$(1)/5_2_route.odb $(call route_common,$(1)) tools/route_steps.tcl flow/common/shift_mode.tcl flow/common/eco.tcl \
   flow/common/eco_figures.tcl flow/common/eco_timing.tcl flow/common/eco_judge.tcl

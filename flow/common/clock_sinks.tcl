@@ -410,6 +410,33 @@ proc delay_partition_clocks {lags} {
     }
 }
 
+# The lag buffer at a partition's clock pin takes, of the given masters, the
+# one that brings the partition's flops nearest their target offset from
+# the top's mean. The refresh command gives the parasitics after each swap.
+proc size_partition_lags {targets masters refresh} {
+    set block [ord::get_db_block]
+    foreach {name target} $targets {
+        set buffer [net_driver [[[$block findInst $name] findITerm clk] getNet]]
+        if {$buffer eq "" || ![string match clklag_* [$buffer getName]]} { error "no lag buffer at $name/clk" }
+        set best_master ""
+        set best_error ""
+        foreach master $masters {
+            $buffer swapMaster [[ord::get_db] findMaster $master]
+            uplevel #0 $refresh
+            set error [expr {[partition_flops_after_mean $name] - $target}]
+            puts [format "clock: %s flops %.0f ps after the top's mean through %s" $name [expr {$target + $error}] $master]
+            if {$best_error eq "" || abs($error) < abs($best_error)} {
+                set best_master $master
+                set best_error $error
+            }
+        }
+        $buffer swapMaster [[ord::get_db] findMaster $best_master]
+        uplevel #0 $refresh
+        puts [format "clock: %s flops %.0f ps after the top's mean through %s %s (target %.0f ps)" \
+            $name [partition_flops_after_mean $name] [$buffer getName] $best_master $target]
+    }
+}
+
 # GATED CLOCK AND PARTITIONS
 # At the top, the crossbar's 960 registers hang below one clock gate, whose
 # own subtree came 120 ps after the ungated leaves, while the builder put

@@ -1,4 +1,5 @@
 source flow/common/session.tcl
+source tools/route_steps.tcl
 source flow/common/clock_sinks.tcl
 
 # DESIGN
@@ -71,7 +72,7 @@ if {![info exists slew_margin]} { set slew_margin 0 }
 repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use {HB*_ASAP7*}
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
+repair_hold $hold_margin [info exists hold_missed_only]
 if {[info exists shift_hold_margin]} {
     source flow/common/shift_mode.tcl
     set ::parasitics_refresh {estimate_parasitics -placement}

@@ -1,4 +1,5 @@
 source flow/common/session.tcl
+source tools/route_steps.tcl
 source flow/common/clock_sinks.tcl
 source flow/common/partition_nets.tcl
 
@@ -9,6 +10,20 @@ set ::clock_tree_built 1
 source flow/common/constraints.tcl
 source flow/common/shift_paths.tcl
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+
+# WIRES ON ROUTED LAYERS
+# Where the settings give layer values for the global routes
+# (routed_layer_rc), they replace the platform's in every estimate of this
+# stage. Each reading of the constraints sources the platform's values
+# again, so they are set anew before each estimate.
+proc estimate_routed {} {
+    if {[info exists ::routed_layer_rc]} {
+        dict for {layer values} $::routed_layer_rc {
+            set_layer_rc -layer $layer -resistance [lindex $values 0] -capacitance [lindex $values 1]
+        }
+    }
+    estimate_parasitics -global_routing
+}
 
 # GLOBAL ROUTE
 # A share of each layer (a quarter in the partitions) is held back for pin
@@ -24,7 +39,7 @@ global_route -congestion_iterations 100 -allow_congestion \
 # most in the gated subtrees, so each clock gate named in the settings is
 # balanced again against the partitions' flops, and its two clock nets are
 # routed again. The port budgets then follow the new mean arrival.
-estimate_parasitics -global_routing
+estimate_routed
 if {[info exists gated_clocks]} {
     global_route -start_incremental
     balance_gated_clocks $gated_clocks [if {[info exists partition_clock_lags]} { dict keys $partition_clock_lags }]
@@ -32,12 +47,20 @@ if {[info exists gated_clocks]} {
         -congestion_report_file $out_dir/5_1_grt.gate_congestion.rpt
     source flow/common/constraints.tcl
     source flow/common/shift_paths.tcl
-    estimate_parasitics -global_routing
+    estimate_routed
     if {[info exists partition_clock_lags]} {
         foreach {name offset} $partition_clock_lags {
             puts [format "clock: %s flops %.0f ps after the top's mean on the routed clock" $name [partition_flops_after_mean $name]]
         }
     }
+}
+
+# PARTITION CLOCKS ON ROUTED WIRES
+if {[info exists partition_clock_targets]} {
+    global_route -start_incremental
+    size_partition_lags $partition_clock_targets $partition_lag_masters estimate_routed
+    global_route -end_incremental -allow_congestion \
+        -congestion_report_file $out_dir/5_1_grt.lag_congestion.rpt
 }
 
 # DIVIDED CLOCK'S BYPASS ON ROUTED WIRES
@@ -46,7 +69,7 @@ if {[info exists divided_clock]} {
     balance_bypass [lindex $divided_clock 1] $divided_clock_peers {}
     global_route -end_incremental -allow_congestion \
         -congestion_report_file $out_dir/5_1_grt.bypass_congestion.rpt
-    estimate_parasitics -global_routing
+    estimate_routed
     puts [format "clock: %s/A2 at %.0f ps on the routed clock" [lindex $divided_clock 1] [pin_arrival [lindex $divided_clock 1] A2]]
 }
 
@@ -64,7 +87,7 @@ if {[info exists port_skew_bound]} {
         -congestion_report_file $out_dir/5_1_grt.port_congestion.rpt
     source flow/common/constraints.tcl
     source flow/common/shift_paths.tcl
-    estimate_parasitics -global_routing
+    estimate_routed
 }
 
 # REPAIR ON ROUTED WIRES
@@ -78,17 +101,22 @@ if {[info exists repair_area_per_period]} {
     set_opt_config -area_per_period $repair_area_per_period -close_reachable 1
 }
 global_route -start_incremental
+if {[info exists platform_rc_for_slew]} {
+    source $platform_dir/setRC.tcl
+    estimate_parasitics -global_routing
+}
 if {![info exists slew_margin]} { set slew_margin 0 }
 repair_design -slew_margin $slew_margin
 if {[info exists partition_net_slew]} {
     buffer_partition_nets {*}$partition_net_slew
 }
 repair_timing -setup -setup_margin 0
+if {[info exists platform_rc_for_slew]} { estimate_routed }
 unset_dont_use {HB*_ASAP7*}
-repair_timing -hold -hold_margin 5 -max_buffer_percent 40
+repair_hold 5 [info exists hold_missed_only]
 if {[info exists shift_hold_margin]} {
     source flow/common/shift_mode.tcl
-    set ::parasitics_refresh {estimate_parasitics -global_routing}
+    set ::parasitics_refresh estimate_routed
     repair_shift_hold $shift_hold_margin
     repair_timing -setup -setup_margin 0
 }
@@ -98,7 +126,7 @@ global_route -end_incremental -allow_congestion \
     -congestion_report_file $out_dir/5_1_grt.incremental_congestion.rpt
 
 # TIMING
-estimate_parasitics -global_routing
+estimate_routed
 set report [open $out_dir/5_1_grt.rpt a]
 foreach corner {slow fast} {
     puts $report [format "%s_wns_ps %.1f" $corner [worst_slack -corner $corner -max]]

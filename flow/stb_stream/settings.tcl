@@ -28,6 +28,27 @@ set max_wire_length 80                ;# um, input flops stand up to 125 um from
 # POWER
 set strap_pitch 5.4
 
+# CLOCK TREE AND HOLD
+# Ends that meet the hold margin get no padding. By default the repair also
+# pads those to keep slack in hand: in build P11, 3,133 of the unit's 3,995
+# register-to-register hold cells sat on paths whose hold slack exceeded the
+# margin by more than the cell's own delay (runs/hold_sources.rst).
+set hold_missed_only 1
+
+# ROUTED WIRES
+# Layer values for the estimates on the global routes, fitted to sign-off's
+# extraction of the top (see flow/tinamou_stb/settings.tcl). With the
+# platform's values the unit's mean clock arrival read 22.6 ps later than
+# sign-off's extraction at SS (388.4 against 365.8 ps, build P11), and the
+# global route's hold repair paid for the difference; with these it read
+# 365.8 ps.
+set routed_layer_rc {
+    M2 {3.079E-02 1.533E-01}
+    M3 {3.220E-02 1.155E-01}
+    M4 {1.845E-02 1.468E-01}
+    M5 {1.941E-02 1.512E-01}
+}
+
 # ECO
 # Sign-off read the m_axis_tready select tree 6.4 ps worse than the flow
 # (-2.8 against +3.6 ps at the slow corner), so the ECO repairs setup to

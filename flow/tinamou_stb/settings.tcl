@@ -28,8 +28,16 @@ set divided_clock_peers {u_ctrl.*}
 set port_skew_bound 15.0
 set untimed_inputs {clk rst_n test_mode scan_en scan_in*}
 # The stream unit's clock pin comes one clock buffer late (see
-# delay_partition_clocks)
+# delay_partition_clocks). On the routed clock that buffer takes the size
+# that brings the unit's flops nearest the offset below from the top's
+# mean (ps). With a BUFx12 they stood 24 ps before it (build R1a), and
+# flat timing read 4.8 ps of setup and 19.5 ps of hold on m_axis_tready,
+# the tightest AXI4-Stream input; a BUFx4 (19 ps before it) gave 8.9 and
+# 17.7 ps. The offset splits that spare evenly, and a second lag buffer
+# put the flops 4 to 8 ps after the mean, past it.
 set partition_clock_lags {u_stream 1}
+set partition_clock_targets {u_stream -15}
+set partition_lag_masters {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L}
 
 # TIMING REPAIR
 # Shift-mode hold is repaired too, since test mode moves the clk_ctl
@@ -77,6 +85,31 @@ set strap_pitch 10.8
 # The top's wiring runs in channels with few cells, where little pin access
 # needs tracks held back.
 set layer_adjustment 0.10
+# Layer values for the estimates on the global routes, resistance (kohm/um)
+# and capacitance (fF/um). The platform's values read the top's clock nets
+# 26% over sign-off's extraction in capacitance and 13% in resistance, and
+# put the mean clock arrival 43 ps late at SS. These are sign-off's values
+# per layer, fitted over the 5,508 top-level nets of its extraction of the
+# final layout, with the capacitance then lowered by 7%, which brought the
+# mean arrival within 1 ps of sign-off's. The estimate also prices pin
+# access (41% more M2 on the clock nets than their route segments hold),
+# which a fit to the routed layers cannot see.
+set routed_layer_rc {
+    M2 {3.079E-02 1.533E-01}
+    M3 {3.220E-02 1.155E-01}
+    M4 {1.845E-02 1.468E-01}
+    M5 {1.941E-02 1.512E-01}
+    M6 {1.212E-02 1.500E-01}
+    M7 {1.259E-02 1.220E-01}
+}
+# Slew and setup are repaired on the platform's values all the same. The
+# partition nets' buffering (partition_net_slew) and the slew margin were
+# set on them, and the fitted values read those nets' slew a third lower
+# (271 against 413 ps at the worst partition input): only 24 nets got their
+# buffers, against 133, and the route kept 142 violations, most of them M7
+# shorts over the lower banks (trial R0). Sign-off's worst slew, 304.7 ps
+# against 320 ps in release 1.1, leaves no room for fewer buffers.
+set platform_rc_for_slew 1
 
 # The mouth of the east gap takes the x-tap wires of both east banks and
 # is over its tracks, so the top's detailed route is bounded in time and
