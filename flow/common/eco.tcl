@@ -166,9 +166,33 @@ set changed [expr {$added + $removed + $resized + $moved}]
 puts "ECO: $added added, $removed removed, $resized resized ($vt_swapped Vt swaps), $moved moved"
 
 # The route is checked afresh.
+# A violation that the last round's route left is mended once more.
 set drc_report $out_dir/5_3_eco.drc.rpt
 detailed_route -bottom_routing_layer M2 -top_routing_layer $top_layer -output_drc $drc_report -check_only
 set violations [count_violations $drc_report]
+if {$violations > 0} {
+    mend_route
+    detailed_route -bottom_routing_layer M2 -top_routing_layer $top_layer -output_drc $drc_report -check_only
+    set violations [count_violations $drc_report]
+}
+
+# NETS ROUTED AGAIN
+# Where the mend leaves a violation (more nets than tracks), the nets in it
+# lose their wires and are routed again from new guides.
+if {$violations > 0} {
+    set knot_nets [violating_nets $drc_report $block]
+    global_route -start_incremental
+    foreach name $knot_nets {
+        set wire [[$block findNet $name] getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer M2 -top_routing_layer $top_layer -output_drc $drc_report
+    mend_route
+    detailed_route -bottom_routing_layer M2 -top_routing_layer $top_layer -output_drc $drc_report -check_only
+    set violations [count_violations $drc_report]
+    puts "ECO: [llength $knot_nets] nets routed again, $violations violations left"
+}
 
 # SAVE
 # The database is written before extraction, which would drop the router's
