@@ -37,7 +37,12 @@ set_load 45 $outputs
 
 # PORT BUDGETS
 # Written by scripts/apply_budgets.py from the flat timing of the layout at
-# commit ee84883 (runs/rebudget.rst), except the AXI4-Stream ports.
+# commit ee84883 (runs/rebudget.rst), except the AXI4-Stream ports. The
+# minimums of the inputs whose flat figure had 5 ps or more to spare
+# (cfg_*, hard_rst_n, res0_*, res2_*, seq_issue, seq_phase, seq_run and
+# the AXI4-Stream inputs) follow the flat timing of build P11 (release 1.1)
+# by the same rule, written in by hand: each held delay cells in the unit
+# that flat timing did not need (runs/closure.rst, round R).
 # The AXI4-Stream outputs' late budgets come from the flat timing of build
 # N11 (layouts from commit 6553dc8) by the same rule, written in by hand
 # (runs/rebudget_round_o.rst): the unit's registered boundary makes each
@@ -48,14 +53,14 @@ set_load 45 $outputs
 # the unit's output paths (518 delay cells on m_axis_tdata, 108 ps on
 # m_axis_tvalid) while flat timing read 31 to 38 ps of early margin
 # outside the unit and 416 to 433 ps of late delay there.
-# The AXI4-Stream inputs' minimum of -40 ps is set by hand: with the ports
-# wired straight to the unit's pins, the top read hold on them at -30.6 ps
-# (slow) and -18.5 ps (fast) after routing, and its own hold buffers did
-# not fit in the strip under the unit; the unit keeps 40 ps of hold margin
-# on those inputs inside instead. Their maximum of 340 ps stays as well:
-# flat timing of build N11 passes on them by 23 ps, and the flat-derived
-# input budgets of round N (375 to 378 ps late, -48 to -52 ps early) left
-# the unit 96.4 ps short on its inputs.
+# The AXI4-Stream inputs' minimums replace the -40 ps set by hand when the
+# ports were wired straight to the unit's pins and the top's own hold
+# buffers did not fit under the unit. With the top's port buffers in, flat
+# timing of build P11 read 22 ps of hold to spare on them at the fast
+# corner, held by 2,668 delay cells (234 um2) inside the unit. Their
+# maximum of 340 ps stays: flat timing of build N11 passes on them by
+# 23 ps, and the flat-derived input budgets of round N (375 to 378 ps
+# late) left the unit 96.4 ps short on its inputs.
 # Flat timing's worst figure over every copy, plus 35 ps for -max and less 10 ps for -min.
 # Ports that flat timing leaves untimed keep their first budgets.
 source /opt/signoff/sdc.tcl
@@ -63,27 +68,27 @@ set outside [at_mean_arrival clk]
 
 # Inputs
 set_input_delay {*}$outside -max 320 [get_ports {cfg_depth*}]
-set_input_delay {*}$outside -min 38 [get_ports {cfg_depth*}]
+set_input_delay {*}$outside -min 51 [get_ports {cfg_depth*}]
 set_input_delay {*}$outside -max 326 [get_ports {cfg_field_exp*}]
-set_input_delay {*}$outside -min 19 [get_ports {cfg_field_exp*}]
+set_input_delay {*}$outside -min 44 [get_ports {cfg_field_exp*}]
 set_input_delay {*}$outside -max 300 [get_ports {cfg_tiles*}]
-set_input_delay {*}$outside -min 26 [get_ports {cfg_tiles*}]
+set_input_delay {*}$outside -min 59 [get_ports {cfg_tiles*}]
 set_input_delay {*}$outside -max 361 [get_ports {hard_rst_n}]
-set_input_delay {*}$outside -min 95 [get_ports {hard_rst_n}]
+set_input_delay {*}$outside -min 107 [get_ports {hard_rst_n}]
 set_input_delay {*}$outside -max 340 [get_ports {m_axis_tready}]
-set_input_delay {*}$outside -min -40 [get_ports {m_axis_tready}]
+set_input_delay {*}$outside -min -27 [get_ports {m_axis_tready}]
 set_input_delay {*}$outside -max 217 [get_ports {res0_data*}]
-set_input_delay {*}$outside -min -11 [get_ports {res0_data*}]
+set_input_delay {*}$outside -min 11 [get_ports {res0_data*}]
 set_input_delay {*}$outside -max 190 [get_ports {res0_valid}]
-set_input_delay {*}$outside -min 3 [get_ports {res0_valid}]
+set_input_delay {*}$outside -min 15 [get_ports {res0_valid}]
 set_input_delay {*}$outside -max 214 [get_ports {res1_data*}]
 set_input_delay {*}$outside -min 4 [get_ports {res1_data*}]
 set_input_delay {*}$outside -max 496.3 [get_ports {res1_valid}]
 set_input_delay {*}$outside -min 18 [get_ports {res1_valid}]
 set_input_delay {*}$outside -max 226 [get_ports {res2_data*}]
-set_input_delay {*}$outside -min -9 [get_ports {res2_data*}]
+set_input_delay {*}$outside -min 13 [get_ports {res2_data*}]
 set_input_delay {*}$outside -max 496.3 [get_ports {res2_valid}]
-set_input_delay {*}$outside -min 4 [get_ports {res2_valid}]
+set_input_delay {*}$outside -min 17 [get_ports {res2_valid}]
 set_input_delay {*}$outside -max 213 [get_ports {res3_data*}]
 set_input_delay {*}$outside -min 3 [get_ports {res3_data*}]
 set_input_delay {*}$outside -max 496.3 [get_ports {res3_valid}]
@@ -91,23 +96,23 @@ set_input_delay {*}$outside -min 17 [get_ports {res3_valid}]
 set_input_delay {*}$outside -max 364 [get_ports {rst_n}]
 set_input_delay {*}$outside -min 88 [get_ports {rst_n}]
 set_input_delay {*}$outside -max 340 [get_ports {s_axis_tdata*}]
-set_input_delay {*}$outside -min -40 [get_ports {s_axis_tdata*}]
+set_input_delay {*}$outside -min -30 [get_ports {s_axis_tdata*}]
 set_input_delay {*}$outside -max 340 [get_ports {s_axis_tlast}]
-set_input_delay {*}$outside -min -40 [get_ports {s_axis_tlast}]
+set_input_delay {*}$outside -min -28 [get_ports {s_axis_tlast}]
 set_input_delay {*}$outside -max 340 [get_ports {s_axis_tvalid}]
-set_input_delay {*}$outside -min -40 [get_ports {s_axis_tvalid}]
+set_input_delay {*}$outside -min -23 [get_ports {s_axis_tvalid}]
 set_input_delay {*}$outside -max 496.3 [get_ports {scan_en}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_en}]
 set_input_delay {*}$outside -max 496.3 [get_ports {scan_in*}]
 set_input_delay {*}$outside -min 194 [get_ports {scan_in*}]
 set_input_delay {*}$outside -max 244 [get_ports {seq_issue}]
-set_input_delay {*}$outside -min 41 [get_ports {seq_issue}]
+set_input_delay {*}$outside -min 65 [get_ports {seq_issue}]
 set_input_delay {*}$outside -max 240 [get_ports {seq_phase}]
-set_input_delay {*}$outside -min 36 [get_ports {seq_phase}]
+set_input_delay {*}$outside -min 68 [get_ports {seq_phase}]
 set_input_delay {*}$outside -max 346 [get_ports {seq_quiesce}]
 set_input_delay {*}$outside -min 83 [get_ports {seq_quiesce}]
 set_input_delay {*}$outside -max 234 [get_ports {seq_run}]
-set_input_delay {*}$outside -min 33 [get_ports {seq_run}]
+set_input_delay {*}$outside -min 66 [get_ports {seq_run}]
 set_input_delay {*}$outside -max 229 [get_ports {seq_start}]
 set_input_delay {*}$outside -min 37 [get_ports {seq_start}]
 set_input_delay {*}$outside -max 496.3 [get_ports {test_mode}]

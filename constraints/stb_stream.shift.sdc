@@ -37,7 +37,10 @@ set_load 45 $outputs
 
 # PORT BUDGETS
 # Written by scripts/apply_budgets.py from the flat timing of the layout at
-# commit ee84883 (runs/rebudget.rst).
+# commit ee84883 (runs/rebudget.rst). The minimums of cfg_*, hard_rst_n,
+# res0_*, res2_*, seq_issue, seq_phase and seq_run follow the flat timing
+# of build P11 by the same rule, as in the functional mode, whose repair
+# also serves this mode.
 # Flat timing's worst figure over every copy, plus 35 ps for -max and less 10 ps for -min.
 # Ports that flat timing leaves untimed keep their first budgets.
 source /opt/signoff/sdc.tcl
@@ -45,27 +48,27 @@ set outside [at_mean_arrival clk]
 
 # Inputs
 set_input_delay {*}$outside -max 320 [get_ports {cfg_depth*}]
-set_input_delay {*}$outside -min 38 [get_ports {cfg_depth*}]
+set_input_delay {*}$outside -min 51 [get_ports {cfg_depth*}]
 set_input_delay {*}$outside -max 326 [get_ports {cfg_field_exp*}]
-set_input_delay {*}$outside -min 19 [get_ports {cfg_field_exp*}]
+set_input_delay {*}$outside -min 44 [get_ports {cfg_field_exp*}]
 set_input_delay {*}$outside -max 300 [get_ports {cfg_tiles*}]
-set_input_delay {*}$outside -min 26 [get_ports {cfg_tiles*}]
+set_input_delay {*}$outside -min 59 [get_ports {cfg_tiles*}]
 set_input_delay {*}$outside -max 361 [get_ports {hard_rst_n}]
-set_input_delay {*}$outside -min 95 [get_ports {hard_rst_n}]
+set_input_delay {*}$outside -min 107 [get_ports {hard_rst_n}]
 set_input_delay {*}$outside -max 7000 [get_ports {m_axis_tready}]
 set_input_delay {*}$outside -min 0 [get_ports {m_axis_tready}]
 set_input_delay {*}$outside -max 217 [get_ports {res0_data*}]
-set_input_delay {*}$outside -min -11 [get_ports {res0_data*}]
+set_input_delay {*}$outside -min 11 [get_ports {res0_data*}]
 set_input_delay {*}$outside -max 190 [get_ports {res0_valid}]
-set_input_delay {*}$outside -min 3 [get_ports {res0_valid}]
+set_input_delay {*}$outside -min 15 [get_ports {res0_valid}]
 set_input_delay {*}$outside -max 214 [get_ports {res1_data*}]
 set_input_delay {*}$outside -min 4 [get_ports {res1_data*}]
 set_input_delay {*}$outside -max 7000 [get_ports {res1_valid}]
 set_input_delay {*}$outside -min 18 [get_ports {res1_valid}]
 set_input_delay {*}$outside -max 226 [get_ports {res2_data*}]
-set_input_delay {*}$outside -min -9 [get_ports {res2_data*}]
+set_input_delay {*}$outside -min 13 [get_ports {res2_data*}]
 set_input_delay {*}$outside -max 7000 [get_ports {res2_valid}]
-set_input_delay {*}$outside -min 4 [get_ports {res2_valid}]
+set_input_delay {*}$outside -min 17 [get_ports {res2_valid}]
 set_input_delay {*}$outside -max 213 [get_ports {res3_data*}]
 set_input_delay {*}$outside -min 3 [get_ports {res3_data*}]
 set_input_delay {*}$outside -max 7000 [get_ports {res3_valid}]
@@ -83,13 +86,13 @@ set_input_delay {*}$outside -min 0 [get_ports {scan_en}]
 set_input_delay {*}$outside -max 5706 [get_ports {scan_in*}]
 set_input_delay {*}$outside -min 194 [get_ports {scan_in*}]
 set_input_delay {*}$outside -max 244 [get_ports {seq_issue}]
-set_input_delay {*}$outside -min 41 [get_ports {seq_issue}]
+set_input_delay {*}$outside -min 65 [get_ports {seq_issue}]
 set_input_delay {*}$outside -max 240 [get_ports {seq_phase}]
-set_input_delay {*}$outside -min 36 [get_ports {seq_phase}]
+set_input_delay {*}$outside -min 68 [get_ports {seq_phase}]
 set_input_delay {*}$outside -max 346 [get_ports {seq_quiesce}]
 set_input_delay {*}$outside -min 83 [get_ports {seq_quiesce}]
 set_input_delay {*}$outside -max 234 [get_ports {seq_run}]
-set_input_delay {*}$outside -min 33 [get_ports {seq_run}]
+set_input_delay {*}$outside -min 66 [get_ports {seq_run}]
 set_input_delay {*}$outside -max 229 [get_ports {seq_start}]
 set_input_delay {*}$outside -min 37 [get_ports {seq_start}]
 set_input_delay {*}$outside -max 7000 [get_ports {test_mode}]
