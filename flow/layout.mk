@@ -151,6 +151,23 @@ hold-sources: $(hold_dir)/final.odb $(hold_dir)/final.spef $(hold_dir)/final.def
 	python3 scripts/hold_table.py $(hold_dir)/hold_sources.tsv --flops $(hold_dir)/hold_sources.flops.tsv \
 	  --def $(hold_dir)/final.def --utilization 0.68 > $(hold_dir)/hold_table.rst
 
+# CLOCK ESTIMATE AGAINST EXTRACTION
+# The top's clock arrivals on its global route's estimate and on sign-off's
+# extraction of the final layout, one corner a session (runs/clock_estimate.rst)
+signoff_spef_dir ?= build/signoff/tinamou_stb/parasitics
+.PHONY: clock-estimate
+clock-estimate: build/layout/tinamou_stb/5_1_grt.odb build/layout/tinamou_stb/final.odb
+	@rm -f $(top_dir)/clock_estimate.tsv
+	set -e; for corner in slow fast; do \
+	  code=$$([ $$corner = slow ] && echo SS || echo FF); \
+	  LEVEL=tinamou_stb DB=$(top_dir)/5_1_grt.odb CORNER=$$corner PARASITICS=estimate \
+	    $(call pnr_run,scripts/clock_estimate.tcl,$(top_dir)/clock_estimate.grt.$$corner.log) > /dev/null; \
+	  LEVEL=tinamou_stb DB=$(top_dir)/final.odb CORNER=$$corner PARASITICS=$(signoff_spef_dir)/$$code.spef \
+	    $(call pnr_run,scripts/clock_estimate.tcl,$(top_dir)/clock_estimate.signoff.$$corner.log) > /dev/null; \
+	  grep -hP '^tinamou_stb\t' $(top_dir)/clock_estimate.grt.$$corner.log $(top_dir)/clock_estimate.signoff.$$corner.log >> $(top_dir)/clock_estimate.tsv; \
+	done
+	@cat $(top_dir)/clock_estimate.tsv
+
 # PARTITION VIEWS
 # One session per corner, so that no view takes another corner's delays.
 # The slow session also writes the abstract.

@@ -75,9 +75,11 @@ if {![regexp {Found \d+ unannotated drivers} $annotation]} { error "unread annot
 set unannotated [dict create]
 foreach line [split $annotation \n] { dict set unannotated [string trim $line] 1 }
 set missing [dict exists $unannotated clk]
+# A tree buffer left without loads (the bypass tap that the divided clock's
+# balance moved away from) has no wire to annotate and times nothing.
 foreach net [clock_tree_nets $clock_net] {
     set driver [net_driver $net]
-    if {$driver eq ""} { continue }
+    if {$driver eq "" || [llength [$net getITerms]] < 2} { continue }
     foreach iterm [$driver getITerms] {
         if {[$iterm isOutputSignal] && [$iterm getNet] eq $net
             && [dict exists $unannotated [$driver getName]/[[$iterm getMTerm] getName]]} { incr missing }
