@@ -169,9 +169,12 @@ Later runs, each with its record: the top's route with its cut tables and
 trials (`top route <top_route.rst>`_), the rebudget of every partition port
 from flat timing (`rebudget <rebudget.rst>`_), the closure pass on the new
 machine with rounds D to M and trials T1 to T14 (`closure <closure.rst>`_),
-and the release run of ``make signoff`` from a clean checkout
-(`release runs <release.rst>`_: release 1.0, the run of ``4a172bd``
-from which no release was made, and release 1.1 at ``ae388c8``; the clean
+the stream unit's area by source (`hold sources <hold_sources.rst>`_), the
+top's clock estimate against extraction (`clock estimate
+<clock_estimate.rst>`_), and the release run of ``make signoff`` from a
+clean checkout (`release runs <release.rst>`_: release 1.0, the run of
+``4a172bd`` from which no release was made, and release 1.1 at
+``ae388c8``; the clean
 rerun of release 1.0 at ``a581b65`` is recorded at the end of the closure
 run). Flow figures (slow-corner setup and
 fast-corner hold on the extracted route, router violations):
@@ -344,6 +347,26 @@ fast-corner hold on the extracted route, router violations):
      - as P1 (same DEF)
      - -6.5 / +3.7 / 0 (utilization 67.4%)
      - -7.0 / +5.2 / 107 (4,568 hold cells against 1,535)
+   * - round R s1 to s8 (stream unit trials at the causes of its hold cells)
+     - not committed
+     - as P1
+     - +10.2 to +11.2 / +3.0 to +4.6 / 0 or 1 (s3 -28.2); 67.75% to 69.3%
+     - not run
+   * - round R T1, R0 (fitted layer values in every step of the top's global route, not taken)
+     - not committed
+     - as P1 (same DEF)
+     - as P11 (T1), as R1 (R0)
+     - -10.5 / +10.1 / 140 and +26.3 / +10.9 / 142
+   * - round R0b and R1a (platform's values at the top; fitted for clocks and hold only)
+     - not committed
+     - as P1 (same DEF)
+     - as R1
+     - +32.3 / -3.0 / 0 and +23.5 / +6.8 / 0 (flat +4.8)
+   * - round R1 (unit at 67.7%, lag buffer sized on the routed clock)
+     - ``6a11e02``
+     - as P1 (same DEF)
+     - +10.3 / +3.1 / 0 (utilization 67.7%; sign-off +14.8 / +1.0)
+     - +29.4 / +4.7 / 0 (flat +8.9 / +3.1; sign-off +12.8 / +9.9)
 
 Sign-off and flat timing
 ------------------------

@@ -184,5 +184,12 @@ unit, each at one of the causes above (runs/closure.rst, round R):
 The rebuffer and repair logic fell with the estimate, which reads the
 unit's wires closer to extraction and so asks for fewer slew and setup
 buffers. The AXI4-Stream inputs' cells still sit on paths with 34 ps of mean hold
-slack in R1, against the 5 ps margin. We did not find why; it is the first
-place to look for more area.
+slack at FF in R1, against the 5 ps margin. The path from
+``s_axis_tdata[116]``, through its port buffer and three hold cells (an
+HB1 and two HB4), reads 29.1 ps of hold slack at FF and 96.8 ps at SS, so
+neither corner needs all three. The budgets count from one reference
+register, which sign-off and the flow each pick near the mean arrival
+when the constraints are read; at FF it arrives 26 ps before the input
+registers in R1. We did not find why the repair padded these paths so
+far, and did not try to take the cells out; it is the first place to look
+for more area. The table reads hold at FF only.

@@ -1,1 +1,1 @@
-Pictures of the layouts, reduced by ImageMagick (make images) from the flow's PNG files. The partitions' pictures come from the release run of commit ab1ca36 (runs/release.rst); their layouts are unchanged since. The top's come from the layout of commit 0ff8280 (round M2f, runs/closure.rst).
+Pictures of the layouts, reduced by ImageMagick (make images) from the flow's PNG files, of build R1 (commit 6a11e02, release 1.2; runs/closure.rst, round R). The bank's layout is the same as in build P11.
