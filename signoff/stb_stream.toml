@@ -15,36 +15,39 @@ sdc = ["constraints/stb_stream.func.sdc", "constraints/scan_lockup.func.sdc"]
 name = "shift"
 sdc = ["constraints/stb_stream.shift.sdc"]
 
-# FLAT BUDGETS, written by scripts/apply_budgets.py from scripts/rebudget.py
+# FLAT BUDGETS, written by scripts/apply_budgets.py from scripts/rebudget.py.
+# The minimums of cfg_*, hard_rst_n, res0_*, res2_*, seq_issue, seq_phase and
+# seq_run follow the flat timing of build P11 by the same rule, written in by
+# hand as in the SDC.
 [[timing.port]]
 name = ["cfg_depth*"]
 modes = ["func"]
-input_ns = [0.038, 0.320]
+input_ns = [0.051, 0.320]
 
 [[timing.port]]
 name = ["cfg_field_exp*"]
 modes = ["func"]
-input_ns = [0.019, 0.326]
+input_ns = [0.044, 0.326]
 
 [[timing.port]]
 name = ["cfg_tiles*"]
 modes = ["func"]
-input_ns = [0.026, 0.300]
+input_ns = [0.059, 0.300]
 
 [[timing.port]]
 name = ["hard_rst_n"]
 modes = ["func"]
-input_ns = [0.095, 0.361]
+input_ns = [0.107, 0.361]
 
 [[timing.port]]
 name = ["res0_data*"]
 modes = ["func"]
-input_ns = [-0.011, 0.217]
+input_ns = [0.011, 0.217]
 
 [[timing.port]]
 name = ["res0_valid"]
 modes = ["func"]
-input_ns = [0.003, 0.190]
+input_ns = [0.015, 0.190]
 
 [[timing.port]]
 name = ["res1_data*"]
@@ -59,12 +62,12 @@ input_ns = [0.018, 0.496]
 [[timing.port]]
 name = ["res2_data*"]
 modes = ["func"]
-input_ns = [-0.009, 0.226]
+input_ns = [0.013, 0.226]
 
 [[timing.port]]
 name = ["res2_valid"]
 modes = ["func"]
-input_ns = [0.004, 0.496]
+input_ns = [0.017, 0.496]
 
 [[timing.port]]
 name = ["res3_data*"]
@@ -89,12 +92,12 @@ input_ns = [0.194, 0.496]
 [[timing.port]]
 name = ["seq_issue"]
 modes = ["func"]
-input_ns = [0.041, 0.244]
+input_ns = [0.065, 0.244]
 
 [[timing.port]]
 name = ["seq_phase"]
 modes = ["func"]
-input_ns = [0.036, 0.240]
+input_ns = [0.068, 0.240]
 
 [[timing.port]]
 name = ["seq_quiesce"]
@@ -104,7 +107,7 @@ input_ns = [0.083, 0.346]
 [[timing.port]]
 name = ["seq_run"]
 modes = ["func"]
-input_ns = [0.033, 0.234]
+input_ns = [0.066, 0.234]
 
 [[timing.port]]
 name = ["seq_start"]
@@ -189,32 +192,32 @@ output_ns = [0.121, 0.411]
 [[timing.port]]
 name = ["cfg_depth*"]
 modes = ["shift"]
-input_ns = [0.038, 0.320]
+input_ns = [0.051, 0.320]
 
 [[timing.port]]
 name = ["cfg_field_exp*"]
 modes = ["shift"]
-input_ns = [0.019, 0.326]
+input_ns = [0.044, 0.326]
 
 [[timing.port]]
 name = ["cfg_tiles*"]
 modes = ["shift"]
-input_ns = [0.026, 0.300]
+input_ns = [0.059, 0.300]
 
 [[timing.port]]
 name = ["hard_rst_n"]
 modes = ["shift"]
-input_ns = [0.095, 0.361]
+input_ns = [0.107, 0.361]
 
 [[timing.port]]
 name = ["res0_data*"]
 modes = ["shift"]
-input_ns = [-0.011, 0.217]
+input_ns = [0.011, 0.217]
 
 [[timing.port]]
 name = ["res0_valid"]
 modes = ["shift"]
-input_ns = [0.003, 0.190]
+input_ns = [0.015, 0.190]
 
 [[timing.port]]
 name = ["res1_data*"]
@@ -229,12 +232,12 @@ input_ns = [0.018, 7.000]
 [[timing.port]]
 name = ["res2_data*"]
 modes = ["shift"]
-input_ns = [-0.009, 0.226]
+input_ns = [0.013, 0.226]
 
 [[timing.port]]
 name = ["res2_valid"]
 modes = ["shift"]
-input_ns = [0.004, 7.000]
+input_ns = [0.017, 7.000]
 
 [[timing.port]]
 name = ["res3_data*"]
@@ -259,12 +262,12 @@ input_ns = [0.194, 5.706]
 [[timing.port]]
 name = ["seq_issue"]
 modes = ["shift"]
-input_ns = [0.041, 0.244]
+input_ns = [0.065, 0.244]
 
 [[timing.port]]
 name = ["seq_phase"]
 modes = ["shift"]
-input_ns = [0.036, 0.240]
+input_ns = [0.068, 0.240]
 
 [[timing.port]]
 name = ["seq_quiesce"]
@@ -274,7 +277,7 @@ input_ns = [0.083, 0.346]
 [[timing.port]]
 name = ["seq_run"]
 modes = ["shift"]
-input_ns = [0.033, 0.234]
+input_ns = [0.066, 0.234]
 
 [[timing.port]]
 name = ["seq_start"]
@@ -359,14 +362,29 @@ output_ns = [0.121, 0.411]
 
 # PORT BUDGETS
 # First budgets before the flat rebudget: 30% of the period inside the unit
-# for the bank and sequencer ports, 340 ps outside for the streams; the
-# stream inputs later took a minimum of -40 ps, so that the unit keeps
-# their hold margin inside (see the SDC). The stream outputs' budgets come
-# from the flat timing of build N11 by the rebudget's rule (see the SDC).
+# for the bank and sequencer ports, 340 ps outside for the streams. The
+# stream inputs' minimums follow the flat timing of build P11 by the
+# rebudget's rule, and the stream outputs' budgets that of build N11 (see
+# the SDC).
 [[timing.port]]
-name = ["s_axis_tdata*", "s_axis_tvalid", "s_axis_tlast", "m_axis_tready"]
+name = ["s_axis_tdata*"]
 modes = ["func"]
-input_ns = [-0.040, 0.340]
+input_ns = [-0.030, 0.340]
+
+[[timing.port]]
+name = ["s_axis_tlast"]
+modes = ["func"]
+input_ns = [-0.028, 0.340]
+
+[[timing.port]]
+name = ["s_axis_tvalid"]
+modes = ["func"]
+input_ns = [-0.023, 0.340]
+
+[[timing.port]]
+name = ["m_axis_tready"]
+modes = ["func"]
+input_ns = [-0.027, 0.340]
 
 [[timing.port]]
 name = ["m_axis_tdata*"]
