@@ -325,7 +325,11 @@ requirements found these cases. Rows without a fix stay open.
        40 ps of hold margin and its outputs 30 ps inside (L13), which the
        top could not give, and the unit ends with 6,819 after the tree;
        the bank with 2,783, and 411 delay cells from the ECO stage's 3 ps
-       hold margin (runs/closure.rst, round H)
+       hold margin (runs/closure.rst, round H). ``make hold-sources``
+       counts the stream unit's cells by source on the final layout: 7,919
+       (589 um2) in build P11 and 4,783 (394 um2) in build R1, after the
+       input minimums and the hold repair's padding were set at their
+       causes (runs/hold_sources.rst)
    * - D17: CI relied on the machine's Python having NumPy
      - low
      - ``.ci/run`` checks every Python module that CI imports in the

@@ -1,6 +1,63 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 is commit ``2959ddb``: the flow and constraints of build R1
+(commit ``6a11e02``) with the stream unit's sign-off port table brought
+to its SDC and the records of round R. Its release run, ``make signoff``
+from a clean clone beside the locked limits with an empty build folder
+(``-j 2 THREADS=6 SIGNOFF_CORES=8``, 2026-12-26, 14:58 to 16:41
+UTC), is recorded in runs/release.rst. It signed off every level:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - verdict
+     - setup / hold (ps)
+     - cell area (um2)
+     - power (mW)
+   * - ``stb_bank``
+     - **SIGNOFF PASS** (27 passed)
+     - +14.3 / +7.0
+     - 15,380
+     - 150.0
+   * - ``stb_stream``
+     - **SIGNOFF PASS** (26 passed)
+     - +14.8 / +1.0
+     - 10,077
+     - 45.3
+   * - ``tinamou_stb``
+     - **SIGNOFF PASS** (29 passed)
+     - +12.8 / +9.9
+     - 1,372 of its own
+     - 653.7 with the partitions
+
+Flat timing passed in both modes at both corners (func slow +8.9 ps
+setup on ``m_axis_tready``, func fast +3.1 ps hold), and every own check
+passed, the stream unit's utilization at 67.7% against the
+specification's 68%.
+
+What changed since release 1.1 (runs/closure.rst, round R):
+
+- The stream unit's input minimums follow the flat timing of release 1.1
+  by the rule of the other ports, the AXI4-Stream inputs' among them
+  (-30 ps for s_axis_tdata, where -40 ps was set by hand before the top's
+  port buffers).
+- The stream unit's hold repair pads only the ends that miss its margin.
+- The global route estimates wires on layer values fitted to sign-off's
+  extraction, at the top and in the stream unit; the top still repairs
+  slew and setup on the platform's values.
+- The top sizes the stream unit's clock lag buffer on the routed clock.
+- The ECO routes again the nets of a violation that the mend leaves.
+
+The bank's layout is the same as in release 1.1. The stream unit's hold
+margin at sign-off fell from 3.7 to 1.0 ps and the top's setup margin from
+20.7 to 12.8 ps; m_axis_tready's flat setup rose from 5.9 to 8.9 ps, still
+under the 10 ps aimed for (README, Known weaknesses).
+
 Release 1.1
 -----------
 

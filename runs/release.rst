@@ -1,6 +1,119 @@
 Release runs
 ============
 
+Release run of commit ``2959ddb`` (release 1.2)
+------------------------------------------------
+
+``make -j 2 THREADS=6 SIGNOFF_CORES=8 signoff`` ran once, start to finish,
+from a fresh clone of commit ``2959ddb`` (build R1's flow and
+constraints, with the stream unit's sign-off port table brought to its
+SDC) beside the locked limits, with an empty build folder, on the 15-core
+machine. It started at 14:58 and ended at 16:41 (UTC, 2026-12-26),
+103 minutes. Its layouts came out identical to build R1's in the
+working copy (same DEF of every level; the bank's also the same as build
+P11's). The project's own checks (``make check``, ``make own``) and flat
+timing (``make check-flat``) passed, and every level signed off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - verdict
+     - setup / hold (ps)
+     - cell area (um2)
+     - power (mW)
+     - static IR drop
+   * - ``stb_bank``
+     - **SIGNOFF PASS** (27 passed)
+     - +14.3 / +7.0
+     - 15,380
+     - 150.0
+     - 1.16% (VSS)
+   * - ``stb_stream``
+     - **SIGNOFF PASS** (26 passed)
+     - +14.8 / +1.0
+     - 10,077
+     - 45.3
+     - 0.42% (VSS)
+   * - ``tinamou_stb``
+     - **SIGNOFF PASS** (29 passed)
+     - +12.8 / +9.9
+     - 1,372 of its own
+     - 653.7 with the partitions
+     - 0.88% (VSS)
+
+Other figures of the run: worst slew at SS 283 ps in the bank, 284.1 ps
+in the stream unit and 293.0 ps at the top (``u_bank2/cw_data[221]``),
+against 320 ps; worst port skew at SS 11.7 ps (bank), 25.1 ps (stream
+unit) and 17.1 ps (top), against 35.45 ps. Flat timing: func slow
++8.9 / +17.4 ps, func fast +134.7 / +3.1 ps, shift slow +103.9 / +17.4 ps,
+shift fast +365.6 / +3.1 ps (setup / hold). The own layout check passed
+at every level, the stream unit at 67.7% utilization against 68%. The
+cell area in the table is sign-off's, without taps (the own check counts
+them: 10,116 um2 in the stream unit).
+
+The top's run, one line a check::
+
+    PASS lock 3 of 3 items passed, 0 s
+    N/A frozen the configuration freezes nothing
+    N/A rebuilt no [[rebuilt]] view is listed
+    PASS size 2 of 2 items passed, 34 s
+    PASS structure 7 of 7 items passed, 35 s
+    PASS design 14 of 14 items passed, 42 s
+    N/A antenna the kit has no antenna rules
+    PASS rtl 6 of 6 items passed, 103 s
+    PASS bench 15 of 15 items passed, 286 s
+    PASS equiv 6 of 6 items passed, 292 s
+    PASS parasitics 3 of 3 items passed, 314 s
+    PASS electrical 13 of 13 items passed, 318 s
+    PASS placement 4 of 4 items passed, 318 s
+    PASS slack 36 of 36 items passed, 318 s
+    PASS corners 11 of 11 items passed, 330 s
+    PASS coverage 3 of 3 items passed, 394 s
+    PASS gatesim 24 of 24 items passed, 432 s
+    PASS crossings 6 of 6 items passed, 608 s
+    PASS power 3 of 3 items passed, 614 s
+    PASS clocks 13 of 13 items passed, 673 s
+    PASS constrained 19 of 19 items passed, 673 s
+    PASS exceptions 3 of 3 items passed, 674 s
+    PASS sdc 20 of 20 items passed, 680 s
+    PASS grid 7 of 7 items passed, 693 s
+    PASS routing 6 of 6 items passed, 766 s
+    PASS macros 11 of 11 items passed, 786 s
+    PASS ir 2 of 2 items passed, 960 s
+    PASS lvs 7 of 7 items passed, 980 s
+    PASS mutants 2 of 2 items passed, 1335 s
+    PASS drc 3 of 3 items passed, 2356 s
+    PASS levels 2 of 2 items passed, 0 s
+    PASS goals 4 of 4 items passed, 0 s
+    N/A faults no [[fault]] is listed for this run
+    N/A record 17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS tinamou_stb: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+What the run did not check: the SRAMs' insides (black boxes in the GDS,
+drawn from their LEF pins), antennas (the kit has no rules), and the
+figures that rest on the SRAMs' abstract and typical-only power (the
+specification's 4 and 6 mW a macro), which are estimates.
+
+Release run of commit ``76ac9ec`` (no release made from it)
+-----------------------------------------------------------
+
+The first release run of build R1, from a fresh clone of ``76ac9ec``
+beside the locked limits (13:29 to 15:11 UTC, 101 minutes), rebuilt build
+R1's layouts exactly and signed off the bank (27 passed). The stream unit
+failed one check, ``sdc``, on the budgets of its port table, which still
+held the input minimums from before round R::
+
+    FAIL  sdc          18 of 20 items passed, 1455 s
+        fail input_delay/func: cfg_depth[0], cfg_depth[1], cfg_depth[2] and 7 more: [0.051, 0.32] ns
+        against the mean clock arrival at SS (min at most 0.038, max at least 0.32); ...
+    SIGNOFF FAIL stb_stream (not signed off): 25 passed; failed: sdc
+
+The top then failed ``levels`` alone, on the stream unit's verdict (28
+passed). Commit ``2959ddb`` brought the port table to the SDC's minimums
+in both modes; ``signoff --only sdc`` on the same layouts then passed
+(20 of 20).
+
 Release run of commit ``ae388c8`` (release 1.1)
 ------------------------------------------------
 

@@ -17,32 +17,32 @@ stb_bank,wire_length_um,648626
 stb_stream,bench_cycles,6265
 stb_stream,bench_deriv_ops,9
 stb_stream,bench_updates_per_cycle,2
-stb_stream,cell_area_um2,10342.3
+stb_stream,cell_area_um2,10077.1
 stb_stream,core_area_um2,14932.3
 stb_stream,die_area_um2,14932.3
 stb_stream,excepted_endpoints,35
 stb_stream,exceptions,5
-stb_stream,hold_slack_ns,0.003692
+stb_stream,hold_slack_ns,0.000973
 stb_stream,period_ns,0.709
-stb_stream,power_mw,45.4816
-stb_stream,setup_slack_ns,0.0106
+stb_stream,power_mw,45.2885
+stb_stream,setup_slack_ns,0.014818
 stb_stream,synth_cells,43220
 stb_stream,timed_endpoints,72287
-stb_stream,wire_length_um,487889
+stb_stream,wire_length_um,476297
 tinamou_stb,bench_cycles,6265
 tinamou_stb,bench_deriv_ops,9
 tinamou_stb,bench_updates_per_cycle,2
-tinamou_stb,cell_area_um2,1381.78
+tinamou_stb,cell_area_um2,1371.83
 tinamou_stb,core_area_um2,222361
 tinamou_stb,die_area_um2,222361
 tinamou_stb,excepted_endpoints,6793
 tinamou_stb,exceptions,11
-tinamou_stb,hold_slack_ns,0.009706
+tinamou_stb,hold_slack_ns,0.009947
 tinamou_stb,max_delays_ns,0.709
 tinamou_stb,period_ns,0.709
-tinamou_stb,power_mw,653.983
-tinamou_stb,setup_slack_ns,0.020732
-tinamou_stb,synth_cells,5543
+tinamou_stb,power_mw,653.743
+tinamou_stb,setup_slack_ns,0.012763
+tinamou_stb,synth_cells,5684
 tinamou_stb,timed_endpoints,16325
 tinamou_stb,updates_per_cycle_at_nine_operators,2
-tinamou_stb,wire_length_um,446069
+tinamou_stb,wire_length_um,446251
