@@ -1864,6 +1864,17 @@ module tinamou_stb_tb;
     finish_case(32'h0, 1'b1, errors_before);
   endtask
 
+  // MORE TILES THAN THE RUN BEFORE
+  // Runs follow each other with no reset between, each with more tiles than
+  // the one before it (depth 4 then 4, depth 6 then 4), and every output
+  // beat of each run is compared.
+  task automatic test_more_tiles();
+    run_case("smoke");
+    run_case("workload");
+    run_case("deep");
+    run_case("workload");
+  endtask
+
   // SOFT RESET WITH THE NEXT RUN ON OFFER
   // While idle the host already offers the first beat of its next run, which
   // the engine must leave on the stream until that run is started.
@@ -2196,6 +2207,7 @@ module tinamou_stb_tb;
       "reset_random": test_reset_random();
       "stall_full_rate":       test_stall_full_rate();
       "soft_reset_idle_offer": test_soft_reset_idle_offer();
+      "more_tiles":            test_more_tiles();
       "reset_ready":           test_reset_ready();
       "reset_crossing":        test_reset_crossing();
       "round_corner": begin

@@ -1090,6 +1090,16 @@ module stb_bank
     !stress_result || (!pair_empty && !stress_pending)
   );
 
+  // In the first issued slot of a run no state of the run before acts:
+  // the rings and queues see no request, no set is presented and no tap
+  // is exported.
+  first_slot_quiet : assert property (
+    @(posedge clk) disable iff (!bank_rst_n || !checked)
+    !(run && issue && start) || !(|{stress_read_lead, stress_read_update, stress_write, velocity_read_lead,
+      velocity_read_update, velocity_write, coef_read, coef_write, velocity_pop, pair_push, present,
+      stress_export_ok, velocity_export_ok})
+  );
+
   // The run configuration is written only between runs
   config_between_runs : assert property (
     @(posedge clk) disable iff (!bank_rst_n || !checked)

@@ -29,7 +29,10 @@ module stb_bank_position
   logic sweep_end;
 
   assign sweep_end = (group == 3'd7) && (row == 5'd31);
-  assign valid = started && (countdown == '0);
+  // The position clock gives the first edge of a run only at the end of its
+  // first issued slot, so valid is held low while start is high. Otherwise the
+  // previous run's end position would act in that slot.
+  assign valid = started && (countdown == '0) && !start;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -14,8 +14,11 @@ own: own-deriv own-reset-x own-scan-tiny own-scan own-equiv
 
 # OPERATOR COUNTS
 # The second run is on a copy whose BUILD register ignores the count, where the check must fail.
+# Runs with more tiles than the run before also go at three operators, whose
+# slot offsets differ from those of nine.
 own-deriv:
 	$(own_env) nice python3 tests/own/deriv_ops.py $(OWN_DERIV_OPS) --out $(own_out)/deriv_ops
+	$(own_env) nice python3 tests/own/deriv_ops.py 3 --tests more_tiles --out $(own_out)/deriv_ops
 	$(own_env) nice python3 tests/own/deriv_ops.py 5 --tests workload --broken --out $(own_out)/deriv_ops
 
 # FOUR-STATE RESET
