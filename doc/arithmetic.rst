@@ -50,7 +50,7 @@ A tap outside the tile is 0.
     T = 73728 * (c - b) - 2731 * (d - a)
     D = shr(T, 8)
 
-``73728 / 65536`` is 9/8 and ``2731 / 65536`` is 1/24 to within 1.2e-4
+``73728 / 65536`` is 9/8 and ``2731 / 65536`` is 1/24 to within 1.22e-4
 relative, so ``D`` is the fourth-order staggered difference in units of
 ``2^(e_f - 8)``, with eight guard bits. ``|D|`` stays below ``2^29``.
 

@@ -426,8 +426,9 @@ touch the plan, so they are listed here with the run that showed each.
      - ports wired straight to the unit's pins, their buffers kept only
        for the top's own loads; the unit takes 365 ps outside on its
        outputs and keeps 40 ps of hold margin inside on its inputs
-       (supersedes L5). Sign-off asks for a buffer at every port, so the
-       ports' own buffers stay open (signoff/pending)
+       (supersedes L5). Sign-off asks for a buffer at every port, so every
+       AXI4-Stream port has its buffer again, in two rows under the stream
+       unit (2,054 buffers); closed
      - top route and timing, stream unit layout, runs/closure.rst; the
        release run's electrical item
    * - L14: the 1,720 stream-to-bank nets climb from M5 to M7 in the gap
@@ -440,7 +441,9 @@ touch the plan, so they are listed here with the run that showed each.
    * - L15: four stream-unit control pins that the pin placer put inside
        the north edge; the top's via into each stands 7 nm past the pin
      - medium
-     - open after three attempts (signoff/pending)
+     - the control pins on the unit's north edge drawn 0.192 um long, so
+       that the top's via and its enclosure lie on the pin; no top layout
+       since shows the shorts; closed
      - top detailed route, runs/closure.rst
    * - B1: the output side picks each next state as ``x[m_axis_tready]``.
        A host may drive ``m_axis_tready`` to any value in reset, and with it

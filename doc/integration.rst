@@ -293,9 +293,10 @@ Resets
      - timed by the engine, 16 ``clk`` cycles once the streams are quiet
      - ``STATUS.resetting`` falls
 
-The chip resets its side of both streams with ``rst_n``. ``s_axis_tready``
-and ``m_axis_tvalid`` are low while ``rst_n`` is low and until the logic
-behind them is out of reset. The soft-reset sequence, and what the host must
+The chip resets its side of both streams with ``rst_n``, and its AXI4-Lite
+side as well. ``s_axis_tready`` and ``m_axis_tvalid`` are low from the first
+``clk`` edge at which ``rst_n`` is low until the logic behind them is out of
+reset. The soft-reset sequence, and what the host must
 do after it, is in the interface note.
 
 Scan
@@ -372,9 +373,11 @@ neighbour's registers in step with the engine's. Minimum delays are 0.
 
 The constraints assume a ``BUFx4_ASAP7_75t_L`` driving every input and 5 fF
 on every output. Between the pins and the stream unit stand the port
-buffers and 1.08 um of wire; the unit's own AXI4-Stream ports are
-constrained at 340 ps late and -40 ps early (inputs), and at 451 to 468 ps
-late and 0 ps early (outputs, derived from flat timing in round O).
+buffers and 1.08 um of wire. The unit's own AXI4-Stream inputs are
+constrained at 340 ps late and early at -30 ps (``s_axis_tdata``), -28 ps
+(``s_axis_tlast``), -23 ps (``s_axis_tvalid``) and -27 ps
+(``m_axis_tready``). Its outputs are constrained at 451 to 468 ps late and
+0 ps early (derived from flat timing in round O).
 In the functional mode ``test_mode`` and ``scan_en`` are held at 0, and the
 setup paths from ``scan_in`` and to ``scan_out`` are cut, because scan data
 moves only with ``scan_en`` high. The constraints give the reason next to

@@ -205,6 +205,13 @@ On the output side the next beat is on offer from the edge on which the
 previous one is taken, so output runs at one beat per cycle while
 ``m_axis_tready`` is high.
 
+Output lags input by part of a sweep. Output sweep ``s`` completes only as
+input sweep ``s + 1`` arrives, after its first 48 slots with nine
+derivative operators and its first ``60 - n`` slots with ``n`` operators
+from 3 to 8. From output sweep ``T * D - 1`` on, no further input is
+needed. The host therefore offers a run's input without waiting for its
+output.
+
 Registers
 ---------
 
@@ -217,8 +224,9 @@ SLVERR and changes nothing.
 The slave takes one write and one read at a time, and the two are
 independent. AW and W may arrive in either order or together, and each is
 held until the other arrives. The next AW and W are accepted only after the
-B handshake of the write before. All ready signals are low while the
-``clk_ctl`` domain is in reset.
+B handshake of the write before. AXI4-Lite ready signals are low from the
+first ``clk_ctl`` edge at which ``rst_n`` is low until the domain is out of
+reset.
 
 .. list-table::
    :header-rows: 1
@@ -244,6 +252,8 @@ Byte strobes select what a write changes. TILE_DEPTH, TILE_COUNT and
 STAGGER take bytes 0 and 1, the exponent registers byte 0. CONTROL acts only
 with ``wstrb[0]`` set, and STATUS clears sticky bits only with ``wstrb[1]``
 set. A write with those strobes clear responds OKAY and changes nothing.
+Such a write is an ordinary write, with ``bvalid`` from the edge on which it
+takes effect.
 
 .. list-table::
    :header-rows: 1
@@ -376,7 +386,9 @@ outcomes below. A START or SOFT_RESET is decided in one ``clk`` cycle, two
        response
      - ``busy`` (for START) or ``resetting`` (for SOFT_RESET) reads 1. By
        the response, STATUS shows the outcome, and ``busy`` of an ignored or
-       refused START is back at its value before the request.
+       refused START is back at its value before the request. A read
+       sampled on or after the edge at which ``bvalid`` rises returns the
+       outcome.
    * - a W1C of a sticky bit and the event that sets it, on one edge
      - The bit stays set.
    * - a W1C of ``input_saturated``, ``update_saturated`` or
@@ -390,7 +402,8 @@ outcomes below. A START or SOFT_RESET is decided in one ``clk`` cycle, two
        configuration holds. ``config_error`` is not set.
    * - START and SOFT_RESET in one write
      - The soft reset acts, and the START is ignored and sets
-       ``start_ignored``.
+       ``start_ignored``. While it waits, the write counts as a SOFT_RESET
+       alone, so ``resetting`` reads 1 and ``busy`` keeps its value.
    * - START with TILE_DEPTH below 4 or TILE_COUNT 0, while idle
      - The START is refused and sets ``config_error``. No run starts, and
        the counters keep their values.
@@ -458,9 +471,10 @@ Resets
      - the registers and STATUS, the counters, the run configuration, the stream packet state
      - timed by the engine: 16 ``clk`` cycles once quiet
 
-``rst_n`` is the reset of both stream interfaces as well: ``s_axis_tready`` and
-``m_axis_tvalid`` are low while it is low and for its release sequence, and
-the host resets its side of the streams with it. The ``clk`` domain leaves
+``rst_n`` is the reset of both stream interfaces as well. ``s_axis_tready``
+and ``m_axis_tvalid`` are low from the first ``clk`` edge at which ``rst_n``
+is low until the end of its release sequence, and the host resets its side
+of the streams and of the AXI4-Lite slave with it. The ``clk`` domain leaves
 reset two ``clk`` edges after ``rst_n`` rises; the ``clk_ctl`` domain leaves
 it at least two ``clk_ctl`` edges after that. AXI4-Lite ready signals stay low
 until the ``clk_ctl`` domain is out of reset. Every clock gate that ``run``
@@ -473,7 +487,10 @@ The soft reset runs as a sequence:
    open. It is open if a beat of it was accepted without its ``tlast``, or if
    a beat is on offer while a run is open for input, which is from the
    accepted START to the run's last input beat. A beat on offer while no run
-   is open for input belongs to the next run and stays on the stream.
+   is open for input belongs to the next run and stays on the stream. A
+   beat already on offer when SOFT_RESET is written is judged in this step.
+   The host offers no new input beat from the write until
+   ``STATUS.resetting`` reads 0.
 2. No new output beat is offered. A beat already on offer stays valid until
    it is taken.
 3. The ``clk`` domain except the packet state is reset for 16 cycles, and

@@ -196,7 +196,7 @@ Every step rounds once, and the roundings add:
 - the derivative, 2^-9 LSB of the source field, which is negligible;
 - each aligned derivative, 0.5 LSB of the sum exponent;
 - each product, 0.5 LSB of the updated field;
-- the weight 2731/65536 in place of 1/24, 1.2e-4 relative on the outer
+- the weight 2731/65536 in place of 1/24, 1.22e-4 relative on the outer
   difference.
 
 A rounding at the sum exponent reaches the updated field multiplied by the

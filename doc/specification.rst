@@ -299,20 +299,12 @@ result.
 
 ``seq_run`` drops when the stream unit lacks the next slot's input or its
 output store lacks room for what the pipeline can still deliver before the
-hold reaches it. The store is sized from that loop. From the cycle in which
-the store's occupancy passes its threshold, the loop runs through the
-``seq_room`` register, the sequencer's input and output registers, the
-``k`` broadcast stages, the bank result register and the stream unit's result
-register, and then through the ``c`` conversion stages. The four banks give
-one output beat per cycle, so the store needs
-
-.. math::
-
-   B \ge 5 + k + c
-
-beats above its threshold. With ``k = 2`` and ``c = 4`` *(refit)* that is 11
-beats, and a 16-beat store leaves five beats of margin. The stream unit's
-RTL sets ``k`` and ``c``, and the backpressure run checks the result.
+hold reaches it. The store is sized from that loop. Because every register
+of the results path holds with ``run``, only the beats that leave the
+results path before the hold arrives need room, and the store holds seven
+entries ahead of the output register, eight beats in all. The stream-unit
+note derives that size (output store size), and the backpressure and
+full-rate stall runs check it.
 
 Arithmetic
 ----------
