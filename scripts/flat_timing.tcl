@@ -231,3 +231,23 @@ dict for {level instances} $partitions {
     }
 }
 close $table
+
+# AXI4-STREAM PORTS
+# Worst setup and hold slack of each top-level stream port in the
+# functional mode, the data buses as one row
+if {$mode eq "func"} {
+    set table [open $flat_dir/$mode.$corner.stream_ports.tsv w]
+    puts $table [join {port direction setup_slack_ps hold_slack_ps} \t]
+    foreach {port direction} {s_axis_tdata* in s_axis_tvalid in s_axis_tlast in m_axis_tready in
+                              s_axis_tready out m_axis_tdata* out m_axis_tvalid out m_axis_tlast out} {
+        set side [expr {$direction eq "in" ? "-from" : "-to"}]
+        set row [list [string trimright $port *] $direction]
+        foreach delay {max min} {
+            set path [lindex [find_timing_paths $side [get_ports $port] -path_delay $delay] 0]
+            if {$path eq ""} { error "no $delay path at port $port" }
+            lappend row [format %.1f [expr {[get_property $path slack]}]]
+        }
+        puts $table [join $row \t]
+    }
+    close $table
+}
