@@ -1293,6 +1293,31 @@ module tinamou_stb_tb;
     beats_generated = 1'b0;
   endtask
 
+  // A RUN OF 31 TILES
+  // Only a run of 31 tiles or more sets bit 5 of the bank positions' tile
+  // index, which then reaches the tile after the run (TILE_COUNT + 1).
+  localparam int MANY_TILES = 31;
+  localparam int MANY_DEPTH = 4;
+
+  task automatic test_many_tiles();
+    int errors_before;
+
+    errors_before = errors;
+    soft_reset_idle("before the run of 31 tiles");
+    reg_write(ADDR_TILE_DEPTH, MANY_DEPTH);
+    reg_write(ADDR_TILE_COUNT, MANY_TILES);
+    beats_generated = 1'b1;
+    generated_planes = MANY_TILES * MANY_DEPTH;
+    case_name = "many_tiles";
+    case_in_count = (MANY_TILES * MANY_DEPTH + 2) * SWEEP_BEATS;
+    case_out_count = case_in_count;
+    case_status[0] = '0;
+    start_case();
+    wait_progress(case_in_count, case_out_count, "many_tiles");
+    finish_case(32'h0, 1'b1, errors_before);
+    beats_generated = 1'b0;
+  endtask
+
   // BACKPRESSURE
   task automatic test_backpressure();
     int errors_before;
@@ -2192,6 +2217,7 @@ module tinamou_stb_tb;
         run_case("convert_overflow");
         test_converter_flags();
         test_long_tile();
+        test_many_tiles();
       end
       "stagger": begin
         run_case("stagger_forward");
