@@ -1295,7 +1295,9 @@ module tinamou_stb_tb;
 
   // A RUN OF 31 TILES
   // Only a run of 31 tiles or more sets bit 5 of the bank positions' tile
-  // index, which then reaches the tile after the run (TILE_COUNT + 1).
+  // index, which then reaches the tile after the run (TILE_COUNT + 1). Its
+  // data is zero, so the smoke case follows with no reset between: a queue
+  // left out of step by the long run shows there as wrong results.
   localparam int MANY_TILES = 31;
   localparam int MANY_DEPTH = 4;
 
@@ -1316,6 +1318,7 @@ module tinamou_stb_tb;
     wait_progress(case_in_count, case_out_count, "many_tiles");
     finish_case(32'h0, 1'b1, errors_before);
     beats_generated = 1'b0;
+    run_case("smoke");
   endtask
 
   // BACKPRESSURE
