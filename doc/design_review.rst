@@ -336,6 +336,20 @@ requirements found these cases. Rows without a fix stay open.
        interpreter that uses it, installs a missing one and stops if it
        still cannot be imported
      - seen to fail on a made-up package name
+   * - D18: a run with more tiles than the completed run before it, with
+       no reset between, pops the empty new-velocity queue in its first
+       issued slot and gives wrong results from output beat 0
+     - high
+     - each bank position reads as not valid while ``start`` is high, so
+       the previous run's end position no longer acts before the new
+       run's start reaches it at the end of that slot
+     - ``+test=more_tiles`` (1 then 2 tiles of depth 4, then 6 x 1 and
+       4 x 2, every beat against the model) in ``make directed`` at nine
+       operators and in ``make own`` at three; failed before the fix in
+       both simulators and at both counts. The bank's assertion
+       ``first_slot_quiet`` (no ring, queue, set or export activity in a
+       run's first issued slot) fails on the old position module in a run
+       of smoke after smoke
 
 Layout findings
 ---------------

@@ -269,8 +269,12 @@ Start, hold, drain and reset
 ----------------------------
 
 ``seq_start`` loads every position counter, clears the tap stores and the
-issue history, and starts the tap stores over. The velocity and pair queues
-are empty at the end of every complete run by construction.
+issue history, and starts the tap stores over. A position counter takes
+``seq_start`` only at the end of the issued slot that carries it, so every
+position reads as not valid in that slot. The previous run's end position
+then makes no ring access and no queue, set or export move in the new
+run's first slot. The velocity and pair queues are empty at the end of
+every complete run by construction.
 
 While ``seq_run`` is low every register of the bank holds through its clock
 gate and no macro is accessed. In a slot with ``seq_issue`` low the plane

@@ -279,3 +279,58 @@ With the new soft reset in the bench, the stream unit's mutation run
 ``5b4a2c7``) caught 30 of 30 mutants and 20 of 20 control mutants, and the
 top's the same 29 of 30 and 19 of 20 as before, whose survivors
 (``stb_ctrl.sv:505`` and ``stb_bank_fifo.sv:48``) are those listed above.
+
+Round S
+-------
+
+The mended bank positions (runs/first_slot.rst) moved the lines of
+``stb_bank_position.sv``, so the bank's mutant 11 became another change.
+The function sign-off at ``6679165`` (``make function``) passed the
+mutants item at every level and named these survivors:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - survivor
+     - state
+   * - stb_bank
+     - 11: ``stb_bank_position.sv:47``, bit 5 of the value after
+       ``else if (start)`` stuck at 0 in ``u_assembly.tile``
+     - new; killed by the test below
+   * - stb_bank
+     - 90: ``stb_sram_256x64.sv:41``, ``~test_mode`` stuck at 1
+     - listed above, no test can reach it
+   * - tinamou_stb
+     - 7: ``stb_ctrl.sv:505``, ``ctl_high`` inverted
+     - listed above, no test can reach it in RTL simulation
+   * - tinamou_stb
+     - 102: ``stb_bank_fifo.sv:48``, reset and clear value of ``count``
+       in ``u_bank2.u_stress_taps``
+     - listed above, no test can reach it
+
+Bit 5 of a position's tile index is set only in a run of 31 tiles or
+more, where the assembly reaches the tile after the run (``TILE_COUNT +
+1``). With the bit held at 0 the assembly keeps no result of the last two
+output sweeps, and the stress lead then pops the empty new-velocity queue
+512 times, which leaves the queue's pointers out of step until a reset.
+The saturation run now ends with a run of 31 tiles of depth 4 whose beats
+the testbench generates, as for the tile of 513 planes (64,512 beats each
+way, 65,657 cycles), followed by the smoke case with no reset between.
+
+The first form of the test had no smoke case after the long run. On a
+scratch copy whose ``u_assembly`` holds tile bit 5 at 0 it stopped at the
+queue's assertion::
+
+    [259469000] %Error: stb_bank_fifo.sv:81: Assertion failed in tinamou_stb_tb.dut.u_bank0.u_velocity_queue.no_underflow: 'assert' failed.
+
+but sign-off simulates its mutants without assertions, and the first
+release run of this round (``b4460c2``) still named survivor 11: with zero
+data the out-of-step queue leaves no mark on the output. With the smoke
+case after it, the same scratch copy built without assertions
+(``-DSYNTHESIS``) fails::
+
+    ERROR cycle 368400: case smoke output beat 15 (sweep 0, beat 15 of the sweep, row 0) differs from the model
+
+and the design passes (``CASE smoke passed``). The saturation run grew to
+371,504 cycles, against the watchdog's 400,000.
