@@ -9,12 +9,12 @@ one stream unit ``stb_stream``. The chip team takes the engine's netlist, its
 merged GDS, its constraints and its parasitics, and the partitions' abstracts
 and timing views where it wants to time or check below the engine's boundary.
 
-These notes are written from the layouts of release 1.2 (build R1, made
-by the flow at commit ``6a11e02`` and again, identical, by the release run
-of commit ``2959ddb``; runs/release.rst), in which the stream unit's
-AXI4-Stream boundary is registered and every AXI4-Stream port has its own
-buffer. Every level signed off in that run (see Sign-off state). The
-bank's layout is the same as in release 1.1.
+These notes are written from the layouts of release 1.3 (build S1, made
+in the working copy and again, identical, by the release run of commit
+``bd8ec59``; runs/release.rst), in which the stream unit's AXI4-Stream
+boundary is registered and every AXI4-Stream port has its own buffer.
+Every level signed off in that run (see Sign-off state). The stream
+unit's layout is the same as in release 1.2.
 
 Outline
 -------
@@ -90,8 +90,8 @@ and east edges face other engines and carry no pins.
 Each south pin stands straight under the stream unit's pin of the same name.
 Its buffer stands over the pin in the two rows between the die edge and
 the stream unit, so the load that a neighbour sees and the drive that it
-gets are that buffer's. Repair sized them: in build R1 they are 1,926
-``BUFx2``, 118 ``BUFx3``, 9 ``BUFx4`` and one ``BUFx6f``, and none is a
+gets are that buffer's. Repair sized them: in build S1 they are 1,933
+``BUFx2``, 109 ``BUFx3``, 9 ``BUFx4`` and 3 ``BUFx6f``, and none is a
 delay cell. The stream unit registers its
 side of both streams (the interface note, Stream handshakes). The order
 follows the data. From west to east:
@@ -218,10 +218,10 @@ engine. Because the drops of the levels add, it is shared out:
 
    * - level
      - share
-     - measured (release 1.2 run, build R1)
+     - measured (release 1.3 run, build S1)
    * - each partition
      - 2.0% (12.6 mV)
-     - bank 1.16% on VSS, stream unit 0.42% on VSS
+     - bank 1.00% on VDD, stream unit 0.42% on VSS
    * - top
      - 1.0% (6.3 mV)
      - 0.88% on VSS, 6.13 mV at the stream unit's node
@@ -232,8 +232,8 @@ engine. Because the drops of the levels add, it is shared out:
 Sign-off feeds each level over every strap of its supply pins, so each
 figure assumes that the level above holds all of them at the rail.
 
-In the release 1.2 run (workload run, TT) the bank drew 150.0 mW, of which
-70.9 mW in its SRAMs, the stream unit 45.3 mW, and the engine 653.7 mW
+In the release 1.3 run (workload run, TT) the bank drew 150.2 mW, of which
+70.7 mW in its SRAMs, the stream unit 45.3 mW, and the engine 655.1 mW
 with its partitions. The SRAM figures count
 4 mW per 256x64 and 6 mW per 256x128 macro at full rate, as the
 specification sets for analysis, and are estimates.
@@ -475,7 +475,7 @@ SRAM pin and compared no device inside.
 Sign-off state
 --------------
 
-The release 1.2 run (commit ``2959ddb``, runs/release.rst), from a clean
+The release 1.3 run (commit ``bd8ec59``, runs/release.rst), from a clean
 clone:
 
 .. list-table::
@@ -484,21 +484,22 @@ clone:
    * - level
      - verdict and figures
    * - ``stb_bank``
-     - SIGNOFF PASS (27 passed). Setup +14.3 ps, hold +7.0 ps, static IR
-       1.16%, 150.0 mW.
+     - SIGNOFF PASS (27 passed). Setup +20.6 ps, hold +5.2 ps, static IR
+       1.00%, 150.2 mW.
    * - ``stb_stream``
      - SIGNOFF PASS (26 passed). Setup +14.8 ps, hold +1.0 ps,
        static IR 0.42%, 45.3 mW.
    * - ``tinamou_stb``
-     - SIGNOFF PASS (29 passed). Setup +12.8 ps, hold +9.9 ps, worst
-       slew 293.0 ps, port skew 17.1 ps, static IR 0.88%, 653.7 mW with the
+     - SIGNOFF PASS (29 passed). Setup +11.2 ps, hold +6.7 ps, worst
+       slew 309.3 ps, port skew 9.9 ps, static IR 0.88%, 655.1 mW with the
        partitions; routing, DRC and LVS pass.
 
 Flat timing of the whole engine (``make check-flat`` on the same layouts)
-passes in both modes at both corners: functional setup +8.9 ps at the slow
-corner, on ``m_axis_tready`` into the stream unit, and hold +3.1 ps at the
-fast corner. The AXI4-Stream ports keep +8.9 ps of setup and more than
-17 ps of hold in flat timing, under the 10 ps aimed for on those paths, so
-the chip's stream adapter should take no more than the specification's
-320 ps outside. The stream unit stands at 67.7% utilization against the
+passes in both modes at both corners: functional setup +12.4 ps at the
+slow corner and hold +3.1 ps at the fast corner, and shift-mode hold
++1.3 ps at the fast corner. The AXI4-Stream ports keep +18.0 ps of setup
+(``m_axis_tready``) and +11.4 ps of hold in flat timing, above the 10 ps
+aimed for on those paths, so the chip's stream adapter should take no more
+than the specification's 320 ps outside. These timing figures are
+estimates, because the SRAMs' timing views are typical only. The stream unit stands at 67.7% utilization against the
 specification's 68%.

@@ -1,6 +1,65 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Release 1.3 is commit ``bd8ec59``. It mends the bank's position counters:
+a run that followed a completed run with fewer tiles, with no reset
+between, acted on the previous run's end positions in its first issued
+slot and gave wrong results from its first output beat (runs/first_slot.rst).
+Each position now reads as not valid while ``start`` is high. The bank was
+laid out again from synthesis with the flow of release 1.2, and the top
+over the bank's new views (build S1); the stream unit's layout is release
+1.2's. Its release run, ``make signoff`` from a clean clone beside the
+locked limits with an empty build folder (``-j 2 THREADS=6
+SIGNOFF_CORES=8``, 2026-12-27, 03:13 to 05:08 UTC), is recorded in
+runs/release.rst. It signed off every level:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - verdict
+     - setup / hold (ps)
+     - cell area (um2)
+     - power (mW)
+   * - ``stb_bank``
+     - **SIGNOFF PASS** (27 passed)
+     - +20.6 / +5.2
+     - 15,452
+     - 150.2
+   * - ``stb_stream``
+     - **SIGNOFF PASS** (26 passed)
+     - +14.8 / +1.0
+     - 10,077
+     - 45.3
+   * - ``tinamou_stb``
+     - **SIGNOFF PASS** (29 passed)
+     - +11.2 / +6.7
+     - 1,401 of its own
+     - 655.1 with the partitions
+
+Flat timing passed in both modes at both corners (func slow +12.4 ps
+setup, shift fast +1.3 ps hold), the AXI4-Stream ports at +18.0 ps setup
+on ``m_axis_tready``, and every own check passed, the bank's utilization at
+61.8% against the specification's 62%.
+
+What changed since release 1.2:
+
+- Bank positions: not valid while ``start`` is high; the assertion
+  ``first_slot_quiet`` checks that a run's first issued slot moves no
+  state of the run before.
+- Testbench: ``+test=more_tiles`` (runs with more tiles than the run
+  before, no reset between) in the directed runs and at three operators
+  in the own runs, and a run of 31 tiles followed by the smoke case in
+  the saturation run, for the bank's new mutant survivor.
+- Documents: the interface and integration notes on the ports around
+  resets and requests and on the output's lag behind the input, the
+  output store as built, and figures that no longer matched the design.
+- Flat timing also writes the worst slack of each top-level AXI4-Stream
+  port.
+
 Release 1.2
 -----------
 

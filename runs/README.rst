@@ -367,6 +367,11 @@ fast-corner hold on the extracted route, router violations):
      - as P1 (same DEF)
      - +10.3 / +3.1 / 0 (utilization 67.7%; sign-off +14.8 / +1.0)
      - +29.4 / +4.7 / 0 (flat +8.9 / +3.1; sign-off +12.8 / +9.9)
+   * - round S1 (bank positions mended, `a run after a run with fewer tiles <first_slot.rst>`_)
+     - ``74efa1c``
+     - +11.9 / +5.3 / 0 (sign-off +20.6 / +5.2)
+     - as R1 (same DEF)
+     - +29.9 / +2.0 / 0 (flat +12.4 / +1.3; sign-off +11.2 / +6.7)
 
 Sign-off and flat timing
 ------------------------

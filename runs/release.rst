@@ -1,6 +1,124 @@
 Release runs
 ============
 
+Release run of commit ``bd8ec59`` (release 1.3)
+------------------------------------------------
+
+``make -j 2 THREADS=6 SIGNOFF_CORES=8 signoff`` ran once, start to finish,
+from a fresh clone of commit ``bd8ec59`` (the mended bank RTL of build S1
+with the testbench's run of 31 tiles and the smoke case after it) beside
+the locked limits, with an empty build folder, on the 15-core machine. It
+started at 03:13:51 and ended at 05:08:36 (UTC, 2026-12-27), 115 minutes,
+with CI running beside it for the first 38 of them. Its layouts came out
+identical to build S1's in the working copy (same DEF of every level; the
+stream unit's the same as release 1.2's). The project's own checks
+(``make check``, ``make own``) and flat timing (``make check-flat``)
+passed, and every level signed off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - verdict
+     - setup / hold (ps)
+     - cell area (um2)
+     - power (mW)
+     - static IR drop
+   * - ``stb_bank``
+     - **SIGNOFF PASS** (27 passed)
+     - +20.6 / +5.2
+     - 15,452
+     - 150.2
+     - 1.00% (VDD)
+   * - ``stb_stream``
+     - **SIGNOFF PASS** (26 passed)
+     - +14.8 / +1.0
+     - 10,077
+     - 45.3
+     - 0.42% (VSS)
+   * - ``tinamou_stb``
+     - **SIGNOFF PASS** (29 passed)
+     - +11.2 / +6.7
+     - 1,401 of its own
+     - 655.1 with the partitions
+     - 0.88% (VSS)
+
+Other figures of the run: worst slew at SS 72.3 ps in the bank's
+functional mode (245.5 ps in shift), 284.1 ps in the stream unit and
+309.3 ps at the top (``u_stream/res0_data[34]``), against 320 ps; worst
+port skew at SS 13.1 ps (bank), 25.1 ps (stream unit) and 9.9 ps on the
+top's ``clk`` (22.1 ps on ``clk_ctl``, against 70.9 ps). Mutants: bank 30
+of 30 and 19 of 20 (survivor 90), stream unit 30 of 30 and 20 of 20, top
+29 of 30 and 19 of 20 (survivors 7 and 102), each listed with its reason
+in runs/mutants.rst. Flat timing: func slow +12.4 / +17.4 ps, func fast
++139.0 / +3.1 ps, shift slow +59.5 / +17.4 ps, shift fast +356.0 / +1.3 ps
+(setup / hold). The own layout check passed at every level, the bank at
+61.8% and the stream unit at 67.7% utilization. The cell area in the
+table is sign-off's, without taps. All setup, hold and flat figures are
+estimates, because the SRAMs' timing views are typical only.
+
+The top's run, one line a check::
+
+    N/A frozen the configuration freezes nothing
+    N/A rebuilt no [[rebuilt]] view is listed
+    PASS lock 3 of 3 items passed, 0 s
+    PASS size 2 of 2 items passed, 37 s
+    PASS structure 7 of 7 items passed, 37 s
+    PASS design 14 of 14 items passed, 44 s
+    N/A antenna the kit has no antenna rules
+    PASS rtl 6 of 6 items passed, 153 s
+    PASS equiv 6 of 6 items passed, 157 s
+    PASS placement 4 of 4 items passed, 173 s
+    PASS crossings 6 of 6 items passed, 370 s
+    PASS coverage 3 of 3 items passed, 371 s
+    PASS bench 15 of 15 items passed, 394 s
+    PASS gatesim 24 of 24 items passed, 460 s
+    PASS grid 7 of 7 items passed, 512 s
+    PASS parasitics 3 of 3 items passed, 602 s
+    PASS electrical 13 of 13 items passed, 609 s
+    PASS slack 36 of 36 items passed, 610 s
+    PASS corners 11 of 11 items passed, 612 s
+    PASS power 3 of 3 items passed, 618 s
+    PASS routing 6 of 6 items passed, 658 s
+    PASS macros 11 of 11 items passed, 991 s
+    PASS lvs 7 of 7 items passed, 998 s
+    PASS ir 2 of 2 items passed, 1011 s
+    PASS clocks 13 of 13 items passed, 1025 s
+    PASS exceptions 3 of 3 items passed, 1025 s
+    PASS constrained 19 of 19 items passed, 1025 s
+    PASS sdc 20 of 20 items passed, 1026 s
+    PASS mutants 2 of 2 items passed, 1500 s
+    PASS drc 3 of 3 items passed, 2813 s
+    PASS levels 2 of 2 items passed, 0 s
+    PASS goals 4 of 4 items passed, 0 s
+    N/A faults no [[fault]] is listed for this run
+    N/A record 17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS tinamou_stb: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+What the run did not check: the SRAMs' insides (black boxes in the GDS,
+drawn from their LEF pins), antennas (the kit has no rules), and the
+figures that rest on the SRAMs' abstract and typical-only power, which
+are estimates.
+
+Stopped release runs of this round
+----------------------------------
+
+Two earlier release runs of round S were stopped before their end, each
+when a testbench change was to be part of the release:
+
+- ``6679165``, from 01:38 UTC: stopped at 02:03 in the top's detailed
+  route, when the run of 31 tiles went into the saturation run.
+- ``b4460c2``, from 02:04 UTC: signed off the bank (27 passed, +20.6 /
+  +5.2 ps, the same figures as above) but still named survivor 11, because
+  sign-off simulates its mutants without assertions and the zero data of
+  the run of 31 tiles hid the queue underflow (runs/mutants.rst, round S).
+  It was stopped at 03:12 in the stream unit's sign-off, and ``bd8ec59``
+  added the smoke case after the long run. CI on a clean clone of
+  ``b4460c2`` with an empty HOME passed (02:04 to 02:57 UTC).
+
+CI on a clean clone of ``bd8ec59`` with an empty HOME passed every step in
+37.5 minutes (03:14 to 03:51 UTC), beside the release run.
+
 Release run of commit ``2959ddb`` (release 1.2)
 ------------------------------------------------
 

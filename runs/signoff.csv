@@ -2,18 +2,18 @@ name,figure,value
 stb_bank,bench_cycles,6265
 stb_bank,bench_deriv_ops,9
 stb_bank,bench_updates_per_cycle,2
-stb_bank,cell_area_um2,15379.6
+stb_bank,cell_area_um2,15451.9
 stb_bank,core_area_um2,41218.7
 stb_bank,die_area_um2,41218.7
 stb_bank,excepted_endpoints,36
 stb_bank,exceptions,5
-stb_bank,hold_slack_ns,0.006956
+stb_bank,hold_slack_ns,0.005218
 stb_bank,period_ns,0.709
-stb_bank,power_mw,149.957
-stb_bank,setup_slack_ns,0.014254
-stb_bank,synth_cells,79138
+stb_bank,power_mw,150.244
+stb_bank,setup_slack_ns,0.020608
+stb_bank,synth_cells,79149
 stb_bank,timed_endpoints,109090
-stb_bank,wire_length_um,648626
+stb_bank,wire_length_um,652823
 stb_stream,bench_cycles,6265
 stb_stream,bench_deriv_ops,9
 stb_stream,bench_updates_per_cycle,2
@@ -32,17 +32,17 @@ stb_stream,wire_length_um,476297
 tinamou_stb,bench_cycles,6265
 tinamou_stb,bench_deriv_ops,9
 tinamou_stb,bench_updates_per_cycle,2
-tinamou_stb,cell_area_um2,1371.83
+tinamou_stb,cell_area_um2,1400.69
 tinamou_stb,core_area_um2,222361
 tinamou_stb,die_area_um2,222361
 tinamou_stb,excepted_endpoints,6793
 tinamou_stb,exceptions,11
-tinamou_stb,hold_slack_ns,0.009947
+tinamou_stb,hold_slack_ns,0.006697
 tinamou_stb,max_delays_ns,0.709
 tinamou_stb,period_ns,0.709
-tinamou_stb,power_mw,653.743
-tinamou_stb,setup_slack_ns,0.012763
-tinamou_stb,synth_cells,5684
+tinamou_stb,power_mw,655.092
+tinamou_stb,setup_slack_ns,0.011249
+tinamou_stb,synth_cells,5566
 tinamou_stb,timed_endpoints,16325
 tinamou_stb,updates_per_cycle_at_nine_operators,2
-tinamou_stb,wire_length_um,446251
+tinamou_stb,wire_length_um,449303

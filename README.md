@@ -14,12 +14,16 @@ clock.
 
 ## Status
 
-**Release 1.2** is commit `2959ddb` (doc/release.rst). Its release run,
-`make signoff` from a clean clone beside the locked limits with an empty
-build folder, signed off every level (runs/release.rst, 2026-12-26,
-103 minutes), and rebuilt the layouts of build R1 (flow of commit
-`6a11e02`) exactly. The figures below are from that run and from build R1
-in the working copy, whose layouts are the same.
+**Release 1.3** is commit `bd8ec59` (doc/release.rst). It mends the bank's
+position counters, which let a run that followed a completed run with
+fewer tiles compute wrong results (runs/first_slot.rst), and the
+documents of the ports around resets and requests. The bank was laid out
+again from synthesis and the top over its new views (build S1); the
+stream unit's layout is release 1.2's. The release run, `make signoff`
+from a clean clone beside the locked limits with an empty build folder,
+signed off every level (runs/release.rst, 2026-12-27, 115 minutes) and
+rebuilt the working copy's layouts exactly. The figures below are from that
+run and from build S1 in the working copy.
 
 | level | sign-off verdict | open |
 |---|---|---|
@@ -28,42 +32,41 @@ in the working copy, whose layouts are the same.
 | `tinamou_stb` | **SIGNOFF PASS** (29 passed) | none |
 
 Every target of the specification is met, and signoff/pending is empty.
-Release 1.2 brings the stream unit from 69.5% to 67.7% utilization at the
-causes of its hold cells (runs/hold_sources.rst, runs/closure.rst round
-R), and the top's global route reads its clock within 11 ps of sign-off's
-extraction (runs/clock_estimate.rst). The die of 577.530 x 385.020 um is
-frozen; the RTL has not changed since round N.
+The die of 577.530 x 385.020 um is frozen. Setup, hold and flat-timing
+figures are estimates: they rest on the kit's typical-only SRAM timing
+views, whose cells the constraints derate by 10% early and late.
 
-| target | limit | measured (release 1.2 run and build R1) | state |
+| target | limit | measured (release 1.3 run and build S1) | state |
 |---|---|---|---|
 | cell-updates per cycle (workload run, across a tile boundary) | 2.0 at nine operators | 2.000 | met |
-| DERIV_OPS 5 and 7 against the model | 2N/9 | 1.1113 and 1.5559 (own runs, earlier rounds) | met |
-| bench runs (12 a level, both simulators) and directed runs (6) | all pass | all pass (`make bench`, `make directed`) | met |
-| mutants | every mutant killed or listed | stream 30 of 30, top 29 of 30, bank 29 of 30; the survivors listed with reasons (runs/mutants.rst) | met |
-| setup and hold at 709 ps, sign-off extraction | 0 ps | bank +14.3 / +7.0; stream +14.8 / +1.0; top +12.8 / +9.9 | met |
-| flat setup / hold over the hierarchy, func and shift (`make check-flat`) | 0 ps | func slow +8.9 / +17.4, func fast +134.7 / +3.1, shift slow +103.9 / +17.4, shift fast +365.6 / +3.1 | met |
-| flat slack on the AXI4-Stream ports | 10 ps aimed for | setup +8.9 (`m_axis_tready`, func slow), hold +17.7 | setup under the aim |
+| DERIV_OPS 5 and 7 against the model | 2N/9 | 1.1113 and 1.5559 (own runs of the release run) | met |
+| bench runs (12 a level, both simulators) and directed runs (7) | all pass | all pass (`make bench`, `make directed`) | met |
+| runs after a run with fewer tiles, no reset between | every beat as the model | pass at nine operators (`+test=more_tiles`, both simulators) and at three (`make own`) | met |
+| mutants | every mutant killed or listed | bank 30 of 30, stream 30 of 30, top 29 of 30; the survivors listed with reasons (runs/mutants.rst) | met |
+| setup and hold at 709 ps, sign-off extraction (estimates) | 0 ps | bank +20.6 / +5.2; stream +14.8 / +1.0; top +11.2 / +6.7 | met |
+| flat setup / hold over the hierarchy, func and shift (`make check-flat`, estimates) | 0 ps | func slow +12.4 / +17.4, func fast +139.0 / +3.1, shift slow +59.5 / +17.4, shift fast +356.0 / +1.3 | met |
+| flat slack on the AXI4-Stream ports (`make flat`, estimates) | 10 ps aimed for | setup +18.0 (`m_axis_tready`, func slow), hold +11.4 (`m_axis_tready`, func fast) | met |
 | router violations | none | bank 0, stream 0, top 0 (the count moves with small changes, runs/closure.rst) | met |
-| bank utilization | 62% | 61.5% | met |
+| bank utilization | 62% | 61.8% | met |
 | stream-unit utilization | 68% | 67.7% | met |
 | channels between partitions | 12 um | 12.00 um | met |
 | keep-out 30 x 30 um | no cells, no M1-M7 | 0 cells, 0 wires, blockages in | met |
-| slew at the top | 320 ps | 293.0 ps worst (`u_bank2/cw_data[221]`, SS) | met |
+| slew at the top | 320 ps | 309.3 ps worst (`u_stream/res0_data[34]`, SS) | met |
 | port buffers at every top port | sign-off electrical | 2,054 AXI4-Stream port buffers in the rows under the stream unit | met |
-| port skew at the top | 35.45 ps | 17.1 ps (SS) | met |
+| port skew at the top | 35.45 ps | 9.9 ps on `clk`, 22.1 ps on `clk_ctl` against 70.9 ps (SS) | met |
 | DRC (kit deck) | none beyond a stock block's | bank, stream and top pass, the SRAMs as black boxes | met |
-| static IR drop | 2% in a partition, 1% at the top | bank 1.16% on VSS; stream 0.42% on VSS; top 0.88% on VSS | met |
-| whole sign-off at every level | SIGNOFF PASS | bank, stream unit and top PASS (release 1.2 run) | met |
+| static IR drop | 2% in a partition, 1% at the top | bank 1.00% on VDD; stream 0.42% on VSS; top 0.88% on VSS | met |
+| whole sign-off at every level | SIGNOFF PASS | bank, stream unit and top PASS (release 1.3 run) | met |
 
 ## Layout
 
-Pictures of build R1 (commit `6a11e02`).
+Pictures of build S1 (RTL of commit `74efa1c`, flow of release 1.2).
 
 | level | size | cells after placement | placed | routed |
 |---|---|---|---|---|
-| `stb_bank` | 281.664 x 146.340 um | 90,127 | [placed](doc/images/stb_bank_placed.png) | [routed](doc/images/stb_bank_routed.png) |
+| `stb_bank` | 281.664 x 146.340 um | 90,113 | [placed](doc/images/stb_bank_placed.png) | [routed](doc/images/stb_bank_routed.png) |
 | `stb_stream` | 373.680 x 39.960 um | 52,308 | [placed](doc/images/stb_stream_placed.png) | [routed](doc/images/stb_stream_routed.png) |
-| `tinamou_stb` | 577.530 x 385.020 um | 14,671 of its own | [placed](doc/images/tinamou_stb_placed.png) | above |
+| `tinamou_stb` | 577.530 x 385.020 um | 14,598 of its own | [placed](doc/images/tinamou_stb_placed.png) | above |
 
 ## Known weaknesses
 
@@ -92,10 +95,19 @@ Pictures of build R1 (commit `6a11e02`).
   not found.
 - The stream unit's clock pin is one clock buffer late at the top (useful
   skew for its inputs), sized at global route to bring its flops 15 ps
-  before the top's mean (a BUFx4 gave 19 ps before it in build R1).
-- The flat setup slack on `m_axis_tready` is 8.9 ps, under the 10 ps
-  aimed for on the AXI4-Stream paths.
-- Four mutant survivors of the bank and the top stand with their reasons (runs/mutants.rst).
+  before the top's mean (a BUFx6f gave 11 ps before it in build S1).
+- The worst slew at the top is 309.3 ps against 320 ps, on the stream
+  unit's `res0_data[34]` (build R1: 293.0 ps on a bank input); the top's
+  route moved with the new bank views.
+- Flat hold in the shift mode at FF is +1.3 ps, on the AXI4-Lite read
+  address register `u_ctrl.read_address[5]` (build S1; 3.1 ps in build
+  R1), the thinnest hold margin over the hierarchy.
+- The saturation run takes 371,504 cycles with the runs of 31 tiles and
+  513 planes, against the testbench's watchdog of 400,000; a build with
+  fewer than eight operators would need a longer watchdog for it.
+- CI took 37.5 minutes on a clean clone of release 1.3 (aim 30), most of
+  it in the function sign-off, the directed runs and synthesis.
+- Three mutant survivors of the bank and the top stand with their reasons (runs/mutants.rst).
 
 ## Use
 
