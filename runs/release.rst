@@ -117,7 +117,8 @@ when a testbench change was to be part of the release:
   ``b4460c2`` with an empty HOME passed (02:04 to 02:57 UTC).
 
 CI on a clean clone of ``bd8ec59`` with an empty HOME passed every step in
-37.5 minutes (03:14 to 03:51 UTC), beside the release run.
+37.5 minutes (03:14 to 03:51 UTC), beside the release run, and on one of
+``5301bc6`` (the release's records) in 42 minutes (05:18 to 06:00 UTC).
 
 Release run of commit ``2959ddb`` (release 1.2)
 ------------------------------------------------

@@ -105,8 +105,9 @@ Pictures of build S1 (RTL of commit `74efa1c`, flow of release 1.2).
 - The saturation run takes 371,504 cycles with the runs of 31 tiles and
   513 planes, against the testbench's watchdog of 400,000; a build with
   fewer than eight operators would need a longer watchdog for it.
-- CI took 37.5 minutes on a clean clone of release 1.3 (aim 30), most of
-  it in the function sign-off, the directed runs and synthesis.
+- CI took 37.5 minutes on a clean clone of release 1.3 and 42 minutes on
+  one of commit `5301bc6` (aim 30), most of it in the function sign-off,
+  synthesis and layout.
 - Three mutant survivors of the bank and the top stand with their reasons (runs/mutants.rst).
 
 ## Use
