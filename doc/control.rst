@@ -63,8 +63,10 @@ AXI4-Lite slave
 ---------------
 
 The slave takes one write and one read at a time, and AW and W in either
-order. Every output is a register, and all ready signals are low while the
-``clk_ctl`` domain is in reset. Timing in ``clk_ctl`` cycles:
+order. Every output is a register, and the ready and valid outputs are low
+from the first ``clk_ctl`` edge at which ``rst_n`` is low until the domain is
+out of reset (interface note, Registers and Resets). Timing in ``clk_ctl``
+cycles:
 
 .. list-table::
    :header-rows: 1

@@ -476,8 +476,9 @@ and ``m_axis_tvalid`` are low from the first ``clk`` edge at which ``rst_n``
 is low until the end of its release sequence, and the host resets its side
 of the streams and of the AXI4-Lite slave with it. The ``clk`` domain leaves
 reset two ``clk`` edges after ``rst_n`` rises; the ``clk_ctl`` domain leaves
-it at least two ``clk_ctl`` edges after that. AXI4-Lite ready signals stay low
-until the ``clk_ctl`` domain is out of reset. Every clock gate that ``run``
+it at least two ``clk_ctl`` edges after that. AXI4-Lite ready signals are low
+from the first ``clk_ctl`` edge at which ``rst_n`` is low until the ``clk_ctl``
+domain is out of reset. Every clock gate that ``run``
 controls is forced open while its partition is in reset, so the synchronous
 reset reaches every register.
 
@@ -502,7 +503,13 @@ The soft reset runs as a sequence:
 
 After a soft reset the host finishes the input sweep that step 1 found
 open, and starts the next run with a new START.
-No port accepts a transfer while the logic behind it is in reset.
+The ready and valid signals are registers, so on the first edge of a hard
+reset they still show their values from before it. A transfer handshaken on
+that edge is lost: the engine's side of it is in reset, and the host, which
+resets its side with ``rst_n``, does not expect it. From the next edge of the
+port's clock no port takes a transfer until the logic behind it is out of
+reset. A soft reset starts its reset only once ``s_axis_tready`` is low and
+no output beat is on offer (steps 1 and 2).
 
 Partition ports
 ---------------
